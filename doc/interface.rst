@@ -1,0 +1,427 @@
+Ostuni-DMC interface
+====================
+
+The slice models one LPDDR5 x16 channel of up to two ranks of 16 banks with
+2 KB rows. The fabric sends it decoded modeled commands on the west port, the
+slice answers on the east port, and it reads and writes the modeled rows in
+board memory on the south port. This note gives what is seen at the ports and
+in the configuration registers, in enough detail to build a testbench from.
+
+Every port is synchronous to the rising edge of ``clk`` and uses a valid/ready
+handshake. A transfer takes place at an edge where valid and ready are both
+high. A valid, once raised, stays high with its payload unchanged until the
+transfer. The slice never waits for a ready before it raises a valid.
+
+Cycle counts start at the edge where a port transfers the request and end at
+the edge where the result is first presented (valid high after that edge).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - the only clock, 1.1 GHz in ``func`` and 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - west
+     - request handshake
+   * - ``req_cmd``
+     - in
+     - 64
+     - west
+     - command word
+   * - ``req_wdata``
+     - in
+     - 256
+     - west
+     - write data of a column write, ignored otherwise
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - east
+     - response handshake
+   * - ``rsp_tag``
+     - out
+     - 16
+     - east
+     - tag of the request answered
+   * - ``rsp_status``
+     - out
+     - 3
+     - east
+     - outcome, see `Status codes`_
+   * - ``rsp_data``
+     - out
+     - 256
+     - east
+     - read data, register value or zero
+   * - ``mem_cmd_valid``, ``mem_cmd_ready``
+     - out, in
+     - 1, 1
+     - south
+     - board-memory command handshake
+   * - ``mem_cmd_write``
+     - out
+     - 1
+     - south
+     - 1 for a writeback, 0 for a prefetch
+   * - ``mem_cmd_addr``
+     - out
+     - 29
+     - south
+     - board address of beat 0 of the row, in 32-byte beats
+   * - ``mem_cmd_stride``
+     - out
+     - 5
+     - south
+     - distance between consecutive beats of the row, in beats
+   * - ``mem_fill_valid``, ``mem_fill_ready``
+     - in, out
+     - 1, 1
+     - south
+     - fill beat handshake
+   * - ``mem_fill_data``
+     - in
+     - 256
+     - south
+     - fill beat
+   * - ``mem_wdata_valid``, ``mem_wdata_ready``
+     - out, in
+     - 1, 1
+     - south
+     - writeback beat handshake
+   * - ``mem_wdata_data``
+     - out
+     - 256
+     - south
+     - writeback beat
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable, low in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - north
+     - scan chain ends; ``scan_out`` is low until scan is inserted
+
+Command word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:60
+     - ``opcode``
+     - see the table below
+   * - 59:44
+     - ``tag``
+     - returned unchanged in ``rsp_tag``
+   * - 43:41
+     - reserved
+     - ignored
+   * - 40
+     - ``rank``
+     - modeled rank
+   * - 39:36
+     - ``bank``
+     - modeled bank within the rank
+   * - 35:18
+     - ``row``
+     - modeled row
+   * - 17:6
+     - reserved
+     - ignored
+   * - 5:0
+     - ``beat``
+     - 256-bit beat within the 2 KB row (one BL16 burst)
+
+A configuration command uses bits 35:32 as ``register`` and bits 15:0 as
+``value`` in place of the fields above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - action
+   * - 1
+     - ``ACT``
+     - open ``row`` in modeled bank (``rank``, ``bank``)
+   * - 2
+     - ``PRE``
+     - close modeled bank (``rank``, ``bank``)
+   * - 3
+     - ``RD``
+     - read ``beat`` of the open row of the modeled bank
+   * - 4
+     - ``WR``
+     - write ``req_wdata`` to ``beat`` of the open row of the modeled bank
+   * - 8
+     - ``CFGW``
+     - write ``value`` to ``register``
+   * - 9
+     - ``CFGR``
+     - read ``register`` into ``rsp_data[31:0]``
+
+Every other opcode is answered with ``BAD_COMMAND``. A modeled bank is named
+by ``{rank, bank}``, so banks 0 to 15 are rank 0 and 16 to 31 rank 1.
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - ``OK``
+     - the command took effect
+   * - 1
+     - ``BAD_COMMAND``
+     - unknown opcode or register, ``rank`` 1 with one rank configured,
+       ``row`` at or above the configured row count, a value out of range,
+       a write to a read-only register
+   * - 2
+     - ``BANK_OPEN``
+     - ``ACT`` to a modeled bank that is open
+   * - 3
+     - ``BANK_CLOSED``
+     - ``RD`` or ``WR`` to a modeled bank that is closed
+   * - 4
+     - ``NO_FRAME``
+     - ``ACT`` that finds no closed frame
+   * - 5
+     - ``CONFIG_BUSY``
+     - write of ``GEOMETRY`` or ``MAPPING`` while a modeled bank is open
+
+A command answered with a status other than ``OK`` changes no state, other
+than the held-command count. ``PRE`` to a closed bank is ``OK`` and changes
+nothing.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - ``GEOMETRY``
+     - read, write
+     - ``0x1001``
+     - bit 0: two ranks when set; bits 12:8: row bits, 12 to 18
+   * - 1
+     - ``MAPPING``
+     - read, write
+     - 0
+     - bit 0: 0 for ``rcb``, 1 for ``brc``
+   * - 2
+     - ``WINDOW``
+     - read, write
+     - 112
+     - bits 9:0: activate-to-column window in cycles, 112 to 1023
+   * - 3
+     - ``HOLDS``
+     - read
+     - 0
+     - bits 15:0: column commands held so far, saturating at 65535
+   * - 4
+     - ``FRAMES``
+     - read
+     - ``4 * FRAME_BANKS``
+     - bits 5:0: number of row frames
+
+Bits of ``value`` outside the fields must be zero, or the write is answered
+with ``BAD_COMMAND``. A read returns zero in the bits outside the fields.
+
+A write of ``WINDOW`` applies to activates accepted after it. A write of
+``GEOMETRY`` or ``MAPPING``, even of the value already held, is refused with
+``CONFIG_BUSY`` while any modeled bank is open. Otherwise the slice stops
+accepting requests behind it, waits until every fill, drain and column
+command in flight has ended, writes every dirty frame back to board memory
+at the addresses of the old setting, empties the directory and then takes
+the new value. Its ``OK`` response follows the last writeback command.
+
+Board addresses
+---------------
+
+Board memory is addressed in 32-byte beats. With ``R`` row bits, ``k`` rank
+bits (0 or 1), modeled bank ``b`` (4 bits), rank ``r``, row ``w`` and beat
+``c`` (6 bits), the two mapping orders of "Arquitectura de memoria para
+explotar la localidad y el paralelismo a nivel de banco", Section 2.2, give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - address of beat ``c``
+     - ``mem_cmd_stride``
+   * - ``rcb``
+     - ``((r * 2^R + w) * 64 + c) * 16 + b``
+     - 16
+   * - ``brc``
+     - ``((r * 16 + b) * 2^R + w) * 64 + c``
+     - 1
+
+``mem_cmd_addr`` is the address of beat 0, and beat ``c`` lies at
+``mem_cmd_addr + c * mem_cmd_stride``. With one rank ``r`` is always 0.
+
+Modeled behaviour
+-----------------
+
+Commands to one modeled bank take effect in the order in which they are
+accepted. A column command sees the state left by every older ``ACT`` and
+``PRE`` to its bank, and a ``PRE`` takes effect only after every older column
+command to its bank has been served. Commands to different modeled banks may
+take effect out of order.
+
+A ``RD`` returns the data of the latest older ``WR`` to the same modeled
+address (rank, bank, row, beat), from whichever ``ACT`` of that row it was
+written under, or, if there is none, the contents of board memory at the
+mapped address. This holds across evictions, reactivations and configuration
+changes.
+
+Responses
+---------
+
+Every accepted request gets exactly one response, and responses leave in the
+order in which their requests were accepted. ``rsp_data`` carries the beat of
+an ``OK`` read, the register value of an ``OK`` ``CFGR`` (upper bits zero), and
+zero for every other response.
+
+Timing at the ports
+-------------------
+
+The figures hold with ``rsp_ready``, ``mem_cmd_ready`` and ``mem_wdata_ready``
+high, for every frame bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - from
+     - to
+   * - read hit
+     - 8, at most 10
+     - ``RD`` accepted
+     - its response presented
+   * - activate to prefetch
+     - 4, at most 6
+     - ``ACT`` accepted that misses
+     - its prefetch command presented
+   * - fill to readable
+     - at most 4
+     - fill beat accepted
+     - a ``RD`` waiting for it leaves its check (its response follows
+       6 cycles later)
+
+A read hit is a ``RD`` that is accepted at least ``WINDOW`` cycles after its
+bank's ``ACT``, whose beat has been accepted from board memory at least 4
+cycles earlier, and that is not behind a held column command or a
+configuration write.
+
+Column commands are served in acceptance order. A column command accepted
+fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its response
+is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``. A column
+command whose beat has not yet been accepted from board memory is held until
+it has. A held command holds every column command behind it, and each held
+command adds one to ``HOLDS``. Activates and precharges to other modeled
+banks pass held column commands.
+
+Throughput is one column access and one fill beat per cycle, when they are
+to different frame banks and the east and south ports are ready. The request
+port accepts one request per cycle, so ``ACT`` and ``PRE`` take request slots
+from column commands.
+
+Frames and eviction
+-------------------
+
+The slice holds ``4 * FRAME_BANKS`` row frames. Each open modeled bank holds
+one frame, so at most ``4 * FRAME_BANKS`` modeled banks can be open at once,
+and an ``ACT`` beyond that is answered with ``NO_FRAME``. A closed row stays in
+its frame until the frame is reclaimed, and an ``ACT`` of it then reopens it
+with no prefetch. The frame reclaimed by a miss is the least recently used
+closed frame, clean ones first. While fewer than two clean closed frames
+remain and a drain is waiting for bank cycles that column accesses take,
+``req_ready`` is low on alternate cycles.
+
+South port
+----------
+
+Prefetch and writeback commands share ``mem_cmd``. A prefetch asks for the 64
+beats of one row, which come back on ``mem_fill`` in beat order. Fills come
+back in the order of the prefetch commands. A writeback command is followed
+by the row's 64 beats on ``mem_wdata`` in beat order, presented after the
+command has been accepted. Writebacks' beats follow in the order of their
+commands.
+
+Board memory completes the operations on one row in command order, so a
+prefetch of a row that follows its writeback command returns the written
+data. It returns the first beat of a prefetch about 24 cycles after the
+command, and one beat a cycle after that while ``mem_fill_ready`` is high. It
+may lower ``mem_cmd_ready``, ``mem_fill_valid`` and ``mem_wdata_ready`` at any
+time.
+
+A prefetch of a row whose writeback is still waiting in the slice is sent
+only after that writeback command. Prefetches may pass queued writebacks of
+other rows.
+
+Reset
+-----
+
+``rst_n`` is sampled at each rising edge of ``clk`` and passes through two
+register stages before it reaches the logic. Let ``R`` be the first edge at
+which it is sampled low.
+
+- Transfers on any port can still take place at edges up to ``R + 1``. From
+  edge ``R + 2`` until reset ends, ``req_ready``, ``rsp_valid``,
+  ``mem_cmd_valid``, ``mem_fill_ready`` and ``mem_wdata_valid`` are low.
+- Every request, fill beat and command transferred before ``R + 2`` is
+  abandoned. No response, prefetch, writeback or writeback beat follows from
+  it.
+- The chip's reset plan resets the board-memory channel together with the
+  slice, so it drops the prefetches and writebacks in flight. Board memory
+  keeps its contents, but a row whose writeback beats had not all been
+  transferred is undefined there.
+- Dirty frames are lost. After reset, the modeled contents are those of
+  board memory, the directory is empty, every modeled bank is closed and the
+  registers hold their reset values.
+
+Let ``E`` be the first edge at which ``rst_n`` is sampled high after a reset.
+The slice accepts requests and fill beats from edge ``E + 2`` on.
+
+Test mode
+---------
+
+In ``shift`` the tester drives ``clk`` at 100 MHz with ``scan_en`` high, and
+the scan chains shift from ``scan_in`` to ``scan_out``. ``scan_en`` must be low
+in ``func``. The chains invert, so a bit shifted in appears inverted at
+``scan_out`` when the chain has an odd number of flops.
