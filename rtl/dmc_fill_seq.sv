@@ -1,0 +1,176 @@
+// South fill port: skid buffer, outstanding prefetches and beat routing.
+module dmc_fill_seq
+  import dmc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 64
+) (
+  input  logic               clk,
+  input  logic               rst_pin,
+  input  logic               scan_en,
+
+  input  logic               mem_fill_valid,
+  output logic               mem_fill_ready,
+  input  logic [DATA_W-1:0]  mem_fill_data,
+
+  // prefetch command accepted by board memory
+  input  logic               pf_sent,
+  input  logic [FRAME_W-1:0] pf_sent_frame,
+  input  logic               pf_sent_discard,
+  output logic               queue_space,
+
+  input  logic               claim_valid,
+  input  logic [FRAME_W-1:0] claim_frame,
+
+  // head beat to the frame banks
+  output logic               fill_valid,
+  output logic [FRAME_W-1:0] fill_frame,
+  output logic [BEAT_W-1:0]  fill_beat,
+  output logic               fill_discard,
+  output logic [DATA_W-1:0]  fill_data,
+  input  logic               fill_take,
+
+  output logic               busy
+);
+
+  localparam int QPTR_W = $clog2(QUEUE_DEPTH);
+
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_pin;
+  end
+
+  // OUTSTANDING PREFETCHES
+  logic [FRAME_W-1:0] queue_frame [QUEUE_DEPTH];
+  logic               queue_discard [QUEUE_DEPTH];
+  logic [QPTR_W-1:0]  queue_head;
+  logic [QPTR_W-1:0]  queue_tail;
+  logic [QPTR_W:0]    queue_count;
+  logic [BEAT_W-1:0]  beat_count;
+  logic               accept;
+  logic               queue_pop;
+
+  assign accept = mem_fill_valid & mem_fill_ready;
+  assign queue_pop = accept & (beat_count == 6'd63) & (queue_count != '0);
+  assign queue_space = queue_count < (QPTR_W+1)'(QUEUE_DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      beat_count <= '0;
+    end else begin
+      if (pf_sent) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (QPTR_W+1)'(pf_sent) - (QPTR_W+1)'(queue_pop);
+      if (accept) begin
+        beat_count <= beat_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (pf_sent & (queue_tail == QPTR_W'(i))) begin
+        queue_frame[i] <= pf_sent_frame;
+        queue_discard[i] <= pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
+      end else if (claim_valid & (queue_frame[i] == claim_frame)) begin
+        queue_discard[i] <= 1'b1;
+      end
+    end
+  end
+
+  // SKID BUFFER
+  logic               skid_valid [2];
+  logic [FRAME_W-1:0] skid_frame [2];
+  logic [BEAT_W-1:0]  skid_beat [2];
+  logic               skid_discard [2];
+  logic [DATA_W-1:0]  skid_data [2];
+  logic               skid_head;
+  logic               skid_tail;
+  logic               ready_q;
+  logic [1:0]         skid_count;
+  logic [1:0]         skid_count_next;
+  logic               head_pop;
+  logic               new_discard;
+  logic [FRAME_W-1:0] new_frame;
+
+  assign new_frame = queue_frame[queue_head];
+  assign new_discard = (queue_count == '0) | queue_discard[queue_head] | (claim_valid & (claim_frame == new_frame));
+
+  assign fill_valid = skid_valid[skid_head];
+  assign fill_frame = skid_frame[skid_head];
+  assign fill_beat = skid_beat[skid_head];
+  assign fill_discard = skid_discard[skid_head];
+  assign fill_data = skid_data[skid_head];
+
+  // Discarded beats leave the head without visiting a bank.
+  assign head_pop = fill_valid & (fill_take | fill_discard);
+  assign skid_count_next = skid_count + 2'(accept) - 2'(head_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
+      skid_count <= '0;
+      ready_q <= 1'b1;
+      skid_valid[0] <= 1'b0;
+      skid_valid[1] <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      ready_q <= skid_count_next < 2'd2;
+      if (accept) begin
+        skid_tail <= ~skid_tail;
+      end
+      if (head_pop) begin
+        skid_head <= ~skid_head;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (accept & (skid_tail == 1'(i))) begin
+          skid_valid[i] <= 1'b1;
+        end else if (head_pop & (skid_head == 1'(i))) begin
+          skid_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (accept & (skid_tail == 1'(i))) begin
+        skid_frame[i] <= new_frame;
+        skid_beat[i] <= beat_count;
+        skid_discard[i] <= new_discard;
+      end else if (claim_valid & (skid_frame[i] == claim_frame)) begin
+        skid_discard[i] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid_data
+    logic              data_clk;
+    logic [DATA_W-1:0] word;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (accept & (skid_tail == 1'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      word <= mem_fill_data;
+    end
+
+    assign skid_data[i] = word;
+  end
+
+  assign mem_fill_ready = ready_q & ~rst;
+  assign busy = (queue_count != '0) | (skid_count != '0);
+
+endmodule

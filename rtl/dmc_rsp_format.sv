@@ -1,0 +1,140 @@
+// Response slots in acceptance order and the east output register.
+module dmc_rsp_format
+  import dmc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_pin,
+  input  logic              scan_en,
+
+  output logic              rsp_valid,
+  input  logic              rsp_ready,
+  output logic [TAG_W-1:0]  rsp_tag,
+  output logic [2:0]        rsp_status,
+  output logic [DATA_W-1:0] rsp_data,
+
+  // slot taken at dispatch
+  input  logic              alloc,
+  input  logic [SLOT_W-1:0] alloc_slot,
+  input  logic [TAG_W-1:0]  alloc_tag,
+
+  // command pipeline result
+  input  logic              k_done,
+  input  logic [SLOT_W-1:0] k_slot,
+  input  logic [2:0]        k_status,
+  input  logic [15:0]       k_data,
+
+  // column pipeline result from the readout merge register
+  input  logic              col_done,
+  input  logic [SLOT_W-1:0] col_slot,
+  input  logic [2:0]        col_status,
+  input  logic [DATA_W-1:0] col_data,
+
+  output logic              pop
+);
+
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_pin;
+  end
+
+  // RESPONSE SLOTS
+  logic [SLOTS-1:0]  slot_filled;
+  logic [SLOTS-1:0]  slot_is_col;
+  logic [TAG_W-1:0]  slot_tag [SLOTS];
+  logic [2:0]        slot_status [SLOTS];
+  logic [15:0]       slot_small [SLOTS];
+  logic [DATA_W-1:0] slot_data [SLOTS];
+  logic [SLOT_W-1:0] head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_filled <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (k_done & (k_slot == SLOT_W'(i))) begin
+          slot_filled[i] <= 1'b1;
+        end else if (col_done & (col_slot == SLOT_W'(i))) begin
+          slot_filled[i] <= 1'b1;
+        end else if (pop & (head == SLOT_W'(i))) begin
+          slot_filled[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (alloc & (alloc_slot == SLOT_W'(i))) begin
+        slot_tag[i] <= alloc_tag;
+      end
+      if (k_done & (k_slot == SLOT_W'(i))) begin
+        slot_is_col[i] <= 1'b0;
+        slot_status[i] <= k_status;
+        slot_small[i] <= k_data;
+      end else if (col_done & (col_slot == SLOT_W'(i))) begin
+        slot_is_col[i] <= 1'b1;
+        slot_status[i] <= col_status;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic              data_clk;
+    logic [DATA_W-1:0] word;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (col_done & (col_slot == SLOT_W'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      word <= col_data;
+    end
+
+    assign slot_data[i] = word;
+  end
+
+  // EAST OUTPUT REGISTER
+  logic out_clk;
+  logic out_valid;
+
+  assign pop = slot_filled[head] & (~out_valid | rsp_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        head <= (head == SLOT_W'(SLOTS - 1)) ? '0 : head + 1'b1;
+        out_valid <= 1'b1;
+      end else if (rsp_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      rsp_tag <= slot_tag[head];
+      rsp_status <= slot_status[head];
+    end
+  end
+
+  dmc_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    rsp_data <= slot_is_col[head] ? slot_data[head] : {{(DATA_W-16){1'b0}}, slot_small[head]};
+  end
+
+  assign rsp_valid = out_valid & ~rst;
+
+endmodule

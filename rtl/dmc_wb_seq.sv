@@ -1,0 +1,347 @@
+// Drains, writeback buffers and the south command port.
+module dmc_wb_seq
+  import dmc_pkg::*;
+#(
+  parameter int PF_DEPTH = 4
+) (
+  input  logic                clk,
+  input  logic                rst_pin,
+  input  logic                scan_en,
+
+  output logic                mem_cmd_valid,
+  input  logic                mem_cmd_ready,
+  output logic                mem_cmd_write,
+  output logic [BADDR_W-1:0]  mem_cmd_addr,
+  output logic [STRIDE_W-1:0] mem_cmd_stride,
+
+  output logic                mem_wdata_valid,
+  input  logic                mem_wdata_ready,
+  output logic [DATA_W-1:0]   mem_wdata_data,
+
+  input  logic [4:0]          cfg_row_bits,
+  input  logic                cfg_mapping,
+
+  // prefetch requests from the allocator
+  input  logic                pf_push,
+  input  logic [FRAME_W-1:0]  pf_frame,
+  input  logic [KEY_W-1:0]    pf_key,
+  output logic                pf_space,
+
+  input  logic                claim_valid,
+  input  logic [FRAME_W-1:0]  claim_frame,
+
+  output logic                pf_sent,
+  output logic [FRAME_W-1:0]  pf_sent_frame,
+  output logic                pf_sent_discard,
+  input  logic                queue_space,
+
+  // drains
+  input  logic                drain_start,
+  input  logic [FRAME_W-1:0]  drain_frame,
+  input  logic [KEY_W-1:0]    drain_key,
+  output logic                drain_ready,
+  output logic                drain_go,
+  output logic [FRAME_W-1:0]  drain_go_frame,
+
+  input  logic                drain_valid,
+  input  logic [BEAT_W-1:0]   drain_beat,
+  input  logic [DATA_W-1:0]   drain_data,
+
+  output logic                busy
+);
+
+  localparam int PF_PTR_W = $clog2(PF_DEPTH);
+
+  localparam logic [2:0] BUF_FREE     = 3'd0;
+  localparam logic [2:0] BUF_FILLING  = 3'd1;
+  localparam logic [2:0] BUF_COMPLETE = 3'd2;
+  localparam logic [2:0] BUF_QUEUED   = 3'd3;
+  localparam logic [2:0] BUF_SENT     = 3'd4;
+
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_pin;
+  end
+
+  // PREFETCH QUEUE
+  logic [FRAME_W-1:0]  pf_q_frame [PF_DEPTH];
+  logic [KEY_W-1:0]    pf_q_key [PF_DEPTH];
+  logic                pf_q_discard [PF_DEPTH];
+  logic [PF_PTR_W-1:0] pf_head;
+  logic [PF_PTR_W-1:0] pf_tail;
+  logic [PF_PTR_W:0]   pf_count;
+  logic                pf_pop;
+  logic                pf_head_valid;
+  logic [FRAME_W-1:0]  pf_head_frame;
+  logic [KEY_W-1:0]    pf_head_key;
+  logic                pf_head_discard;
+
+  assign pf_space = pf_count < (PF_PTR_W+1)'(PF_DEPTH);
+  assign pf_head_valid = pf_count != '0;
+  assign pf_head_frame = pf_q_frame[pf_head];
+  assign pf_head_key = pf_q_key[pf_head];
+  assign pf_head_discard = pf_q_discard[pf_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_head <= '0;
+      pf_tail <= '0;
+      pf_count <= '0;
+    end else begin
+      if (pf_push) begin
+        pf_tail <= pf_tail + 1'b1;
+      end
+      if (pf_pop) begin
+        pf_head <= pf_head + 1'b1;
+      end
+      pf_count <= pf_count + (PF_PTR_W+1)'(pf_push) - (PF_PTR_W+1)'(pf_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PF_DEPTH; i++) begin
+      if (pf_push & (pf_tail == PF_PTR_W'(i))) begin
+        pf_q_frame[i] <= pf_frame;
+        pf_q_key[i] <= pf_key;
+        pf_q_discard[i] <= 1'b0;
+      end else if (claim_valid & (pf_q_frame[i] == claim_frame)) begin
+        pf_q_discard[i] <= 1'b1;
+      end
+    end
+  end
+
+  // WRITEBACK BUFFER STATE
+  logic [2:0]       buf_state [2];
+  logic [KEY_W-1:0] buf_key [2];
+  logic [6:0]       buf_beats [2];
+  logic             alloc_ptr;                // next buffer to drain into
+  logic             fill_buf;                 // buffer being drained into
+  logic             cmd_ptr;                  // next buffer to send a command for
+
+  assign drain_ready = (buf_state[0] != BUF_FILLING) & (buf_state[1] != BUF_FILLING) & (buf_state[alloc_ptr] == BUF_FREE);
+
+  // A prefetch of a row still waiting in a writeback buffer follows its command.
+  logic same_row_block;
+
+  always_comb begin
+    same_row_block = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (((buf_state[b] == BUF_FILLING) | (buf_state[b] == BUF_COMPLETE)) & (buf_key[b] == pf_head_key)) begin
+        same_row_block = 1'b1;
+      end
+    end
+  end
+
+  // SOUTH COMMAND REGISTER
+  logic               cmd_valid;
+  logic               cmd_write;
+  logic [BADDR_W-1:0] cmd_addr;
+  logic [FRAME_W-1:0] cmd_frame;
+  logic               cmd_discard;
+  logic               cmd_buf;
+  logic               cmd_free;
+  logic               cmd_done;
+  logic               load_pf;
+  logic               load_wb;
+  logic [STRIDE_W-1:0] stride;
+
+  assign stride = cfg_mapping ? 5'd1 : 5'd16;
+  assign cmd_done = cmd_valid & mem_cmd_ready;
+  assign cmd_free = ~cmd_valid | mem_cmd_ready;
+  assign pf_pop = pf_head_valid & (pf_head_discard | (cmd_free & ~same_row_block & queue_space));
+  assign load_pf = pf_head_valid & ~pf_head_discard & cmd_free & ~same_row_block & queue_space;
+  assign load_wb = ~load_pf & cmd_free & (buf_state[cmd_ptr] == BUF_COMPLETE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid <= 1'b0;
+    end else if (load_pf | load_wb) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_done) begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pf) begin
+      cmd_write <= 1'b0;
+      cmd_addr <= row_address(pf_head_key, cfg_row_bits, cfg_mapping);
+      cmd_frame <= pf_head_frame;
+      cmd_discard <= claim_valid & (claim_frame == pf_head_frame);
+    end else if (load_wb) begin
+      cmd_write <= 1'b1;
+      cmd_addr <= row_address(buf_key[cmd_ptr], cfg_row_bits, cfg_mapping);
+      cmd_buf <= cmd_ptr;
+    end else if (claim_valid & (claim_frame == cmd_frame)) begin
+      cmd_discard <= 1'b1;
+    end
+  end
+
+  assign mem_cmd_valid = cmd_valid & ~rst;
+  assign mem_cmd_write = cmd_write;
+  assign mem_cmd_addr = cmd_addr;
+  assign mem_cmd_stride = stride;
+
+  assign pf_sent = cmd_done & ~cmd_write;
+  assign pf_sent_frame = cmd_frame;
+  assign pf_sent_discard = cmd_discard;
+
+  // BEAT SENDER
+  logic       read_buf;                     // buffer being read
+  logic [5:0] read_ptr;
+  logic       read_issue;
+  logic       read_inflight;
+  logic       send_buf;                     // buffer whose beats are leaving
+  logic [5:0] send_ptr;
+  logic [1:0] out_count;
+  logic [DATA_W-1:0] out_head;
+  logic [DATA_W-1:0] out_next;
+  logic       out_pop;
+  logic [2:0] out_items;
+
+  assign out_pop = (out_count != 2'd0) & mem_wdata_ready;
+  assign out_items = 3'(out_count) + 3'(read_inflight) - 3'(out_pop);
+  assign read_issue = (buf_state[read_buf] == BUF_SENT) & (out_items < 3'd2);
+
+  // BUFFER MEMORIES
+  logic [DATA_W-1:0] buf_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buf
+    logic       ram_write;
+    logic       ram_read;
+    logic [5:0] ram_addr;
+
+    assign ram_write = drain_valid & (fill_buf == 1'(b)) & (buf_state[b] == BUF_FILLING);
+    assign ram_read = read_issue & (read_buf == 1'(b));
+    assign ram_addr = ram_write ? drain_beat : read_ptr;
+
+    dmc_wb_sram u_sram (
+      .clk   (clk),
+      .ce    (ram_write | ram_read),
+      .we    (ram_write),
+      .addr  (ram_addr),
+      .wdata (drain_data),
+      .rdata (buf_rdata[b])
+    );
+  end
+
+  logic read_from;
+  logic [DATA_W-1:0] read_data;
+
+  assign read_data = buf_rdata[read_from];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_buf <= 1'b0;
+      read_ptr <= '0;
+      read_inflight <= 1'b0;
+      send_buf <= 1'b0;
+      send_ptr <= '0;
+      out_count <= '0;
+    end else begin
+      read_inflight <= read_issue;
+      if (read_issue) begin
+        read_ptr <= read_ptr + 1'b1;
+        if (read_ptr == 6'd63) begin
+          read_buf <= ~read_buf;
+        end
+      end
+      if (out_pop) begin
+        send_ptr <= send_ptr + 1'b1;
+        if (send_ptr == 6'd63) begin
+          send_buf <= ~send_buf;
+        end
+      end
+      out_count <= out_count + 2'(read_inflight) - 2'(out_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_from <= read_buf;
+  end
+
+  // output pair, head drives the port
+  logic head_load;
+  logic next_load;
+  logic head_clk;
+  logic next_clk;
+
+  assign head_load = (read_inflight & ((out_count == 2'd0) | ((out_count == 2'd1) & out_pop))) | ((out_count == 2'd2) & out_pop);
+  assign next_load = read_inflight & (((out_count == 2'd1) & ~out_pop) | ((out_count == 2'd2) & out_pop));
+
+  dmc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  dmc_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_head <= (out_count == 2'd2) ? out_next : read_data;
+  end
+
+  always_ff @(posedge next_clk) begin
+    out_next <= read_data;
+  end
+
+  assign mem_wdata_valid = (out_count != 2'd0) & ~rst;
+  assign mem_wdata_data = out_head;
+
+  // BUFFER LIFE CYCLE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_state[0] <= BUF_FREE;
+      buf_state[1] <= BUF_FREE;
+      alloc_ptr <= 1'b0;
+      fill_buf <= 1'b0;
+      cmd_ptr <= 1'b0;
+      drain_go <= 1'b0;
+    end else begin
+      drain_go <= drain_start;
+      if (drain_start) begin
+        alloc_ptr <= ~alloc_ptr;
+        fill_buf <= alloc_ptr;
+      end
+      if (load_wb) begin
+        cmd_ptr <= ~cmd_ptr;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (drain_start & (alloc_ptr == 1'(b))) begin
+          buf_state[b] <= BUF_FILLING;
+          buf_beats[b] <= '0;
+        end else if ((buf_state[b] == BUF_FILLING) & drain_valid & (fill_buf == 1'(b))) begin
+          buf_beats[b] <= buf_beats[b] + 1'b1;
+          if (buf_beats[b] == 7'd63) begin
+            buf_state[b] <= BUF_COMPLETE;
+          end
+        end else if (load_wb & (cmd_ptr == 1'(b))) begin
+          buf_state[b] <= BUF_QUEUED;
+        end else if (cmd_done & cmd_write & (cmd_buf == 1'(b))) begin
+          buf_state[b] <= BUF_SENT;
+        end else if (out_pop & (send_buf == 1'(b)) & (send_ptr == 6'd63)) begin
+          buf_state[b] <= BUF_FREE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      buf_key[alloc_ptr] <= drain_key;
+      drain_go_frame <= drain_frame;
+    end
+  end
+
+  assign busy = pf_head_valid | cmd_valid
+              | (buf_state[0] == BUF_FILLING) | (buf_state[0] == BUF_COMPLETE) | (buf_state[0] == BUF_QUEUED)
+              | (buf_state[1] == BUF_FILLING) | (buf_state[1] == BUF_COMPLETE) | (buf_state[1] == BUF_QUEUED);
+
+endmodule
