@@ -1,0 +1,34 @@
+include = "signoff/ostuni_dmc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/ostuni_dmc/base/1_synth.v"
+odb = "build/flow/pnr/6_final.odb"
+gds = "build/flow/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ostuni_dmc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ostuni_dmc.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and their chains stitched after placement"

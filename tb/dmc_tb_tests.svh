@@ -1,0 +1,1196 @@
+  // RANDOM TRAFFIC
+  // Legal and illegal commands with backpressure on every port. Rows come from
+  // a small set per bank so that hits, reopens and evictions all occur.
+  // Mostly banks whose window has passed, so that the stream is not held
+  // behind every new activate.
+  function automatic int random_open_bank();
+    int banks [$];
+    int ready [$];
+    for (int bank = 0; bank < 32; bank++)
+      if (shadow.bank_open[bank]) begin
+        banks.push_back(bank);
+        if (now() > shadow.bank_act_edge[bank] + shadow.bank_window[bank]) ready.push_back(bank);
+      end
+    if (ready.size() != 0 && random.percent(90)) return ready[random.below(ready.size())];
+    if (banks.size() == 0) return -1;
+    return banks[random.below(banks.size())];
+  endfunction
+
+  function automatic int random_closed_bank();
+    int banks [$];
+    int limit = shadow.geometry[0] ? 32 : 16;
+    for (int bank = 0; bank < limit; bank++)
+      if (!shadow.bank_open[bank]) banks.push_back(bank);
+    if (banks.size() == 0) return -1;
+    return banks[random.below(banks.size())];
+  endfunction
+
+  function automatic bit [63:0] with_noise(bit [63:0] command);
+    if (random.percent(30)) command[43:41] = 3'(random.next());
+    if (random.percent(30)) command[17:6] = 12'(random.next());
+    return command;
+  endfunction
+
+  function automatic int random_row();
+    int rows = shadow.row_count();
+    case (random.below(8))
+      0:       return rows - 1;
+      1:       return 1000 + random.below(4);
+      default: return random.below(3);
+    endcase
+  endfunction
+
+  function automatic void random_column(int bank, longint not_before);
+    bit [63:0] command = make_command(random.percent(50) ? OP_WR : OP_RD, bank, 0, 6'(random.below(64)));
+    if (random.percent(30)) command[35:18] = 18'(random.below(shadow.row_count()));
+    void'(push(with_noise(command), not_before));
+  endfunction
+
+  int random_config_changes = 0;
+
+  function automatic void random_request();
+    int choice = random.below(1000);
+    longint when = now() + (random.percent(25) ? random.below(6) : 0);
+    int bank;
+    if (choice < 520) begin
+      bank = random_open_bank();
+      if (bank >= 0) random_column(bank, when);
+      else begin
+        bank = random_closed_bank();
+        void'(push(with_noise(make_command(OP_ACT, bank, 18'(random_row()), 0)), when));
+      end
+    end else if (choice < 660) begin
+      bank = random_closed_bank();
+      if (bank < 0) bank = random.below(32);
+      void'(push(with_noise(make_command(OP_ACT, bank, 18'(random_row()), 0)), when));
+    end else if (choice < 780) begin
+      bank = random.percent(85) ? random_open_bank() : random.below(32);
+      if (bank < 0) bank = random.below(32);
+      void'(push(with_noise(make_command(OP_PRE, bank, 0, 0)), when));
+    end else if (choice < 850) begin
+      case (random.below(6))
+        0: begin
+          bank = random_open_bank();
+          if (bank < 0) bank = 0;
+          void'(push(make_command(OP_ACT, bank, 18'(random_row()), 0), when));
+        end
+        1: begin
+          bank = random_closed_bank();
+          if (bank < 0) bank = 0;
+          void'(push(make_command(random.percent(50) ? OP_RD : OP_WR, bank, 0, 6'(random.below(64))), when));
+        end
+        2: begin
+          bit [3:0] opcodes [10] = '{0, 5, 6, 7, 10, 11, 12, 13, 14, 15};
+          void'(push(make_command(opcodes[random.below(10)], random.below(32), 18'(random.below(4)),
+                                  6'(random.below(64))), when));
+        end
+        3: begin
+          if (shadow.row_count() < (1 << 18))
+            void'(push(make_command(OP_ACT, random.below(16), 18'(shadow.row_count() + random.below(3)), 0), when));
+        end
+        4: begin
+          if (!shadow.geometry[0])
+            void'(push(make_command(random.percent(50) ? OP_ACT : OP_RD, 16 + random.below(16), 0, 0), when));
+        end
+        default:
+          void'(push(make_config(OP_CFGR, 4'(5 + random.below(11)), 0), when));
+      endcase
+    end else if (choice < 900) begin
+      void'(push(make_config(OP_CFGR, 4'(random.below(5)), 0), when));
+    end else if (choice < 920) begin
+      int value = random.percent(80) ? 112 + random.below(60) : (random.percent(50) ? random.below(112) : 1024);
+      void'(push(make_config(OP_CFGW, REG_WINDOW, 16'(value)), when));
+    end else if (choice < 925 && random_config_changes < 3) begin
+      bit [15:0] value;
+      random_config_changes++;
+      if (random.percent(80))
+        for (int b = 0; b < 32; b++)
+          if (shadow.bank_open[b]) void'(push(make_command(OP_PRE, b, 0, 0), 0));
+      if (random.percent(50)) value = random.percent(85) ? 16'(!shadow.mapping) : 16'h0002;
+      else value = {3'b000, 5'(12 + random.below(7)), 7'b0, 1'(random.below(2))};
+      void'(push(make_config(OP_CFGW, random.percent(50) ? REG_MAPPING : REG_GEOMETRY, value), 0));
+    end else begin
+      bank = random_open_bank();
+      if (bank >= 0) random_column(bank, when);
+    end
+  endfunction
+
+  task automatic test_random();
+    longint stop;
+    edge_limit = 40000;
+    start_run();
+    rsp_ready_chance         = 75;
+    board.cmd_ready_chance   = 70;
+    board.wdata_ready_chance = 65;
+    board.fill_gap_chance    = 15;
+    board.withdraw_fill      = 1;
+    void'(cfgw(REG_WINDOW, 112));
+    stop = now() + 9000;
+    while (now() < stop) begin
+      if (req_queue.size() < 2) random_request();
+      step();
+    end
+    wait_responses();
+    flush_and_compare();
+  endtask
+
+  // LATENCY
+  // Every frame gets a row, so every frame bank is measured.
+  task automatic test_latency();
+    int acts [32];
+    int rows [32];
+    int reads [$];
+    int read_banks [$];
+    int read_beats [$];
+    int hits [$];
+    int read_hit_max = 0;
+    int act_prefetch_max = 0;
+    int fill_readable_max = -100;
+    int fill_readable_count = 0;
+    int count;
+    edge_limit = 12000;
+    start_run();
+    count = frames;
+    board.fill_gap_chance = 10;
+
+    for (int bank = 0; bank < count; bank++) begin
+      rows[bank] = 100 + 37 * bank;
+      acts[bank] = act(bank, rows[bank]);
+    end
+    wait_accepted(acts[count - 1]);
+
+    // reads that wait for their beat while the fills queue
+    for (int bank = 0; bank < count; bank++) begin
+      int beat = (bank * 7 + 3) % 60;
+      reads.push_back(rd(bank, beat, log_accept[acts[bank]] + WINDOW_RESET));
+      read_banks.push_back(bank);
+      read_beats.push_back(beat);
+      reads.push_back(rd(bank, 63, log_accept[acts[bank]] + WINDOW_RESET));
+      read_banks.push_back(bank);
+      read_beats.push_back(63);
+    end
+    wait_responses();
+    wait_fills();
+
+    for (int i = 0; i < reads.size(); i++) begin
+      int bank = read_banks[i];
+      longint fill = model.fill_edge_of(bank, 18'(rows[bank]), 6'(read_beats[i]));
+      longint previous = (i == 0) ? -1 : log_present[reads[i - 1]];
+      if (fill < 0) begin
+        tb_error($sformatf("no fill seen for bank %0d beat %0d", bank, read_beats[i]));
+        continue;
+      end
+      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + WINDOW_RESET + 2 && previous <= fill + 4) begin
+        int cycles = int'(log_present[reads[i]] - fill - 6);
+        fill_readable_count++;
+        if (cycles > fill_readable_max) fill_readable_max = cycles;
+        if (cycles > 4)
+          tb_error($sformatf("bank %0d beat %0d: fill at edge %0d, response at %0d, fill to readable %0d cycles",
+                             bank, read_beats[i], fill, log_present[reads[i]], cycles));
+      end
+    end
+
+    for (int bank = 0; bank < count; bank++) begin
+      int cycles = prefetch_cycles_of(acts[bank]);
+      if (cycles < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", bank));
+      else if (cycles > act_prefetch_max) act_prefetch_max = cycles;
+    end
+
+    // read hits, bank by bank and then interleaved
+    board.fill_gap_chance = 0;
+    for (int bank = 0; bank < count; bank++)
+      for (int k = 0; k < 4; k++) hits.push_back(rd(bank, k * 21));
+    for (int k = 0; k < 4; k++)
+      for (int bank = 0; bank < count; bank++) hits.push_back(rd(bank, 5 + k * 19));
+    for (int bank = 0; bank < count; bank++) begin
+      void'(wr(bank, 9));
+      hits.push_back(rd(bank, 9));
+    end
+    wait_responses();
+    foreach (hits[i]) begin
+      int cycles = int'(latency_of(hits[i]));
+      if (cycles > read_hit_max) read_hit_max = cycles;
+    end
+    if (read_hit_max > 10) tb_error($sformatf("read hit took %0d cycles", read_hit_max));
+    if (act_prefetch_max > 6) tb_error($sformatf("activate to prefetch took %0d cycles", act_prefetch_max));
+    if (fill_readable_count == 0) tb_error("no read waited for its fill beat, so fill to readable was not measured");
+
+    $display("latency: %0d read hits, %0d misses, %0d reads waiting for a beat", hits.size(), count,
+             fill_readable_count);
+    $display("FIGURE read_hit_cycles %0d", read_hit_max);
+    $display("FIGURE act_prefetch_cycles %0d", act_prefetch_max);
+    $display("FIGURE fill_readable_cycles %0d", fill_readable_max);
+    flush_and_compare();
+  endtask
+
+  // ACTIVATES ONE CYCLE APART
+  task automatic test_act_pairs();
+    int count;
+    int last;
+    int chain [5];
+    edge_limit = 16000;
+    start_run();
+    count = frames;
+
+    // miss after miss across ranks
+    for (int i = 0; i < 8; i++) begin
+      void'(act(i, 10 + i));
+      last = act(16 + i, 20 + i);
+    end
+    wait_accepted(last);
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 2; j++) begin
+        int bank = (j == 0) ? i : 16 + i;
+        void'(rd(bank, 0, log_accept[last] + WINDOW_RESET));
+        void'(rd(bank, 63));
+        void'(wr(bank, 1));
+        void'(rd(bank, 1));
+      end
+    wait_responses();
+
+    // column commands right behind an activate or a precharge
+    for (int i = 0; i < 8; i++) begin
+      int bank = (i % 2) ? 16 + i : i;
+      void'(pre(bank));
+      void'(act(bank, 200 + i));
+      void'(rd(bank, 7));
+      void'(wr(bank, 8));
+      void'(rd(bank, 8));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int bank = (i % 2) ? 16 + i : i;
+      void'(pre(bank));
+      void'(act(bank, 200 + i));
+      void'(rd(bank, 8));
+      void'(wr(bank, 40));
+    end
+    void'(pre(5));
+    void'(rd(5, 0));
+    void'(wr(5, 0));
+    void'(act(5, 300));
+    void'(act(5, 301));
+    void'(wr(5, 2));
+    void'(rd(5, 2));
+    void'(pre(21));
+    void'(act(21, 301));
+    void'(pre(21));
+    void'(act(21, 302));
+    void'(rd(21, 3));
+    wait_responses();
+
+    // hit after miss on the victim: bank 0's row holds the least recently
+    // used frame, a new row on the last bank claims it, and each following
+    // activate reopens the row whose frame the one before it has just taken.
+    // The rows are left clean, so every miss finds a clean victim.
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 400 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    for (int bank = 0; bank < count; bank++) void'(pre(bank));
+    wait_quiet();
+    chain[0] = act(count - 1, 900);
+    for (int i = 1; i < 5; i++) chain[i] = act(i - 1, 400 + i - 1);
+    wait_accepted(chain[4]);
+    void'(rd(count - 1, 3, log_accept[chain[4]] + WINDOW_RESET));
+    for (int i = 0; i < 4; i++) begin
+      void'(rd(i, 3));
+      void'(rd(i, 60));
+    end
+    void'(rd(count - 1, 60));
+    wait_responses();
+    for (int i = 0; i < 5; i++) begin
+      int cycles = prefetch_cycles_of(chain[i]);
+      $display("act_pairs: chained ACT %0d, prefetch after %0d cycles", i, cycles);
+      if (cycles < 0 || cycles > 6) tb_error($sformatf("chained ACT %0d: activate to prefetch %0d cycles", i, cycles));
+    end
+
+    // precharge and activate pairs across ranks, hit after hit
+    for (int i = 0; i < 4; i++) begin
+      void'(pre(4 + i));
+      void'(act(4 + i, 404 + i));
+      void'(pre(20 + i));
+      void'(act(20 + i, 420 + i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(rd(4 + i, 3));
+      void'(rd(20 + i, 3));
+    end
+    wait_responses();
+    flush_and_compare();
+  endtask
+
+  // COLUMN ACCESSES TO A FILLING FRAME
+  task automatic test_fill_conflict();
+    int count;
+    int target;
+    int last;
+    int holds;
+    edge_limit = 16000;
+    start_run();
+    count = frames;
+    target = count - 1;
+
+    for (int bank = 0; bank < count - 1; bank++) last = act(bank, 50 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+
+    for (int round = 0; round < 6; round++) begin
+      int activate;
+      stall_window_t gap;
+      activate = act(target, 600 + round);
+      gap.first = now() + 2;
+      gap.last  = now() + 140 + 10 * round;
+      board.fill_gaps.push_back(gap);
+      wait_accepted(activate);
+      wait_until(log_accept[activate] + WINDOW_RESET - 2);
+      board.fill_gap_chance = 20;
+      board.withdraw_fill   = 1;
+      for (int k = 0; k < 200; k++) begin
+        if (req_queue.size() < 2) begin
+          if (random.percent(45)) begin
+            int beat = model.fill_beats_of(target) + random.below(3);
+            if (beat > 63) beat = random.below(64);
+            void'(push(make_command(random.percent(50) ? OP_WR : OP_RD, target, 0, 6'(beat))));
+          end else
+            void'(rd(random.below(count - 1), random.below(64)));
+        end
+        step();
+      end
+      board.fill_gap_chance = 0;
+      wait_responses();
+      board.fill_gaps.delete();
+      void'(pre(target));
+      wait_quiet();
+    end
+
+    holds = cfgr(REG_HOLDS);
+    wait_responses();
+    $display("fill_conflict: HOLDS %0d after six rows filled under column traffic", log_data[holds][15:0]);
+    flush_and_compare();
+  endtask
+
+  // SOUTH PORT ORDER
+  task automatic test_south_order();
+    int last;
+    int worst;
+    int acts [$];
+    int first;
+    int second;
+    int count;
+    int reactivate;
+    stall_window_t stall;
+    edge_limit = 24000;
+    start_run();
+    count = frames;
+
+    // writebacks ahead of prefetches, all ports ready
+    for (int bank = 0; bank < 8; bank++) last = act(bank, 30 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 8; k++) void'(wr(bank, k * 8 + 1));
+    for (int bank = 0; bank < 8; bank++) void'(pre(bank));
+    wait_responses();
+    step(10);
+    for (int bank = 8; bank < 16; bank++) begin
+      acts.push_back(act(bank, 70 + bank));
+      step(9);
+    end
+    wait_quiet();
+    worst = 0;
+    foreach (acts[i]) begin
+      int cycles = prefetch_cycles_of(acts[i]);
+      if (cycles < 0) tb_error("miss behind writebacks has no prefetch");
+      if (cycles > worst) worst = cycles;
+    end
+    $display("south_order: activate to prefetch with writebacks in flight, worst %0d cycles", worst);
+    if (worst > 6) tb_error($sformatf("activate to prefetch took %0d cycles behind writebacks", worst));
+
+    // the same with writeback beats stalled, so writebacks queue
+    acts.delete();
+    for (int bank = 0; bank < 8; bank++) last = act(bank, 130 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 4; k++) void'(wr(bank, k * 16 + 2));
+    for (int bank = 0; bank < 8; bank++) void'(pre(bank));
+    wait_responses();
+    stall.first = now() + 1;
+    stall.last  = now() + 400;
+    board.wdata_stalls.push_back(stall);
+    step(150);
+    for (int bank = 16; bank < 22; bank++) begin
+      acts.push_back(act(bank, 90 + bank));
+      step(9);
+    end
+    wait_quiet();
+    board.wdata_stalls.delete();
+    worst = 0;
+    foreach (acts[i])
+      if (prefetch_cycles_of(acts[i]) > worst) worst = prefetch_cycles_of(acts[i]);
+    $display("south_order: activate to prefetch with writeback beats stalled, worst %0d cycles", worst);
+
+    // two misses back to back; the second fill queues behind the first
+    first  = act(22, 500);
+    second = act(23, 501);
+    wait_accepted(second);
+    void'(rd(23, 63, log_accept[second] + WINDOW_RESET));
+    void'(rd(23, 0));
+    void'(rd(22, 63));
+    void'(wr(23, 62));
+    void'(rd(23, 62));
+    wait_responses();
+    $display("south_order: misses back to back, prefetches after %0d and %0d cycles",
+             prefetch_cycles_of(first), prefetch_cycles_of(second));
+    if (prefetch_cycles_of(first) > 6 || prefetch_cycles_of(second) > 6 ||
+        prefetch_cycles_of(first) < 0 || prefetch_cycles_of(second) < 0)
+      tb_error("back-to-back misses: activate to prefetch out of bounds");
+
+    // reactivation of a row whose writeback is buffered
+    last = act(24, 700);
+    wait_accepted(last);
+    for (int k = 0; k < 4; k++) void'(wr(24, k, log_accept[last] + WINDOW_RESET));
+    wait_responses();
+    stall.first = now() + 1;
+    stall.last  = now() + 300;
+    board.cmd_stalls.push_back(stall);
+    void'(pre(24));
+    step(120);
+    void'(act(24, 700));
+    for (int k = 0; k < 4; k++) void'(rd(24, k));
+    void'(wr(24, 1));
+    void'(rd(24, 1));
+    // and of a row whose drain has not started yet
+    last = act(25, 701);
+    wait_accepted(last);
+    for (int k = 0; k < 4; k++) void'(wr(25, 10 + k, log_accept[last] + WINDOW_RESET));
+    void'(pre(25));
+    void'(act(25, 701));
+    for (int k = 0; k < 4; k++) void'(rd(25, 10 + k));
+    wait_quiet();
+    board.cmd_stalls.delete();
+
+    // a dirty row whose frame is claimed while its writeback waits for a
+    // buffer, then reactivated: its prefetch must follow its writeback
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 1000 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    for (int k = 0; k < 4; k++) begin
+      void'(wr(1, k));
+      void'(wr(2, k));
+      void'(wr(3, 10 + k));
+    end
+    wait_responses();
+    stall.first = now() + 1;
+    stall.last  = now() + 500;
+    board.cmd_stalls.push_back(stall);
+    void'(pre(1));
+    void'(pre(2));
+    step(200);
+    void'(pre(3));
+    step(4);
+    void'(act(1, 1101));
+    void'(act(2, 1102));
+    void'(act(3, 1103));
+    void'(pre(4));
+    void'(pre(3));
+    reactivate = act(3, 1003);
+    wait_accepted(reactivate);
+    for (int k = 0; k < 4; k++) void'(rd(3, 10 + k, log_accept[reactivate] + WINDOW_RESET));
+    void'(rd(3, 20));
+    void'(rd(1, 0));
+    void'(rd(2, 0));
+    wait_quiet();
+    board.cmd_stalls.delete();
+    flush_and_compare();
+  endtask
+
+  // DRAIN PRESSURE
+  task automatic stream_reads(int count, int first_bank, int bank_count, output int rate);
+    offer_cycles  = 0;
+    offer_columns = 0;
+    offer_on      = 1;
+    for (int i = 0; i < count; i++) void'(rd(first_bank + random.below(bank_count), random.below(64)));
+    wait_responses();
+    offer_on = 0;
+    rate = (offer_cycles == 0) ? 0 : int'((offer_columns * 1000) / offer_cycles);
+  endtask
+
+  task automatic test_drain_pressure();
+    int read_banks;
+    int churn [$];
+    int churn_open [$];
+    int churn_acts [$];
+    longint churn_act_edge [int];
+    int next_row = 5000;
+    int last;
+    int worst = 0;
+    int rate;
+    int open_banks;
+    longint stop;
+    edge_limit = 24000;
+    start_run();
+
+    // a full-rate read stream while dirty rows are closed and replaced
+    read_banks = frames - 6;
+    for (int bank = 0; bank < read_banks; bank++) last = act(bank, 3000 + bank);
+    for (int bank = read_banks; bank < read_banks + 6 && bank < 32; bank++) churn.push_back(bank);
+    for (int i = 0; i < 4; i++) begin
+      churn_acts.push_back(act(churn[i], next_row++));
+      churn_open.push_back(churn[i]);
+    end
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    foreach (churn_acts[i]) churn_act_edge[churn_open[i]] = log_accept[churn_acts[i]];
+
+    stop = now() + 1600;
+    while (now() < stop) begin
+      if (req_queue.size() < 2) begin
+        int oldest = churn_open[0];
+        if (random.percent(6) && churn_act_edge.exists(oldest) && now() > churn_act_edge[oldest] + WINDOW_RESET + 4) begin
+          int spare = -1;
+          foreach (churn[i]) begin
+            bit used = 0;
+            foreach (churn_open[j]) if (churn_open[j] == churn[i]) used = 1;
+            if (!used) spare = churn[i];
+          end
+          void'(wr(oldest, random.below(64)));
+          void'(wr(oldest, random.below(64)));
+          void'(pre(oldest));
+          void'(churn_open.pop_front());
+          churn_act_edge.delete(oldest);
+          churn_acts.push_back(act(spare, next_row++));
+          churn_open.push_back(spare);
+        end else
+          void'(rd(random.below(read_banks), random.below(64)));
+      end
+      step();
+      foreach (churn_open[i])
+        if (!churn_act_edge.exists(churn_open[i]) && log_accept.exists(churn_acts[churn_acts.size() - 1]) &&
+            i == churn_open.size() - 1)
+          churn_act_edge[churn_open[i]] = log_accept[churn_acts[churn_acts.size() - 1]];
+    end
+    wait_quiet();
+    foreach (churn_acts[i]) begin
+      int cycles = prefetch_cycles_of(churn_acts[i]);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("drain_pressure: %0d misses on dirty victims under a full-rate read stream, activate to prefetch worst %0d cycles",
+             churn_acts.size(), worst);
+    if (worst > 320) tb_error($sformatf("activate to prefetch under drain pressure reached %0d cycles", worst));
+
+    // one column per cycle with every frame open, and with one clean frame closed
+    close_all_banks();
+    wait_quiet();
+    open_banks = (frames < 32) ? frames : 32;
+    for (int bank = 0; bank < open_banks; bank++) last = act(bank, 3100 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_south_idle();
+    stream_reads(800, 0, open_banks, rate);
+    $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks, rate);
+    if (rate < 990) tb_error($sformatf("read stream with %0d banks open ran at %0d per kcycle", open_banks, rate));
+
+    void'(pre(open_banks - 1));
+    wait_quiet();
+    stream_reads(800, 0, open_banks - 1, rate);
+    $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks - 1, rate);
+    if (rate < 990) tb_error($sformatf("read stream with %0d banks open ran at %0d per kcycle", open_banks - 1, rate));
+
+    // the same with a dirty closed frame waiting to drain
+    for (int k = 0; k < 8; k++) void'(wr(0, k));
+    void'(pre(0));
+    stream_reads(800, 1, open_banks - 2, rate);
+    $display("drain_pressure: %0d banks open and one dirty frame draining, read stream at %0d columns per kcycle",
+             open_banks - 2, rate);
+    wait_quiet();
+    flush_and_compare();
+  endtask
+
+  // FULL BANKS
+  task automatic test_full_banks();
+    int count;
+    int acts [32];
+    int last;
+    int reopen;
+    int claim;
+    int passing;
+    int holds;
+    edge_limit = 24000;
+    start_run();
+    count = frames;
+
+    // a frame reclaimed while its first fill is still queued
+    for (int bank = 0; bank < count; bank++) acts[bank] = act(bank, 20 + bank);
+    wait_accepted(acts[count - 1]);
+    void'(pre(count - 1, log_accept[acts[count - 1]] + WINDOW_RESET + 10));
+    claim = act(count - 1, 777);
+    wait_accepted(claim);
+    void'(rd(count - 1, 0, log_accept[claim] + WINDOW_RESET));
+    void'(rd(count - 1, 1));
+    void'(wr(count - 1, 2));
+    void'(rd(count - 1, 2));
+    void'(rd(count - 1, 63));
+    void'(rd(0, 5));
+    void'(rd(count - 2, 5));
+    wait_responses();
+    wait_fills();
+    holds = cfgr(REG_HOLDS);
+    wait_responses();
+    $display("full_banks: reclaimed frame read after its own fill, HOLDS %0d", log_data[holds][15:0]);
+
+    // every frame open: reopen a written row, then replace it so that the
+    // only closed frame is dirty
+    for (int k = 0; k < 6; k++) void'(wr(5, k * 10));
+    void'(pre(5));
+    reopen = act(5, 25);
+    for (int k = 0; k < 6; k++) void'(rd(5, k * 10));
+    void'(wr(5, 1));
+    wait_responses();
+    if (prefetch_cycles_of(reopen) >= 0) $display("full_banks: reopened row was fetched again");
+    void'(pre(5));
+    claim = act(5, 888);
+    wait_accepted(claim);
+    void'(rd(5, 0, log_accept[claim] + WINDOW_RESET));
+    void'(rd(5, 10));
+    wait_responses();
+    $display("full_banks: dirty-only victim, activate to prefetch %0d cycles", prefetch_cycles_of(claim));
+    void'(pre(5));
+    last = act(5, 25);
+    wait_accepted(last);
+    for (int k = 0; k < 6; k++) void'(rd(5, k * 10, log_accept[last] + WINDOW_RESET));
+    void'(rd(5, 1));
+    wait_responses();
+
+    // a precharge behind a held write, with an activate to another bank passing it
+    void'(pre(9));
+    void'(pre(10));
+    wait_quiet();
+    void'(act(9, 909));
+    void'(wr(9, 7));
+    void'(pre(9));
+    passing = act(10, 910);
+    claim = act(9, 919);
+    wait_accepted(claim);
+    void'(rd(9, 7, log_accept[claim] + WINDOW_RESET));
+    void'(rd(10, 7));
+    wait_responses();
+    $display("full_banks: activate passing a held write, prefetch after %0d cycles", prefetch_cycles_of(passing));
+    if (prefetch_cycles_of(passing) < 0 || prefetch_cycles_of(passing) > 6)
+      tb_error($sformatf("activate behind a held write: prefetch after %0d cycles", prefetch_cycles_of(passing)));
+    void'(pre(11));
+    void'(pre(9));
+    last = act(9, 909);
+    wait_accepted(last);
+    void'(rd(9, 7, log_accept[last] + WINDOW_RESET));
+    wait_responses();
+
+    // more modeled banks than frames
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 60 + bank);
+    if (count < 32) begin
+      int refused = act(count, 99);
+      void'(rd(count, 0));
+      void'(pre(count));
+      wait_responses();
+      if (status_of(refused) != int'(ST_NO_FRAME)) tb_error("ACT beyond the frame count was not refused with NO_FRAME");
+    end else begin
+      void'(act(0, 99));
+      wait_responses();
+      $display("full_banks: with %0d frames every modeled bank can be open, so NO_FRAME cannot occur", count);
+    end
+    flush_and_compare();
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    int bad_windows [5] = '{0, 111, 1024, 16'h8070, 16'h0470};
+    int bad_geometries [6] = '{16'h0b00, 16'h1301, 16'h1f01, 16'h1003, 16'h9001, 16'h0000};
+    bit [3:0] bad_opcodes [10] = '{0, 5, 6, 7, 10, 11, 12, 13, 14, 15};
+    int submit;
+    int last;
+    int held;
+    int early;
+    int late;
+    edge_limit = 30000;
+    start_run();
+
+    for (int register = 0; register < 5; register++) void'(cfgr(register));
+
+    // changes refused while a bank is open
+    last = act(3, 10);
+    void'(cfgw(REG_MAPPING, 1));
+    void'(cfgw(REG_GEOMETRY, GEOMETRY_RESET));
+    void'(cfgw(REG_GEOMETRY, 16'h1301));
+    void'(cfgr(REG_MAPPING));
+    void'(cfgr(REG_GEOMETRY));
+    wait_accepted(last);
+    void'(wr(3, 4, log_accept[last] + WINDOW_RESET));
+    void'(rd(3, 4));
+    wait_responses();
+
+    // dirty closed frames: writebacks at the old addresses, reads at the new
+    for (int bank = 0; bank < 8; bank++) last = act(bank == 3 ? 19 : bank, 10 + bank);
+    wait_accepted(last);
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 4; k++) void'(wr(bank == 3 ? 19 : bank, k * 9, log_accept[last] + WINDOW_RESET));
+    wait_responses();
+    close_all_banks();
+    board.cmd_ready_chance = 60;
+    submit = cfgw(REG_MAPPING, 1);
+    void'(cfgr(REG_MAPPING));
+    for (int bank = 0; bank < 8; bank++) last = act(bank == 3 ? 19 : bank, 10 + bank);
+    wait_accepted(last);
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 4; k++) begin
+        void'(rd(bank == 3 ? 19 : bank, k * 9, log_accept[last] + WINDOW_RESET));
+        void'(wr(bank == 3 ? 19 : bank, k * 9 + 1));
+      end
+    wait_responses();
+    expect_ok(submit, "MAPPING write with dirty closed frames");
+    board.cmd_ready_chance = 100;
+    close_all_banks();
+    void'(cfgw(REG_MAPPING, 0));
+    for (int bank = 0; bank < 8; bank++) last = act(bank == 3 ? 19 : bank, 10 + bank);
+    wait_accepted(last);
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 4; k++) void'(rd(bank == 3 ? 19 : bank, k * 9 + 1, log_accept[last] + WINDOW_RESET));
+    wait_responses();
+    close_all_banks();
+
+    // window changes apply to later activates
+    void'(cfgw(REG_WINDOW, 200));
+    last = act(7, 70);
+    wait_accepted(last);
+    held = rd(7, 0, log_accept[last] + 120);
+    void'(cfgr(REG_HOLDS));
+    wait_responses();
+    if (log_present[held] < log_accept[last] + 208) tb_error("read inside a 200-cycle window was not held");
+    early = act(8, 80);
+    void'(cfgw(REG_WINDOW, 400));
+    wait_accepted(early);
+    late = rd(8, 0, log_accept[early] + 130);
+    wait_responses();
+    if (log_present[late] >= log_accept[early] + 400) tb_error("WINDOW write applied to an older activate");
+    void'(cfgw(REG_WINDOW, 1023));
+    last = act(9, 90);
+    held = rd(9, 1);
+    void'(cfgr(REG_HOLDS));
+    void'(cfgw(REG_WINDOW, 112));
+    void'(cfgr(REG_WINDOW));
+    wait_responses();
+    close_all_banks();
+
+    // values and registers that are refused
+    foreach (bad_windows[i]) void'(cfgw(REG_WINDOW, bad_windows[i]));
+    foreach (bad_geometries[i]) void'(cfgw(REG_GEOMETRY, bad_geometries[i]));
+    void'(cfgw(REG_MAPPING, 2));
+    void'(cfgw(REG_MAPPING, 16'h8000));
+    void'(cfgw(REG_HOLDS, 0));
+    void'(cfgw(REG_FRAMES, frames));
+    for (int register = 5; register < 16; register++) begin
+      void'(cfgw(register, 0));
+      void'(cfgr(register));
+    end
+    foreach (bad_opcodes[i]) void'(push(make_command(bad_opcodes[i], 1, 1, 1)));
+    for (int register = 0; register < 5; register++) void'(cfgr(register));
+    wait_responses();
+
+    // one rank of 4096 rows
+    submit = cfgw(REG_GEOMETRY, 16'h0c00);
+    last = act(2, 4095);
+    void'(act(18, 5));
+    void'(rd(18, 0));
+    void'(pre(18));
+    void'(act(4, 4096));
+    void'(act(4, 17));
+    wait_accepted(last);
+    for (int k = 0; k < 4; k++) begin
+      void'(wr(2, k * 20, log_accept[last] + WINDOW_RESET));
+      void'(rd(2, k * 20 + 1));
+      void'(rd(4, k));
+    end
+    wait_responses();
+    expect_ok(submit, "GEOMETRY write of one rank");
+
+    // two ranks of 2^18 rows, both orders, top of the board address space
+    close_all_banks();
+    void'(cfgw(REG_GEOMETRY, 16'h1201));
+    for (int order = 0; order < 2; order++) begin
+      void'(cfgw(REG_MAPPING, order));
+      last = act(31, 262143);
+      void'(act(16, 262142));
+      void'(act(15, 131071));
+      wait_accepted(last);
+      void'(rd(31, 63, log_accept[last] + WINDOW_RESET));
+      void'(wr(31, 62));
+      void'(rd(31, 62));
+      void'(rd(16, 0));
+      void'(wr(15, 33));
+      void'(rd(15, 33));
+      wait_responses();
+      close_all_banks();
+    end
+
+    // back to the reset geometry with reserved bits set in the commands
+    void'(cfgw(REG_GEOMETRY, GEOMETRY_RESET));
+    last = act(6, 66);
+    begin
+      bit [63:0] command = make_command(OP_ACT, 22, 18'd67, 6'd45);
+      command[43:41] = 3'b101;
+      command[17:6]  = 12'hfff;
+      void'(push(command));
+      wait_accepted(last);
+      command = make_command(OP_RD, 22, 18'd3, 6'd7);
+      command[43:41] = 3'b111;
+      command[17:6]  = 12'ha5a;
+      command[63:60] = OP_RD;
+      void'(push(command, log_accept[last] + WINDOW_RESET + 2));
+      command[63:60] = OP_WR;
+      command[5:0]   = 6'd8;
+      void'(push(command));
+      void'(rd(22, 8));
+    end
+    wait_responses();
+    flush_and_compare();
+  endtask
+
+  // RESET IN MID-TRAFFIC
+  task automatic reset_traffic(int round);
+    int last;
+    for (int bank = 0; bank < 6; bank++) last = act(bank + 8 * (round % 2), 100 * round + bank);
+    for (int bank = 0; bank < 6; bank++)
+      for (int k = 0; k < 6; k++) begin
+        void'(wr(bank + 8 * (round % 2), k * 10 + round, 0));
+        void'(rd(bank + 8 * (round % 2), k * 10 + 5));
+      end
+    for (int bank = 0; bank < 3; bank++) void'(pre(bank + 8 * (round % 2)));
+    for (int bank = 0; bank < 4; bank++) void'(act(24 + bank, 100 * round + 50 + bank));
+  endtask
+
+  task automatic test_reset();
+    int post;
+    int length;
+    longint start;
+    longint exit_edge;
+    bit reached;
+    edge_limit = 24000;
+    start_run();
+
+    for (int round = 0; round < 4; round++) begin
+      set_ready_chances(80);
+      reset_traffic(round);
+      if (round == 3) begin
+        step(300);
+        close_all_banks();
+        void'(cfgw(REG_MAPPING, 1));
+      end
+
+      // pick an edge with transfers pending on as many ports as possible
+      start = now();
+      reached = 0;
+      while (!reached && now() < start + 3000) begin
+        step();
+        case (round)
+          0: reached = mem_wdata_valid && mem_fill_valid;
+          1: reached = mem_cmd_valid && !mem_cmd_write && rsp_valid;
+          2: reached = rsp_valid && mem_fill_valid;
+          default: reached = mem_wdata_valid;
+        endcase
+      end
+      if (!reached) $display("reset: round %0d found no edge with every port busy", round);
+      set_ready_chances(100);
+      while (req_queue.size() < 2) void'(cfgr(REG_GEOMETRY));
+
+      length = 3 + round;
+      reset_drive = 1;
+      step(2);
+      board.junk_fill = 1;
+      if (req_queue.size() == 0 && !presenting_valid) void'(cfgr(REG_WINDOW));
+      post = presenting_valid ? presenting.submit : req_queue[0].submit;
+      step(length - 2);
+      reset_drive = 0;
+      board.junk_fill = 0;
+      exit_edge = now() + 1;
+      wait_accepted(post);
+      if (log_accept[post] != exit_edge + 2)
+        tb_error($sformatf("first request after reset taken at edge %0d, reset ended at edge %0d",
+                           log_accept[post], exit_edge));
+      $display("reset: round %0d, reset ended at edge %0d, first request taken at edge %0d", round, exit_edge,
+               log_accept[post]);
+
+      for (int register = 0; register < 5; register++) void'(cfgr(register));
+      wait_quiet();
+      void'(act(0, 100 * round));
+      void'(act(13, 100 * round + 5));
+      post = act(1, 100 * round + 1);
+      wait_accepted(post);
+      for (int k = 0; k < 6; k++) begin
+        void'(rd(0, k * 10 + round, log_accept[post] + WINDOW_RESET));
+        void'(rd(1, k * 10 + round));
+        void'(wr(13, k));
+      end
+      wait_responses();
+      close_all_banks();
+      wait_quiet();
+    end
+    flush_and_compare();
+  endtask
+
+  // DIRECTED CASES
+  function automatic string strip(string text);
+    int first = 0;
+    int last;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == "#") begin
+        text = (i == 0) ? "" : text.substr(0, i - 1);
+        break;
+      end
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t" || text[first] == "\n" || text[first] == "\r"))
+      first++;
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r"))
+      last--;
+    if (last < first) return "";
+    return text.substr(first, last);
+  endfunction
+
+  function automatic int parse_number(string word, output bit ok);
+    ok = word.len() > 0;
+    if (word.len() > 2 && word[0] == "0" && (word[1] == "x" || word[1] == "X")) begin
+      for (int i = 2; i < word.len(); i++)
+        if (!((word[i] >= "0" && word[i] <= "9") || (word[i] >= "a" && word[i] <= "f") ||
+              (word[i] >= "A" && word[i] <= "F"))) ok = 0;
+      return word.substr(2, word.len() - 1).atohex();
+    end
+    foreach (word[i]) if (word[i] < "0" || word[i] > "9") ok = 0;
+    return word.atoi();
+  endfunction
+
+  function automatic int parse_status(string word, output bit ok);
+    string names [6] = '{"OK", "BAD_COMMAND", "BANK_OPEN", "BANK_CLOSED", "NO_FRAME", "CONFIG_BUSY"};
+    foreach (names[i])
+      if (word == names[i]) begin
+        ok = 1;
+        return i;
+      end
+    return parse_number(word, ok);
+  endfunction
+
+  task automatic run_case(string name);
+    string path = name;
+    int file;
+    string line;
+    string words [$];
+    int line_number = 0;
+    int requests = 0;
+    longint origin;
+    longint last_window = 0;
+    stall_window_t window;
+
+    if (name.len() < 1) return;
+    begin
+      bit has_slash = 0;
+      foreach (name[i]) if (name[i] == "/") has_slash = 1;
+      if (!has_slash) path = {"tests/cases/", name};
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("case file %s cannot be opened", path));
+      return;
+    end
+    $display("case %s", name);
+
+    reset_drive = 1;
+    step(4);
+    reset_drive = 0;
+    origin = now() + 3;
+    case_expect.delete();
+
+    while ($fgets(line, file) != 0) begin
+      string text;
+      line_number++;
+      text = strip(line);
+      if (text == "") continue;
+      words.delete();
+      begin
+        string word = "";
+        for (int i = 0; i < text.len(); i++)
+          if (text[i] == " " || text[i] == "\t") begin
+            if (word != "") words.push_back(word);
+            word = "";
+          end else word = {word, string'(text[i])};
+        if (word != "") words.push_back(word);
+      end
+      begin
+        bit ok = 1;
+        bit good = 1;
+        int values [5];
+        for (int i = 1; i < words.size() && i < 6; i++) begin
+          if (words[0] == "at" && i == 2) continue;
+          if (words[0] == "expect_status" && i == 2) values[i - 1] = parse_status(words[i], ok);
+          else values[i - 1] = parse_number(words[i], ok);
+          good &= ok;
+        end
+        if (words[0] == "at" && words.size() >= 3) begin
+          longint when = origin + longint'(values[0]);
+          string opcode = words[2];
+          int expected = (opcode == "ACT" || opcode == "RD" || opcode == "WR") ? 6 :
+                         (opcode == "PRE" || opcode == "CFGW") ? 5 : (opcode == "CFGR") ? 4 : 0;
+          if (!good || expected == 0 || words.size() != expected) begin
+            tb_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+            continue;
+          end
+          case (opcode)
+            "ACT":  void'(push(make_command(OP_ACT, values[2] * 16 + values[3], 18'(values[4]), 0), when, requests));
+            "PRE":  void'(push(make_command(OP_PRE, values[2] * 16 + values[3], 0, 0), when, requests));
+            "RD":   void'(push(make_command(OP_RD, values[2] * 16 + values[3], 0, 6'(values[4])), when, requests));
+            "WR":   void'(push(make_command(OP_WR, values[2] * 16 + values[3], 0, 6'(values[4])), when, requests));
+            "CFGW": void'(push(make_config(OP_CFGW, 4'(values[2]), 16'(values[3])), when, requests));
+            "CFGR": void'(push(make_config(OP_CFGR, 4'(values[2]), 0), when, requests));
+            default: ;
+          endcase
+          requests++;
+        end else if (words.size() == 3 && good && words[0] == "expect_status") begin
+          case_expect[values[0]] = values[1];
+        end else if (words.size() == 3 && good) begin
+          window.first = origin + longint'(values[0]);
+          window.last  = window.first + longint'(values[1]) - 1;
+          if (window.last > last_window) last_window = window.last;
+          case (words[0])
+            "fill_gap":    board.fill_gaps.push_back(window);
+            "wdata_stall": board.wdata_stalls.push_back(window);
+            "cmd_stall":   board.cmd_stalls.push_back(window);
+            "rsp_stall":   rsp_stalls.push_back(window);
+            "reset":       reset_windows.push_back(window);
+            default:       tb_error($sformatf("%s line %0d: unknown item '%s'", path, line_number, words[0]));
+          endcase
+        end else
+          tb_error($sformatf("%s line %0d: cannot read '%s'", path, line_number, text));
+      end
+    end
+    $fclose(file);
+
+    wait_responses();
+    wait_until(last_window + 2);
+    wait_quiet();
+    foreach (case_expect[index])
+      if (index >= requests) tb_error($sformatf("%s: expect_status names request %0d of %0d", path, index, requests));
+    flush_and_compare();
+    board.fill_gaps.delete();
+    board.wdata_stalls.delete();
+    board.cmd_stalls.delete();
+    rsp_stalls.delete();
+    reset_windows.delete();
+    case_expect.delete();
+    $display("case %s: %0d requests, ended at edge %0d", name, requests, now());
+  endtask
+
+  task automatic test_cases();
+    int file;
+    string line;
+    string names [$];
+    edge_limit = 200000;
+    file = $fopen("tests/cases/index.txt", "r");
+    if (file == 0) begin
+      tb_error("tests/cases/index.txt cannot be opened");
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      string name = strip(line);
+      if (name != "") names.push_back(name);
+    end
+    $fclose(file);
+    if (names.size() == 0) tb_error("tests/cases/index.txt names no case");
+    start_run();
+    foreach (names[i]) run_case(names[i]);
+    $display("cases: %0d case files run", names.size());
+  endtask
+
+  // WORKLOAD
+  // Rows are opened in groups. While the columns go to one group, the next
+  // group fills and the one after it waits on the fill port, so that fills
+  // stream without a break. The group before is closed and drains.
+  int group_size = 1;
+
+  function automatic int group_bank(int group, int member);
+    return (group % 3) * group_size + member + 16 * ((group / 3) % 2);
+  endfunction
+
+  function automatic bit group_ready(int group, int acts [int]);
+    for (int member = 0; member < group_size; member++) begin
+      int submit = acts[group * group_size + member];
+      int bank = group_bank(group, member);
+      if (!log_present.exists(submit)) return 0;
+      if (now() < log_accept[submit] + WINDOW_RESET + 2) return 0;
+      if (model.bank_act_index[bank] != log_index[submit] || model.fill_beats_of(bank) < ROW_BEATS) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic test_workload();
+    int groups = 36;
+    int acts [int];
+    bit dirty [int];
+    longint phase_start;
+    edge_limit = 30000;
+    start_run();
+    group_size = (frames / 4) / 3;
+    if (group_size < 1) group_size = 1;
+
+    for (int group = 0; group < 2; group++)
+      for (int member = 0; member < group_size; member++)
+        acts[group * group_size + member] = act(group_bank(group, member), 2000 + group);
+    while (!group_ready(0, acts)) step();
+
+    measure_on = 1;
+    overall_on = 1;
+    for (int group = 0; group < groups; group++) begin
+      int columns = 0;
+      if (group >= 1)
+        for (int member = 0; member < group_size; member++) void'(pre(group_bank(group - 1, member)));
+      if (group + 2 < groups)
+        for (int member = 0; member < group_size; member++)
+          acts[(group + 2) * group_size + member] = act(group_bank(group + 2, member), 2000 + group + 2);
+      phase_start = now();
+      forever begin
+        if (columns >= 32 * group_size && (group + 1 >= groups || group_ready(group + 1, acts))) break;
+        if (now() > phase_start + 2000) begin
+          tb_error($sformatf("workload: group %0d never became ready", group + 1));
+          break;
+        end
+        if (req_queue.size() < 2) begin
+          int member = random.below(group_size);
+          int bank = group_bank(group, member);
+          bit write = !dirty.exists(bank * 1000 + group) || random.percent(50);
+          dirty[bank * 1000 + group] = 1;
+          void'(push(make_command(write ? OP_WR : OP_RD, bank, 0, 6'(random.below(64)))));
+          columns++;
+        end
+        step();
+      end
+    end
+    wait_responses();
+    measure_on = 0;
+    overall_on = 0;
+
+    $display("workload: %0d groups of %0d rows, %0d measured cycles, %0d cycles in all", groups, group_size,
+             window_cycles, overall_cycles);
+    if (window_cycles < 1000) tb_error("workload: fewer than 1000 measured cycles");
+    $display("FIGURE column_per_kcycle %0d", (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    $display("FIGURE fill_per_kcycle %0d", (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    $display("FIGURE column_per_kcycle_overall %0d", (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    $display("FIGURE fill_per_kcycle_overall %0d", (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    flush_and_compare();
+  endtask
