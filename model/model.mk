@@ -1,0 +1,12 @@
+# PROTOCOL MODELS
+.PHONY: model model-faults model-tools
+
+model-tools:
+	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	@command -v cc > /dev/null
+
+model: model-tools
+	bash model/run.sh check
+
+model-faults: model-tools
+	bash model/run.sh faults

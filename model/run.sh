@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# usage: model/run.sh check | faults
+set -u
+
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+OUT=$ROOT/build/model
+LIMIT=${MODEL_TIMEOUT:-300}
+mkdir -p "$OUT"
+
+# BUILD AND RUN ONE VARIANT
+# name, source, then sed edits applied to a copy under build/model
+verify() {
+    local name=$1 source=$2
+    shift 2
+    local copy=$OUT/$name.m
+    cp "$source" "$copy" || return 2
+    local edit
+    for edit in "$@"; do
+        sed -i "$edit" "$copy" || return 2
+    done
+    if cmp -s "$source" "$copy" && [ $# -gt 0 ]; then
+        echo "$name: edit did not apply" >&2
+        return 2
+    fi
+    rumur --threads 2 --deadlock-detection stuck --output "$OUT/$name.c" "$copy" \
+        > "$OUT/$name.rumur.log" 2>&1 || { cat "$OUT/$name.rumur.log"; return 2; }
+    cc -O2 -mcx16 -o "$OUT/$name" "$OUT/$name.c" -lpthread || return 2
+    local start=$SECONDS status
+    timeout "$LIMIT" "$OUT/$name" > "$OUT/$name.log" 2>&1
+    status=$?
+    local line
+    line=$(grep -E 'states, .* rules fired' "$OUT/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
+    if [ $status -eq 124 ]; then
+        echo "$name: timed out after ${LIMIT} s"
+        return 2
+    fi
+    if [ $status -eq 0 ] && grep -q 'No error found' "$OUT/$name.log"; then
+        echo "$name: pass, $line ($((SECONDS - start)) s)"
+        return 0
+    fi
+    if grep -q 'error trace for' "$OUT/$name.log"; then
+        echo "$name: error, $line ($((SECONDS - start)) s)"
+        grep -A2 'error trace for' "$OUT/$name.log" | sed -n 3p | sed 's/^[[:space:]]*/    /'
+        return 1
+    fi
+    echo "$name: verifier failed (exit $status)"
+    return 2
+}
+
+NO_LIVENESS='s/^liveness /-- liveness /'
+
+# MODELS
+check() {
+    local failed=0
+    verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
+    verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 3;/' || failed=1
+    verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
+    verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
+    return $failed
+}
+
+# PLANTED FAULTS
+# Each copy must fail. A fault that passes, or a copy that cannot be
+# checked, fails the target.
+expect_error() {
+    verify "$@"
+    local status=$?
+    if [ $status -eq 1 ]; then
+        return 0
+    fi
+    echo "$1: fault not found"
+    return 1
+}
+
+faults() {
+    local failed=0
+    expect_error fault_own_row "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/buffers\[i\].state != FREE & buffers\[i\].state != SENT & buffers\[i\].addr = a/false/' \
+        || failed=1
+    expect_error fault_waiting_drain "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/frames\[f\].drain = WAITING & frames\[f\].drain_addr = a/false/' || failed=1
+    expect_error fault_writeback_order "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/^\( *\)full\[full_count\] := fr.drain_buffer;/\1if full_count = 1 then full[1] := full[0]; full[0] := fr.drain_buffer; else full[full_count] := fr.drain_buffer; end;/' \
+        || failed=1
+    expect_error fault_activate_forward "$ROOT/model/column.m" "$NO_LIVENESS" \
+        's/if c.hit & !(!isundefined(last_claim) & c.hit_frame = last_claim) then/if c.hit then/' \
+        's/elsif !c.hit & c.victims\[victim\] & !(!isundefined(last_claim) & victim = last_claim) then/elsif !c.hit \& c.victims[victim] then/' \
+        || failed=1
+    expect_error fault_skid_bypass "$ROOT/model/column.m" "$NO_LIVENESS" \
+        's/elsif skid_full & skid.frame = frame & skid.beat = a.request.beat then/elsif false then/' \
+        || failed=1
+    expect_error fault_table_read "$ROOT/model/column.m" "$NO_LIVENESS" \
+        's/if check.request.op = NONE & !table_pending then/if check.request.op = NONE then/' \
+        || failed=1
+    expect_error fault_precharge_order "$ROOT/model/column.m" "$NO_LIVENESS" \
+        's/if !(check.request.op != NONE & check.request.bank = command.request.bank) then/if true then/' \
+        || failed=1
+    return $failed
+}
+
+case ${1:-check} in
+    check) check ;;
+    faults) faults ;;
+    *) echo "usage: $0 check|faults" >&2; exit 2 ;;
+esac
