@@ -219,7 +219,9 @@ Status codes
 
 A command answered with a status other than ``OK`` changes no state, other
 than the held-command count. ``PRE`` to a closed bank is ``OK`` and changes
-nothing.
+nothing. Where several codes apply, ``BAD_COMMAND`` wins over the others. The
+``row`` field is checked for ``ACT`` only, since ``RD`` and ``WR`` address the
+open row.
 
 Configuration registers
 -----------------------
@@ -305,8 +307,10 @@ take effect out of order.
 A ``RD`` returns the data of the latest older ``WR`` to the same modeled
 address (rank, bank, row, beat), from whichever ``ACT`` of that row it was
 written under, or, if there is none, the contents of board memory at the
-mapped address. This holds across evictions, reactivations and configuration
-changes.
+mapped address. This holds across evictions and reactivations. A change of
+``GEOMETRY`` or ``MAPPING`` writes every dirty row back at its old address,
+and from then on the modeled contents are those of board memory under the
+new setting.
 
 Responses
 ---------
@@ -343,6 +347,10 @@ high, for every frame bank.
      - a ``RD`` waiting for it leaves its check (its response follows
        6 cycles later)
 
+The activate-to-prefetch figure holds for a miss that finds a clean closed
+frame, or a dirty one while the drain engine and a writeback buffer are free.
+Otherwise the prefetch waits until the drain of its frame can start.
+
 A read hit is a ``RD`` that is accepted at least ``WINDOW`` cycles after its
 bank's ``ACT``, whose beat has been accepted from board memory at least 4
 cycles earlier, and that is not behind a held column command or a
@@ -354,7 +362,12 @@ is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``. A column
 command whose beat has not yet been accepted from board memory is held until
 it has. A held command holds every column command behind it, and each held
 command adds one to ``HOLDS``. Activates and precharges to other modeled
-banks pass held column commands.
+banks pass held column commands. A ``CFGR`` of ``HOLDS`` is answered after every
+older column command has passed its check.
+
+Because commands to different banks may take effect out of order, an ``ACT``
+can be answered with ``NO_FRAME`` while an older ``PRE`` that would free a
+frame is still waiting behind a held column command to its own bank.
 
 Throughput is one column access and one fill beat per cycle, when they are
 to different frame banks and the east and south ports are ready. The request
@@ -387,8 +400,8 @@ Board memory completes the operations on one row in command order, so a
 prefetch of a row that follows its writeback command returns the written
 data. It returns the first beat of a prefetch about 24 cycles after the
 command, and one beat a cycle after that while ``mem_fill_ready`` is high. It
-may lower ``mem_cmd_ready``, ``mem_fill_valid`` and ``mem_wdata_ready`` at any
-time.
+may lower ``mem_cmd_ready`` and ``mem_wdata_ready`` at any time, and may leave
+gaps between fill beats.
 
 A prefetch of a row whose writeback is still waiting in the slice is sent
 only after that writeback command. Prefetches may pass queued writebacks of

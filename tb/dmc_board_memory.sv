@@ -49,10 +49,10 @@ package dmc_board_pkg;
     bit         fill_is_junk;
 
     // COUNTERS
-    longint fill_beats;
-    longint writeback_beats;
-    longint prefetch_commands;
-    longint writeback_commands;
+    longint fill_beats = 0;
+    longint writeback_beats = 0;
+    longint prefetch_commands = 0;
+    longint writeback_commands = 0;
 
     function new(tb_random generator);
       random = generator;
@@ -157,7 +157,7 @@ package dmc_board_pkg;
         board_prefetch prefetch = new();
         prefetch.address    = address;
         prefetch.stride     = stride;
-        prefetch.first_edge = at_edge + BOARD_ROUND_TRIP;
+        prefetch.first_edge = at_edge + longint'(BOARD_ROUND_TRIP);
         prefetch.next_beat  = 0;
         for (int beat = 0; beat < ROW_BEATS; beat++) begin
           bit [28:0] beat_address = 29'(address + beat * stride);

@@ -23,8 +23,8 @@ package dmc_tb_pkg;
   localparam int REG_HOLDS    = 3;
   localparam int REG_FRAMES   = 4;
 
-  localparam bit [15:0] GEOMETRY_RESET = 16'h1001;
-  localparam bit [15:0] WINDOW_RESET   = 16'd112;
+  localparam int GEOMETRY_RESET = 'h1001;
+  localparam int WINDOW_RESET   = 112;
 
   localparam int BOARD_ROUND_TRIP = 24;
   localparam int ROW_BEATS        = 64;
@@ -96,10 +96,10 @@ package dmc_tb_pkg;
     return command;
   endfunction
 
-  function automatic bit [63:0] make_config(bit [3:0] opcode, bit [3:0] register, bit [15:0] value);
+  function automatic bit [63:0] make_config(bit [3:0] opcode, bit [3:0] register_index, bit [15:0] value);
     bit [63:0] command = '0;
     command[63:60] = opcode;
-    command[35:32] = register;
+    command[35:32] = register_index;
     command[15:0]  = value;
     return command;
   endfunction
@@ -168,8 +168,8 @@ package dmc_tb_pkg;
   // BOARD ADDRESS MAPPING
   function automatic bit [28:0] beat0_address(bit [15:0] geometry, bit mapping, int bank, bit [17:0] row);
     longint row_bits = longint'(geometry[12:8]);
-    longint rank     = longint'(bank >> 4);
-    longint modeled  = longint'(bank & 15);
+    longint rank     = longint'(bank) >> 4;
+    longint modeled  = longint'(bank) & 15;
     longint address;
     if (!mapping)
       address = (((rank << row_bits) + longint'(row)) * 64) * 16 + modeled;

@@ -1,17 +1,17 @@
   // RANDOM TRAFFIC
   // Legal and illegal commands with backpressure on every port. Rows come from
-  // a small set per bank so that hits, reopens and evictions all occur.
-  // Mostly banks whose window has passed, so that the stream is not held
-  // behind every new activate.
+  // a small set per bank so that hits, reopens and evictions all occur, and
+  // columns mostly go to banks whose window has passed, so that the stream is
+  // not held behind every new activate.
   function automatic int random_open_bank();
     int banks [$];
     int ready [$];
     for (int bank = 0; bank < 32; bank++)
       if (shadow.bank_open[bank]) begin
         banks.push_back(bank);
-        if (now() > shadow.bank_act_edge[bank] + shadow.bank_window[bank]) ready.push_back(bank);
+        if (now() > shadow.bank_act_edge[bank] + longint'(shadow.bank_window[bank])) ready.push_back(bank);
       end
-    if (ready.size() != 0 && random.percent(90)) return ready[random.below(ready.size())];
+    if (ready.size() != 0 && random.percent(98)) return ready[random.below(ready.size())];
     if (banks.size() == 0) return -1;
     return banks[random.below(banks.size())];
   endfunction
@@ -50,8 +50,9 @@
 
   function automatic void random_request();
     int choice = random.below(1000);
-    longint when = now() + (random.percent(25) ? random.below(6) : 0);
+    longint when = now();
     int bank;
+    if (random.percent(25)) when += longint'(random.below(6));
     if (choice < 520) begin
       bank = random_open_bank();
       if (bank >= 0) random_column(bank, when);
@@ -99,16 +100,17 @@
       void'(push(make_config(OP_CFGR, 4'(random.below(5)), 0), when));
     end else if (choice < 920) begin
       int value = random.percent(80) ? 112 + random.below(60) : (random.percent(50) ? random.below(112) : 1024);
-      void'(push(make_config(OP_CFGW, REG_WINDOW, 16'(value)), when));
-    end else if (choice < 925 && random_config_changes < 3) begin
+      void'(push(make_config(OP_CFGW, 4'(REG_WINDOW), 16'(value)), when));
+    end else if (choice < 928 && random_config_changes < 5) begin
       bit [15:0] value;
+      bit mapping_change = random_config_changes % 2 == 0;
       random_config_changes++;
       if (random.percent(80))
         for (int b = 0; b < 32; b++)
           if (shadow.bank_open[b]) void'(push(make_command(OP_PRE, b, 0, 0), 0));
-      if (random.percent(50)) value = random.percent(85) ? 16'(!shadow.mapping) : 16'h0002;
+      if (mapping_change) value = random.percent(85) ? 16'(!shadow.mapping) : 'h0002;
       else value = {3'b000, 5'(12 + random.below(7)), 7'b0, 1'(random.below(2))};
-      void'(push(make_config(OP_CFGW, random.percent(50) ? REG_MAPPING : REG_GEOMETRY, value), 0));
+      void'(push(make_config(OP_CFGW, mapping_change ? 4'(REG_MAPPING) : 4'(REG_GEOMETRY), value), 0));
     end else begin
       bank = random_open_bank();
       if (bank >= 0) random_column(bank, when);
@@ -125,7 +127,7 @@
     board.fill_gap_chance    = 15;
     board.withdraw_fill      = 1;
     void'(cfgw(REG_WINDOW, 112));
-    stop = now() + 9000;
+    stop = now() + 12000;
     while (now() < stop) begin
       if (req_queue.size() < 2) random_request();
       step();
@@ -159,13 +161,13 @@
     end
     wait_accepted(acts[count - 1]);
 
-    // reads that wait for their beat while the fills queue
+    // reads waiting for their beat
     for (int bank = 0; bank < count; bank++) begin
       int beat = (bank * 7 + 3) % 60;
-      reads.push_back(rd(bank, beat, log_accept[acts[bank]] + WINDOW_RESET));
+      reads.push_back(rd(bank, beat, log_accept[acts[bank]] + longint'(WINDOW_RESET)));
       read_banks.push_back(bank);
       read_beats.push_back(beat);
-      reads.push_back(rd(bank, 63, log_accept[acts[bank]] + WINDOW_RESET));
+      reads.push_back(rd(bank, 63, log_accept[acts[bank]] + longint'(WINDOW_RESET)));
       read_banks.push_back(bank);
       read_beats.push_back(63);
     end
@@ -180,7 +182,7 @@
         tb_error($sformatf("no fill seen for bank %0d beat %0d", bank, read_beats[i]));
         continue;
       end
-      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + WINDOW_RESET + 2 && previous <= fill + 4) begin
+      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 && previous <= fill + 4) begin
         int cycles = int'(log_present[reads[i]] - fill - 6);
         fill_readable_count++;
         if (cycles > fill_readable_max) fill_readable_max = cycles;
@@ -196,7 +198,7 @@
       else if (cycles > act_prefetch_max) act_prefetch_max = cycles;
     end
 
-    // read hits, bank by bank and then interleaved
+    // read hits
     board.fill_gap_chance = 0;
     for (int bank = 0; bank < count; bank++)
       for (int k = 0; k < 4; k++) hits.push_back(rd(bank, k * 21));
@@ -228,11 +230,13 @@
     int count;
     int last;
     int chain [5];
+    int reopened [$];
+    int evicted [$];
     edge_limit = 16000;
     start_run();
     count = frames;
 
-    // miss after miss across ranks
+    // misses across ranks
     for (int i = 0; i < 8; i++) begin
       void'(act(i, 10 + i));
       last = act(16 + i, 20 + i);
@@ -241,16 +245,16 @@
     for (int i = 0; i < 8; i++)
       for (int j = 0; j < 2; j++) begin
         int bank = (j == 0) ? i : 16 + i;
-        void'(rd(bank, 0, log_accept[last] + WINDOW_RESET));
+        void'(rd(bank, 0, log_accept[last] + longint'(WINDOW_RESET)));
         void'(rd(bank, 63));
         void'(wr(bank, 1));
         void'(rd(bank, 1));
       end
     wait_responses();
 
-    // column commands right behind an activate or a precharge
+    // columns right behind ACT or PRE
     for (int i = 0; i < 8; i++) begin
-      int bank = (i % 2) ? 16 + i : i;
+      int bank = (i % 2 == 1) ? 16 + i : i;
       void'(pre(bank));
       void'(act(bank, 200 + i));
       void'(rd(bank, 7));
@@ -258,7 +262,7 @@
       void'(rd(bank, 8));
     end
     for (int i = 0; i < 4; i++) begin
-      int bank = (i % 2) ? 16 + i : i;
+      int bank = (i % 2 == 1) ? 16 + i : i;
       void'(pre(bank));
       void'(act(bank, 200 + i));
       void'(rd(bank, 8));
@@ -278,22 +282,22 @@
     void'(rd(21, 3));
     wait_responses();
 
-    // hit after miss on the victim: bank 0's row holds the least recently
-    // used frame, a new row on the last bank claims it, and each following
-    // activate reopens the row whose frame the one before it has just taken.
-    // The rows are left clean, so every miss finds a clean victim.
+    // Bank 0's row holds the least recently used frame. A new row on the last
+    // bank claims it, and each following activate reopens the row whose frame
+    // the one before it has just taken. The rows are left clean, so every miss
+    // finds a clean victim.
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 400 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     for (int bank = 0; bank < count; bank++) void'(pre(bank));
     wait_quiet();
     chain[0] = act(count - 1, 900);
     for (int i = 1; i < 5; i++) chain[i] = act(i - 1, 400 + i - 1);
     wait_accepted(chain[4]);
-    void'(rd(count - 1, 3, log_accept[chain[4]] + WINDOW_RESET));
+    void'(rd(count - 1, 3, log_accept[chain[4]] + longint'(WINDOW_RESET)));
     for (int i = 0; i < 4; i++) begin
       void'(rd(i, 3));
       void'(rd(i, 60));
@@ -306,7 +310,7 @@
       if (cycles < 0 || cycles > 6) tb_error($sformatf("chained ACT %0d: activate to prefetch %0d cycles", i, cycles));
     end
 
-    // precharge and activate pairs across ranks, hit after hit
+    // PRE and ACT pairs across ranks
     for (int i = 0; i < 4; i++) begin
       void'(pre(4 + i));
       void'(act(4 + i, 404 + i));
@@ -318,6 +322,35 @@
       void'(rd(20 + i, 3));
     end
     wait_responses();
+
+    // Least recently used closed frame first. Every frame is closed and clean,
+    // closed in bank order, and four misses in turn must take the frames of
+    // banks 0 to 3, so that the other rows reopen with no prefetch.
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 1500 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int bank = 0; bank < count; bank++) void'(pre(bank));
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      last = act(count - 1, 1600 + i);
+      wait_responses();
+      wait_fills();
+      void'(pre(count - 1));
+      wait_quiet();
+    end
+    for (int bank = count - 2; bank >= 4; bank--) reopened.push_back(act(bank, 1500 + bank));
+    for (int bank = 0; bank < 4; bank++) evicted.push_back(act(bank, 1500 + bank));
+    wait_quiet();
+    foreach (reopened[i])
+      if (prefetch_cycles_of(reopened[i]) >= 0)
+        tb_error($sformatf("ACT of bank %0d refetched a row that is not the least recently used", count - 2 - i));
+    foreach (evicted[i])
+      if (prefetch_cycles_of(evicted[i]) < 0)
+        tb_error($sformatf("ACT of bank %0d found a row that should have been reclaimed", i));
+    $display("act_pairs: least recently used frames reclaimed, %0d rows reopened without a prefetch", reopened.size());
     flush_and_compare();
   endtask
 
@@ -335,7 +368,7 @@
     for (int bank = 0; bank < count - 1; bank++) last = act(bank, 50 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
 
     for (int round = 0; round < 6; round++) begin
       int activate;
@@ -345,7 +378,7 @@
       gap.last  = now() + 140 + 10 * round;
       board.fill_gaps.push_back(gap);
       wait_accepted(activate);
-      wait_until(log_accept[activate] + WINDOW_RESET - 2);
+      wait_until(log_accept[activate] + longint'(WINDOW_RESET) - 2);
       board.fill_gap_chance = 20;
       board.withdraw_fill   = 1;
       for (int k = 0; k < 200; k++) begin
@@ -386,11 +419,11 @@
     start_run();
     count = frames;
 
-    // writebacks ahead of prefetches, all ports ready
+    // writebacks ahead of prefetches
     for (int bank = 0; bank < 8; bank++) last = act(bank, 30 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     for (int bank = 0; bank < 8; bank++)
       for (int k = 0; k < 8; k++) void'(wr(bank, k * 8 + 1));
     for (int bank = 0; bank < 8; bank++) void'(pre(bank));
@@ -410,12 +443,12 @@
     $display("south_order: activate to prefetch with writebacks in flight, worst %0d cycles", worst);
     if (worst > 6) tb_error($sformatf("activate to prefetch took %0d cycles behind writebacks", worst));
 
-    // the same with writeback beats stalled, so writebacks queue
+    // same with writeback beats stalled
     acts.delete();
     for (int bank = 0; bank < 8; bank++) last = act(bank, 130 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     for (int bank = 0; bank < 8; bank++)
       for (int k = 0; k < 4; k++) void'(wr(bank, k * 16 + 2));
     for (int bank = 0; bank < 8; bank++) void'(pre(bank));
@@ -435,11 +468,11 @@
       if (prefetch_cycles_of(acts[i]) > worst) worst = prefetch_cycles_of(acts[i]);
     $display("south_order: activate to prefetch with writeback beats stalled, worst %0d cycles", worst);
 
-    // two misses back to back; the second fill queues behind the first
+    // two misses back to back
     first  = act(22, 500);
     second = act(23, 501);
     wait_accepted(second);
-    void'(rd(23, 63, log_accept[second] + WINDOW_RESET));
+    void'(rd(23, 63, log_accept[second] + longint'(WINDOW_RESET)));
     void'(rd(23, 0));
     void'(rd(22, 63));
     void'(wr(23, 62));
@@ -451,10 +484,10 @@
         prefetch_cycles_of(first) < 0 || prefetch_cycles_of(second) < 0)
       tb_error("back-to-back misses: activate to prefetch out of bounds");
 
-    // reactivation of a row whose writeback is buffered
+    // reopen with writeback buffered
     last = act(24, 700);
     wait_accepted(last);
-    for (int k = 0; k < 4; k++) void'(wr(24, k, log_accept[last] + WINDOW_RESET));
+    for (int k = 0; k < 4; k++) void'(wr(24, k, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
     stall.first = now() + 1;
     stall.last  = now() + 300;
@@ -465,24 +498,45 @@
     for (int k = 0; k < 4; k++) void'(rd(24, k));
     void'(wr(24, 1));
     void'(rd(24, 1));
-    // and of a row whose drain has not started yet
+    // reopen before the drain starts
     last = act(25, 701);
     wait_accepted(last);
-    for (int k = 0; k < 4; k++) void'(wr(25, 10 + k, log_accept[last] + WINDOW_RESET));
+    for (int k = 0; k < 4; k++) void'(wr(25, 10 + k, log_accept[last] + longint'(WINDOW_RESET)));
     void'(pre(25));
     void'(act(25, 701));
     for (int k = 0; k < 4; k++) void'(rd(25, 10 + k));
     wait_quiet();
     board.cmd_stalls.delete();
 
-    // a dirty row whose frame is claimed while its writeback waits for a
-    // buffer, then reactivated: its prefetch must follow its writeback
+    // A dirty row is the only closed frame and is claimed by a new row of its
+    // own bank, which starts its drain. It is reactivated during the drain, so
+    // its prefetch must follow its writeback.
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 1200 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int k = 0; k < 8; k++) void'(wr(5, k * 8 + 3));
+    void'(pre(5));
+    void'(act(5, 1305));
+    step(12);
+    void'(pre(7));
+    void'(pre(5));
+    reactivate = act(5, 1205);
+    wait_accepted(reactivate);
+    for (int k = 0; k < 8; k++) void'(rd(5, k * 8 + 3, log_accept[reactivate] + longint'(WINDOW_RESET)));
+    void'(rd(5, 4));
+    wait_quiet();
+
+    // A dirty row loses its frame while its writeback waits for a buffer and
+    // is then reactivated, so its prefetch must follow its writeback.
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 1000 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     for (int k = 0; k < 4; k++) begin
       void'(wr(1, k));
       void'(wr(2, k));
@@ -504,7 +558,7 @@
     void'(pre(3));
     reactivate = act(3, 1003);
     wait_accepted(reactivate);
-    for (int k = 0; k < 4; k++) void'(rd(3, 10 + k, log_accept[reactivate] + WINDOW_RESET));
+    for (int k = 0; k < 4; k++) void'(rd(3, 10 + k, log_accept[reactivate] + longint'(WINDOW_RESET)));
     void'(rd(3, 20));
     void'(rd(1, 0));
     void'(rd(2, 0));
@@ -539,7 +593,7 @@
     edge_limit = 24000;
     start_run();
 
-    // a full-rate read stream while dirty rows are closed and replaced
+    // read stream with dirty evictions
     read_banks = frames - 6;
     for (int bank = 0; bank < read_banks; bank++) last = act(bank, 3000 + bank);
     for (int bank = read_banks; bank < read_banks + 6 && bank < 32; bank++) churn.push_back(bank);
@@ -549,14 +603,14 @@
     end
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     foreach (churn_acts[i]) churn_act_edge[churn_open[i]] = log_accept[churn_acts[i]];
 
     stop = now() + 1600;
     while (now() < stop) begin
       if (req_queue.size() < 2) begin
         int oldest = churn_open[0];
-        if (random.percent(6) && churn_act_edge.exists(oldest) && now() > churn_act_edge[oldest] + WINDOW_RESET + 4) begin
+        if (random.percent(6) && churn_act_edge.exists(oldest) && now() > churn_act_edge[oldest] + longint'(WINDOW_RESET) + 4) begin
           int spare = -1;
           foreach (churn[i]) begin
             bit used = 0;
@@ -588,14 +642,14 @@
              churn_acts.size(), worst);
     if (worst > 320) tb_error($sformatf("activate to prefetch under drain pressure reached %0d cycles", worst));
 
-    // one column per cycle with every frame open, and with one clean frame closed
+    // column rate with every frame open
     close_all_banks();
     wait_quiet();
     open_banks = (frames < 32) ? frames : 32;
     for (int bank = 0; bank < open_banks; bank++) last = act(bank, 3100 + bank);
     wait_responses();
     wait_fills();
-    wait_until(log_accept[last] + WINDOW_RESET);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
     wait_south_idle();
     stream_reads(800, 0, open_banks, rate);
     $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks, rate);
@@ -607,7 +661,7 @@
     $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks - 1, rate);
     if (rate < 990) tb_error($sformatf("read stream with %0d banks open ran at %0d per kcycle", open_banks - 1, rate));
 
-    // the same with a dirty closed frame waiting to drain
+    // same with one frame draining
     for (int k = 0; k < 8; k++) void'(wr(0, k));
     void'(pre(0));
     stream_reads(800, 1, open_banks - 2, rate);
@@ -630,49 +684,62 @@
     start_run();
     count = frames;
 
-    // a frame reclaimed while its first fill is still queued
+    // Frames reclaimed while their first fill is still queued. Each precharged
+    // bank leaves the only closed frame, so its new row takes that frame.
     for (int bank = 0; bank < count; bank++) acts[bank] = act(bank, 20 + bank);
     wait_accepted(acts[count - 1]);
-    void'(pre(count - 1, log_accept[acts[count - 1]] + WINDOW_RESET + 10));
+    void'(pre(count - 1, log_accept[acts[count - 1]] + longint'(WINDOW_RESET) + 10));
     claim = act(count - 1, 777);
+    for (int bank = count - 2; bank >= 4; bank--) begin
+      void'(pre(bank));
+      last = act(bank, 800 + bank);
+    end
     wait_accepted(claim);
-    void'(rd(count - 1, 0, log_accept[claim] + WINDOW_RESET));
+    void'(rd(count - 1, 0, log_accept[claim] + longint'(WINDOW_RESET)));
     void'(rd(count - 1, 1));
     void'(wr(count - 1, 2));
     void'(rd(count - 1, 2));
     void'(rd(count - 1, 63));
     void'(rd(0, 5));
-    void'(rd(count - 2, 5));
+    wait_accepted(last);
+    for (int bank = count - 2; bank >= 4; bank--) begin
+      void'(rd(bank, 0, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(bank, bank * 3 % 64));
+    end
     wait_responses();
     wait_fills();
     holds = cfgr(REG_HOLDS);
     wait_responses();
-    $display("full_banks: reclaimed frame read after its own fill, HOLDS %0d", log_data[holds][15:0]);
+    $display("full_banks: %0d frames reclaimed during their fill and read after their own, HOLDS %0d", count - 4,
+             log_data[holds][15:0]);
 
-    // every frame open: reopen a written row, then replace it so that the
-    // only closed frame is dirty
+    // With every frame open, a written row is reopened and then replaced, so
+    // that the only closed frame is dirty.
     for (int k = 0; k < 6; k++) void'(wr(5, k * 10));
     void'(pre(5));
-    reopen = act(5, 25);
+    reopen = act(5, 805);
     for (int k = 0; k < 6; k++) void'(rd(5, k * 10));
     void'(wr(5, 1));
-    wait_responses();
-    if (prefetch_cycles_of(reopen) >= 0) $display("full_banks: reopened row was fetched again");
+    wait_quiet();
+    if (prefetch_cycles_of(reopen) >= 0) tb_error("a row reopened in its own frame was fetched again");
     void'(pre(5));
     claim = act(5, 888);
     wait_accepted(claim);
-    void'(rd(5, 0, log_accept[claim] + WINDOW_RESET));
+    void'(rd(5, 0, log_accept[claim] + longint'(WINDOW_RESET)));
     void'(rd(5, 10));
     wait_responses();
-    $display("full_banks: dirty-only victim, activate to prefetch %0d cycles", prefetch_cycles_of(claim));
+    $display("full_banks: dirty-only victim with both writeback buffers free, activate to prefetch %0d cycles",
+             prefetch_cycles_of(claim));
+    if (prefetch_cycles_of(claim) < 0 || prefetch_cycles_of(claim) > 6)
+      tb_error($sformatf("dirty-only victim: activate to prefetch %0d cycles", prefetch_cycles_of(claim)));
     void'(pre(5));
-    last = act(5, 25);
+    last = act(5, 805);
     wait_accepted(last);
-    for (int k = 0; k < 6; k++) void'(rd(5, k * 10, log_accept[last] + WINDOW_RESET));
+    for (int k = 0; k < 6; k++) void'(rd(5, k * 10, log_accept[last] + longint'(WINDOW_RESET)));
     void'(rd(5, 1));
     wait_responses();
 
-    // a precharge behind a held write, with an activate to another bank passing it
+    // PRE behind a held write
     void'(pre(9));
     void'(pre(10));
     wait_quiet();
@@ -682,7 +749,7 @@
     passing = act(10, 910);
     claim = act(9, 919);
     wait_accepted(claim);
-    void'(rd(9, 7, log_accept[claim] + WINDOW_RESET));
+    void'(rd(9, 7, log_accept[claim] + longint'(WINDOW_RESET)));
     void'(rd(10, 7));
     wait_responses();
     $display("full_banks: activate passing a held write, prefetch after %0d cycles", prefetch_cycles_of(passing));
@@ -692,10 +759,10 @@
     void'(pre(9));
     last = act(9, 909);
     wait_accepted(last);
-    void'(rd(9, 7, log_accept[last] + WINDOW_RESET));
+    void'(rd(9, 7, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
 
-    // more modeled banks than frames
+    // more banks than frames
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 60 + bank);
@@ -715,8 +782,8 @@
 
   // CONFIGURATION
   task automatic test_config();
-    int bad_windows [5] = '{0, 111, 1024, 16'h8070, 16'h0470};
-    int bad_geometries [6] = '{16'h0b00, 16'h1301, 16'h1f01, 16'h1003, 16'h9001, 16'h0000};
+    int bad_windows [5] = '{0, 111, 1024, 'h8070, 'h0470};
+    int bad_geometries [6] = '{'h0b00, 'h1301, 'h1f01, 'h1003, 'h9001, 'h0000};
     bit [3:0] bad_opcodes [10] = '{0, 5, 6, 7, 10, 11, 12, 13, 14, 15};
     int submit;
     int last;
@@ -726,25 +793,25 @@
     edge_limit = 30000;
     start_run();
 
-    for (int register = 0; register < 5; register++) void'(cfgr(register));
+    for (int register_index = 0; register_index < 5; register_index++) void'(cfgr(register_index));
 
     // changes refused while a bank is open
     last = act(3, 10);
     void'(cfgw(REG_MAPPING, 1));
     void'(cfgw(REG_GEOMETRY, GEOMETRY_RESET));
-    void'(cfgw(REG_GEOMETRY, 16'h1301));
+    void'(cfgw(REG_GEOMETRY, 'h1301));
     void'(cfgr(REG_MAPPING));
     void'(cfgr(REG_GEOMETRY));
     wait_accepted(last);
-    void'(wr(3, 4, log_accept[last] + WINDOW_RESET));
+    void'(wr(3, 4, log_accept[last] + longint'(WINDOW_RESET)));
     void'(rd(3, 4));
     wait_responses();
 
-    // dirty closed frames: writebacks at the old addresses, reads at the new
+    // mapping change with dirty closed frames
     for (int bank = 0; bank < 8; bank++) last = act(bank == 3 ? 19 : bank, 10 + bank);
     wait_accepted(last);
     for (int bank = 0; bank < 8; bank++)
-      for (int k = 0; k < 4; k++) void'(wr(bank == 3 ? 19 : bank, k * 9, log_accept[last] + WINDOW_RESET));
+      for (int k = 0; k < 4; k++) void'(wr(bank == 3 ? 19 : bank, k * 9, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
     close_all_banks();
     board.cmd_ready_chance = 60;
@@ -754,7 +821,7 @@
     wait_accepted(last);
     for (int bank = 0; bank < 8; bank++)
       for (int k = 0; k < 4; k++) begin
-        void'(rd(bank == 3 ? 19 : bank, k * 9, log_accept[last] + WINDOW_RESET));
+        void'(rd(bank == 3 ? 19 : bank, k * 9, log_accept[last] + longint'(WINDOW_RESET)));
         void'(wr(bank == 3 ? 19 : bank, k * 9 + 1));
       end
     wait_responses();
@@ -765,7 +832,7 @@
     for (int bank = 0; bank < 8; bank++) last = act(bank == 3 ? 19 : bank, 10 + bank);
     wait_accepted(last);
     for (int bank = 0; bank < 8; bank++)
-      for (int k = 0; k < 4; k++) void'(rd(bank == 3 ? 19 : bank, k * 9 + 1, log_accept[last] + WINDOW_RESET));
+      for (int k = 0; k < 4; k++) void'(rd(bank == 3 ? 19 : bank, k * 9 + 1, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
     close_all_banks();
 
@@ -774,6 +841,7 @@
     last = act(7, 70);
     wait_accepted(last);
     held = rd(7, 0, log_accept[last] + 120);
+    wait_responses();
     void'(cfgr(REG_HOLDS));
     wait_responses();
     if (log_present[held] < log_accept[last] + 208) tb_error("read inside a 200-cycle window was not held");
@@ -786,6 +854,8 @@
     void'(cfgw(REG_WINDOW, 1023));
     last = act(9, 90);
     held = rd(9, 1);
+    wait_responses();
+    if (log_present[held] < log_accept[last] + 1031) tb_error("read inside a 1023-cycle window was not held");
     void'(cfgr(REG_HOLDS));
     void'(cfgw(REG_WINDOW, 112));
     void'(cfgr(REG_WINDOW));
@@ -796,19 +866,19 @@
     foreach (bad_windows[i]) void'(cfgw(REG_WINDOW, bad_windows[i]));
     foreach (bad_geometries[i]) void'(cfgw(REG_GEOMETRY, bad_geometries[i]));
     void'(cfgw(REG_MAPPING, 2));
-    void'(cfgw(REG_MAPPING, 16'h8000));
+    void'(cfgw(REG_MAPPING, 'h8000));
     void'(cfgw(REG_HOLDS, 0));
     void'(cfgw(REG_FRAMES, frames));
-    for (int register = 5; register < 16; register++) begin
-      void'(cfgw(register, 0));
-      void'(cfgr(register));
+    for (int register_index = 5; register_index < 16; register_index++) begin
+      void'(cfgw(register_index, 0));
+      void'(cfgr(register_index));
     end
     foreach (bad_opcodes[i]) void'(push(make_command(bad_opcodes[i], 1, 1, 1)));
-    for (int register = 0; register < 5; register++) void'(cfgr(register));
+    for (int register_index = 0; register_index < 5; register_index++) void'(cfgr(register_index));
     wait_responses();
 
     // one rank of 4096 rows
-    submit = cfgw(REG_GEOMETRY, 16'h0c00);
+    submit = cfgw(REG_GEOMETRY, 'h0c00);
     last = act(2, 4095);
     void'(act(18, 5));
     void'(rd(18, 0));
@@ -817,23 +887,23 @@
     void'(act(4, 17));
     wait_accepted(last);
     for (int k = 0; k < 4; k++) begin
-      void'(wr(2, k * 20, log_accept[last] + WINDOW_RESET));
+      void'(wr(2, k * 20, log_accept[last] + longint'(WINDOW_RESET)));
       void'(rd(2, k * 20 + 1));
       void'(rd(4, k));
     end
     wait_responses();
     expect_ok(submit, "GEOMETRY write of one rank");
 
-    // two ranks of 2^18 rows, both orders, top of the board address space
+    // two ranks of 2^18 rows
     close_all_banks();
-    void'(cfgw(REG_GEOMETRY, 16'h1201));
+    void'(cfgw(REG_GEOMETRY, 'h1201));
     for (int order = 0; order < 2; order++) begin
       void'(cfgw(REG_MAPPING, order));
       last = act(31, 262143);
       void'(act(16, 262142));
       void'(act(15, 131071));
       wait_accepted(last);
-      void'(rd(31, 63, log_accept[last] + WINDOW_RESET));
+      void'(rd(31, 63, log_accept[last] + longint'(WINDOW_RESET)));
       void'(wr(31, 62));
       void'(rd(31, 62));
       void'(rd(16, 0));
@@ -843,7 +913,7 @@
       close_all_banks();
     end
 
-    // back to the reset geometry with reserved bits set in the commands
+    // reserved bits set
     void'(cfgw(REG_GEOMETRY, GEOMETRY_RESET));
     last = act(6, 66);
     begin
@@ -856,7 +926,7 @@
       command[43:41] = 3'b111;
       command[17:6]  = 12'ha5a;
       command[63:60] = OP_RD;
-      void'(push(command, log_accept[last] + WINDOW_RESET + 2));
+      void'(push(command, log_accept[last] + longint'(WINDOW_RESET) + 2));
       command[63:60] = OP_WR;
       command[5:0]   = 6'd8;
       void'(push(command));
@@ -897,7 +967,7 @@
         void'(cfgw(REG_MAPPING, 1));
       end
 
-      // pick an edge with transfers pending on as many ports as possible
+      // edge with many ports busy
       start = now();
       reached = 0;
       while (!reached && now() < start + 3000) begin
@@ -930,14 +1000,14 @@
       $display("reset: round %0d, reset ended at edge %0d, first request taken at edge %0d", round, exit_edge,
                log_accept[post]);
 
-      for (int register = 0; register < 5; register++) void'(cfgr(register));
+      for (int register_index = 0; register_index < 5; register_index++) void'(cfgr(register_index));
       wait_quiet();
       void'(act(0, 100 * round));
       void'(act(13, 100 * round + 5));
       post = act(1, 100 * round + 1);
       wait_accepted(post);
       for (int k = 0; k < 6; k++) begin
-        void'(rd(0, k * 10 + round, log_accept[post] + WINDOW_RESET));
+        void'(rd(0, k * 10 + round, log_accept[post] + longint'(WINDOW_RESET)));
         void'(rd(1, k * 10 + round));
         void'(wr(13, k));
       end
@@ -1133,7 +1203,7 @@
       int submit = acts[group * group_size + member];
       int bank = group_bank(group, member);
       if (!log_present.exists(submit)) return 0;
-      if (now() < log_accept[submit] + WINDOW_RESET + 2) return 0;
+      if (now() < log_accept[submit] + longint'(WINDOW_RESET) + 2) return 0;
       if (model.bank_act_index[bank] != log_index[submit] || model.fill_beats_of(bank) < ROW_BEATS) return 0;
     end
     return 1;

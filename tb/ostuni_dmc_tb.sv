@@ -404,7 +404,7 @@ module ostuni_dmc_tb;
   endfunction
 
   function automatic void finish_run();
-    int counts [8];
+    int counts [8] = '{default: 0};
     string summary = "";
     model.final_checks();
     foreach (log_status[submit]) counts[log_status[submit]]++;
@@ -465,12 +465,12 @@ module ostuni_dmc_tb;
     return push(make_command(OP_WR, bank, 0, 6'(beat)), not_before);
   endfunction
 
-  function automatic int cfgw(int register, int value, longint not_before = 0);
-    return push(make_config(OP_CFGW, 4'(register), 16'(value)), not_before);
+  function automatic int cfgw(int register_index, int value, longint not_before = 0);
+    return push(make_config(OP_CFGW, 4'(register_index), 16'(value)), not_before);
   endfunction
 
-  function automatic int cfgr(int register, longint not_before = 0);
-    return push(make_config(OP_CFGR, 4'(register), 0), not_before);
+  function automatic int cfgr(int register_index, longint not_before = 0);
+    return push(make_config(OP_CFGR, 4'(register_index), 0), not_before);
   endfunction
 
   task automatic wait_accepted(int submit);
