@@ -356,12 +356,10 @@ package dmc_ref_pkg;
       longint release_edge = window_hold ? window_end : -1;
       prefetch_record prefetch = bank_prefetch[bank];
 
-      if (window_hold) begin
-        window_holds_total++;
-        if (checking && present_edge < window_end + 8)
-          tb_error($sformatf("%s: held by the window of the ACT at edge %0d (WINDOW %0d), answered before edge %0d",
-                             where, bank_act_edge[bank], bank_window[bank], window_end + 8));
-      end
+      if (window_hold) window_holds_total++;
+      if (checking && present_edge < window_end + 8)
+        tb_error($sformatf("%s: inside the window of the ACT at edge %0d (WINDOW %0d), answered before edge %0d",
+                           where, bank_act_edge[bank], bank_window[bank], window_end + 8));
 
       if (checking && bank_waiting_prefetch[bank])
         tb_error($sformatf("%s: served before the prefetch of its row was sent", where));

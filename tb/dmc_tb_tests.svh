@@ -232,6 +232,8 @@
     int chain [5];
     int reopened [$];
     int evicted [$];
+    int early [$];
+    int resident [$];
     edge_limit = 16000;
     start_run();
     count = frames;
@@ -282,6 +284,33 @@
     void'(rd(21, 3));
     wait_responses();
 
+    // columns inside every bank's window
+    // The rows are reopened to keep fills out of the way. Each bank is
+    // activated twice, 4 cycles apart, and the window runs from the second
+    // ACT. The banks are spaced 8 cycles apart because a read released with
+    // the one ahead of it must still break its own window.
+    for (int group = 0; group < 4; group++) begin
+      longint start;
+      close_all_banks();
+      wait_quiet();
+      for (int i = 0; i < 8; i++) last = act(8 * group + i, 2500 + i);
+      wait_responses();
+      wait_fills();
+      for (int i = 0; i < 8; i++) void'(pre(8 * group + i));
+      wait_responses();
+      start = now() + 4;
+      for (int i = 0; i < 8; i++) begin
+        early.push_back(act(8 * group + i, 2500 + i, start + 8 * i));
+        void'(pre(8 * group + i));
+        early.push_back(act(8 * group + i, 2500 + i, start + 8 * i + 4));
+        void'(push(make_command((i % 2 == 0) ? OP_RD : OP_WR, 8 * group + i, 0, 6'(8 * i + group))));
+      end
+      wait_responses();
+    end
+    foreach (early[i])
+      if (prefetch_cycles_of(early[i]) >= 0)
+        tb_error($sformatf("ACT of bank %0d fetched a row that was closed in its frame", i / 2));
+
     // Bank 0's row holds the least recently used frame. A new row on the last
     // bank claims it, and each following activate reopens the row whose frame
     // the one before it has just taken. The rows are left clean, so every miss
@@ -323,9 +352,10 @@
     end
     wait_responses();
 
-    // Least recently used closed frame first. Every frame is closed and clean,
-    // closed in bank order, and four misses in turn must take the frames of
-    // banks 0 to 3, so that the other rows reopen with no prefetch.
+    // Least recently used closed frame first. Every frame holds a clean row
+    // and is closed in bank order, after which bank 0's row is used once more.
+    // Four misses in turn must then take the frames of banks 1 to 4, so that
+    // the other rows reopen with no prefetch.
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 1500 + bank);
@@ -334,6 +364,15 @@
     wait_until(log_accept[last] + longint'(WINDOW_RESET));
     for (int bank = 0; bank < count; bank++) void'(pre(bank));
     wait_quiet();
+    for (int bank = 0; bank < count; bank++) resident.push_back(act(bank, 1500 + bank));
+    wait_responses();
+    for (int bank = 0; bank < count; bank++) void'(pre(bank));
+    void'(act(0, 1500));
+    void'(pre(0));
+    wait_quiet();
+    foreach (resident[i])
+      if (prefetch_cycles_of(resident[i]) >= 0)
+        tb_error($sformatf("ACT of bank %0d fetched a row that was closed in its frame", i));
     for (int i = 0; i < 4; i++) begin
       last = act(count - 1, 1600 + i);
       wait_responses();
@@ -341,15 +380,17 @@
       void'(pre(count - 1));
       wait_quiet();
     end
-    for (int bank = count - 2; bank >= 4; bank--) reopened.push_back(act(bank, 1500 + bank));
-    for (int bank = 0; bank < 4; bank++) evicted.push_back(act(bank, 1500 + bank));
+    for (int bank = count - 2; bank >= 5; bank--) reopened.push_back(act(bank, 1500 + bank));
+    reopened.push_back(act(0, 1500));
+    for (int bank = 1; bank < 5; bank++) evicted.push_back(act(bank, 1500 + bank));
     wait_quiet();
     foreach (reopened[i])
       if (prefetch_cycles_of(reopened[i]) >= 0)
-        tb_error($sformatf("ACT of bank %0d refetched a row that is not the least recently used", count - 2 - i));
+        tb_error($sformatf("ACT of bank %0d refetched a row that is not the least recently used",
+                           (i == reopened.size() - 1) ? 0 : count - 2 - i));
     foreach (evicted[i])
       if (prefetch_cycles_of(evicted[i]) < 0)
-        tb_error($sformatf("ACT of bank %0d found a row that should have been reclaimed", i));
+        tb_error($sformatf("ACT of bank %0d found a row that should have been reclaimed", i + 1));
     $display("act_pairs: least recently used frames reclaimed, %0d rows reopened without a prefetch", reopened.size());
     flush_and_compare();
   endtask
@@ -564,6 +605,54 @@
     void'(rd(2, 0));
     wait_quiet();
     board.cmd_stalls.delete();
+
+    // superseded prefetch behind a stalled command
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 1400 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    stall.first = now() + 1;
+    stall.last  = now() + 300;
+    board.cmd_stalls.push_back(stall);
+    void'(pre(1));
+    first = act(1, 1451);
+    void'(pre(2));
+    void'(act(2, 1452));
+    void'(pre(2));
+    second = act(2, 1462);
+    wait_accepted(second);
+    for (int k = 0; k < 4; k++) begin
+      void'(rd(2, k * 20, log_accept[second] + longint'(WINDOW_RESET)));
+      void'(rd(1, k * 20 + 1));
+    end
+    wait_quiet();
+    board.cmd_stalls.delete();
+
+    // miss of a row whose writeback waits complete in its buffer
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) last = act(bank, 1700 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int k = 0; k < 8; k++) void'(wr(3, k * 8 + 5));
+    wait_responses();
+    stall.first = now() + 1;
+    stall.last  = now() + 400;
+    board.cmd_stalls.push_back(stall);
+    void'(pre(3));
+    void'(act(3, 1803));
+    step(120);
+    void'(pre(6));
+    void'(pre(3));
+    reactivate = act(3, 1703);
+    wait_accepted(reactivate);
+    for (int k = 0; k < 8; k++) void'(rd(3, k * 8 + 5, log_accept[reactivate] + longint'(WINDOW_RESET)));
+    void'(rd(3, 6));
+    wait_quiet();
+    board.cmd_stalls.delete();
     flush_and_compare();
   endtask
 
@@ -578,6 +667,31 @@
     rate = (offer_cycles == 0) ? 0 : int'((offer_columns * 1000) / offer_cycles);
   endtask
 
+  // Reads go in pairs to each bank in turn, so that some pair lands in the
+  // frame bank of a draining frame and one read of it meets the throttle's
+  // phase.
+  task automatic paired_reads(int first_bank, int bank_count, int rounds, output int refused, output int longest);
+    int run = 0;
+    offer_cycles  = 0;
+    offer_columns = 0;
+    offer_on      = 1;
+    longest       = 0;
+    for (int round = 0; round < rounds; round++)
+      for (int bank = first_bank; bank < first_bank + bank_count; bank++) begin
+        void'(rd(bank, random.below(64)));
+        void'(rd(bank, random.below(64)));
+      end
+    while (req_queue.size() != 0 || presenting_valid) begin
+      step();
+      if (req_valid && !req_ready) run++;
+      else run = 0;
+      if (run > longest) longest = run;
+    end
+    wait_responses();
+    offer_on = 0;
+    refused = int'(offer_cycles - offer_columns);
+  endtask
+
   task automatic test_drain_pressure();
     int read_banks;
     int churn [$];
@@ -589,8 +703,10 @@
     int worst = 0;
     int rate;
     int open_banks;
+    int refused;
+    int longest;
     longint stop;
-    edge_limit = 24000;
+    edge_limit = 40000;
     start_run();
 
     // read stream with dirty evictions
@@ -655,18 +771,81 @@
     $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks, rate);
     if (rate < 990) tb_error($sformatf("read stream with %0d banks open ran at %0d per kcycle", open_banks, rate));
 
+    // The only closed frame is dirty and drains under the read stream, so
+    // req_ready must fall on alternate cycles until the drain is done.
+    for (int k = 0; k < 8; k++) void'(wr(0, k * 8));
+    void'(pre(0));
+    paired_reads(1, open_banks - 1, 4, refused, longest);
+    $display("drain_pressure: drain with no clean closed frame, %0d reads refused, at most %0d in a row", refused,
+             longest);
+    if (refused == 0) tb_error("req_ready never fell while the only closed frame drained under column traffic");
+    if (longest > 1) tb_error($sformatf("req_ready fell for %0d cycles in a row under drain pressure", longest));
+    wait_quiet();
+    stream_reads(400, 1, open_banks - 1, rate);
+    $display("drain_pressure: after the drain, read stream at %0d columns per kcycle", rate);
+    if (rate < 990) tb_error($sformatf("read stream after the drain ran at %0d per kcycle", rate));
+    last = act(0, 3100);
+    wait_accepted(last);
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+
+    // drain of a claimed frame beside one or two clean closed frames
+    // The dirty frame is claimed while it is the only closed one and other
+    // banks are closed behind it, because a frame that is still closed while
+    // it drains may count as clean or not. Each frame in turn is drained,
+    // first beside one clean closed frame and then beside two.
+    for (int turn = 0; turn < 2 * open_banks; turn++) begin
+      int bank = turn % open_banks;
+      int clean_count = 1 + turn / open_banks;
+      int claim;
+      int reads [$];
+      int rows [2];
+      for (int k = 0; k < 4; k++) void'(wr(bank, k * 16 + 7));
+      void'(pre(bank));
+      claim = act(bank, 3300 + turn);
+      wait_presented(claim);
+      for (int i = 1; i <= clean_count; i++) begin
+        rows[i - 1] = row_of_bank((bank + i) % open_banks);
+        void'(pre((bank + i) % open_banks));
+      end
+      for (int i = clean_count + 1; i < open_banks; i++) reads.push_back((bank + i) % open_banks);
+      offer_cycles  = 0;
+      offer_columns = 0;
+      offer_on      = 1;
+      for (int round = 0; round < 2; round++)
+        foreach (reads[i]) begin
+          void'(rd(reads[i], random.below(64)));
+          void'(rd(reads[i], random.below(64)));
+        end
+      wait_responses();
+      offer_on = 0;
+      refused = int'(offer_cycles - offer_columns);
+      if (clean_count == 1 && refused == 0)
+        tb_error($sformatf("bank %0d: req_ready never fell during a drain with one clean closed frame", bank));
+      if (clean_count == 2 && refused != 0)
+        tb_error($sformatf("bank %0d: req_ready fell %0d times during a drain with two clean closed frames", bank,
+                           refused));
+      for (int i = 1; i <= clean_count; i++)
+        last = act((bank + i) % open_banks, rows[i - 1]);
+      wait_quiet();
+      wait_until(log_accept[last] + longint'(WINDOW_RESET));
+      wait_until(log_accept[claim] + longint'(WINDOW_RESET));
+    end
+
     void'(pre(open_banks - 1));
     wait_quiet();
     stream_reads(800, 0, open_banks - 1, rate);
     $display("drain_pressure: %0d banks open, read stream at %0d columns per kcycle", open_banks - 1, rate);
     if (rate < 990) tb_error($sformatf("read stream with %0d banks open ran at %0d per kcycle", open_banks - 1, rate));
 
-    // same with one frame draining
-    for (int k = 0; k < 8; k++) void'(wr(0, k));
+    // Two clean closed frames remain while a dirty one drains, so the
+    // request port must not be throttled.
+    void'(pre(open_banks - 2));
+    wait_quiet();
+    for (int k = 0; k < 8; k++) void'(wr(0, k * 8 + 1));
     void'(pre(0));
-    stream_reads(800, 1, open_banks - 2, rate);
-    $display("drain_pressure: %0d banks open and one dirty frame draining, read stream at %0d columns per kcycle",
-             open_banks - 2, rate);
+    paired_reads(1, open_banks - 3, 4, refused, longest);
+    $display("drain_pressure: drain with two clean closed frames, %0d reads refused", refused);
+    if (refused != 0) tb_error($sformatf("req_ready fell %0d times with two clean closed frames", refused));
     wait_quiet();
     flush_and_compare();
   endtask
@@ -680,7 +859,7 @@
     int claim;
     int passing;
     int holds;
-    edge_limit = 24000;
+    edge_limit = 40000;
     start_run();
     count = frames;
 
@@ -777,6 +956,30 @@
       wait_responses();
       $display("full_banks: with %0d frames every modeled bank can be open, so NO_FRAME cannot occur", count);
     end
+
+    // claim of a frame with a beat waiting behind its drain
+    // Each frame in turn is the only closed one. The third row's late beats
+    // are read as they arrive, with gaps between them, because a stale beat
+    // counted for it would release a read one beat early.
+    wait_responses();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int bank = 0; bank < count; bank++) begin
+      int second;
+      for (int k = 0; k < 4; k++) void'(wr(bank, k * 16 + 3));
+      void'(pre(bank));
+      second = act(bank, 1100 + bank);
+      wait_accepted(second);
+      step(40);
+      void'(pre(bank));
+      claim = act(bank, 1200 + bank);
+      wait_accepted(claim);
+      board.fill_gap_chance = 30;
+      for (int beat = 40; beat < 64; beat++) void'(rd(bank, beat, log_accept[claim] + longint'(WINDOW_RESET)));
+      wait_responses();
+      board.fill_gap_chance = 0;
+      wait_quiet();
+    end
+    $display("full_banks: %0d frames claimed again while a beat waited behind their drain", count);
     flush_and_compare();
   endtask
 
@@ -983,16 +1186,25 @@
       set_ready_chances(100);
       while (req_queue.size() < 2) void'(cfgr(REG_GEOMETRY));
 
-      length = 3 + round;
+      // One reset lasts a single cycle because a longer one also clears
+      // pipelined registers that lack a reset of their own.
+      length = (round == 1) ? 1 : 2 + 2 * round;
       reset_drive = 1;
-      step(2);
-      board.junk_fill = 1;
+      step(1);
+      if (length == 1) begin
+        reset_drive = 0;
+        exit_edge = now() + 1;
+      end
+      step(1);
       if (req_queue.size() == 0 && !presenting_valid) void'(cfgr(REG_WINDOW));
       post = presenting_valid ? presenting.submit : req_queue[0].submit;
-      step(length - 2);
-      reset_drive = 0;
-      board.junk_fill = 0;
-      exit_edge = now() + 1;
+      if (length > 1) begin
+        board.junk_fill = 1;
+        if (length > 2) step(length - 2);
+        reset_drive = 0;
+        board.junk_fill = 0;
+        exit_edge = now() + 1;
+      end
       wait_accepted(post);
       if (log_accept[post] != exit_edge + 2)
         tb_error($sformatf("first request after reset taken at edge %0d, reset ended at edge %0d",
@@ -1189,62 +1401,53 @@
   endtask
 
   // WORKLOAD
-  // Rows are opened in groups. While the columns go to one group, the next
-  // group fills and the one after it waits on the fill port, so that fills
-  // stream without a break. The group before is closed and drains.
-  int group_size = 1;
-
-  function automatic int group_bank(int group, int member);
-    return (group % 3) * group_size + member + 16 * ((group / 3) % 2);
+  // One row is opened per phase, on a bank of its own. In phase n the columns
+  // go to row n, half of them writes, while row n + 1 fills and row n - 1,
+  // closed as the phase starts, drains. Row n + 2 is activated before row
+  // n - 1 is closed, so its victim comes from a frame bank that holds none of
+  // the rows n - 1 to n + 1 and has no fill in progress. Every row therefore
+  // takes its columns in a frame bank that neither fills nor drains, and its
+  // own fill and drain fall in banks that the columns of that time leave
+  // alone. A cycle is measured when a column command and a fill beat are both
+  // offered, which is the case that the stated throughput covers.
+  function automatic int phase_bank(int phase);
+    return (phase % 4) + 8 * ((phase / 4) % 2) + 16 * ((phase / 8) % 2);
   endfunction
 
-  function automatic bit group_ready(int group, int acts [int]);
-    for (int member = 0; member < group_size; member++) begin
-      int submit = acts[group * group_size + member];
-      int bank = group_bank(group, member);
-      if (!log_present.exists(submit)) return 0;
-      if (now() < log_accept[submit] + longint'(WINDOW_RESET) + 2) return 0;
-      if (model.bank_act_index[bank] != log_index[submit] || model.fill_beats_of(bank) < ROW_BEATS) return 0;
-    end
-    return 1;
+  function automatic bit row_ready(int phase, int acts [int]);
+    int submit = acts[phase];
+    int bank = phase_bank(phase);
+    if (!log_present.exists(submit)) return 0;
+    if (now() < log_accept[submit] + longint'(WINDOW_RESET) + 2) return 0;
+    return model.bank_act_index[bank] == log_index[submit] && model.fill_beats_of(bank) == ROW_BEATS;
   endfunction
 
   task automatic test_workload();
-    int groups = 36;
+    int phases = 40;
     int acts [int];
-    bit dirty [int];
     longint phase_start;
     edge_limit = 30000;
     start_run();
-    group_size = (frames / 4) / 3;
-    if (group_size < 1) group_size = 1;
 
-    for (int group = 0; group < 2; group++)
-      for (int member = 0; member < group_size; member++)
-        acts[group * group_size + member] = act(group_bank(group, member), 2000 + group);
-    while (!group_ready(0, acts)) step();
+    for (int phase = 0; phase < 2; phase++) acts[phase] = act(phase_bank(phase), 2000 + phase);
+    while (!row_ready(0, acts)) step();
 
     measure_on = 1;
     overall_on = 1;
-    for (int group = 0; group < groups; group++) begin
+    for (int phase = 0; phase < phases; phase++) begin
+      int bank = phase_bank(phase);
       int columns = 0;
-      if (group >= 1)
-        for (int member = 0; member < group_size; member++) void'(pre(group_bank(group - 1, member)));
-      if (group + 2 < groups)
-        for (int member = 0; member < group_size; member++)
-          acts[(group + 2) * group_size + member] = act(group_bank(group + 2, member), 2000 + group + 2);
+      if (phase + 2 < phases) acts[phase + 2] = act(phase_bank(phase + 2), 2000 + phase + 2);
+      if (phase >= 1) void'(pre(phase_bank(phase - 1)));
       phase_start = now();
       forever begin
-        if (columns >= 32 * group_size && (group + 1 >= groups || group_ready(group + 1, acts))) break;
+        if (columns >= 32 && (phase + 1 >= phases || row_ready(phase + 1, acts))) break;
         if (now() > phase_start + 2000) begin
-          tb_error($sformatf("workload: group %0d never became ready", group + 1));
+          tb_error($sformatf("workload: row %0d never became ready", phase + 1));
           break;
         end
         if (req_queue.size() < 2) begin
-          int member = random.below(group_size);
-          int bank = group_bank(group, member);
-          bit write = !dirty.exists(bank * 1000 + group) || random.percent(50);
-          dirty[bank * 1000 + group] = 1;
+          bit write = columns == 0 || random.percent(50);
           void'(push(make_command(write ? OP_WR : OP_RD, bank, 0, 6'(random.below(64)))));
           columns++;
         end
@@ -1255,8 +1458,7 @@
     measure_on = 0;
     overall_on = 0;
 
-    $display("workload: %0d groups of %0d rows, %0d measured cycles, %0d cycles in all", groups, group_size,
-             window_cycles, overall_cycles);
+    $display("workload: %0d rows, %0d measured cycles, %0d cycles in all", phases, window_cycles, overall_cycles);
     if (window_cycles < 1000) tb_error("workload: fewer than 1000 measured cycles");
     $display("FIGURE column_per_kcycle %0d", (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
     $display("FIGURE fill_per_kcycle %0d", (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
