@@ -79,6 +79,7 @@ module dmc_cmd_decoder
   output logic [SLOT_W-1:0]          rob_alloc_slot,
   output logic [TAG_W-1:0]           rob_alloc_tag,
   input  logic                       rob_pop,
+  input  logic                       word_space,
 
   // drain pressure
   input  logic                       few_clean,
@@ -687,7 +688,8 @@ module dmc_cmd_decoder
     c2_fill_ok <= beat_ready(check_frame, check_beat);
   end
 
-  assign c2_pass = c2_valid & (c2_rank_bad | ~c2_open | (c2_window_ok & c2_fill_ok));
+  // A read that accesses its bank needs a free read data word.
+  assign c2_pass = c2_valid & (c2_rank_bad | ~c2_open | (c2_window_ok & c2_fill_ok & (c2_we | word_space)));
 
   assign col_issue = c2_pass;
   assign col_access = c2_pass & ~c2_rank_bad & c2_open;

@@ -35,6 +35,7 @@ module dmc_crossbar
   // readout merge register, column lane
   output logic                     rsp_valid,
   output logic [SLOT_W-1:0]        rsp_slot,
+  output logic                     rsp_read,
   output logic [2:0]               rsp_status,
   output logic [DATA_W-1:0]        rsp_data,
 
@@ -105,6 +106,7 @@ module dmc_crossbar
 
   // COLUMN RESPONSE TOKENS
   logic              tok_valid [3];
+  logic              tok_read [3];
   logic [SLOT_W-1:0] tok_slot [3];
   logic [2:0]        tok_status [3];
 
@@ -121,10 +123,13 @@ module dmc_crossbar
   end
 
   always_ff @(posedge clk) begin
+    tok_read[0] <= col_access & ~col_we;
     tok_slot[0] <= col_slot;
     tok_status[0] <= col_status;
+    tok_read[1] <= tok_read[0];
     tok_slot[1] <= tok_slot[0];
     tok_status[1] <= tok_status[0];
+    tok_read[2] <= tok_read[1];
     tok_slot[2] <= tok_slot[1];
     tok_status[2] <= tok_status[1];
   end
@@ -178,6 +183,7 @@ module dmc_crossbar
   end
 
   always_ff @(posedge clk) begin
+    rsp_read <= tok_read[2];
     rsp_slot <= tok_slot[2];
     rsp_status <= tok_status[2];
   end

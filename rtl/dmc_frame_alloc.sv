@@ -236,8 +236,8 @@ module dmc_frame_alloc
   // Two victims in different frame banks are kept ready. They are chosen from
   // the directory two cycles before use, and a frame can only leave the
   // eligible set by being opened, so each is checked against the frames
-  // opened since. A victim seen dirty may have started its drain since,
-  // in which case it waits for a fresh choice.
+  // opened since. A bank whose best frame was opened at the last edge offers
+  // its second best instead.
   logic [FRAME_W-1:0] victim_frame [2];
   logic               victim_valid [2];
   logic               victim_clean [2];
@@ -265,10 +265,12 @@ module dmc_frame_alloc
     end
   end
 
-  // stage A, best frame of each bank
+  // stage A, best and second best frame of each bank
   logic [KEYSORT_W-1:0] frame_sort [NF];
   logic [KEYSORT_W-1:0] bank_best_sort [FRAME_BANKS];
   logic [1:0]           bank_best_slot [FRAME_BANKS];
+  logic [KEYSORT_W-1:0] bank_next_sort [FRAME_BANKS];
+  logic [1:0]           bank_next_slot [FRAME_BANKS];
 
   always_comb begin
     for (int f = 0; f < NF; f++) begin
@@ -276,27 +278,53 @@ module dmc_frame_alloc
     end
   end
 
+  // The second best of a bank is the loser of the winning pair or the winner
+  // of the other pair. Both compares run beside the final one.
   for (genvar k = 0; k < FRAME_BANKS; k++) begin : g_bank_best
     logic [KEYSORT_W-1:0] pair_sort [2];
     logic                 pair_slot [2];
+    logic [KEYSORT_W-1:0] loser_sort [2];
+    logic                 upper_wins;
+    logic [1:0]           cross_wins;
     logic [KEYSORT_W-1:0] best_sort;
     logic [1:0]           best_slot;
+    logic [KEYSORT_W-1:0] next_sort;
+    logic [1:0]           next_slot;
 
     assign pair_slot[0] = frame_sort[4*k+1] > frame_sort[4*k];
     assign pair_sort[0] = pair_slot[0] ? frame_sort[4*k+1] : frame_sort[4*k];
+    assign loser_sort[0] = pair_slot[0] ? frame_sort[4*k] : frame_sort[4*k+1];
     assign pair_slot[1] = frame_sort[4*k+3] > frame_sort[4*k+2];
     assign pair_sort[1] = pair_slot[1] ? frame_sort[4*k+3] : frame_sort[4*k+2];
-    assign best_slot = (pair_sort[1] > pair_sort[0]) ? {1'b1, pair_slot[1]} : {1'b0, pair_slot[0]};
-    assign best_sort = (pair_sort[1] > pair_sort[0]) ? pair_sort[1] : pair_sort[0];
+    assign loser_sort[1] = pair_slot[1] ? frame_sort[4*k+2] : frame_sort[4*k+3];
+    assign upper_wins = pair_sort[1] > pair_sort[0];
+    assign cross_wins[0] = loser_sort[0] > pair_sort[1];
+    assign cross_wins[1] = loser_sort[1] > pair_sort[0];
+
+    assign best_slot = upper_wins ? {1'b1, pair_slot[1]} : {1'b0, pair_slot[0]};
+    assign best_sort = upper_wins ? pair_sort[1] : pair_sort[0];
+
+    always_comb begin
+      if (upper_wins) begin
+        next_sort = cross_wins[1] ? loser_sort[1] : pair_sort[0];
+        next_slot = cross_wins[1] ? {1'b1, ~pair_slot[1]} : {1'b0, pair_slot[0]};
+      end else begin
+        next_sort = cross_wins[0] ? loser_sort[0] : pair_sort[1];
+        next_slot = cross_wins[0] ? {1'b0, ~pair_slot[0]} : {1'b1, pair_slot[1]};
+      end
+    end
 
     always_ff @(posedge clk) begin
       bank_best_sort[k] <= best_sort;
       bank_best_slot[k] <= best_slot;
+      bank_next_sort[k] <= next_sort;
+      bank_next_slot[k] <= next_slot;
     end
   end
 
   // stage B, best and second best bank
   logic [KEYSORT_W-1:0]   masked_sort [FRAME_BANKS];
+  logic [1:0]             masked_slot [FRAME_BANKS];
   logic [FRAME_BANKS-1:0] is_best;
   logic [FRAME_BANKS-1:0] is_second;
   logic                   beats [FRAME_BANKS][FRAME_BANKS];
@@ -310,9 +338,11 @@ module dmc_frame_alloc
   always_comb begin
     for (int k = 0; k < FRAME_BANKS; k++) begin
       if (last_open_valid & (last_open_frame == FRAME_W'({3'(k), bank_best_slot[k]}))) begin
-        masked_sort[k] = '0;
+        masked_sort[k] = bank_next_sort[k];
+        masked_slot[k] = bank_next_slot[k];
       end else begin
         masked_sort[k] = bank_best_sort[k];
+        masked_slot[k] = bank_best_slot[k];
       end
     end
     for (int i = 0; i < FRAME_BANKS; i++) begin
@@ -341,8 +371,8 @@ module dmc_frame_alloc
     best_clean = 1'b0;
     second_clean = 1'b0;
     for (int k = 0; k < FRAME_BANKS; k++) begin
-      best_frame = best_frame | ({3'(k), bank_best_slot[k]} & {FRAME_W{is_best[k]}});
-      second_frame = second_frame | ({3'(k), bank_best_slot[k]} & {FRAME_W{is_second[k]}});
+      best_frame = best_frame | ({3'(k), masked_slot[k]} & {FRAME_W{is_best[k]}});
+      second_frame = second_frame | ({3'(k), masked_slot[k]} & {FRAME_W{is_second[k]}});
       best_clean = best_clean | (masked_sort[k][KEYSORT_W-2] & is_best[k]);
       second_clean = second_clean | (masked_sort[k][KEYSORT_W-2] & is_second[k]);
     end
@@ -367,6 +397,28 @@ module dmc_frame_alloc
     victim_clean[1] <= second_clean;
   end
 
+  // RECENT DRAINS
+  // The ready victims miss the last two cycles of directory changes. A drain
+  // started in that time has made its frame clean, so a victim seen dirty is
+  // taken as clean when its drain is among them.
+  logic               drain_recent_valid [2];
+  logic [FRAME_W-1:0] drain_recent_frame [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_recent_valid[0] <= 1'b0;
+      drain_recent_valid[1] <= 1'b0;
+    end else begin
+      drain_recent_valid[0] <= drain_start;
+      drain_recent_valid[1] <= drain_recent_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_recent_frame[0] <= drain_frame;
+    drain_recent_frame[1] <= drain_recent_frame[0];
+  end
+
   // DECISION
   logic [KEY_W-1:0]    k2_key;
   logic [MBANK_W-1:0]  k2_mb;
@@ -375,6 +427,7 @@ module dmc_frame_alloc
   logic                any_closed;
   logic                victim_usable [2];
   logic                victim_dirty [2];
+  logic                victim_drained [2];
   logic                use_victim;
   logic                use_second;
   logic [FRAME_W-1:0]  victim;
@@ -395,8 +448,10 @@ module dmc_frame_alloc
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      victim_dirty[v] = ~victim_clean[v];
-      victim_usable[v] = victim_valid[v] & ~(last_open_valid & (last_open_frame == victim_frame[v])) & (victim_clean[v] | drain_ready) & pf_space;
+      victim_drained[v] = (drain_recent_valid[0] & (drain_recent_frame[0] == victim_frame[v]))
+                        | (drain_recent_valid[1] & (drain_recent_frame[1] == victim_frame[v]));
+      victim_dirty[v] = ~victim_clean[v] & ~victim_drained[v];
+      victim_usable[v] = victim_valid[v] & ~(last_open_valid & (last_open_frame == victim_frame[v])) & (~victim_dirty[v] | drain_ready) & pf_space;
     end
   end
 

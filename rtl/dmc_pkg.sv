@@ -15,6 +15,8 @@ package dmc_pkg;
   localparam int STRIDE_W = 5;
   localparam int SLOT_W   = 4;                  // response slot
   localparam int SLOTS    = 12;
+  localparam int WORDS    = 6;                  // read data words, one per read in flight
+  localparam int WORD_W   = 3;
   localparam int IDX_W    = 5;                  // acceptance index
   localparam int WAIT_W   = 11;                 // request age, saturating
   localparam int TIMER_W  = 11;

@@ -1,4 +1,4 @@
-// Response slots in acceptance order and the east output register.
+// Response slots in acceptance order, read data words and the east output register.
 module dmc_rsp_format
   import dmc_pkg::*;
 (
@@ -26,8 +26,13 @@ module dmc_rsp_format
   // column pipeline result from the readout merge register
   input  logic              col_done,
   input  logic [SLOT_W-1:0] col_slot,
+  input  logic              col_read,
   input  logic [2:0]        col_status,
   input  logic [DATA_W-1:0] col_data,
+
+  // read data word taken when a read leaves its check
+  input  logic              word_claim,
+  output logic              word_space,
 
   output logic              pop
 );
@@ -40,11 +45,10 @@ module dmc_rsp_format
 
   // RESPONSE SLOTS
   logic [SLOTS-1:0]  slot_filled;
-  logic [SLOTS-1:0]  slot_is_col;
+  logic [SLOTS-1:0]  slot_read;
   logic [TAG_W-1:0]  slot_tag [SLOTS];
   logic [2:0]        slot_status [SLOTS];
   logic [15:0]       slot_small [SLOTS];
-  logic [DATA_W-1:0] slot_data [SLOTS];
   logic [SLOT_W-1:0] head;
 
   always_ff @(posedge clk) begin
@@ -69,23 +73,62 @@ module dmc_rsp_format
         slot_tag[i] <= alloc_tag;
       end
       if (k_done & (k_slot == SLOT_W'(i))) begin
-        slot_is_col[i] <= 1'b0;
+        slot_read[i] <= 1'b0;
         slot_status[i] <= k_status;
         slot_small[i] <= k_data;
       end else if (col_done & (col_slot == SLOT_W'(i))) begin
-        slot_is_col[i] <= 1'b1;
+        slot_read[i] <= col_read;
         slot_status[i] <= col_status;
+        slot_small[i] <= '0;
       end
     end
   end
 
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+  // READ DATA WORDS
+  // Reads reach the merge register in their acceptance order, so the words
+  // form a ring that is written in that order and read as their slots leave.
+  // A word is counted from the check, since the bank pipeline cannot stall.
+  logic [DATA_W-1:0] word_data [WORDS];
+  logic [WORD_W-1:0] word_head;
+  logic [WORD_W-1:0] word_tail;
+  logic [WORD_W:0]   word_count;
+  logic [WORD_W:0]   count_kept;
+  logic [WORD_W:0]   count_released;
+  logic              word_write;
+  logic              word_release;
+
+  // rsp_ready arrives late, so the release only selects between counts
+  // prepared without it.
+  assign word_write = col_done & col_read;
+  assign word_release = pop & slot_read[head];
+  assign count_kept = word_count + (WORD_W+1)'(word_claim);
+  assign count_released = count_kept - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_head <= '0;
+      word_tail <= '0;
+      word_count <= '0;
+      word_space <= 1'b1;
+    end else begin
+      word_count <= word_release ? count_released : count_kept;
+      word_space <= word_release | (count_kept < (WORD_W+1)'(WORDS));
+      if (word_write) begin
+        word_tail <= (word_tail == WORD_W'(WORDS - 1)) ? '0 : word_tail + 1'b1;
+      end
+      if (word_release) begin
+        word_head <= (word_head == WORD_W'(WORDS - 1)) ? '0 : word_head + 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < WORDS; i++) begin : g_word
     logic              data_clk;
     logic [DATA_W-1:0] word;
 
     dmc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (col_done & (col_slot == SLOT_W'(i))),
+      .enable    (word_write & (word_tail == WORD_W'(i))),
       .scan_en   (scan_en),
       .gated_clk (data_clk)
     );
@@ -94,7 +137,7 @@ module dmc_rsp_format
       word <= col_data;
     end
 
-    assign slot_data[i] = word;
+    assign word_data[i] = word;
   end
 
   // EAST OUTPUT REGISTER
@@ -132,7 +175,7 @@ module dmc_rsp_format
   );
 
   always_ff @(posedge out_clk) begin
-    rsp_data <= slot_is_col[head] ? slot_data[head] : {{(DATA_W-16){1'b0}}, slot_small[head]};
+    rsp_data <= slot_read[head] ? word_data[word_head] : {{(DATA_W-16){1'b0}}, slot_small[head]};
   end
 
   assign rsp_valid = out_valid & ~rst;

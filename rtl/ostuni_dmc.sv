@@ -2,7 +2,7 @@
 module ostuni_dmc
   import dmc_pkg::*;
 #(
-  parameter int FRAME_BANKS = 8
+  parameter int FRAME_BANKS = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -101,6 +101,8 @@ module ostuni_dmc
   logic [SLOT_W-1:0]    rob_alloc_slot;
   logic [TAG_W-1:0]     rob_alloc_tag;
   logic                 rob_pop;
+  logic                 word_claim;
+  logic                 word_space;
   logic                 few_clean;
   logic                 drain_starved;
   logic                 decoder_busy;
@@ -138,12 +140,14 @@ module ostuni_dmc
   logic                 wb_busy;
   logic                 col_done;
   logic [SLOT_W-1:0]    col_done_slot;
+  logic                 col_done_read;
   logic [2:0]           col_done_status;
   logic [DATA_W-1:0]    col_done_data;
   logic                 bank_fill_busy;
   logic                 crossbar_busy;
 
   assign others_busy = decoder_busy | crossbar_busy | fill_seq_busy | bank_fill_busy | wb_busy;
+  assign word_claim = col_access & ~col_we;
 
   // COMMAND DECODER
   dmc_cmd_decoder #(
@@ -205,6 +209,7 @@ module ostuni_dmc
     .rob_alloc_slot     (rob_alloc_slot),
     .rob_alloc_tag      (rob_alloc_tag),
     .rob_pop            (rob_pop),
+    .word_space         (word_space),
     .few_clean          (few_clean),
     .drain_starved      (drain_starved),
     .busy               (decoder_busy)
@@ -358,6 +363,7 @@ module ostuni_dmc
     .drain_frame   (drain_go_frame),
     .rsp_valid     (col_done),
     .rsp_slot      (col_done_slot),
+    .rsp_read      (col_done_read),
     .rsp_status    (col_done_status),
     .rsp_data      (col_done_data),
     .drain_valid   (drain_valid),
@@ -388,8 +394,11 @@ module ostuni_dmc
     .k_data     (k_done_data),
     .col_done   (col_done),
     .col_slot   (col_done_slot),
+    .col_read   (col_done_read),
     .col_status (col_done_status),
     .col_data   (col_done_data),
+    .word_claim (word_claim),
+    .word_space (word_space),
     .pop        (rob_pop)
   );
 
