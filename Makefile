@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+CONFIG := signoff/ostuni_dmc.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci bench mutants coverage early
+
+all: place
+
+include flow/flow.mk
+include model/model.mk
+
+# FUNCTION
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+# CONSTRAINTS ON THE PLACED DATABASE
+
+early: $(FLOW_PNR)/3_place.odb
+	signoff run $(CONFIG) --early $< --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) flow-check
+	$(MAKE) flow-check-fault

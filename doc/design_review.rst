@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second pass over
+the plan and the requirements added cases S1 to S6. Every fault below is
+fixed in the plan, and the table names the bench run or layout run that
+covers it. The outcome column gives the latest result of that run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - R1
+     - An activate misses and claims the ready victim in its cycle 2. An
+       activate one cycle behind compares against the victim's old tag, hits
+       it or takes it as its own victim, and two modeled banks end on one
+       frame.
+     - serious
+     - The activate in cycle 2 forwards its outcome. The next one masks the
+       frame just hit or claimed and matches against the tag just written.
+       Two ready victims are kept in different frame banks, with a one-cycle
+       wait when neither can be used.
+     - bench ``act_pairs``, cycle model
+     - see runs/
+   * - R2
+     - A miss takes a frame in a bank that also holds an open frame. Reads of
+       the open frame win the bank every cycle, the fill stalls and the row
+       misses its window. A read of a beat in the cycle it is written returns
+       the old contents.
+     - serious
+     - Victims come first from banks with no open frame. The fill check
+       counts accepted beats, and reads take a waiting beat from the fill
+       register. The bound with every bank open is stated (16 column
+       accesses per fill at the shortest window), and beyond it reads are
+       held, never wrong.
+     - bench ``fill_conflict``, ``latency``
+     - see runs/
+   * - R3
+     - A writeback queued ahead of a prefetch, or a second miss one cycle
+       after the first, delays a fill by 64 cycles, and a read at the
+       shortest window waits about 45 cycles.
+     - serious
+     - Prefetches pass queued writebacks of other rows. A writeback command
+       is sent only with its row complete in its buffer. A prefetch of a row
+       still held in a writeback buffer waits for that writeback. Misses
+       closer than 64 cycles queue on the fill port, and their late reads
+       are held.
+     - bench ``south_order``, message model
+     - see runs/
+   * - R4
+     - With reads at one per cycle on a shared readout port and every victim
+       dirty, drains get almost no cycles. Clean frames run out and fills
+       fall to half rate, or an activate waits without bound.
+     - serious
+     - A second readout lane carries drains to the writeback buffers, so
+       drains compete only for bank cycles. The request port is throttled
+       on alternate cycles while a drain waits for cycles that column
+       accesses take and fewer than two clean closed frames remain.
+     - bench ``workload``, ``drain_pressure``
+     - see runs/
+   * - R5
+     - Thirty-one modeled banks are open and a written bank is reactivated.
+       The only closed frame is dirty, so the prefetch waits for a full
+       drain. With fewer than eight frame banks there are fewer frames than
+       modeled banks.
+     - serious
+     - Every geometry is accepted. An activate that finds no closed frame is
+       answered with ``NO_FRAME`` and changes nothing. A dirty-only victim is
+       claimed at once, its prefetch leaves when its drain starts, and fill
+       beat i waits for drain beat i.
+     - bench ``full_banks``, both models
+     - see runs/
+   * - R6
+     - A mapping change arrives with a bank open and dirty. The directory is
+       emptied, a later activate claims the frame, and the open bank reads
+       another row while its write is lost.
+     - serious
+     - A geometry or mapping change is refused with ``CONFIG_BUSY`` while any
+       bank is open. Otherwise it waits for traffic in flight, writes back
+       dirty frames under the old setting and empties the directory.
+     - bench ``config``
+     - see runs/
+   * - R7
+     - Reset falls while ``req_ready`` is high. The router counts the request
+       as sent while the reset clears the skid buffer, and no response comes.
+     - serious
+     - Each port's ready and valid are gated by the reset register of the
+       logic behind it. The interface states per port when transfers stop
+       and start, and that work in flight is abandoned.
+     - bench ``reset``
+     - see runs/
+   * - R8
+     - Each bank's read data carried separately to the spine puts about 1,830
+       wires across a cut of the bank band, against about 1,950 usable M6
+       tracks.
+     - serious
+     - One column read lane and one drain lane pass along all channels, and
+       each channel ORs in its bank's output, held at zero when its bank is
+       not selected. About 1,100 tracks are used per cut.
+     - global route of the first placement
+     - see runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - S1
+     - A fill beat has been accepted into the south skid buffer but not yet
+       moved to its bank's fill register. The accepted-beat count lets a
+       column command to that beat pass, the bypass finds no match in the
+       fill register, and the read returns stale data or the write is later
+       overwritten by the fill.
+     - serious
+     - Column commands are matched against every accepted but unwritten
+       beat, in the skid buffer as well as the fill register, with the same
+       forwarding and data replacement.
+     - bench ``fill_conflict``, case file
+     - see runs/
+   * - S2
+     - A clean closed frame is reclaimed while its old prefetch is still
+       outstanding. The old row's beats advance the frame's fill count and
+       release reads of the new row with the old data.
+     - serious
+     - A reclaimed frame discards the beats of a superseded prefetch and
+       counts only those of its new one.
+     - bench ``full_banks``, message model
+     - see runs/
+   * - S3
+     - A precharge passes a held column write to its bank, a new activate
+       claims the frame, and the write lands in the new row. Stopping both
+       pipelines for every hold breaks the activate latency instead.
+     - serious
+     - A precharge waits until every older column command to its modeled
+       bank has passed its check. Activates and precharges to other banks
+       pass held column commands.
+     - bench ``full_banks``, cycle model
+     - see runs/
+   * - S4
+     - A column command one cycle behind an activate to the same bank reads
+       the open-row table before the activate has written it, and uses the
+       old frame or reports a false ``BANK_CLOSED``.
+     - serious
+     - A column command reads the table only after every older activate and
+       precharge to its bank has written it, which the two spare cycles of
+       the read-hit budget cover.
+     - bench ``act_pairs``, cycle model
+     - see runs/
+   * - S5
+     - With 31 or 32 modeled banks open and no drain pending, the rule that
+       throttles requests while fewer than two clean closed frames remain
+       halves column throughput for as long as the banks stay open.
+     - serious
+     - The throttle applies only while a drain is waiting for bank cycles
+       that column accesses take.
+     - bench ``drain_pressure``
+     - see runs/
+   * - S6
+     - A dirty closed frame is claimed while both writeback buffers are
+       full. Its row is reactivated before its writeback leaves, misses in
+       the directory and is prefetched from stale board memory.
+     - serious
+     - A claimed dirty frame keeps its old row's tag until its writeback
+       command has been sent, and a prefetch of that row waits until then.
+     - bench ``south_order``, message model
+     - see runs/

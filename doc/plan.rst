@@ -1,0 +1,413 @@
+Ostuni-DMC specification
+========================
+
+Ostuni-DMC is one slice of the emulator's DRAM model cache. It models one
+LPDDR5 x16 channel of up to two ranks of 16 banks with 2 KB rows, whose
+contents live in board memory. Recently activated rows are kept in a pool of
+on-chip row frames of 2 KB, so that column accesses are served at a fixed
+latency while the modeled channel runs. The chip carries eight slices, one per
+board-memory channel.
+
+The slice is one flat ASAP7 block clocked at 1.1 GHz. It has six frame banks,
+16 SRAM macros and about 48,000 standard cells. What is seen at the ports and registers is
+specified in the interface note, which the testbench is built from. This note
+covers the units, pipelines, memories, clocking, constraints and floorplan,
+and derives the main sizes and margins.
+
+Normal operation
+----------------
+
+Requests arrive on the west edge as a valid/ready stream of a 64-bit command
+and 256 bits of write data. The command decoder splits them into two
+pipelines. Activates, precharges and configuration commands go down the
+command pipeline, and reads and writes down the column pipeline.
+
+An activate compares its modeled row (rank, bank, row) with the 32-entry frame
+directory. A hit reopens the frame that still holds the row, and no data
+moves. A miss claims a closed frame, writes the directory and both open-row
+tables, and sends a prefetch command to board memory on the south edge. The
+fill sequencer writes the 64 returning beats into the frame at one beat per
+cycle. A precharge closes the modeled bank, and its frame stays resident
+until a later miss reclaims it.
+
+A read or write addresses one 256-bit beat of the open row, which is one BL16
+burst of the x16 channel. The column pipeline looks up the frame in its
+open-row table, checks that the activate-to-column window has passed and that
+the beat has arrived, and accesses the frame bank through the crossbar. Read
+data leaves on the east edge through the response formatter. A write marks
+its frame dirty.
+
+The writeback sequencer drains dirty closed frames into one of two writeback
+buffers, then sends each row to board memory as one writeback command and 64
+data beats. Drains run ahead of need, so that a miss normally finds a clean
+frame at once.
+
+The two ideas taken from "Arquitectura de memoria para explotar la localidad y
+el paralelismo a nivel de banco" are the pool of row buffers shared by all
+modeled banks and allocated on demand with least-recently-used replacement
+(Section 4.2), and the two address-mapping orders of Section 2.2. A frame that
+holds an open row is never reclaimed, which plays the part of that section's
+rule against evicting an application's last row buffer.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - command decoder
+     - ``dmc_cmd_decoder``
+     - west skid buffer, write data queue, dispatch, parking for two
+       activates or precharges, column queue, table read and check stages,
+       configuration registers, 32 window timers, ``HOLDS``, request throttle
+   * - frame allocator
+     - ``dmc_frame_alloc``
+     - command pipeline (compare and decision stages), 32-entry directory
+       (valid, key, open, dirty, fill count, age), open flags of the 32
+       modeled banks, ready victims, background drain choice, both open-row
+       tables
+   * - fill sequencer
+     - ``dmc_fill_seq``
+     - south skid buffer, queue of 64 outstanding prefetches with discard
+       marks, beat routing
+   * - writeback sequencer
+     - ``dmc_wb_seq``
+     - prefetch queue, two writeback buffers, south command register,
+       writeback beat output
+   * - crossbar
+     - ``dmc_crossbar``, ``dmc_bank_channel``
+     - one channel per frame bank (column input registers, fill register,
+       drain pointer, write select, output register), column read lane and
+       drain lane with their merge registers
+   * - response formatter
+     - ``dmc_rsp_format``
+     - 12 ordering slots (tag, status, 16-bit value, read flag) taken at
+       dispatch, so that both pipelines can finish out of order and the east
+       port still answers in acceptance order; six 256-bit read data words
+       used in read order; the east output register
+
+The number of frame banks is the parameter ``FRAME_BANKS``. Each frame bank is
+a pair of 256x128 macros written and read together as one 256-bit word, and
+holds four frames. The word address is the frame within the bank (2 bits)
+followed by the beat (6 bits).
+
+The plan had eight frame banks, and the specification accepts six to eight,
+set by the first synthesis to the value that comes nearest 48,000 cells. That
+was six (the first-synthesis record in runs/ has the counts), so the slice
+holds 24 frames in 12 frame macros. At most 24 modeled banks can be open at
+once, and an activate beyond that is answered with ``NO_FRAME``.
+
+A read takes one of the six data words of the response formatter when it
+leaves its check, since the bank pipeline cannot stall, and frees it when its
+response leaves for the east register. The check stage holds a read while no
+word is free. A read holds its word from cycle 2 to cycle 7, so six words
+carry a read stream at full rate, and five gave 836 reads per kcycle in a
+trial. The decoder's write data queue also has six words, which is the
+number of column commands that can lie between acceptance and the check.
+
+Pipelines and latency
+---------------------
+
+A cycle count starts at the edge where a port transfers the request and ends
+at the edge where the result is first presented. The budgets hold for the
+farthest frame bank with every output port ready.
+
+Read hit, 8 cycles against a limit of 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - request registered in the west skid buffer
+     - west
+   * - 1
+     - decode, column open-row table read
+     - west
+   * - 2
+     - frame and word address, window and fill checks
+     - west
+   * - 3
+     - address, control and write data registered at the bank
+     - bank channel
+   * - 4
+     - SRAM read
+     - bank
+   * - 5
+     - read data registered in the bank channel
+     - bank channel
+   * - 6
+     - column read lane registered at the spine
+     - spine
+   * - 7
+     - response assembled
+     - east
+   * - 8
+     - east output register drives ``rsp_*``
+     - east
+
+The two spare cycles are used when a column command follows an activate or
+precharge to its own modeled bank. The column command then waits until that
+command has written the open-row table, so that it never reads a stale entry.
+
+Activate to prefetch, 4 cycles against a limit of 6. The 32-way key compare
+takes cycle 1 and its result is registered in the compare stage. The decision
+stage at edge 2 takes the hit or one of two ready victims, which are chosen
+ahead of time in different frame banks, so no search is needed there. Edge 3
+writes the directory, the open flag, the window timer and the prefetch queue,
+and edge 4 loads the south command register with the board address. The
+decision stage masks the frame opened at the previous edge from its hit and
+checks both ready victims against it, which closes the case where two
+activates one cycle apart end on one frame. The victim search keeps the best
+and second-best frame of each bank, so that a bank whose best frame was just
+opened still offers one. The ready victims sample the directory two cycles
+before use, so an activate one cycle behind the precharge that frees its only
+closed frame waits two cycles and presents its prefetch after 6. A victim
+whose drain started in those two cycles counts as clean. The bench measures
+4 cycles for a burst of misses and 6 for that case.
+
+Fill to readable, 3 cycles against a limit of 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - south skid buffer, beat tagged with its frame and beat number
+     - fill sequencer
+   * - 1
+     - bank fill register
+     - bank channel
+   * - 2
+     - frame memory write and fill count, check flag of a waiting command
+     - bank channel, allocator, decoder
+   * - 3
+     - the waiting command leaves its check (its response follows at edge 9)
+     - decoder
+
+A column command passes its beat check only once the beat has been written
+to the frame memory. A beat waiting in the skid buffer or the fill register
+is therefore never read or overwritten by a column command, and no bypass is
+needed. The fill loses a bank cycle only to a column access to the same
+frame bank, so the 3 cycles hold while the filling bank takes no column
+access, and a waiting command is held, never wrong, when it does.
+
+These fit the shortest activate-to-column window of 112 cycles with 16 cycles
+to spare: 4 to the south port, 24 for board memory, 64 beats and 4 to
+readable. The sum holds for a miss that finds the fill port idle. The fill
+port carries one row every 64 cycles, so a miss within 64 cycles of the
+previous one waits for its fill, and reads of its late beats are held.
+
+Arbitration, allocation and ordering
+------------------------------------
+
+- Each frame bank does one access per cycle. The column access goes first,
+  then the fill, then a drain read. A fill beat that loses waits in the fill
+  register, and ``mem_fill_ready`` falls while the fill path is full.
+- One column access and one fill beat per cycle are sustained when they go to
+  different frame banks. The victim of a miss is the least recently used
+  clean closed frame, taken first from banks with no open frame and no fill
+  in progress. When every bank holds an open frame, column accesses to the
+  filling bank delay its fill. At the shortest window the fill absorbs 16 of
+  them before a read of a late beat is held.
+- The column pipeline is served in order. It holds a read or write until its
+  bank's window has passed and its beat has been written to the frame
+  memory, and a held command holds the ones behind it.
+- Commands to one modeled bank take effect in acceptance order. A column
+  command enters the table read stage only when no older activate or
+  precharge to its bank is in the command pipeline or parked. An activate or
+  precharge with an older column command to its bank still before the check
+  waits in a two-entry parking buffer, and commands to other banks pass it.
+  The open-row tables are written by every activate that opens a bank. A
+  precharge only clears the open flag, which lives in a register.
+- A reclaimed frame counts only the beats of its own prefetch. Beats of a
+  superseded prefetch that is still outstanding are discarded.
+- When the only closed frame is dirty, the allocator claims it as soon as
+  the drain engine and a writeback buffer are free. Its drain starts in the
+  same cycle and its prefetch follows one cycle later. Fill beats for a
+  frame under drain wait until the drain has ended, so that the drain keeps
+  the bank cycles. This costs the fill port up to 64 cycles for such a
+  frame, but halved the worst activate-to-prefetch time under dirty
+  evictions.
+- Since a dirty frame is claimed only with its drain starting at once, its
+  old row is in a writeback buffer from the claim until the writeback
+  command leaves, and a prefetch of that row waits for it.
+- Prefetches take the south command port ahead of queued writebacks of other
+  rows. A writeback command is sent only when its row is complete in its
+  buffer, and its 64 beats follow at one per cycle.
+- The decoder lowers ``req_ready`` on alternate cycles only while fewer than
+  two clean closed frames remain and the drain lost a bank cycle to a column
+  access in the previous cycle. With every frame open and nothing to drain,
+  column commands run at full rate.
+- A write to a frame that is being drained marks it dirty again once the
+  drain ends.
+
+Configuration, errors and reset
+-------------------------------
+
+Configuration packets set the geometry, the mapping order and the window.
+A change of geometry or mapping order is refused while any modeled bank is
+open. Otherwise it waits for every fill, drain and column command in flight,
+writes back every dirty frame under the old setting and empties the
+directory before it takes effect. A window change applies to later
+activates.
+
+Every open modeled bank needs its own frame, so at most ``4 * FRAME_BANKS``
+modeled banks can be open at once. An activate that finds no closed frame is
+answered with an error and changes nothing, as are activates to an open bank
+and column commands to a closed bank.
+
+``rst_n`` resets the slice and, by the chip's reset plan, the board-memory
+channel behind the south port. It is registered at the pins and distributed
+by a second stage of registers, one for each unit. Each port's ready and
+valid are gated by the reset register of the logic behind that port, so no
+port accepts a transfer while that logic is in reset. Work in flight when
+reset arrives is abandoned.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - wrapper
+     - use
+     - size (um)
+   * - ``fakeram_256x128``
+     - 12
+     - ``dmc_frame_sram``
+     - frame banks, two per bank
+     - 16.72 x 84.0
+   * - ``fakeram_32x46``
+     - 2
+     - ``dmc_table_sram``
+     - open-row tables of the command and column pipelines
+     - 6.08 x 11.2
+   * - ``fakeram7_64x256``
+     - 2
+     - ``dmc_wb_sram``
+     - writeback buffers, one row each
+     - 33.25 x 46.8
+
+The kit's views of these macros are typical only (access 218 ps, setup and
+hold 50 ps). Every figure that depends on them is an estimate, and they are
+timed with a 10% derate at every corner. Their pins are all on one vertical
+edge, on M4. The macros' behavioural models are our own, since the kit's
+models OR their writes and the 64x256 model is an empty stub.
+
+Clocks, modes and test
+----------------------
+
+``clk`` is the only clock. In ``func`` it runs at 1.1 GHz (909 ps). In
+``shift`` the tester drives the same port at 100 MHz with ``scan_en`` high, so
+there is no clock mux. Capture runs at speed in ``func``.
+
+Scan is full. Every flip-flop becomes a scan flip-flop (SDFH, whose output is
+QN, so chains invert) and is stitched into 16 chains by placement. The scan
+ports stand in the RTL, with ``scan_out`` tied low there, and sit on the north
+edge. Wide pipeline registers with enables are gated by ICG cells behind the
+``dmc_clock_gate`` wrapper, whose test enable is ``scan_en``. The reset is
+synchronous, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+The macros are clocked about 60 ps ahead of their bank registers. This meets
+their 50 ps input hold without buffers on the 2,300 macro inputs, and costs
+nothing on the register-to-macro paths, which are short.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup
+     - SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty
+   * - hold
+     - SS and FF, 5% OCV, 8 ps uncertainty
+   * - west and east inputs
+     - 400 ps
+   * - west and east outputs
+     - 360 ps
+   * - south inputs (fill data and readies)
+     - 320 ps
+   * - south outputs
+     - 450 ps
+   * - north ports in ``func``
+     - 400 ps in, 360 ps out
+   * - every port in ``shift``
+     - 4 ns in and out
+   * - driver and load
+     - ``BUFx2_ASAP7_75t_L`` on every input, 5 fF on every output
+   * - Vt
+     - LVT for flip-flops and clock buffers, SLVT at most 32% of cells
+
+The fabric's budgets are given for one direction on each edge, and we apply
+them to both, since the fabric router and the return ring are the same kind
+of neighbour. Every port is registered next to its pins, and every ready is
+driven from a register or used only by a skid buffer. So a west input leaves
+509 ps for the pin-to-register path less uncertainty, and an east output
+leaves 549 ps for clock-to-output and the port buffer.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, long side west to east, fixed at RTL
+freeze from a starting utilization of 52%.
+
+.. code-block:: text
+
+                  north: clk, rst_n, scan_*
+   +---------+------------------+-------+------------------+----------+
+   | west    | B0   B1   B2   B3 | spine | B4   B5   B6   B7 | east     |
+   | skid    | two macros high, | cross | two macros high, | response |
+   | decoder | pins facing the  | bar   | pins facing the  | FIFO     |
+   | tables  | shared channels  | hub   | shared channels  | WB0  WB1 |
+   | direct. |                  |       |                  |          |
+   +---------+------------------+-------+------------------+----------+
+    south: mem_cmd_*              mem_fill_*                mem_wdata_*
+
+- Requests enter on the west edge, responses leave on the east edge and board
+  memory is on the south edge. Data flows west to east, so every bank's read
+  path crosses the die once.
+- The core height is set by a frame bank, two 84 um macros and an 8 um gap
+  between them: 176.04 um, which is 652 rows of 0.27 um. The width then
+  follows from the utilization.
+- The frame banks form two groups of four around the crossbar spine. The
+  south macro of each bank is flush with the core's south edge, and the north
+  one is mirrored about X and flush with the north edge, so both present their
+  address pins at the gap in the middle.
+- Banks face each other in pairs (MY then R0) across a channel of about 18 um
+  that holds both banks' input registers, output registers and write select.
+- The directory, its compare and the allocator sit in the west region beside
+  the decoder and the prefetch port, so they do not compete with the
+  crossbar for the middle of the die.
+- Long buses cross the bank groups on M6 over the macros, which block only M1
+  to M4. The column write data, the fill data, the two readout lanes and
+  about 40 control wires make about 1,070 wires across a north-south cut of
+  the band. M6 has a pitch of 64 nm, so the core height gives 2,750 tracks,
+  about 2,600 once the power straps are taken out.
+- The writeback buffers sit in the south-east corner with their pins facing
+  west, and the open-row tables in the west region.
+- The power grid has M1 and M2 rails, M5 and M6 straps over cells and macros
+  (reaching the macros' M4 pins), M7 straps and an M8 and M9 mesh fed at the
+  chip's bumps. Signals use M1 to M7 only.
+
+Verification
+------------
+
+The self-checking testbench drives the west and south ports, models board
+memory with its 24-cycle round trip, and compares every response with a
+reference model written from the interface note. Its runs are listed in the
+README with their results. Two Murphi models, run by ``make model``, check the
+frame states and south ordering, and the column pipeline against the tables
+and fill counts.

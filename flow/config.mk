@@ -1,0 +1,23 @@
+export DESIGN_NAME = ostuni_dmc
+export DESIGN_NICKNAME = ostuni_dmc
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.txt
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's/#.*//' $(RTL_FILE_LIST)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ostuni_dmc.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT      # the first also gives the flops and clock buffers
+
+# The stock full-adder map and the coarse ABC pass give slower arithmetic at this size.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# MACROS
+FAKERAMS = fakeram_256x128 fakeram_32x46 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)

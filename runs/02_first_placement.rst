@@ -1,0 +1,78 @@
+First placement at six frame banks
+==================================
+
+``make place`` on the RTL with ``FRAME_BANKS`` of 6: ORFS synthesis, then the
+flow's own stages (floorplan with macros, pins, taps and power grid, scan
+swap, global placement with scan stitching, repair, detailed placement). The
+timing report is at SS in ``func`` with the SDC, 5% derates, 10% on the SRAMs
+and 27 ps of setup uncertainty, with an ideal clock.
+
+The first placements were made at eight frame banks, before the first
+synthesis set the count to six. One of them met setup after repair (worst
+slack -1.3 ps, hold -10.9 ps at the SRAM write data), so the floorplan and
+constraints carried over to six banks unchanged, apart from the number of
+bank columns.
+
+Floorplan
+---------
+
+From 52% utilization of 7,109 um2 of cells and 20,102 um2 of macros, the core
+is 297.27 x 176.04 um and the die 301.59 x 180.36 um. The height is set by a
+bank column (two 84 um macros and the gap between them), so the ratio is
+1.69:1 rather than the 2:1 that eight banks gave. The banks form two groups
+of three around the crossbar spine. The layout picture is
+``place_6banks.png`` beside this record.
+
+Results
+-------
+
+From build/flow/pnr/reports (cells.rpt and timing.rpt):
+
+::
+
+   SETUP (ss)
+   wns max 0.0
+   tns max 0.0
+   HOLD (ss, ff)
+   worst hold slack -10.8
+   cells 48950 (scan flops 13068, clock gates 37, buffers 5004), taps 7921
+   L    18649  38.1%
+   R    26971  55.1%
+   SL    3330   6.8%
+   cell area 8263 um2, core 52331 um2, utilization with taps and macros 0.546
+   [INFO FLW-0202] utilization 0.520, 16 macros as planned, 16 chains of 816 to 817 flops
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eight banks
+     - six banks
+   * - cells after placement
+     - 59,414
+     - 48,950
+   * - scan flops
+     - 16,476
+     - 13,068
+   * - worst setup slack (ps)
+     - 0.0
+     - 0.0
+   * - worst hold slack (ps)
+     - -11.1
+     - -10.8
+   * - SLVT share
+     - 7.5%
+     - 6.8%
+   * - core (um)
+     - 376.76 x 176.04
+     - 297.27 x 176.04
+
+The worst setup paths start at the south readies (``mem_wdata_ready``,
+``mem_cmd_ready``, 320 ps of input delay) and end 11 to 14 levels later in the
+writeback buffer state and the fill queue's discard marks. The hold misses
+are all at SRAM data inputs, whose 50 ps hold time (55 ps with the derate)
+the ideal clock does not cover. The clock tree clocks the SRAMs ahead of
+their bank registers, which is meant to close them.
+
+Not run here: clock tree, routing, and a global route of this placement for
+its congestion (R8 of the design review).

@@ -1,0 +1,30 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01_first_synthesis
+     - synthesis at 6, 7 and 8 banks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,677 at 6 banks
+   * - 02_first_placement
+     - detailed placement, 6 banks
+     - 0.0
+     - 0.0
+     - -10.8 (ideal clock)
+     - not run
+     - not run
+     - 8,263

@@ -1,0 +1,67 @@
+# Ostuni-DMC
+
+Ostuni-DMC is one slice of the DRAM model cache of an emulator compute chip. It
+models one LPDDR5 x16 channel of up to two ranks (32 banks, 2 KB rows) whose
+contents live in board memory, and keeps the active rows in a shared pool of
+24 on-chip row frames so that column accesses are served at a fixed latency.
+Requests enter on the west edge, responses leave on the east edge and board
+memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
+six frame banks, 16 SRAM macros and about 48,000 standard cells around a
+256-bit crossbar.
+
+![Placed slice: frame banks in two groups of three around the crossbar spine, writeback buffers in the east, directory and decoder in the west](runs/place_6banks.png)
+
+The slice is **not signed off**. The design is placed, not yet routed.
+
+## Targets and results
+
+| target | limit | result | run |
+|---|---|---|---|
+| read hit, west to east | at most 10 cycles | 8 | bench `latency` |
+| activate to prefetch | at most 6 cycles | 4 (6 for a dirty-only victim) | bench `latency`, `full_banks` |
+| fill to readable | at most 4 cycles | 2 | bench `latency` |
+| column accesses per kcycle | at least 990 | 1000 | bench `workload` |
+| fill beats per kcycle | at least 990 | 1000 | bench `workload` |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | 0 ps after placement (ideal clock) | placement, runs/02 |
+| hold at SS and FF | slack at least 0 | not yet repaired (-10.8 ps, ideal clock) | placement, runs/02 |
+| SLVT share | at most 32% of cells | 6.8% after placement | placement, runs/02 |
+| starting utilization | 52% | 52.0% | floorplan, runs/02 |
+| static IR drop | at most 3% per rail | not run | |
+| line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` |
+
+The bench figures come from `signoff run signoff/ostuni_dmc.toml --only
+bench` on the commit that adds this table. Figures that depend on the SRAM
+timing views are estimates, since the kit's SRAM views are typical only.
+
+## Building
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`) with its ASAP7 platform, Yosys
+with `read_slang`, Verilator, Icarus Verilog and KLayout. `make model` also
+needs Debian's `rumur`, which it installs when missing.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
+| `make bench` | the bench runs alone |
+| `make place` | synthesis, floorplan, scan swap, placement and the timing report |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
+
+`build/` holds every generated file. `make` rebuilds each stage when the
+contents of its inputs change.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the slice, one module per file |
+| `sim/` | behavioural models of the SRAM macros and the clock gate |
+| `tb/`, `tests/cases/` | reference model, self-checking bench and directed cases |
+| `model/` | Murphi models of the frame protocol and the column pipeline |
+| `constraints/` | SDC for `func` and `shift` |
+| `flow/` | synthesis settings and the Tcl stages of the flow |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review and protocol models |
+| `runs/` | table and records of the runs |
