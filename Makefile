@@ -33,3 +33,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fault
+
+# FEED POINTS OF THE POWER GRID
+
+signoff/ostuni_dmc.bumps.toml: $(FLOW_PNR)/2_floorplan.odb flow/scripts/bumps.tcl
+	INPUT_DB=$< OUTPUT_TOML=$@ openroad -exit -no_init flow/scripts/bumps.tcl

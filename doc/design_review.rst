@@ -6,7 +6,9 @@ it and worked only from the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second pass over
 the plan and the requirements added cases S1 to S6. Every fault below is
 fixed in the plan, and the table names the bench run or layout run that
-covers it. The outcome column gives the latest result of that run.
+covers it. The outcome column gives the result of that run on the RTL with
+six frame banks (the bench runs of the commit that sets ``FRAME_BANKS`` to 6,
+and ``make model`` for the models).
 
 First review
 ------------
@@ -32,20 +34,20 @@ First review
        Two ready victims are kept in different frame banks, with a one-cycle
        wait when neither can be used.
      - bench ``act_pairs``, cycle model
-     - see runs/
+     - pass
    * - R2
      - A miss takes a frame in a bank that also holds an open frame. Reads of
        the open frame win the bank every cycle, the fill stalls and the row
        misses its window. A read of a beat in the cycle it is written returns
        the old contents.
      - serious
-     - Victims come first from banks with no open frame. The fill check
-       counts accepted beats, and reads take a waiting beat from the fill
-       register. The bound with every bank open is stated (16 column
-       accesses per fill at the shortest window), and beyond it reads are
-       held, never wrong.
+     - Victims come first from banks with no open frame. A column command
+       passes its beat check only once the beat is written to the frame
+       memory, so it never reads old contents and needs no bypass (fill to
+       readable is still 2 cycles). When the filling bank takes column
+       accesses, reads of late beats are held, never wrong.
      - bench ``fill_conflict``, ``latency``
-     - see runs/
+     - pass
    * - R3
      - A writeback queued ahead of a prefetch, or a second miss one cycle
        after the first, delays a fill by 64 cycles, and a read at the
@@ -57,7 +59,7 @@ First review
        closer than 64 cycles queue on the fill port, and their late reads
        are held.
      - bench ``south_order``, message model
-     - see runs/
+     - pass
    * - R4
      - With reads at one per cycle on a shared readout port and every victim
        dirty, drains get almost no cycles. Clean frames run out and fills
@@ -68,7 +70,7 @@ First review
        on alternate cycles while a drain waits for cycles that column
        accesses take and fewer than two clean closed frames remain.
      - bench ``workload``, ``drain_pressure``
-     - see runs/
+     - pass; 1000 columns and 1000 fills per kcycle
    * - R5
      - Thirty-one modeled banks are open and a written bank is reactivated.
        The only closed frame is dirty, so the prefetch waits for a full
@@ -77,10 +79,11 @@ First review
      - serious
      - Every geometry is accepted. An activate that finds no closed frame is
        answered with ``NO_FRAME`` and changes nothing. A dirty-only victim is
-       claimed at once, its prefetch leaves when its drain starts, and fill
-       beat i waits for drain beat i.
+       claimed as soon as the drain engine and a writeback buffer are free,
+       its prefetch follows its drain's start by one cycle, and its fill
+       waits for the end of the drain.
      - bench ``full_banks``, both models
-     - see runs/
+     - pass; dirty-only victim 6 cycles, ``NO_FRAME`` seen at 24 frames
    * - R6
      - A mapping change arrives with a bank open and dirty. The directory is
        emptied, a later activate claims the frame, and the open bank reads
@@ -90,7 +93,7 @@ First review
        bank is open. Otherwise it waits for traffic in flight, writes back
        dirty frames under the old setting and empties the directory.
      - bench ``config``
-     - see runs/
+     - pass
    * - R7
      - Reset falls while ``req_ready`` is high. The router counts the request
        as sent while the reset clears the skid buffer, and no response comes.
@@ -99,7 +102,7 @@ First review
        logic behind it. The interface states per port when transfers stop
        and start, and that work in flight is abandoned.
      - bench ``reset``
-     - see runs/
+     - pass
    * - R8
      - Each bank's read data carried separately to the spine puts about 1,830
        wires across a cut of the bank band, against about 1,950 usable M6
@@ -109,7 +112,7 @@ First review
        each channel ORs in its bank's output, held at zero when its bank is
        not selected. About 1,100 tracks are used per cut.
      - global route of the first placement
-     - see runs/
+     - not run at six banks
 
 Second review
 -------------
@@ -131,11 +134,11 @@ Second review
        fill register, and the read returns stale data or the write is later
        overwritten by the fill.
      - serious
-     - Column commands are matched against every accepted but unwritten
-       beat, in the skid buffer as well as the fill register, with the same
-       forwarding and data replacement.
+     - The fill count counts beats written to the frame memory, not beats
+       accepted, so a column command cannot pass its check while its beat
+       waits in the skid buffer or the fill register.
      - bench ``fill_conflict``, case file
-     - see runs/
+     - pass
    * - S2
      - A clean closed frame is reclaimed while its old prefetch is still
        outstanding. The old row's beats advance the frame's fill count and
@@ -144,7 +147,7 @@ Second review
      - A reclaimed frame discards the beats of a superseded prefetch and
        counts only those of its new one.
      - bench ``full_banks``, message model
-     - see runs/
+     - pass
    * - S3
      - A precharge passes a held column write to its bank, a new activate
        claims the frame, and the write lands in the new row. Stopping both
@@ -154,7 +157,7 @@ Second review
        bank has passed its check. Activates and precharges to other banks
        pass held column commands.
      - bench ``full_banks``, cycle model
-     - see runs/
+     - pass
    * - S4
      - A column command one cycle behind an activate to the same bank reads
        the open-row table before the activate has written it, and uses the
@@ -164,7 +167,7 @@ Second review
        precharge to its bank has written it, which the two spare cycles of
        the read-hit budget cover.
      - bench ``act_pairs``, cycle model
-     - see runs/
+     - pass
    * - S5
      - With 31 or 32 modeled banks open and no drain pending, the rule that
        throttles requests while fewer than two clean closed frames remain
@@ -173,13 +176,41 @@ Second review
      - The throttle applies only while a drain is waiting for bank cycles
        that column accesses take.
      - bench ``drain_pressure``
-     - see runs/
+     - pass; full rate with every frame open
    * - S6
      - A dirty closed frame is claimed while both writeback buffers are
        full. Its row is reactivated before its writeback leaves, misses in
        the directory and is prefetched from stale board memory.
      - serious
-     - A claimed dirty frame keeps its old row's tag until its writeback
-       command has been sent, and a prefetch of that row waits until then.
+     - A dirty frame is claimed only with its drain starting at once, so its
+       old row is in a writeback buffer from the claim until its command
+       leaves, and a prefetch of that row waits for that command.
      - bench ``south_order``, message model
-     - see runs/
+     - pass
+
+Protocol models
+---------------
+
+The message model found one more case, which the plan left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - M1
+     - A row is drained into one writeback buffer while its command waits,
+       then reopened by a hit, written, closed and drained into the other
+       buffer. If the second buffer's command leaves first, board memory
+       ends with the older data.
+     - serious
+     - Writeback commands leave in the order in which their drains ended.
+       The RTL drains into the buffers in turn and sends their commands in
+       the same turn.
+     - message model, case ``model_writeback_order``
+     - pass

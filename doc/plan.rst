@@ -402,6 +402,44 @@ freeze from a starting utilization of 52%.
   (reaching the macros' M4 pins), M7 straps and an M8 and M9 mesh fed at the
   chip's bumps. Signals use M1 to M7 only.
 
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width and pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+   * - M5
+     - vertical straps over cells and macros, reaching the SRAMs' M4 pins
+     - 0.12 at 5.4
+   * - M6
+     - horizontal straps
+     - 0.288 at 5.4
+   * - M7
+     - vertical straps
+     - 0.544 at 10.8
+   * - M8, M9
+     - mesh under the bumps
+     - 1.6 at 21.6
+
+The drop limit is 3% of the supply on each rail, 21 mV at the typical
+corner's 0.7 V. The block is flat and sits directly under the chip's bumps,
+with no chip-level grid between them, so it takes the whole limit. The
+specification sets the SRAMs' power at 2.0 mW for each frame macro and 1.0
+mW for each other macro, 28 mW in all.
+
+The chip's bump plan is outside this block. We assume a staggered array in
+which each rail's bumps are 43.2 um apart (two strap pitches of M8 and M9),
+and feed each rail at the crossing of its own M8 and M9 straps under each
+bump. That gives 28 VDD and 35 VSS feed points over the 301.6 x 180.4 um die.
+``flow/scripts/bumps.tcl`` derives them from the floorplan's straps and
+writes the sign-off's ``[power]`` sources.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-include = "signoff/ostuni_dmc.limits.toml"
+include = ["signoff/ostuni_dmc.limits.toml", "signoff/ostuni_dmc.bumps.toml"]
 design = "design.json"
 patience = 4
 
