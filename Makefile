@@ -8,6 +8,7 @@ all: place
 
 include flow/flow.mk
 include model/model.mk
+include checks/checks.mk
 
 # FUNCTION
 

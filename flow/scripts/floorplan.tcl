@@ -192,8 +192,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 set band_bottom [expr {round(($core_lly + $frame_height + $macro_halo) * $dbu)}]
 set band_top [expr {round(($north_y - $macro_halo) * $dbu)}]
 foreach pair $back_to_back {
-    set blockage [odb::dbBlockage_create $block [expr {[[lindex $pair 0] getBBox] xMin] + $halo}] $band_bottom \
-        [expr {[[lindex $pair 1] getBBox] xMax] - $halo}] $band_top]
+    lassign $pair west east
+    set blockage [odb::dbBlockage_create $block [expr {[[$west getBBox] xMin] + $halo}] $band_bottom \
+        [expr {[[$east getBBox] xMax] - $halo}] $band_top]
     $blockage setSoft
 }
 
