@@ -448,4 +448,12 @@ memory with its 24-cycle round trip, and compares every response with a
 reference model written from the interface note. Its runs are listed in the
 README with their results. Two Murphi models, run by ``make model``, check the
 frame states and south ordering, and the column pipeline against the tables
-and fill counts.
+and fill counts. What they contain, what they found, the rules their writer
+had to settle and what they leave out are part of this specification, in
+the note on the protocol models. Each of their counterexamples
+is a bench case in tests/cases/.
+
+The project's own checks cover what the sign-off command does not measure:
+a scan shift through every chain of the placed netlist, a four-state run of
+the RTL in which no control output may be unknown after reset, and the core
+utilization and SLVT share of a database (``make checks``).

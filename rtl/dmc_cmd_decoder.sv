@@ -426,7 +426,13 @@ module dmc_cmd_decoder
   assign head_open = head_valid & ~barrier & rob_space;
   assign c1_free = ~c1_valid | c1_advance;
   assign cq_candidate = cq_count != 2'd0;
-  assign head_candidate = head_open & head_is_col & ~cq_candidate & ~park_blocks(head_mbank, head_idx);
+
+  // Calls of park_blocks and table_ready stay in always_comb. Icarus
+  // re-evaluates an assign only when the arguments change, not when the
+  // pipeline state read inside the function does.
+  always_comb begin
+    head_candidate = head_open & head_is_col & ~cq_candidate & ~park_blocks(head_mbank, head_idx);
+  end
 
   always_comb begin
     head_direct = 1'b0;
@@ -448,9 +454,12 @@ module dmc_cmd_decoder
 
   logic cq_head_blocked;
 
-  assign cq_head_blocked = park_blocks(cq_mbank[cq_head], cq_idx[cq_head]);
-  assign cq_pop = cq_candidate & c1_free & table_ready(cq_mbank[cq_head]) & ~cq_head_blocked;
-  assign col_bypass = head_candidate & c1_free & table_ready(head_mbank);
+  always_comb begin
+    cq_head_blocked = park_blocks(cq_mbank[cq_head], cq_idx[cq_head]);
+    cq_pop = cq_candidate & c1_free & table_ready(cq_mbank[cq_head]) & ~cq_head_blocked;
+    col_bypass = head_candidate & c1_free & table_ready(head_mbank);
+  end
+
   assign cq_push = head_open & head_is_col & ~col_bypass & ((cq_count != 2'd2) | cq_pop);
   assign col_dispatch = col_bypass | cq_push;
   assign c1_enter = cq_pop | col_bypass;

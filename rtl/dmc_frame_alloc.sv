@@ -272,9 +272,11 @@ module dmc_frame_alloc
   logic [KEYSORT_W-1:0] bank_next_sort [FRAME_BANKS];
   logic [1:0]           bank_next_slot [FRAME_BANKS];
 
+  // An age is set when its frame closes and a claim leaves it as it was, so
+  // open and empty frames are given the oldest age before the compare.
   always_comb begin
     for (int f = 0; f < NF; f++) begin
-      frame_sort[f] = {eligible[f], clean[f], bank_quiet[f/4], dir_valid[f] ? dir_age[f] : {AGE_W{1'b1}}};
+      frame_sort[f] = {eligible[f], clean[f], bank_quiet[f/4], dir_age[f] | {AGE_W{~dir_valid[f] | dir_open[f]}}};
     end
   end
 

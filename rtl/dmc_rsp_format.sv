@@ -150,10 +150,12 @@ module dmc_rsp_format
     if (rst) begin
       head <= '0;
       out_valid <= 1'b0;
+      rsp_status <= ST_OK;
     end else begin
       if (pop) begin
         head <= (head == SLOT_W'(SLOTS - 1)) ? '0 : head + 1'b1;
         out_valid <= 1'b1;
+        rsp_status <= slot_status[head];
       end else if (rsp_ready) begin
         out_valid <= 1'b0;
       end
@@ -163,7 +165,6 @@ module dmc_rsp_format
   always_ff @(posedge clk) begin
     if (pop) begin
       rsp_tag <= slot_tag[head];
-      rsp_status <= slot_status[head];
     end
   end
 

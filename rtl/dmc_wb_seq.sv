@@ -156,21 +156,27 @@ module dmc_wb_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid <= 1'b0;
-    end else if (load_pf | load_wb) begin
-      cmd_valid <= 1'b1;
-    end else if (cmd_done) begin
-      cmd_valid <= 1'b0;
+      cmd_write <= 1'b0;
+    end else begin
+      if (load_pf | load_wb) begin
+        cmd_valid <= 1'b1;
+      end else if (cmd_done) begin
+        cmd_valid <= 1'b0;
+      end
+      if (load_pf) begin
+        cmd_write <= 1'b0;
+      end else if (load_wb) begin
+        cmd_write <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_pf) begin
-      cmd_write <= 1'b0;
       cmd_addr <= row_address(pf_head_key, cfg_row_bits, cfg_mapping);
       cmd_frame <= pf_head_frame;
       cmd_discard <= claim_valid & (claim_frame == pf_head_frame);
     end else if (load_wb) begin
-      cmd_write <= 1'b1;
       cmd_addr <= row_address(buf_key[cmd_ptr], cfg_row_bits, cfg_mapping);
       cmd_buf <= cmd_ptr;
     end else if (claim_valid & (claim_frame == cmd_frame)) begin
