@@ -34,6 +34,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fault
+	$(MAKE) check-xprop check-xprop-fault
 
 # FEED POINTS OF THE POWER GRID
 
