@@ -16,8 +16,8 @@ bank columns.
 Floorplan
 ---------
 
-From 52% utilization of 7,109 um2 of cells and 20,102 um2 of macros, the core
-is 297.27 x 176.04 um and the die 301.59 x 180.36 um. The height is set by a
+From 52% utilization of 7,153 um2 of cells and 20,102 um2 of macros, the core
+is 297.76 x 176.04 um and the die 302.08 x 180.36 um. The height is set by a
 bank column (two 84 um macros and the gap between them), so the ratio is
 1.69:1 rather than the 2:1 that eight banks gave. The banks form two groups
 of three around the crossbar spine. The layout picture is
@@ -26,7 +26,8 @@ of three around the crossbar spine. The layout picture is
 Results
 -------
 
-From build/flow/pnr/reports (cells.rpt and timing.rpt):
+From build/flow/pnr/reports (cells.rpt and timing.rpt) of a clean-clone run
+of ``.ci/run`` on the commit that runs the four-state check in CI:
 
 ::
 
@@ -35,12 +36,15 @@ From build/flow/pnr/reports (cells.rpt and timing.rpt):
    tns max 0.0
    HOLD (ss, ff)
    worst hold slack -10.8
-   cells 48950 (scan flops 13068, clock gates 37, buffers 5004), taps 7921
-   L    18649  38.1%
-   R    26971  55.1%
-   SL    3330   6.8%
-   cell area 8263 um2, core 52331 um2, utilization with taps and macros 0.546
+   cells 49050 (scan flops 13068, clock gates 37, buffers 4833), taps 7921
+   L    18500  37.7%
+   R    27602  56.3%
+   SL    2948   6.0%
+   cell area 8283 um2, core 52417 um2, utilization with taps and macros 0.546
    [INFO FLW-0202] utilization 0.520, 16 macros as planned, 16 chains of 816 to 817 flops
+
+The layout picture was made from the placement one RTL commit earlier
+(48,950 cells), whose floorplan is the same.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +54,7 @@ From build/flow/pnr/reports (cells.rpt and timing.rpt):
      - six banks
    * - cells after placement
      - 59,414
-     - 48,950
+     - 49,050
    * - scan flops
      - 16,476
      - 13,068
@@ -62,14 +66,14 @@ From build/flow/pnr/reports (cells.rpt and timing.rpt):
      - -10.8
    * - SLVT share
      - 7.5%
-     - 6.8%
+     - 6.0%
    * - core (um)
      - 376.76 x 176.04
-     - 297.27 x 176.04
+     - 297.76 x 176.04
 
-The worst setup paths start at the south readies (``mem_wdata_ready``,
-``mem_cmd_ready``, 320 ps of input delay) and end 11 to 14 levels later in the
-writeback buffer state and the fill queue's discard marks. The hold misses
+The worst setup paths start at the south readies (``mem_cmd_ready``,
+``mem_wdata_ready``, 320 ps of input delay) and end 9 to 14 levels later in the
+fill queue's frame and discard marks and the writeback buffer state. The hold misses
 are all at SRAM data inputs, whose 50 ps hold time (55 ps with the derate)
 the ideal clock does not cover. The clock tree clocks the SRAMs ahead of
 their bank registers, which is meant to close them.

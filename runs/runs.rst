@@ -27,4 +27,4 @@ Runs
      - -10.8 (ideal clock)
      - not run
      - not run
-     - 8,263
+     - 8,283

@@ -24,15 +24,35 @@ The slice is **not signed off**. The design is placed, not yet routed.
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
 | setup at SS, 5% OCV, 27 ps | slack at least 0 | 0 ps after placement (ideal clock) | placement, runs/02 |
 | hold at SS and FF | slack at least 0 | not yet repaired (-10.8 ps, ideal clock) | placement, runs/02 |
-| SLVT share | at most 32% of cells | 6.8% after placement | placement, runs/02 |
+| SLVT share | at most 32% of cells | 6.0% after placement | placement, runs/02 |
 | starting utilization | 52% | 52.0% | floorplan, runs/02 |
 | static IR drop | at most 3% per rail | not run | |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` |
 
-The bench figures come from `signoff run signoff/ostuni_dmc.toml --only
-bench` on the commit that adds this table. Figures that depend on the SRAM
+The bench, coverage, mutant and placement figures come from one clean-clone
+run of `make ci` on commit b147a14. Figures that depend on the SRAM
 timing views are estimates, since the kit's SRAM views are typical only.
+
+## Closed and open
+
+Closed: the specification, interface and design review; the RTL at six frame
+banks with its bench, reference model and protocol models; constraints for
+both modes; the flow through detailed placement with scan stitched; the
+early sign-off run on the placed database; the project's own checks.
+
+Open:
+
+- Clock tree, routing, GDS, the hand-off views and the full sign-off run have
+  not been run, so no timing with a real clock, no DRC, LVS, power or IR
+  figure exists yet. The RTL is not frozen.
+- The outline is 1.69:1 rather than 2:1, because six frame banks shorten the
+  die while the bank column sets its height.
+- At six banks, a workload that dirties two rows per phase outruns the single
+  drain engine (866 columns and 850 fills per kcycle in that form); the
+  committed workload dirties one row per phase and reaches 1000 and 1000.
+- The global route of the six-bank placement, which would give the track use
+  across the bank band (R8 of the design review), has not been run.
 
 ## Building
 
