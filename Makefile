@@ -9,6 +9,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include checks/checks.mk
+include flow/backend.mk
 
 # FUNCTION
 

@@ -1,0 +1,130 @@
+# SETTINGS
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend_settings.tcl
+BACKEND_SDC := constraints/ostuni_dmc.func.sdc constraints/ostuni_dmc.shift.sdc
+BACKEND_REPORTS := $(FLOW_PNR)/reports
+FLOW_VIEWS := build/views
+KLAYOUT_DIR := $(FLOW_BUILD)/klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram_256x128 fakeram_32x46 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(eval $(call flow_stamp,cts,,$(BACKEND_COMMON) flow/scripts/cts.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,route_global,,$(BACKEND_COMMON) flow/scripts/route_global.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,route,,$(BACKEND_COMMON) flow/scripts/route.tcl))
+$(eval $(call flow_stamp,final,,$(BACKEND_COMMON) flow/scripts/final.tcl))
+$(eval $(call flow_stamp,gds,$(GDS_LEFS) $(GDS_CELLS),$(PLATFORM_DIR)/KLayout/asap7.lyt))
+$(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/scripts/clock_slew.tcl $(BACKEND_SDC)))
+$(eval $(call flow_stamp,eco,,$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
+
+# A timing report runs as $(call timing_run,database,mode,parasitics,name).
+timing_run = $(call flow_run,timing,timing_$(4)_$(2),INPUT_DB=$(1) SDC=constraints/ostuni_dmc.$(2).sdc MODE=$(2) \
+	PARASITICS=$(3) REPORT=$(BACKEND_REPORTS)/timing_$(4)_$(2).rpt) && cat $(BACKEND_REPORTS)/timing_$(4)_$(2).rpt
+
+.PHONY: cts route global-route final gds eco views signoff backend-timing
+
+# CLOCK TREE
+
+cts: $(BACKEND_REPORTS)/timing_cts_func.rpt $(BACKEND_REPORTS)/clock_slew_cts.rpt
+$(FLOW_PNR)/4_cts.odb: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(call flow_run,cts,4_cts,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@)
+	grep -A17 'ss lead' $(FLOW_PNR)/logs/4_cts.log
+
+$(BACKEND_REPORTS)/timing_cts_func.rpt: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/timing.sha
+	mkdir -p $(@D)
+	$(call timing_run,$<,func,placement,cts)
+
+# Clock-pin slew at TT, in a session of its own
+$(BACKEND_REPORTS)/clock_slew_cts.rpt: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/timing.sha
+	mkdir -p $(@D)
+	$(call flow_run,clock_slew,clock_slew_cts,INPUT_DB=$< SDC=$(FLOW_SDC) PARASITICS=placement REPORT=$@)
+
+$(BACKEND_REPORTS)/clock_slew_final.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/timing.sha
+	$(call flow_run,clock_slew,clock_slew_final,INPUT_DB=$< SDC=$(FLOW_SDC) PARASITICS=$(FLOW_PNR)/6_final.spef REPORT=$@)
+
+# ROUTING
+
+global-route: $(FLOW_PNR)/5_1_grt.odb
+$(FLOW_PNR)/5_1_grt.odb: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/route_global.sha
+	mkdir -p $(BACKEND_REPORTS)
+	$(call flow_run,route_global,5_1_grt,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
+	grep -A12 'Final congestion report' $(FLOW_PNR)/logs/5_1_grt.log | tail -11
+
+route: $(FLOW_PNR)/5_route.odb
+$(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(call flow_run,route,5_route,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
+	grep 'FLW-04' $(FLOW_PNR)/logs/5_route.log
+
+# FINAL DATABASE, NETLISTS AND PARASITICS
+
+# The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
+final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
+	$(BACKEND_REPORTS)/clock_slew_final.rpt
+$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
+		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
+
+$(BACKEND_REPORTS)/timing_final_%.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/timing.sha
+	$(call timing_run,$<,$*,$(FLOW_PNR)/6_final.spef,final)
+
+gds: $(FLOW_PNR)/6_final.gds
+$(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
+	mkdir -p $(KLAYOUT_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_PNR)
+	klayout -zz -rd design_name=ostuni_dmc -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file= -rd out_file=$@.new -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_PNR)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_PNR)/logs/6_gds.log; exit 1; }
+	if grep -i 'warning.*\(lef\|via\)' $(FLOW_PNR)/logs/6_gds.log; then echo "GDS lost LEF or via data"; exit 1; fi
+	mv $@.new $@
+
+# ECO
+
+# A round on the routed database, runnable with nothing to fix. Its result is not the sign-off database
+# until the two are swapped in the configuration.
+eco: $(FLOW_PNR)/7_eco.odb
+$(FLOW_PNR)/7_eco.odb: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,eco,7_eco,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
+		SPEF_DIR=build/signoff/full/parasitics EDITS=$(or $(ECO_EDITS),))
+	grep 'FLW-06' $(FLOW_PNR)/logs/7_eco.log
+
+# HAND-OFF VIEWS
+
+VIEW_CORNERS := ss tt ff
+views: $(FLOW_VIEWS)/ostuni_dmc.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_VIEWS)/ostuni_dmc.spef \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).lib) \
+	$(FLOW_VIEWS)/ostuni_dmc.func.sdc $(FLOW_VIEWS)/ostuni_dmc.shift.sdc
+
+$(FLOW_VIEWS)/ostuni_dmc.gds: $(FLOW_PNR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/ostuni_dmc.v: $(FLOW_PNR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_PNR)/6_final.v $@
+
+$(FLOW_VIEWS)/ostuni_dmc.spef: $(FLOW_PNR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_PNR)/6_final.spef $@
+
+$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/ostuni_dmc.lef: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
+	mkdir -p $(@D)
+	$(call flow_run,views,views_lef,INPUT_DB=$< VIEW=lef OUTPUT=$@)
+
+# One session for each corner, so that no view takes another corner's clock-to-output.
+$(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
+	mkdir -p $(@D)
+	$(call flow_run,views,views_$*,INPUT_DB=$< VIEW=timing CORNER=$* SPEF=$(FLOW_PNR)/6_final.spef \
+		SDC=$(FLOW_SDC) OUTPUT=$@)
+
+# SIGN-OFF
+
+signoff: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt
+	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS)

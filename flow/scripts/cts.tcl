@@ -1,0 +1,267 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend_settings.tcl
+
+read_db $::env(INPUT_DB)
+read_libraries {ss ff}
+read_flow_constraints $::env(SDC)
+set_layer_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Latest rising arrival of the clock at a pin, in ps, at one corner
+proc clock_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set arrival ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> path_corner] && $path_corner eq $corner} {
+            set arrival [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# SINKS OUTSIDE THE REGISTER TREE
+
+# The tree builder gives SRAMs and clock gates a tree of their own and balances it badly against
+# the registers. So the registers get a root buffer of their own, and the gates and SRAMs are set
+# against them by delay chains once the trees are built.
+set macro_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gate_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_regs]
+$root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]
+$root setPlacementStatus PLACED
+set register_root [odb::dbNet_create $block clk_regs_root]
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $register_root
+foreach iterm $register_pins {
+    $iterm disconnect
+    $iterm connect $register_root
+}
+utl::info FLW 301 "[llength $register_pins] registers, [llength $gate_pins] clock gates and [llength $macro_pins] SRAMs on the clock"
+
+# REGISTER AND GATED TREES
+
+set gated_nets [lmap iterm $gate_pins {[[$iterm getInst] findITerm GCLK] getNet}]
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -repair_clock_nets -dont_use_dummy_load -clk_nets [join [lmap net [list $register_root {*}$gated_nets] {$net getName}]]
+mark_step "clock trees"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Registers behind a net of the tree, through buffers and gates
+proc registers_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match SDFH* $name]} {
+                lappend found $iterm
+            } elseif {[string match BUF* $name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $name]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set free_registers [lmap iterm [registers_below $register_root] {iterm_name $iterm}]
+set free_arrival [mean [lmap pin $free_registers {clock_arrival $pin ss}]]
+utl::info FLW 302 [format "%d registers on the free tree, mean arrival %.1f ps at SS" [llength $free_registers] $free_arrival]
+
+# DELAY AHEAD OF THE CLOCK GATES
+
+# A chain of clock buffers beside a sink, between it and its clock net
+proc delay_clock {iterm count} {
+    global block clock_buffer pad_count
+    set box [$iterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    for {set index 0} {$index < $count} {incr index} {
+        set name "clkpad_${pad_count}"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        set source [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        incr pad_count
+    }
+}
+
+# The gates stay on the clock's root net, and their registers then arrive early. The chains bring
+# them level with the free registers at SS.
+set pad_count 0
+foreach iterm $gate_pins {
+    set inst [$iterm getInst]
+    set registers [lmap pin [registers_below [[$inst findITerm GCLK] getNet]] {iterm_name $pin}]
+    set early [expr {$free_arrival - [mean [lmap pin $registers {clock_arrival $pin ss}]]}]
+    delay_clock $iterm [expr {max(0, int(round($early / $gate_pad_delay)))}]
+}
+utl::info FLW 305 "$pad_count clock buffers ahead of [llength $gate_pins] clock gates"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+mark_step "clock gates padded"
+
+# SRAM CLOCKS
+
+# An SRAM's bank registers drive its inputs directly or through a few buffers and gates.
+proc bank_registers {inst} {
+    set found {}
+    set seen {}
+    set pending {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend pending [list [$iterm getNet] 0]
+        }
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set source [$driver getInst]
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            lappend found "[$source getName]/CLK"
+        } elseif {$depth < 3} {
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [list [$input getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Each SRAM is fed by a buffer of its own beside the root, so that the SRAMs' long wires stay off
+# the root net, and then gets a chain that sets its lead on its bank registers. The lead is set
+# at FF, where the SRAMs' fixed hold time leaves the least room.
+set macro_leads {}
+foreach iterm $macro_pins {
+    set name "clkbuf_sram_[llength $macro_leads]"
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+    $feed setLocation {*}[$root getLocation]
+    $feed setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$feed findITerm A] connect $clock_net
+    [$feed findITerm Y] connect $net
+    $iterm connect $net
+    set registers [bank_registers [$iterm getInst]]
+    if {![llength $registers]} {
+        utl::error FLW 303 "no bank registers found for [[$iterm getInst] getName]"
+    }
+    lappend macro_leads [list $iterm $registers]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set start $pad_count
+foreach entry $macro_leads {
+    lassign $entry iterm registers
+    set early [expr {[mean [lmap pin $registers {clock_arrival $pin ff}]] - $macro_clock_lead - [clock_arrival [iterm_name $iterm] ff]}]
+    delay_clock $iterm [expr {max(0, int(round($early / $macro_pad_delay)))}]
+}
+utl::info FLW 306 "[expr {$pad_count - $start}] clock buffers ahead of [llength $macro_pins] SRAMs"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+mark_step "SRAM clocks"
+
+# THE TREE AS BUILT
+
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+utl::report [format "%-52s %4s %7s %7s %7s %7s" SRAM banks "ss reg" "ss lead" "ff reg" "ff lead"]
+foreach entry $macro_leads {
+    lassign $entry iterm registers
+    set line [format "%-52s %4d" [[$iterm getInst] getName] [llength $registers]]
+    foreach corner {ss ff} {
+        set bank_arrival [mean [lmap pin $registers {clock_arrival $pin $corner}]]
+        append line [format " %7.1f %7.1f" $bank_arrival [expr {$bank_arrival - [clock_arrival [iterm_name $iterm] $corner]}]]
+    }
+    utl::report $line
+}
+set all_registers [lmap iterm [registers_below $clock_net] {iterm_name $iterm}]
+foreach corner {ss ff} {
+    set arrivals [lsort -real [lmap pin $all_registers {clock_arrival $pin $corner}]]
+    utl::info FLW 304 [format "register clock arrival at %s: %.1f to %.1f ps, mean %.1f" $corner \
+        [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
+}
+
+# REPAIR
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
+mark_step "setup repair"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+mark_step "hold repair"
+
+detailed_placement
+check_placement -verbose
+global_connect
+mark_step "detailed placement"
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+check_supplies
+write_db $::env(OUTPUT_DB)

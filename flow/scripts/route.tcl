@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend_settings.tcl
+
+read_db $::env(INPUT_DB)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set report_dir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 5 -verbose 1
+mark_step "detailed route"
+
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set input [open $report_dir/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $input]]
+    close $input
+}
+utl::info FLW 402 "$markers violations left by the router"
+
+# The kit's LEFs carry no antenna rules, so this finds nothing today and repair has nothing to do.
+check_antennas -report_file $report_dir/antennas.rpt
+
+# FILL
+
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+mark_step "fill"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+utl::info FLW 403 "$unrouted nets without wires"
+check_supplies
+if {$markers > $route_max_violations || $unrouted} {
+    write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+    utl::error FLW 404 "routing left $markers violations and $unrouted unrouted nets"
+}
+write_db $::env(OUTPUT_DB)

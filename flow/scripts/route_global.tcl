@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend_settings.tcl
+
+read_db $::env(INPUT_DB)
+read_libraries {ss ff}
+set_layer_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_flow_constraints $::env(SDC)
+set report_dir $::env(REPORT_DIR)
+
+# GLOBAL ROUTE
+
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
+        -congestion_report_file $report_dir/congestion.rpt} message]} {
+    write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+    utl::error FLW 401 "global route did not converge, see $report_dir/congestion.rpt: $message"
+}
+mark_step "global route"
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+mark_step "repair"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_connect
+check_placement -verbose
+mark_step "incremental route"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+check_supplies
+write_db $::env(OUTPUT_DB)

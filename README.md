@@ -43,9 +43,13 @@ early sign-off run on the placed database; the project's own checks.
 
 Open:
 
-- Clock tree, routing, GDS, the hand-off views and the full sign-off run have
-  not been run, so no timing with a real clock, no DRC, LVS, power or IR
-  figure exists yet. The RTL is not frozen.
+- Routing, GDS, the hand-off views and the full sign-off run have not been
+  run, so no DRC, LVS, power or IR figure exists yet. The back-end stages
+  (`flow/backend.mk`: clock tree, global and detailed routing, final, ECO,
+  views) are written, and only the clock tree has run once: after its setup
+  and hold repair it left -42.7 ps of setup slack and -41.2 ps of hold slack,
+  with the worst setup paths at the response formatter's clock-gate enable.
+  The RTL is not frozen.
 - The outline is 1.69:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
