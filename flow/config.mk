@@ -3,8 +3,7 @@ export DESIGN_NICKNAME = ostuni_dmc
 export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
-RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.txt
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's/#.*//' $(RTL_FILE_LIST)))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's/#.*//' $(PROJECT_ROOT)/rtl/files.txt))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ostuni_dmc.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 

@@ -10,4 +10,4 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Na
 foreach control {Instances/* "Misc/Detailed view"} {
     lappend options -display_option [list $control true]
 }
-save_image -width 1000 {*}$options $::env(IMAGE)
+save_image -width 800 {*}$options $::env(IMAGE)

@@ -12,6 +12,9 @@ estimate_parasitics -placement
 # tree broke the slew limit after detailed placement.
 repair_design -slew_margin 20 -cap_margin 20
 mark_step "repair_design"
+
+# Setup repair works on the functional mode as it is signed off, with the scan enable held low.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_repair_moves
 mark_step "repair_timing"
 global_connect
