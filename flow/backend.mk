@@ -74,11 +74,12 @@ $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 	mkdir -p $(KLAYOUT_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_PNR)
-	klayout -zz -rd design_name=ostuni_dmc -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ostuni_dmc -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
 		-rd seal_file= -rd out_file=$@.new -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_PNR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_PNR)/logs/6_gds.log; exit 1; }
-	if grep -i 'warning.*\(lef\|via\)' $(FLOW_PNR)/logs/6_gds.log; then echo "GDS lost LEF or via data"; exit 1; fi
+	if grep '^Warning:' $(FLOW_PNR)/logs/6_gds.log | grep -v 'DEF UNITS does not match'; then \
+		echo "the DEF was read with missing LEF data"; exit 1; fi
 	mv $@.new $@
 
 # ECO

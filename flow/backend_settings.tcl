@@ -3,8 +3,8 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-set sink_cluster_size 20
-set sink_cluster_diameter 40          ;# um
+set sink_cluster_size 16
+set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
 set macro_clock_lead 60               ;# ps, SRAM clock ahead of its bank registers, at FF
 set macro_pad_delay 15                ;# ps at FF, of one clock buffer ahead of an SRAM
 set gate_pad_delay 24                 ;# ps at SS, of one clock buffer ahead of a clock gate
@@ -18,7 +18,7 @@ set hold_max_buffer_percent 30
 
 # GLOBAL ROUTE
 
-set route_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set route_adjustment {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
 set route_congestion_iterations 30
 set route_max_overflow 0              ;# GCell overflow allowed after the last iteration
 

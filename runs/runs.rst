@@ -28,3 +28,11 @@ Runs
      - not run
      - not run
      - 8,283
+   * - 03_first_clock_tree
+     - clock tree; global route
+     - -35.1 (tree), -69.9 (global route)
+     - 
+     - +6.9 (tree)
+     - 0 after the tree
+     - not run
+     - 

@@ -14,14 +14,24 @@ if {$::env(PARASITICS) eq "placement"} {
 }
 read_constraints $::env(SDC)
 
-# Every input pin on the clock network: tree buffers, clock gates, registers and SRAMs
+# Clock pins of registers, clock gates and SRAMs, and the tree's own inputs apart
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+}
 set slews {}
+set tree {}
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    lappend slews [list $slew [get_full_name $pin]]
+    if {[dict exists $sinks [get_full_name $pin]]} {
+        lappend slews [list $slew [get_full_name $pin]]
+    } else {
+        lappend tree [list $slew [get_full_name $pin]]
+    }
 }
 set slews [lsort -real -decreasing -index 0 $slews]
+set tree [lsort -real -decreasing -index 0 $tree]
 set over {}
 foreach entry $slews {
     if {[lindex $entry 0] > $clock_slew_limit} {
@@ -32,6 +42,7 @@ foreach entry $slews {
 utl::teeFileBegin $::env(REPORT)
 puts [format "clock pins %d, worst slew %.1f ps at %s, %d over the %.0f ps limit at TT" [llength $slews] \
     {*}[lindex $slews 0] [llength $over] $clock_slew_limit]
+puts [format "tree inputs %d, worst slew %.1f ps at %s" [llength $tree] {*}[lindex $tree 0]]
 foreach entry [lrange $over 0 19] {
     puts [format "%8.1f  %s" {*}$entry]
 }

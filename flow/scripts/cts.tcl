@@ -20,11 +20,6 @@ proc driver_of {net} {
     return ""
 }
 
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Latest rising arrival of the clock at a pin, in ps, at one corner
 proc clock_arrival {pin corner} {
     set vertex [lindex [[get_pins $pin] vertices] 0]
@@ -90,6 +85,20 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load -clk_nets [join [lmap net [list $register_root {*}$gated_nets] {$net getName}]]
 mark_step "clock trees"
+
+# The port's driver is weak for what is left on its net, so a root buffer takes the net over.
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_port]
+$port_root setLocation {*}[$root getLocation]
+$port_root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$port_root findITerm A] connect $clock_net
+[$port_root findITerm Y] connect $root_net
+set clock_port_net $clock_net
+set clock_net $root_net
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -212,6 +221,8 @@ foreach iterm $macro_pins {
     lappend macro_leads [list $iterm $registers]
 }
 estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
 sta::worst_slack_cmd max
 set start $pad_count
 foreach entry $macro_leads {
@@ -241,7 +252,7 @@ foreach entry $macro_leads {
     }
     utl::report $line
 }
-set all_registers [lmap iterm [registers_below $clock_net] {iterm_name $iterm}]
+set all_registers [lmap iterm [registers_below $clock_port_net] {iterm_name $iterm}]
 foreach corner {ss ff} {
     set arrivals [lsort -real [lmap pin $all_registers {clock_arrival $pin $corner}]]
     utl::info FLW 304 [format "register clock arrival at %s: %.1f to %.1f ps, mean %.1f" $corner \

@@ -19,9 +19,9 @@ foreach {layer adjustment} $route_adjustment {
 }
 pin_access
 if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
-        -congestion_report_file $report_dir/congestion.rpt} message]} {
+        -congestion_report_file $report_dir/congestion_route.rpt} message]} {
     write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
-    utl::error FLW 401 "global route did not converge, see $report_dir/congestion.rpt: $message"
+    utl::error FLW 401 "global route did not converge, see $report_dir/congestion_route.rpt: $message"
 }
 mark_step "global route"
 
@@ -37,7 +37,7 @@ mark_step "repair"
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 global_connect
 check_placement -verbose
 mark_step "incremental route"
