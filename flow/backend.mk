@@ -16,7 +16,8 @@ $(eval $(call flow_stamp,route,,$(BACKEND_COMMON) flow/scripts/route.tcl))
 $(eval $(call flow_stamp,final,,$(BACKEND_COMMON) flow/scripts/final.tcl))
 $(eval $(call flow_stamp,gds,$(GDS_LEFS) $(GDS_CELLS),$(PLATFORM_DIR)/KLayout/asap7.lyt))
 $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/scripts/clock_slew.tcl $(BACKEND_SDC)))
-$(eval $(call flow_stamp,eco,,$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
+$(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
@@ -57,12 +58,25 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(call flow_run,route,5_route,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-04' $(FLOW_PNR)/logs/5_route.log
 
+# ECO
+
+# A round of repair on the extracted routed database, with the edits in ECO_EDITS when given. With
+# nothing to fix it only reroutes what it touched, so it always runs.
+eco: $(FLOW_PNR)/5_3_eco.odb
+$(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
+	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
+
+$(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,eco,5_3_eco,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
+		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),))
+	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco.log
+
 # FINAL DATABASE, NETLISTS AND PARASITICS
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
 	$(BACKEND_REPORTS)/clock_slew_final.rpt
-$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
 
@@ -81,16 +95,6 @@ $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 	if grep '^Warning:' $(FLOW_PNR)/logs/6_gds.log | grep -v 'DEF UNITS does not match'; then \
 		echo "the DEF was read with missing LEF data"; exit 1; fi
 	mv $@.new $@
-
-# ECO
-
-# A round on the routed database, runnable with nothing to fix. Its result is not the sign-off database
-# until the two are swapped in the configuration.
-eco: $(FLOW_PNR)/7_eco.odb
-$(FLOW_PNR)/7_eco.odb: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,eco,7_eco,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
-		SPEF_DIR=build/signoff/full/parasitics EDITS=$(or $(ECO_EDITS),))
-	grep 'FLW-06' $(FLOW_PNR)/logs/7_eco.log
 
 # HAND-OFF VIEWS
 
@@ -127,5 +131,9 @@ $(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
 
 # SIGN-OFF
 
-signoff: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt
-	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS)
+# The project's own checks run on the final database whatever the verdict.
+signoff: $(FLOW_PNR)/6_final.gds final views
+	status=0; signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_PNR)/6_final.odb SCAN_DB=$(FLOW_PNR)/6_final.odb \
+		SCAN_NETLIST=build/checks/final/ostuni_dmc.v || status=1; \
+	exit $$status

@@ -7,6 +7,9 @@ set sink_cluster_size 16
 set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
 set macro_clock_lead 60               ;# ps, SRAM clock ahead of its bank registers, at FF
 set macro_pad_delay 15                ;# ps at FF, of one clock buffer ahead of an SRAM
+set macro_setup_target 40             ;# ps at SS, input slack that the SRAM clock trim aims at
+set macro_hold_floor 20               ;# ps at FF, input hold that the trim leaves
+set macro_trim_rounds 8
 set gate_pad_delay 24                 ;# ps at SS, of one clock buffer ahead of a clock gate
 set clock_slew_limit 60               ;# ps at TT
 

@@ -97,8 +97,6 @@ module dmc_rsp_format
   logic              word_write;
   logic              word_release;
 
-  // rsp_ready arrives late, so the release only selects between counts
-  // prepared without it.
   assign word_write = col_done & col_read;
   assign word_release = pop & slot_read[head];
   assign count_kept = word_count + (WORD_W+1)'(word_claim);
@@ -140,43 +138,66 @@ module dmc_rsp_format
     assign word_data[i] = word;
   end
 
-  // EAST OUTPUT REGISTER
-  logic out_clk;
-  logic out_valid;
+  // SLOT RELEASE
+  // A slot leaves only while the skid entry is empty, so pop and the slot
+  // and word pointers behind it are free of rsp_ready.
+  logic              skid_valid;
+  logic              skid_clk;
+  logic [TAG_W-1:0]  skid_tag;
+  logic [2:0]        skid_status;
+  logic [DATA_W-1:0] skid_data;
+  logic [DATA_W-1:0] slot_data;
 
-  assign pop = slot_filled[head] & (~out_valid | rsp_ready);
+  assign pop = slot_filled[head] & ~skid_valid;
+  assign slot_data = slot_read[head] ? word_data[word_head] : {{(DATA_W-16){1'b0}}, slot_small[head]};
+
+  // SKID ENTRY
+  dmc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tag <= slot_tag[head];
+    skid_status <= slot_status[head];
+    skid_data <= slot_data;
+  end
+
+  // EAST OUTPUT REGISTER
+  // The load depends on rsp_ready, so these are plain enable flops rather
+  // than gated ones, because a gate's enable is checked at its early clock.
+  logic out_valid;
+  logic out_free;
+  logic out_load;
+
+  assign out_free = ~out_valid | rsp_ready;
+  assign out_load = out_free & (skid_valid | pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
       rsp_status <= ST_OK;
     end else begin
       if (pop) begin
         head <= (head == SLOT_W'(SLOTS - 1)) ? '0 : head + 1'b1;
-        out_valid <= 1'b1;
-        rsp_status <= slot_status[head];
-      end else if (rsp_ready) begin
-        out_valid <= 1'b0;
+      end
+      out_valid <= ~out_free | skid_valid | pop;
+      skid_valid <= (skid_valid | pop) & ~out_free;
+      if (out_load) begin
+        rsp_status <= skid_valid ? skid_status : slot_status[head];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      rsp_tag <= slot_tag[head];
+    if (out_load) begin
+      rsp_tag <= skid_valid ? skid_tag : slot_tag[head];
+      rsp_data <= skid_valid ? skid_data : slot_data;
     end
-  end
-
-  dmc_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    rsp_data <= slot_read[head] ? word_data[word_head] : {{(DATA_W-16){1'b0}}, slot_small[head]};
   end
 
   assign rsp_valid = out_valid & ~rst;

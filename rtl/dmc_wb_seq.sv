@@ -194,21 +194,17 @@ module dmc_wb_seq
   assign pf_sent_discard = cmd_discard;
 
   // BEAT SENDER
+  // Reads stop while the output entries and the read in flight fill all
+  // three entries, so read_issue never sees mem_wdata_ready.
   logic       read_buf;                     // buffer being read
   logic [5:0] read_ptr;
   logic       read_issue;
   logic       read_inflight;
-  logic       send_buf;                     // buffer whose beats are leaving
-  logic [5:0] send_ptr;
   logic [1:0] out_count;
-  logic [DATA_W-1:0] out_head;
-  logic [DATA_W-1:0] out_next;
   logic       out_pop;
-  logic [2:0] out_items;
 
   assign out_pop = (out_count != 2'd0) & mem_wdata_ready;
-  assign out_items = 3'(out_count) + 3'(read_inflight) - 3'(out_pop);
-  assign read_issue = (buf_state[read_buf] == BUF_SENT) & (out_items < 3'd2);
+  assign read_issue = (buf_state[read_buf] == BUF_SENT) & (3'(out_count) + 3'(read_inflight) < 3'd3);
 
   // BUFFER MEMORIES
   logic [DATA_W-1:0] buf_rdata [2];
@@ -242,8 +238,6 @@ module dmc_wb_seq
       read_buf <= 1'b0;
       read_ptr <= '0;
       read_inflight <= 1'b0;
-      send_buf <= 1'b0;
-      send_ptr <= '0;
       out_count <= '0;
     end else begin
       read_inflight <= read_issue;
@@ -251,12 +245,6 @@ module dmc_wb_seq
         read_ptr <= read_ptr + 1'b1;
         if (read_ptr == 6'd63) begin
           read_buf <= ~read_buf;
-        end
-      end
-      if (out_pop) begin
-        send_ptr <= send_ptr + 1'b1;
-        if (send_ptr == 6'd63) begin
-          send_buf <= ~send_buf;
         end
       end
       out_count <= out_count + 2'(read_inflight) - 2'(out_pop);
@@ -267,35 +255,45 @@ module dmc_wb_seq
     read_from <= read_buf;
   end
 
-  // output pair, head drives the port
-  logic head_load;
-  logic next_load;
-  logic head_clk;
-  logic next_clk;
+  // OUTPUT ENTRIES
+  // The port register and two skid entries hold beats in order. A beat read
+  // from the buffer goes to the first entry left free after this cycle's pop.
+  logic [DATA_W-1:0] out_head;
+  logic [DATA_W-1:0] out_skid0;
+  logic [DATA_W-1:0] out_skid1;
+  logic              head_load;
+  logic              skid0_load;
+  logic              skid1_load;
+  logic              skid1_clk;
 
-  assign head_load = (read_inflight & ((out_count == 2'd0) | ((out_count == 2'd1) & out_pop))) | ((out_count == 2'd2) & out_pop);
-  assign next_load = read_inflight & (((out_count == 2'd1) & ~out_pop) | ((out_count == 2'd2) & out_pop));
+  assign head_load = out_pop ? ((out_count >= 2'd2) | ((out_count == 2'd1) & read_inflight))
+                             : ((out_count == 2'd0) & read_inflight);
+  assign skid0_load = out_pop ? ((out_count == 2'd3) | ((out_count == 2'd2) & read_inflight))
+                              : ((out_count == 2'd1) & read_inflight);
 
-  dmc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  // The second skid entry also loads when a pop sends its beat to the first,
+  // which keeps mem_wdata_ready out of its clock gate.
+  assign skid1_load = (out_count == 2'd2) & read_inflight;
 
-  dmc_clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (next_load),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    out_head <= (out_count == 2'd2) ? out_next : read_data;
+  // head and skid0 load under mem_wdata_ready, so they are plain enable flops
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      out_head <= (out_count >= 2'd2) ? out_skid0 : read_data;
+    end
+    if (skid0_load) begin
+      out_skid0 <= (out_count == 2'd3) ? out_skid1 : read_data;
+    end
   end
 
-  always_ff @(posedge next_clk) begin
-    out_next <= read_data;
+  dmc_clock_gate u_skid1_gate (
+    .clk       (clk),
+    .enable    (skid1_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid1_clk)
+  );
+
+  always_ff @(posedge skid1_clk) begin
+    out_skid1 <= read_data;
   end
 
   assign mem_wdata_valid = (out_count != 2'd0) & ~rst;
@@ -332,7 +330,9 @@ module dmc_wb_seq
           buf_state[b] <= BUF_QUEUED;
         end else if (cmd_done & cmd_write & (cmd_buf == 1'(b))) begin
           buf_state[b] <= BUF_SENT;
-        end else if (out_pop & (send_buf == 1'(b)) & (send_ptr == 6'd63)) begin
+        end else if (read_issue & (read_buf == 1'(b)) & (read_ptr == 6'd63)) begin
+          // Freed at its last read, because the beats still to leave wait in
+          // the output entries and no longer need the memory.
           buf_state[b] <= BUF_FREE;
         end
       end

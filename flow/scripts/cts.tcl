@@ -242,7 +242,48 @@ read_flow_constraints $::env(SDC)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-utl::report [format "%-52s %4s %7s %7s %7s %7s" SRAM banks "ss reg" "ss lead" "ff reg" "ff lead"]
+# SRAM CLOCK TRIM
+
+# Worst setup slack at the inputs and outputs and worst hold slack at the inputs of a macro, in ps
+proc macro_slacks {inst} {
+    set input_setup 1e6
+    set input_hold 1e6
+    set output_setup 1e6
+    foreach pin [get_pins -of_objects [get_cells $inst]] {
+        if {[get_property $pin name] eq "clk"} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || abs($setup) > 1e5} continue
+        if {[get_property $pin direction] eq "input"} {
+            set input_setup [expr {min($input_setup, $setup)}]
+            set input_hold [expr {min($input_hold, [get_property $pin slack_min])}]
+        } else {
+            set output_setup [expr {min($output_setup, $setup)}]
+        }
+    }
+    return [list $input_setup $output_setup $input_hold]
+}
+
+# The macros' outputs turned out to have far more slack than the register-to-macro paths, which
+# carry control logic. So a chain buffer is added ahead of a macro while its inputs have less
+# setup slack than its outputs and than the target, and its input hold at FF stays above the floor.
+for {set round 0} {$round < $macro_trim_rounds} {incr round} {
+    set added 0
+    foreach entry $macro_leads {
+        set iterm [lindex $entry 0]
+        lassign [macro_slacks [[$iterm getInst] getName]] input_setup output_setup input_hold
+        if {$input_setup < min($output_setup, $macro_setup_target) && $input_hold - $macro_pad_delay > $macro_hold_floor} {
+            delay_clock $iterm 1
+            incr added
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    utl::info FLW 307 "SRAM trim round $round: $added clock buffers added"
+    if {!$added} break
+}
+
+utl::report [format "%-52s %4s %7s %7s %7s %7s %7s %7s %7s" SRAM banks "ss reg" "ss lead" "ff reg" "ff lead" \
+    "in" "out" "hold"]
 foreach entry $macro_leads {
     lassign $entry iterm registers
     set line [format "%-52s %4d" [[$iterm getInst] getName] [llength $registers]]
@@ -250,6 +291,7 @@ foreach entry $macro_leads {
         set bank_arrival [mean [lmap pin $registers {clock_arrival $pin $corner}]]
         append line [format " %7.1f %7.1f" $bank_arrival [expr {$bank_arrival - [clock_arrival [iterm_name $iterm] $corner]}]]
     }
+    append line [format " %7.1f %7.1f %7.1f" {*}[macro_slacks [[$iterm getInst] getName]]]
     utl::report $line
 }
 set all_registers [lmap iterm [registers_below $clock_port_net] {iterm_name $iterm}]
