@@ -76,7 +76,7 @@ Units
    * - writeback sequencer
      - ``dmc_wb_seq``
      - prefetch queue, two writeback buffers, south command register,
-       writeback beat output
+       writeback beat output (port register and two skid entries)
    * - crossbar
      - ``dmc_crossbar``, ``dmc_bank_channel``
      - one channel per frame bank (column input registers, fill register,
@@ -87,7 +87,7 @@ Units
      - 12 ordering slots (tag, status, 16-bit value, read flag) taken at
        dispatch, so that both pipelines can finish out of order and the east
        port still answers in acceptance order; six 256-bit read data words
-       used in read order; the east output register
+       used in read order; the east output register with one skid entry
 
 The number of frame banks is the parameter ``FRAME_BANKS``. Each frame bank is
 a pair of 256x128 macros written and read together as one 256-bit word, and
@@ -315,12 +315,20 @@ Scan is full. Every flip-flop becomes a scan flip-flop (SDFH, whose output is
 QN, so chains invert) and is stitched into 16 chains by placement. The scan
 ports stand in the RTL, with ``scan_out`` tied low there, and sit on the north
 edge. Wide pipeline registers with enables are gated by ICG cells behind the
-``dmc_clock_gate`` wrapper, whose test enable is ``scan_en``. The reset is
+``dmc_clock_gate`` wrapper, whose test enable is ``scan_en``. Registers whose
+load depends on a port's ready (the east output register, the south port
+register and its first skid entry) are plain enable flip-flops, because a
+gate's enable is checked at the gate's early clock. The reset is
 synchronous, because no ASAP7 scan flip-flop has an asynchronous reset.
 
-The macros are clocked about 60 ps ahead of their bank registers. This meets
-their 50 ps input hold without buffers on the 2,300 macro inputs, and costs
-nothing on the register-to-macro paths, which are short.
+The macros are clocked about 60 ps ahead of their bank registers at FF. This
+meets their 50 ps input hold with few buffers on the 2,300 macro inputs. The
+register-to-macro paths are not all short, though: the writeback buffers'
+addresses and the command table's inputs come through control logic, while
+every macro output had over 200 ps of setup slack after the first clock
+tree. So after the tree a macro's clock is delayed one buffer at a time
+while its inputs have less setup slack than its outputs and than 40 ps, as
+long as its input hold at FF stays above 20 ps.
 
 Timing budgets
 --------------
@@ -356,24 +364,31 @@ them to both, since the fabric router and the return ring are the same kind
 of neighbour. Every port is registered next to its pins, and every ready is
 driven from a register or used only by a skid buffer. So a west input leaves
 509 ps for the pin-to-register path less uncertainty, and an east output
-leaves 549 ps for clock-to-output and the port buffer.
+leaves 549 ps for clock-to-output and the port buffer. One exception is
+left: ``mem_cmd_ready`` still drives the prefetch queue's pop and the
+writeback buffers' states, because the interface lets a buffer's beats start
+only after its command has been accepted.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1, long side west to east, fixed at RTL
-freeze from a starting utilization of 52%.
+The outline is a rectangle, long side west to east, fixed at RTL freeze from
+a starting utilization of 52%. At freeze the synthesized slice has 7,497 um2
+of standard cells and 20,102 um2 of macros, so the core is 301.54 x 176.04 um
+and the die 305.86 x 180.36 um, with a margin of 2.16 um. That is 1.71:1
+rather than the planned 2:1, because the core height is set by a frame bank
+and six banks leave the width short.
 
 .. code-block:: text
 
                   north: clk, rst_n, scan_*
-   +---------+------------------+-------+------------------+----------+
-   | west    | B0   B1   B2   B3 | spine | B4   B5   B6   B7 | east     |
-   | skid    | two macros high, | cross | two macros high, | response |
-   | decoder | pins facing the  | bar   | pins facing the  | FIFO     |
-   | tables  | shared channels  | hub   | shared channels  | WB0  WB1 |
-   | direct. |                  |       |                  |          |
-   +---------+------------------+-------+------------------+----------+
+   +---------+----------------+-------+----------------+----------+
+   | west    | B0    B1    B2  | spine | B3    B4    B5  | east     |
+   | skid    | two macros     | cross | two macros     | response |
+   | decoder | high, pins     | bar   | high, pins     | FIFO     |
+   | tables  | facing the     | hub   | facing the     | WB0  WB1 |
+   | direct. | shared channel |       | shared channel |          |
+   +---------+----------------+-------+----------------+----------+
     south: mem_cmd_*              mem_fill_*                mem_wdata_*
 
 - Requests enter on the west edge, responses leave on the east edge and board
@@ -382,12 +397,13 @@ freeze from a starting utilization of 52%.
 - The core height is set by a frame bank, two 84 um macros and an 8 um gap
   between them: 176.04 um, which is 652 rows of 0.27 um. The width then
   follows from the utilization.
-- The frame banks form two groups of four around the crossbar spine. The
+- The six frame banks form two groups of three around the crossbar spine. The
   south macro of each bank is flush with the core's south edge, and the north
   one is mirrored about X and flush with the north edge, so both present their
   address pins at the gap in the middle.
 - Banks face each other in pairs (MY then R0) across a channel of about 18 um
   that holds both banks' input registers, output registers and write select.
+  The third bank of each group faces the spine on its own.
 - The directory, its compare and the allocator sit in the west region beside
   the decoder and the prefetch port, so they do not compete with the
   crossbar for the middle of the die.
@@ -436,7 +452,7 @@ mW for each other macro, 28 mW in all.
 The chip's bump plan is outside this block. We assume a staggered array in
 which each rail's bumps are 43.2 um apart (two strap pitches of M8 and M9),
 and feed each rail at the crossing of its own M8 and M9 straps under each
-bump. That gives 28 VDD and 35 VSS feed points over the 301.6 x 180.4 um die.
+bump. That gives 28 VDD and 35 VSS feed points over the 305.9 x 180.4 um die.
 ``flow/scripts/bumps.tcl`` derives them from the floorplan's straps and
 writes the sign-off's ``[power]`` sources.
 

@@ -75,10 +75,13 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
-	$(BACKEND_REPORTS)/clock_slew_final.rpt
+	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png
 $(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
+
+$(BACKEND_REPORTS)/final.png: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/image.sha
+	$(call flow_run,image,image_final,QT_QPA_PLATFORM=offscreen INPUT_DB=$< IMAGE=$@ WIRES=1)
 
 $(BACKEND_REPORTS)/timing_final_%.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/timing.sha
 	$(call timing_run,$<,$*,$(FLOW_PNR)/6_final.spef,final)
