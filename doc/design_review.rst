@@ -111,8 +111,8 @@ First review
      - One column read lane and one drain lane pass along all channels, and
        each channel ORs in its bank's output, held at zero when its bank is
        not selected. About 1,100 tracks are used per cut.
-     - global route of the first placement
-     - not run at six banks
+     - global route of the first full pass
+     - pass: no overflow, M6 at 26.9% of its capacity
 
 Second review
 -------------

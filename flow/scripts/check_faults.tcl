@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
 }
 expect_refusal "a flop without a clock" FLW-0114 {check_constraints}
 
+set table [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $table_master ? $inst : [continue]}}] 0]
+lassign [$table getLocation] x y
+$table setPlacementStatus PLACED
+$table setLocation $x [expr {$y + 6}]
+expect_refusal "a macro 6 nm off its pin tracks" "off the M4 tracks" {check_macros}
+$table setLocation $x $y
+
 set buffers [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $writeback_master ? $inst : [continue]}}]
 lassign [[lindex $buffers 0] getLocation] x y
 [lindex $buffers 1] setPlacementStatus PLACED

@@ -109,6 +109,23 @@ proc check_macros {} {
         if {([$box xMin] - [$core xMin]) % $site_width} {
             lappend faults "$name is off the site grid"
         }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            set tracks [$block findTrackGrid $layer]
+            set pin [$iterm getBBox]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                lassign [$tracks getGridPatternY 0] origin count step
+                set offset [expr {([$pin yMin] + [$pin yMax]) / 2 - $origin}]
+            } else {
+                lassign [$tracks getGridPatternX 0] origin count step
+                set offset [expr {([$pin xMin] + [$pin xMax]) / 2 - $origin}]
+            }
+            if {$offset % $step} {
+                lappend faults "$name has pins off the [$layer getName] tracks"
+                break
+            }
+        }
         foreach other $boxes {
             lassign $other other_name x1 y1 x2 y2
             if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {

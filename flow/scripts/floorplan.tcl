@@ -98,6 +98,19 @@ proc on_grid {value origin step {direction up}} {
     return [expr {round(($origin + $units * $step) * $dbu) / double($dbu)}]
 }
 
+# A macro's y steps by the least common multiple of the row height and the pin layer's pitch
+# (2.16 um), so that it stands on rows and its pins lie on tracks. The router found no path to
+# pins that lay 6 nm off their tracks.
+proc common_multiple {a b} {
+    set product [expr {$a * $b}]
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [expr {$product / $a}]
+}
+set pin_pitch [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]
+set macro_step [expr {[common_multiple [expr {round($row_height * $dbu)}] $pin_pitch] / double($dbu)}]
+
 proc place_sram {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
@@ -162,8 +175,8 @@ set table_height [expr {[$table getHeight] / double($dbu)}]
 set table_x [on_grid [expr {[[$first_bank getBBox] xMin] / double($dbu) - $table_width}] $core_llx $site_width down]
 set middle [expr {($core_lly + $core_ury) / 2}]
 set tables [macros_of $table_master]
-place_sram [lindex $tables 0] $table_x [on_grid [expr {$middle - $bank_gap / 2 - $table_height}] $core_lly $row_height down] R0
-place_sram [lindex $tables 1] $table_x [on_grid [expr {$middle + $bank_gap / 2}] $core_lly $row_height] R0
+place_sram [lindex $tables 0] $table_x [on_grid [expr {$middle - $bank_gap / 2 - $table_height}] $core_lly $macro_step down] R0
+place_sram [lindex $tables 1] $table_x [on_grid [expr {$middle + $bank_gap / 2}] $core_lly $macro_step] R0
 
 # The writeback buffers stack in the south-east corner, pins west.
 set buffer [$db findMaster $writeback_master]
@@ -173,7 +186,7 @@ set buffer_x [on_grid [expr {$core_urx - $buffer_width}] $core_llx $site_width d
 set y $core_lly
 foreach inst [macros_of $writeback_master] {
     place_sram $inst $buffer_x $y R0
-    set y [on_grid [expr {$y + $buffer_height}] $core_lly $row_height]
+    set y [on_grid [expr {$y + $buffer_height}] $core_lly $macro_step]
 }
 
 # KEEP-OUTS AND BLOCKAGES

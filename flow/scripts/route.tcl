@@ -5,49 +5,6 @@ read_db $::env(INPUT_DB)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-# PIN ESCAPES
-
-# The table and writeback macros have a pin every 96 nm along one edge. With cells from 2 um off
-# that edge, the router found no path to a few of them (DRT-0255), so a strip beside the pin edge
-# is cleared and the moved cells' nets are routed globally again. The strips go once the cells have
-# moved, since the row-end cells inside them would fail the placement check.
-set pin_escape_width 4.0
-global_route -start_incremental
-set strips {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [list $table_master $writeback_master]} continue
-    set box [$inst getBBox]
-    set pins [[$inst findITerm clk] getBBox]
-    set reach [expr {round(($macro_halo + $pin_escape_width) * $dbu)}]
-    if {[$pins xMin] - [$box xMin] < [$box xMax] - [$pins xMax]} {
-        set strip [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
-    } else {
-        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-    }
-    lappend strips [odb::dbBlockage_create $block {*}$strip]
-}
-detailed_placement
-set left 0
-foreach strip $strips {
-    set area [$strip getBBox]
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
-            incr left
-        }
-    }
-    odb::dbBlockage_destroy $strip
-}
-if {$left} {
-    utl::error FLW 407 "$left cells left beside the pin edges"
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_escape.rpt
-utl::info FLW 406 "[llength $strips] pin edges cleared by $pin_escape_width um"
-mark_step "pin escapes"
 
 # DETAILED ROUTE
 
