@@ -413,7 +413,9 @@ and six banks leave the width short.
   the band. M6 has a pitch of 64 nm, so the core height gives 2,750 tracks,
   about 2,600 once the power straps are taken out.
 - The writeback buffers sit in the south-east corner with their pins facing
-  west, and the open-row tables in the west region.
+  west, and the open-row tables in the west region. Their y origins step by
+  2.16 um, the least common multiple of the row height and the M4 pitch, so
+  that their M4 pins, 96 nm apart, lie on tracks.
 - The power grid has M1 and M2 rails, M5 and M6 straps over cells and macros
   (reaching the macros' M4 pins), M7 straps and an M8 and M9 mesh fed at the
   chip's bumps. Signals use M1 to M7 only.

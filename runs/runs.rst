@@ -36,3 +36,11 @@ Runs
      - 0 after the tree
      - not run
      - 
+   * - 04_first_full_pass
+     - global route; detailed route stopped (DRT-0255)
+     - -10.4 (tree), -19.5 (global route)
+     - -29.8 (global route, 5 endpoints)
+     - +5.0 (global route)
+     - 0
+     - not run
+     - 8,626 (placement)

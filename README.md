@@ -11,7 +11,9 @@ six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 
 ![Placed slice: frame banks in two groups of three around the crossbar spine, writeback buffers in the east, directory and decoder in the west](runs/place_6banks.png)
 
-The slice is **not signed off**. The design is placed, not yet routed.
+The slice is **not signed off**. It has been taken through the clock tree and
+global routing. Detailed routing, the GDS, the hand-off views and the full
+sign-off run have not completed yet (runs/04 gives the cause and the fix).
 
 ## Targets and results
 
@@ -22,41 +24,49 @@ The slice is **not signed off**. The design is placed, not yet routed.
 | fill to readable | at most 4 cycles | 2 | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | 0 ps after placement (ideal clock) | placement, runs/02 |
-| hold at SS and FF | slack at least 0 | not yet repaired (-10.8 ps, ideal clock) | placement, runs/02 |
-| SLVT share | at most 32% of cells | 6.0% after placement | placement, runs/02 |
-| starting utilization | 52% | 52.0% | floorplan, runs/02 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | -19.5 ps after global-route repair | runs/04 |
+| hold at SS and FF | slack at least 0 | +5.0 ps after global-route repair | runs/04 |
+| SLVT share | at most 32% of cells | 4.9% after placement | runs/04 |
+| starting utilization | 52% | 52.0% | floorplan, runs/04 |
 | static IR drop | at most 3% per rail | not run | |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage, mutant and placement figures come from one clean-clone
-run of `make ci` on commit b147a14. Figures that depend on the SRAM
-timing views are estimates, since the kit's SRAM views are typical only.
+run of `make ci` on commit 243bda4, the timing figures from `make signoff` started on
+commit 102a159, which stopped in detailed routing. Figures that depend on the
+SRAM timing views are estimates, since the kit's SRAM views are typical only.
+
+The RTL is frozen at commit 102a159. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Closed and open
 
 Closed: the specification, interface and design review; the RTL at six frame
 banks with its bench, reference model and protocol models; constraints for
-both modes; the flow through detailed placement with scan stitched; the
-early sign-off run on the placed database; the project's own checks.
+both modes; the flow through the clock tree and global routing with scan
+stitched; the early sign-off run on the placed database; the project's own
+checks; RTL freeze, with coverage in CI.
 
 Open:
 
-- Routing, GDS, the hand-off views and the full sign-off run have not been
-  run, so no DRC, LVS, power or IR figure exists yet. The back-end stages
-  (`flow/backend.mk`: clock tree, global and detailed routing, final, ECO,
-  views) are written, and only the clock tree has run once: after its setup
-  and hold repair it left -42.7 ps of setup slack and -41.2 ps of hold slack,
-  with the worst setup paths at the response formatter's clock-gate enable.
-  The RTL is not frozen.
-- The outline is 1.69:1 rather than 2:1, because six frame banks shorten the
+- Detailed routing stopped twice with DRT-0255 at the table macros, whose
+  pins lay 6 nm off the M4 tracks. The floorplan now puts them on track and
+  its check refuses pins off track, but no detailed route has completed since,
+  so there is no GDS, DRC, LVS, power or IR figure yet, the ECO stage has not
+  run, the hand-off views are not built and signoff/pending is empty.
+- Setup misses by 19.5 ps after global-route repair, at the south command
+  register, which is loaded under `mem_cmd_ready`, the one ready input that
+  still drives internal logic (the interface lets a writeback's beats start
+  only after its command is accepted).
+- Register clock arrival spreads over 112 ps at SS (414.7 to 526.8 ps), so
+  port registers may miss sign-off's bound of 45 ps from the mean. Hold repair
+  after the tree adds about 10,400 buffers, mostly on scan shift paths.
+- The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
   drain engine (866 columns and 850 fills per kcycle in that form); the
   committed workload dirties one row per phase and reaches 1000 and 1000.
-- The global route of the six-bank placement, which would give the track use
-  across the bank band (R8 of the design review), has not been run.
 
 ## Building
 
@@ -70,6 +80,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
 | `make bench` | the bench runs alone |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
+| `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
 
