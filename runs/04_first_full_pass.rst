@@ -28,6 +28,9 @@ database of the same commit's clean-clone CI run:
    worst hold slack -11.0
    [INFO FLW-0202] utilization 0.520, 16 macros as planned, 16 chains of 849 to 850 flops
 
+The picture ``place_frozen.png`` beside this record is the placement of the
+frozen RTL with the tables and writeback buffers on track (commit fe63a62).
+
 Clock tree and global route
 ---------------------------
 

@@ -9,7 +9,7 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Placed slice: frame banks in two groups of three around the crossbar spine, writeback buffers in the east, directory and decoder in the west](runs/place_6banks.png)
+![Placed slice of the frozen RTL: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/place_frozen.png)
 
 The slice is **not signed off**. It has been taken through the clock tree and
 global routing. Detailed routing, the GDS, the hand-off views and the full
