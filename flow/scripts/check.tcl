@@ -98,13 +98,20 @@ foreach inst [dict get $macros $table_master] {
         fault "[$inst getName] is not in the west region facing west"
     }
 }
-# Writeback buffers: a stack from the south-east corner of the core, pins west.
+# Writeback buffers: a stack from the south-east corner of the core, pins west. Each stands at
+# most one macro step (rows and M4 tracks in common) above the one below.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_pitch [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch]
+lassign [list $row_height $pin_pitch] a b
+while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+}
+set macro_step [expr {$row_height * $pin_pitch / $a}]
 set top [$core yMin]
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $macros $writeback_master]] {
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || [$core xMax] - [$box xMax] >= $site_width || [$box yMin] - $top >= $row_height} {
+    if {[$inst getOrient] ne "R0" || [$core xMax] - [$box xMax] >= $site_width || [$box yMin] - $top >= $macro_step} {
         fault "[$inst getName] is not in the south-east stack facing west"
     }
     set top [$box yMax]

@@ -33,8 +33,9 @@ set table [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName
 lassign [$table getLocation] x y
 $table setPlacementStatus PLACED
 $table setLocation $x [expr {$y + 6}]
-expect_refusal "a macro 6 nm off its pin tracks" "off the M4 tracks" {check_macros}
+expect_refusal "a macro 6 nm off its pin tracks" FLW-0110 {check_macros}
 $table setLocation $x $y
+check_macros
 
 set buffers [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $writeback_master ? $inst : [continue]}}]
 lassign [[lindex $buffers 0] getLocation] x y
