@@ -5,12 +5,19 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set sink_cluster_size 16
 set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
+set pad_delay_ss 25                   ;# ps, of one clock buffer driving another beside it
+set pad_delay_ff 15
+set gate_group_distance 12            ;# um, between clock gates that share a chain
+set gate_pad_rounds 3
+set leaf_late_limit 15                ;# ps, late on the mean at SS or FF before a leaf moves
+set leaf_move_gain 20                 ;# um, that a move must take off the leaf's wire
+set leaf_trim_limit 15                ;# ps, early on the mean at SS or FF before a leaf is padded
+set leaf_trim_rounds 3
 set macro_clock_lead 60               ;# ps, SRAM clock ahead of its bank registers, at FF
 set macro_pad_delay 15                ;# ps at FF, of one clock buffer ahead of an SRAM
 set macro_setup_target 40             ;# ps at SS, input slack that the SRAM clock trim aims at
 set macro_hold_floor 20               ;# ps at FF, input hold that the trim leaves
 set macro_trim_rounds 8
-set gate_pad_delay 24                 ;# ps at SS, of one clock buffer ahead of a clock gate
 set clock_slew_limit 60               ;# ps at TT
 
 # REPAIR AFTER THE TREE

@@ -54,6 +54,55 @@ Global route converged with no overflow at 18.2% use (M2 30.8%, M6 26.9%) and
 command register's address bits, loaded under ``mem_cmd_ready``, which is the
 one ready input still on internal logic.
 
+Clock tree trial after the pass
+-------------------------------
+
+Beside the pass, the clock-tree stage was run alone on a copy of its placed
+database (the one before the macro step, placement parasitics, 4 threads) to
+find where the register arrivals spread. The tree builder pushed branch
+buffers that fell on SRAMs out into the channels, tens of microns from their
+leaves, the drain tree's levels were unbalanced, and the gates' delay chains
+were sized at SS only and from timing taken before the root net was
+buffered. One writeback SRAM's clock pin was driven straight over about
+170 um of wire. ``flow/scripts/cts.tcl`` now builds the tree without
+obstruction awareness and legalizes it, buffers the root net first, sizes
+the gate chains at SS and FF together over three rounds (gates side by side
+on one net share a chain), moves late leaves to a nearer branch of their own
+tree, pads early leaves, and ends every SRAM chain in a buffer beside the
+SRAM. Arrivals are taken midway between early and late latency, as sign-off
+takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree of the pass
+     - trial
+   * - all registers, SS, from the mean (ps)
+     - -56.8 / +50.5
+     - -15.7 / +25.6
+   * - all registers, FF, from the mean (ps)
+     - -42.7 / +44.6
+     - -12.6 / +20.9
+   * - port registers, SS, from the mean (ps)
+     - -10.1 / +48.7 (2 over 45)
+     - -15.7 / +17.3
+   * - setup after repair (ps)
+     - -10.4
+     - -12.5
+   * - hold buffers, hold after repair (ps)
+     - 10,384, -67.6
+     - 8,615, +8.0
+   * - worst clock-pin slew at TT (ps)
+     - 314.2 (3 pins over 60)
+     - 50.6
+
+The routed stages of this pass used the earlier tree. The worst setup path
+is unchanged, from ``mem_cmd_ready`` to the south command register, and the
+input delays that count from the registers' mean arrival get no
+reconvergence credit, so the clock port's 100 um wire to the register root
+(78 ps at SS) counts against every input path.
+
 Detailed routing
 ----------------
 

@@ -81,9 +81,15 @@ utl::info FLW 301 "[llength $register_pins] registers, [llength $gate_pins] cloc
 
 set gated_nets [lmap iterm $gate_pins {[[$iterm getInst] findITerm GCLK] getNet}]
 repair_clock_inverters
+
+# The builder moves branch buffers that fall on an SRAM out to the channels between the macros,
+# often tens of microns from their leaves. Without that they land on the SRAMs, and detailed
+# placement then moves them to the nearest rows at the macro's edge.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
-    -repair_clock_nets -dont_use_dummy_load -clk_nets [join [lmap net [list $register_root {*}$gated_nets] {$net getName}]]
+    -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+    -clk_nets [join [lmap net [list $register_root {*}$gated_nets] {$net getName}]]
+detailed_placement
 mark_step "clock trees"
 
 # The port's driver is weak for what is left on its net, so a root buffer takes the net over.
@@ -100,75 +106,7 @@ foreach iterm [$clock_net getITerms] {
 set clock_port_net $clock_net
 set clock_net $root_net
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# Registers behind a net of the tree, through buffers and gates
-proc registers_below {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[string match SDFH* $name]} {
-                lappend found $iterm
-            } elseif {[string match BUF* $name]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $name]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-            }
-        }
-    }
-    return $found
-}
-
-set free_registers [lmap iterm [registers_below $register_root] {iterm_name $iterm}]
-set free_arrival [mean [lmap pin $free_registers {clock_arrival $pin ss}]]
-utl::info FLW 302 [format "%d registers on the free tree, mean arrival %.1f ps at SS" [llength $free_registers] $free_arrival]
-
-# DELAY AHEAD OF THE CLOCK GATES
-
-# A chain of clock buffers beside a sink, between it and its clock net
-proc delay_clock {iterm count} {
-    global block clock_buffer pad_count
-    set box [$iterm getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    for {set index 0} {$index < $count} {incr index} {
-        set name "clkpad_${pad_count}"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_net]
-        set source [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        incr pad_count
-    }
-}
-
-# The gates stay on the clock's root net, and their registers then arrive early. The chains bring
-# them level with the free registers at SS.
-set pad_count 0
-foreach iterm $gate_pins {
-    set inst [$iterm getInst]
-    set registers [lmap pin [registers_below [[$inst findITerm GCLK] getNet]] {iterm_name $pin}]
-    set early [expr {$free_arrival - [mean [lmap pin $registers {clock_arrival $pin ss}]]}]
-    delay_clock $iterm [expr {max(0, int(round($early / $gate_pad_delay)))}]
-}
-utl::info FLW 305 "$pad_count clock buffers ahead of [llength $gate_pins] clock gates"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-mark_step "clock gates padded"
-
-# SRAM CLOCKS
+# SRAM FEEDS
 
 # An SRAM's bank registers drive its inputs directly or through a few buffers and gates.
 proc bank_registers {inst} {
@@ -202,8 +140,8 @@ proc bank_registers {inst} {
 }
 
 # Each SRAM is fed by a buffer of its own beside the root, so that the SRAMs' long wires stay off
-# the root net, and then gets a chain that sets its lead on its bank registers. The lead is set
-# at FF, where the SRAMs' fixed hold time leaves the least room.
+# the root net. The root net is buffered here, before the gates and leaves are levelled, because
+# the repair buffers shift the gates' arrivals.
 set macro_leads {}
 foreach iterm $macro_pins {
     set name "clkbuf_sram_[llength $macro_leads]"
@@ -220,15 +158,233 @@ foreach iterm $macro_pins {
     }
     lappend macro_leads [list $iterm $registers]
 }
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+
+# Registers behind a net of the tree, through buffers and gates
+proc registers_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match SDFH* $name]} {
+                lappend found $iterm
+            } elseif {[string match BUF* $name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $name]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# A chain of clock buffers between sinks and their clock net, beside the first sink
+proc delay_clock {iterms count} {
+    global block clock_buffer pad_count
+    set box [[lindex $iterms 0] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    for {set index 0} {$index < $count} {incr index} {
+        set name "clkpad_${pad_count}"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        set source [[lindex $iterms 0] getNet]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr pad_count
+    }
+}
+
+# Clock buffers that best level sinks that are early by the given ps at SS and FF
+proc pads_for {early_ss early_ff} {
+    global pad_delay_ss pad_delay_ff
+    set best 0
+    set best_error [expr {max(abs($early_ss), abs($early_ff))}]
+    for {set count 1} {$count * $pad_delay_ss < $early_ss + $pad_delay_ss} {incr count} {
+        set error [expr {max(abs($early_ss - $count * $pad_delay_ss), abs($early_ff - $count * $pad_delay_ff))}]
+        if {$error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# DELAY AHEAD OF THE CLOCK GATES
+
+# Manhattan distance between two pins, in um
+proc distance {iterm other} {
+    set box [$iterm getBBox]
+    set other_box [$other getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double(abs([$box xCenter] - [$other_box xCenter]) + abs([$box yCenter] - [$other_box yCenter])) / $dbu}]
+}
+
+# The gates stay on the clock's root net, and their registers then arrive early. The chains bring
+# them level with the free registers at SS and FF together. Gates that sit together on one net
+# share one chain and leave it where their counts end, because the scan links between their
+# registers would otherwise see both chains as unshared clock path on hold. The counts are taken
+# again after each round, since the chains change the load on the root net.
+set free_registers [lmap iterm [registers_below $register_root] {iterm_name $iterm}]
+set pad_count 0
+for {set round 0} {$round < $gate_pad_rounds} {incr round} {
+    set free_ss [mean [lmap pin $free_registers {clock_arrival $pin ss}]]
+    set free_ff [mean [lmap pin $free_registers {clock_arrival $pin ff}]]
+    set counts {}
+    foreach iterm $gate_pins {
+        set registers [lmap pin [registers_below [[[$iterm getInst] findITerm GCLK] getNet]] {iterm_name $pin}]
+        set early_ss [expr {$free_ss - [mean [lmap pin $registers {clock_arrival $pin ss}]]}]
+        set early_ff [expr {$free_ff - [mean [lmap pin $registers {clock_arrival $pin ff}]]}]
+        dict set counts $iterm [pads_for $early_ss $early_ff]
+    }
+    set start $pad_count
+    set pending $gate_pins
+    while {[llength $pending]} {
+        set first [lindex $pending 0]
+        set group {}
+        set rest {}
+        foreach iterm $pending {
+            if {[$iterm getNet] eq [$first getNet] && [distance $iterm $first] < $gate_group_distance} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set pending $rest
+        set done 0
+        while {[llength $group]} {
+            set shared [tcl::mathfunc::min {*}[lmap iterm $group {dict get $counts $iterm}]]
+            delay_clock $group [expr {$shared - $done}]
+            set done $shared
+            set later {}
+            foreach iterm $group {
+                if {[dict get $counts $iterm] > $done} {
+                    lappend later $iterm
+                }
+            }
+            set group $later
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    utl::info FLW 305 [format "gate chains, round %d: %d clock buffers against free registers at %.1f ps at SS and %.1f ps at FF" \
+        $round [expr {$pad_count - $start}] $free_ss $free_ff]
+    if {$pad_count == $start} break
+}
+mark_step "clock gates padded"
+
+# LATE LEAVES
+
+# The tree builder hangs a few leaves on a branch far from them. A leaf that arrives late on the
+# mean moves to the nearest branch of its own tree that is no later than its own branch.
+set arrivals {}
+foreach iterm [registers_below $clock_port_net] {
+    dict lappend arrivals [[$iterm getNet] getName] [list [clock_arrival [iterm_name $iterm] ss] [clock_arrival [iterm_name $iterm] ff]]
+}
+set mean_ss [mean [lmap pair [concat {*}[dict values $arrivals]] {lindex $pair 0}]]
+set mean_ff [mean [lmap pair [concat {*}[dict values $arrivals]] {lindex $pair 1}]]
+set moved 0
+foreach top [list $register_root {*}$gated_nets] {
+    set leaves {}
+    set branches {}
+    foreach iterm [registers_below $top] {
+        set leaf [[driver_of [$iterm getNet]] getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [dict exists $leaves $leaf]} continue
+        set branch [driver_of [[$leaf findITerm A] getNet]]
+        dict set leaves $leaf $branch
+        dict set branches $branch [clock_arrival [iterm_name $branch] ss]
+    }
+    dict for {leaf branch} $leaves {
+        set output [[$leaf findITerm Y] getNet]
+        set registers [dict get $arrivals [$output getName]]
+        set late_ss [expr {[mean [lmap pair $registers {lindex $pair 0}]] - $mean_ss}]
+        set late_ff [expr {[mean [lmap pair $registers {lindex $pair 1}]] - $mean_ff}]
+        if {max($late_ss, $late_ff) < $leaf_late_limit || [llength [$output getITerms]] != [llength $registers] + 1} continue
+        set input [$leaf findITerm A]
+        set best $branch
+        dict for {other arrival} $branches {
+            if {$arrival <= [dict get $branches $branch] && [distance $input $other] < [distance $input $best]} {
+                set best $other
+            }
+        }
+        if {[distance $input $best] > [distance $input $branch] - $leaf_move_gain} continue
+        $input disconnect
+        $input connect [$best getNet]
+        incr moved
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 309 "$moved late leaves moved to nearer branches"
+
+# LEAF TRIM
+
+# Leaves whose registers arrive early on the mean of all registers, at SS or FF, get a chain ahead
+# of them. Where the leaf's driver also drives the tree below it, the registers get a chain of
+# their own instead.
+set leaves {}
+foreach iterm [registers_below $clock_port_net] {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+}
+for {set round 0} {$round < $leaf_trim_rounds} {incr round} {
+    set arrivals {}
+    dict for {net registers} $leaves {
+        foreach corner {ss ff} {
+            dict set arrivals $net $corner [lmap iterm $registers {clock_arrival [iterm_name $iterm] $corner}]
+        }
+    }
+    set mean_ss [mean [concat {*}[lmap net [dict keys $leaves] {dict get $arrivals $net ss}]]]
+    set mean_ff [mean [concat {*}[lmap net [dict keys $leaves] {dict get $arrivals $net ff}]]]
+    set start $pad_count
+    set trimmed 0
+    dict for {net registers} $leaves {
+        set early_ss [expr {$mean_ss - [mean [dict get $arrivals $net ss]]}]
+        set early_ff [expr {$mean_ff - [mean [dict get $arrivals $net ff]]}]
+        if {max($early_ss, $early_ff) < $leaf_trim_limit} continue
+        set count [pads_for $early_ss $early_ff]
+        if {!$count} continue
+        set driver [driver_of [[lindex $registers 0] getNet]]
+        if {[llength [[$driver getNet] getITerms]] == [llength $registers] + 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            delay_clock [list [[$driver getInst] findITerm A]] $count
+        } else {
+            delay_clock $registers $count
+        }
+        incr trimmed
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    utl::info FLW 308 [format "leaf trim, round %d: %d clock buffers ahead of %d leaves, mean %.1f ps at SS and %.1f ps at FF" \
+        $round [expr {$pad_count - $start}] $trimmed $mean_ss $mean_ff]
+    if {!$trimmed} break
+}
+mark_step "leaves trimmed"
+
+# SRAM CLOCKS
+
+# Each SRAM gets a chain behind its feed that sets its lead on its bank registers. The lead is set
+# at FF, where the SRAMs' fixed hold time leaves the least room. The chain has at least one buffer,
+# so that the feed's long wire ends in a buffer and not in the SRAM's clock pin, whose slew at TT
+# would otherwise be several times the limit.
 set start $pad_count
 foreach entry $macro_leads {
     lassign $entry iterm registers
     set early [expr {[mean [lmap pin $registers {clock_arrival $pin ff}]] - $macro_clock_lead - [clock_arrival [iterm_name $iterm] ff]}]
-    delay_clock $iterm [expr {max(0, int(round($early / $macro_pad_delay)))}]
+    delay_clock [list $iterm] [expr {max(1, int(round($early / $macro_pad_delay)))}]
 }
 utl::info FLW 306 "[expr {$pad_count - $start}] clock buffers ahead of [llength $macro_pins] SRAMs"
 estimate_parasitics -placement
@@ -272,7 +428,7 @@ for {set round 0} {$round < $macro_trim_rounds} {incr round} {
         set iterm [lindex $entry 0]
         lassign [macro_slacks [[$iterm getInst] getName]] input_setup output_setup input_hold
         if {$input_setup < min($output_setup, $macro_setup_target) && $input_hold - $macro_pad_delay > $macro_hold_floor} {
-            delay_clock $iterm 1
+            delay_clock [list $iterm] 1
             incr added
         }
     }
