@@ -59,9 +59,12 @@ Open:
   register, which is loaded under `mem_cmd_ready`, the one ready input that
   still drives internal logic (the interface lets a writeback's beats start
   only after its command is accepted).
-- Register clock arrival spreads over 112 ps at SS (414.7 to 526.8 ps), so
-  port registers may miss sign-off's bound of 45 ps from the mean. Hold repair
-  after the tree adds about 10,400 buffers, mostly on scan shift paths.
+- In the pass, register clock arrival spread over 112 ps at SS (414.7 to
+  526.8 ps), and one SRAM clock pin had 314 ps of slew at TT. The clock-tree
+  stage has since been reworked from a trial on the placed database (all
+  registers within -15.7/+25.6 ps of the mean at SS, worst clock-pin slew
+  50.6 ps, hold repaired with 8,615 buffers), but no later stage has run on
+  the new tree.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
