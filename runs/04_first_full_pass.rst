@@ -129,3 +129,29 @@ multiple of the row height and the M4 pitch, and ``check_macros`` refuses a
 macro whose signal pins are off their layer's tracks. On the old floorplan
 it names exactly the three macros that the router flagged, and the floorplan
 checks' fault run moves a table by 6 nm to see it refused.
+
+``make signoff`` was started again on commit fe63a62 with the macros on
+track (and the earlier clock tree). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - other
+   * - clock tree, after repair
+     - -14.1
+     - -36.5
+     - 10,014 hold buffers; arrival 403.5 to 519.4 ps at SS
+   * - global route, after repair
+     - -28.7 (-19.0 before the incremental route)
+     - +5.1
+     - no overflow, 18.4% use, 805 mm; 945 hold buffers
+
+Its detailed route gave no DRT-0419 and passed 80% of its first iteration
+(9,054 markers, to be cleared by the later iterations) without DRT-0255,
+where both earlier attempts had stopped by 70%. The run was stopped there,
+so the rest of detailed routing, antenna check, fill, the ECO round, the
+GDS, the views and the sign-off run have still not run, and no sign-off
+misses can be listed yet.

@@ -37,7 +37,7 @@ Runs
      - not run
      - 
    * - 04_first_full_pass
-     - global route; detailed route stopped (DRT-0255)
+     - global route; detailed route stopped (DRT-0255), then 80% of its first iteration after the fix
      - -10.4 (tree), -19.5 (global route)
      - -29.8 (global route, 5 endpoints)
      - +5.0 (global route)

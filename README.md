@@ -52,9 +52,10 @@ Open:
 
 - Detailed routing stopped twice with DRT-0255 at the table macros, whose
   pins lay 6 nm off the M4 tracks. The floorplan now puts them on track and
-  its check refuses pins off track, but no detailed route has completed since,
-  so there is no GDS, DRC, LVS, power or IR figure yet, the ECO stage has not
-  run, the hand-off views are not built and signoff/pending is empty.
+  its check refuses pins off track; the next route passed 80% of its first
+  iteration without the error, but no detailed route has completed, so there
+  is no GDS, DRC, LVS, power or IR figure yet, the ECO stage has not run,
+  the hand-off views are not built and signoff/pending is empty.
 - Setup misses by 19.5 ps after global-route repair, at the south command
   register, which is loaded under `mem_cmd_ready`, the one ready input that
   still drives internal logic (the interface lets a writeback's beats start
