@@ -9,6 +9,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach ram,fakeram_256x128 fakeram_32x46 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_EDITS ?= flow/scripts/eco_port_buffers.tcl
 
 $(eval $(call flow_stamp,cts,,$(BACKEND_COMMON) flow/scripts/cts.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,route_global,,$(BACKEND_COMMON) flow/scripts/route_global.tcl $(FLOW_SDC)))
@@ -60,8 +61,8 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 
 # ECO
 
-# A round of repair on the extracted routed database, with the edits in ECO_EDITS when given. With
-# nothing to fix it only reroutes what it touched, so it always runs.
+# A round of edits on the extracted routed database: ECO_EDITS, or setup and hold repair when it is
+# set empty. With nothing to fix it only reroutes what it touched, so it always runs.
 eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
