@@ -32,3 +32,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and their chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_cmd_stride[1]", "mem_cmd_stride[2]", "mem_cmd_stride[3]"]
+reason = "the stride is 16 beats in rcb order and 1 beat in brc order, so its middle bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req_cmd[16]", "req_cmd[17]", "req_cmd[41]", "req_cmd[42]", "req_cmd[43]"]
+reason = "reserved bits of the command word, ignored in every command format"
