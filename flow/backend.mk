@@ -13,12 +13,12 @@ ECO_EDITS ?= flow/scripts/eco_port_buffers.tcl
 
 $(eval $(call flow_stamp,cts,,$(BACKEND_COMMON) flow/scripts/cts.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,route_global,,$(BACKEND_COMMON) flow/scripts/route_global.tcl $(FLOW_SDC)))
-$(eval $(call flow_stamp,route,,$(BACKEND_COMMON) flow/scripts/route.tcl))
+$(eval $(call flow_stamp,route,,$(BACKEND_COMMON) flow/scripts/route.tcl flow/scripts/fill.tcl))
 $(eval $(call flow_stamp,final,,$(BACKEND_COMMON) flow/scripts/final.tcl))
 $(eval $(call flow_stamp,gds,$(GDS_LEFS) $(GDS_CELLS),$(PLATFORM_DIR)/KLayout/asap7.lyt))
 $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/scripts/clock_slew.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
-$(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
+$(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl flow/scripts/fill.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).

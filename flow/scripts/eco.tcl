@@ -74,7 +74,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
     close $input
 }
 utl::info FLW 603 "$markers violations left by the router"
-filler_placement $fill_masters
+source $flow_dir/scripts/fill.tcl
 check_placement -verbose
 global_connect
 check_supplies

@@ -19,13 +19,12 @@ if {[file exists $report_dir/route_drc.rpt]} {
     close $input
 }
 utl::info FLW 402 "$markers violations left by the router"
+write_db [file rootname $::env(OUTPUT_DB)]_unfilled.odb
 
 # The kit's LEFs carry no antenna rules, so this finds nothing today and repair has nothing to do.
 check_antennas -report_file $report_dir/antennas.rpt
 
-# FILL
-
-filler_placement $fill_masters
+source $flow_dir/scripts/fill.tcl
 check_placement -verbose
 global_connect
 mark_step "fill"
