@@ -16,6 +16,9 @@ export ASAP7_USE_VT = LVT RVT SLVT      # the first also gives the flops and clo
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
+# Arrays are mapped to flops before synthesis can widen them, so the flops keep the RTL's names.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_memories.tcl
+
 # MACROS
 FAKERAMS = fakeram_256x128 fakeram_32x46 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef)

@@ -24,7 +24,7 @@ $(FLOW_STAMPS)/$(1).sha: FORCE
 	@{ echo "$(2)"; cat $(3); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call flow_stamp,synth,$(FLOW_ORFS_SETTINGS),$(FLOW_RTL) flow/config.mk $(FLOW_SDC)))
+$(eval $(call flow_stamp,synth,$(FLOW_ORFS_SETTINGS),$(FLOW_RTL) flow/config.mk flow/scripts/synth_memories.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,floorplan,,$(FLOW_COMMON) flow/scripts/floorplan.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,global_place,,$(FLOW_COMMON) flow/scripts/global_place.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,resize,,$(FLOW_COMMON) flow/scripts/resize.tcl $(FLOW_SDC)))
