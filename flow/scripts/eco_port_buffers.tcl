@@ -27,8 +27,11 @@ dict for {port bterm} $ports {
 utl::info FLW 611 "[dict size $ports] inputs start setup misses"
 detailed_placement
 
-# HOLD REPAIR
+# REPAIR
 
-# The moved cells' nets keep their extracted parasitics until the next extraction, so setup repair,
-# which would chase those stale paths, is left out of this round. Hold repair stays.
+# Moved cells' nets keep their extracted parasitics until the next extraction, so setup repair,
+# which would chase those stale paths, waits for the next round when anything moved.
+if {![dict size $ports]} {
+    repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
