@@ -87,18 +87,19 @@ $(BACKEND_REPORTS)/final.png: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/image.sha
 $(BACKEND_REPORTS)/timing_final_%.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/timing.sha
 	$(call timing_run,$<,$*,$(FLOW_PNR)/6_final.spef,final)
 
+# KLayout takes the format from the file name, so the file in progress ends in .gds too.
 gds: $(FLOW_PNR)/6_final.gds
 $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 	mkdir -p $(KLAYOUT_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_PNR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ostuni_dmc -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
-		-rd seal_file= -rd out_file=$@.new -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map= \
+		-rd seal_file= -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_PNR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_PNR)/logs/6_gds.log; exit 1; }
 	if grep '^Warning:' $(FLOW_PNR)/logs/6_gds.log | grep -v 'DEF UNITS does not match'; then \
 		echo "the DEF was read with missing LEF data"; exit 1; fi
-	mv $@.new $@
+	mv $(@:.gds=.new.gds) $@
 
 # HAND-OFF VIEWS
 
