@@ -94,7 +94,10 @@ proc drive_scan_out {name last_flop from} {
         }
         odb::dbInst_destroy $inst
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    # A bracket inside an instance name (scan_out[2]_buffer) is lost to the SPEF readers, which then
+    # find neither the buffer nor its nets.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+        [string map {[ _ ] {}} $name]_buffer]
     lassign [location $last_flop] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

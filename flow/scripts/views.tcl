@@ -7,7 +7,7 @@ read_db $::env(INPUT_DB)
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
-    return
+    exit
 }
 
 # TIMING MODEL
