@@ -32,6 +32,7 @@ detailed_placement
 # Moved cells' nets keep their extracted parasitics until the next extraction, so setup repair,
 # which would chase those stale paths, waits for the next round when anything moved.
 if {![dict size $ports]} {
+    repair_design
     repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
