@@ -44,3 +44,11 @@ Runs
      - 0
      - not run
      - 8,626 (placement)
+   * - 05_first_routed_pass
+     - detailed route, ECO round, GDS, views and the sign-off run (SIGNOFF FAIL)
+     - -76.9 (sign-off, SS)
+     - -1,844 (44 endpoints)
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 9,660 (final)

@@ -9,11 +9,14 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Placed slice of the frozen RTL: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/place_frozen.png)
+![Routed slice of the frozen RTL: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_first.png)
 
-The slice is **not signed off**. It has been taken through the clock tree and
-global routing. Detailed routing, the GDS, the hand-off views and the full
-sign-off run have not completed yet (runs/04 gives the cause and the fix).
+The slice is **not signed off**. The frozen RTL has been routed with no
+router violation, through an ECO round to the GDS and the hand-off views,
+and the sign-off run on it gave SIGNOFF FAIL: routing, DRC, LVS, clocks and
+the gate-level bench pass, while setup, slew, parasitics, power, IR drop and
+the RTL comparison fail. signoff/pending lists each miss with its figure and
+cause, and runs/05 records the run.
 
 ## Targets and results
 
@@ -24,17 +27,17 @@ sign-off run have not completed yet (runs/04 gives the cause and the fix).
 | fill to readable | at most 4 cycles | 2 | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | -19.5 ps after global-route repair | runs/04 |
-| hold at SS and FF | slack at least 0 | +5.0 ps after global-route repair | runs/04 |
-| SLVT share | at most 32% of cells | 4.9% after placement | runs/04 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | -76.9 ps, 44 endpoints (sign-off) | runs/05 |
+| hold at SS, TT and FF | slack at least 0 | +2.4 ps at FF (sign-off) | runs/05 |
+| SLVT share | at most 32% of cells | 4.5% on the final database | runs/05 |
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
-| static IR drop | at most 3% per rail | not run | |
+| static IR drop | at most 3% per rail | not run (parasitics did not fit, see pending) | runs/05 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage, mutant and placement figures come from one clean-clone
-run of `make ci` on commit 243bda4, the timing figures from `make signoff` started on
-commit 102a159, which stopped in detailed routing. Figures that depend on the
+run of `make ci` on commit 243bda4, the timing and SLVT figures from the
+routed pass of runs/05 (flow of commit b0cefa6). Figures that depend on the
 SRAM timing views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
@@ -44,28 +47,32 @@ reason from a report, a review or a failing test.
 
 Closed: the specification, interface and design review; the RTL at six frame
 banks with its bench, reference model and protocol models; constraints for
-both modes; the flow through the clock tree and global routing with scan
-stitched; the early sign-off run on the placed database; the project's own
-checks; RTL freeze, with coverage in CI.
+both modes; the flow from synthesis to GDS and the hand-off views with scan
+stitched and an ECO stage; the early sign-off run on the placed database;
+the project's own checks, which pass on the final database; RTL freeze,
+with coverage in CI.
 
 Open:
 
-- Detailed routing stopped twice with DRT-0255 at the table macros, whose
-  pins lay 6 nm off the M4 tracks. The floorplan now puts them on track and
-  its check refuses pins off track; the next route passed 80% of its first
-  iteration without the error, but no detailed route has completed, so there
-  is no GDS, DRC, LVS, power or IR figure yet, the ECO stage has not run,
-  the hand-off views are not built and signoff/pending is empty.
-- Setup misses by 19.5 ps after global-route repair, at the south command
-  register, which is loaded under `mem_cmd_ready`, the one ready input that
-  still drives internal logic (the interface lets a writeback's beats start
-  only after its command is accepted).
-- In the pass, register clock arrival spread over 112 ps at SS (414.7 to
-  526.8 ps), and one SRAM clock pin had 314 ps of slew at TT. The clock-tree
-  stage has since been reworked from a trial on the placed database (all
-  registers within -15.7/+25.6 ps of the mean at SS, worst clock-pin slew
-  50.6 ps, hold repaired with 8,615 buffers), but no later stage has run on
-  the new tree.
+- Setup misses by 76.9 ps at SS on the routed pass, and 159 pins exceed
+  the slew limit, on two high-fanout nets whose routed wires add up to
+  235 ps. That pass's ECO round repaired hold only; the round now repairs
+  slew and setup too, which has not been run yet.
+- Parasitics were missing on the 16 scan-out buffers, whose bracketed names
+  the SPEF reader does not find, so power and IR drop were not measured.
+  Stitching now names them without brackets, from the next placement on.
+- The sign-off RTL comparison fails on that pass's netlist, because
+  synthesis widened arrays before mapping them and the flops took other
+  registers' names. Synthesis now maps arrays first, and the comparison
+  passed on the new synthesized netlist alone; no layout has been built
+  from it yet.
+- runs/signoff.csv is not recorded yet.
+- Placement pulls input buffers up to 140 um from their pins (463 ports
+  over 20 um), so the outside driver drives that wire. The ECO round moves
+  only those on failing inputs.
+- Three mutants survive the bench (the frame compare in the fill
+  sequencer's discard check, one age update, one reset of the decoder's
+  seen flags).
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
