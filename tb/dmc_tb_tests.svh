@@ -234,7 +234,8 @@
     int evicted [$];
     int early [$];
     int resident [$];
-    edge_limit = 16000;
+    int rotated [$];
+    edge_limit = 24000;
     start_run();
     count = frames;
 
@@ -392,6 +393,30 @@
       if (prefetch_cycles_of(evicted[i]) < 0)
         tb_error($sformatf("ACT of bank %0d found a row that should have been reclaimed", i + 1));
     $display("act_pairs: least recently used frames reclaimed, %0d rows reopened without a prefetch", reopened.size());
+
+    // Every frame in turn holds the least recently used row. Each bank in
+    // order misses on a new row and is closed again at once, so each miss
+    // must take the frame that the bank's own old row left, and none of the
+    // new rows may be lost.
+    close_all_banks();
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) void'(act(bank, 1700 + bank));
+    wait_responses();
+    wait_fills();
+    for (int bank = 0; bank < count; bank++) void'(pre(bank));
+    wait_quiet();
+    for (int bank = 0; bank < count; bank++) begin
+      void'(act(bank, 1800 + bank));
+      void'(pre(bank));
+      wait_quiet();
+    end
+    for (int bank = 0; bank < count; bank++) rotated.push_back(act(bank, 1800 + bank));
+    wait_quiet();
+    foreach (rotated[i])
+      if (prefetch_cycles_of(rotated[i]) >= 0)
+        tb_error($sformatf("ACT of bank %0d refetched its row after every frame had been the least recently used",
+                           i));
+    $display("act_pairs: misses went round all %0d frames in closing order", count);
     flush_and_compare();
   endtask
 
