@@ -471,6 +471,16 @@ had to settle and what they leave out are part of this specification, in
 the note on the protocol models. Each of their counterexamples
 is a bench case in tests/cases/.
 
+One mutant of the sign-off's draw survives every bench run, and we found that
+no test can catch it: the decoder's third seen flag (``seen_valid[2]``)
+without its reset. The flag then copies the second flag through the reset, so
+the hold flag (``early``) of a command accepted just before the reset is
+written once more after the reset has been applied. The hold flags feed only
+the ``HOLDS`` count. No command in flight outlives a reset, and every command
+accepted after it writes its own hold flag three edges after acceptance,
+before the check stage can first read that flag. The stray write is always
+overwritten before it is read, so no output changes.
+
 The project's own checks cover what the sign-off command does not measure:
 a scan shift through every chain of the placed netlist, a four-state run of
 the RTL in which no control output may be unknown after reset, and the core

@@ -33,12 +33,15 @@ cause, and runs/05 records the run.
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
 | static IR drop | at most 3% per rail | not run (parasitics did not fit, see pending) | runs/05 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
-The bench, coverage, mutant and placement figures come from one clean-clone
-run of `make ci` on commit 243bda4, the timing and SLVT figures from the
-routed pass of runs/05 (flow of commit b0cefa6). Figures that depend on the
-SRAM timing views are estimates, since the kit's SRAM views are typical only.
+The bench, coverage and placement figures come from one clean-clone run of
+`make ci` on commit 243bda4. The mutant figures come from the sign-off part
+of `make ci` (lock, design, bench, coverage and mutants) on commit b187f47,
+in which the bench and coverage figures were unchanged. The timing and SLVT
+figures come from the routed pass of runs/05 (flow of commit b0cefa6).
+Figures that depend on the SRAM timing views are estimates, since the kit's
+SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -70,9 +73,9 @@ Open:
 - Placement pulls input buffers up to 140 um from their pins (463 ports
   over 20 um), so the outside driver drives that wire. The ECO round moves
   only those on failing inputs.
-- Three mutants survive the bench (the frame compare in the fill
-  sequencer's discard check, one age update, one reset of the decoder's
-  seen flags).
+- One mutant survives the bench: the decoder's third seen flag without
+  its reset. It changes no output, as the Verification section of the
+  specification shows, so no test can catch it.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
