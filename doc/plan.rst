@@ -435,6 +435,9 @@ Power grid and IR drop
    * - M5
      - vertical straps over cells and macros, reaching the SRAMs' M4 pins
      - 0.12 at 5.4
+   * - M5 over the table SRAMs
+     - vertical straps of a macro grid, on each table SRAM's M4 pins
+     - 0.12 at 0.54
    * - M6
      - horizontal straps
      - 0.288 at 5.4
@@ -457,6 +460,19 @@ and feed each rail at the crossing of its own M8 and M9 straps under each
 bump. That gives 28 VDD and 35 VSS feed points over the 305.9 x 180.4 um die.
 ``flow/scripts/bumps.tcl`` derives them from the floorplan's straps and
 writes the sign-off's ``[power]`` sources.
+
+The sign-off's power run puts about 4.1 mW on each table SRAM at the
+workload's activity, against 105.9 mW for the whole slice. A table SRAM is
+only 6.1 um wide, so one core M5 strap of each net crosses its M4 pins, and
+all of that current went through it and the M6 straps next to it. On the
+routed database of the first routed pass, with its scan-out buffers renamed
+so that the parasitics fit, the drop was 26.3 mV (3.76%) on VDD and 21.3 mV
+(3.04%) on VSS, both at the table SRAMs. The table SRAMs therefore get a
+macro grid of their own, with M5 straps every 0.54 um. The same database with
+that grid in place of the old one gave 19.3 mV (2.76%) on VDD and 15.9 mV
+(2.26%) on VSS, still at a table SRAM. Straps every 1.08 um gave 2.88%, so
+most of what is left lies above M5. These figures rest on the SRAMs' typical
+views and are estimates.
 
 Verification
 ------------

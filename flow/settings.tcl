@@ -26,6 +26,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
 set m8_strap {1.6 1.6 21.6 2.0}
 set m9_strap {1.6 1.6 21.6 2.0}
+set table_m5_strap {0.12 0.072 0.54 0.300}
 set m8_rc {8.4e-3 8.9e-3}               ;# ohm per square on M8 and M9
 
 # PINS AND SCAN

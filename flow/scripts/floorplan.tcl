@@ -328,7 +328,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+# The table SRAMs draw about 6 mA each through a footprint that one core strap of each net
+# crosses, which dropped 26 mV at them. Their own M5 straps spread that current.
+define_pdn_grid -name table -voltage_domains CORE -macro -cells $table_master \
+    -halo [lrepeat 4 $macro_halo]
+lassign $table_m5_strap width spacing pitch offset
+add_pdn_stripe -grid table -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $frame_master $writeback_master] \
     -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
