@@ -135,5 +135,31 @@ global_connect
 utl::info FLW 23 "$count scan flops stitched into $scan_chains chains"
 mark_step "scan stitching"
 
+# INPUT BUFFERS
+
+# Global placement pulls an input's buffer towards its loads, up to 140 um from the pin, so the
+# outside driver would drive that wire. Each goes back beside its pin, and repair then buffers
+# the wire from there. The clock port keeps its own tree.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+}
+utl::info FLW 24 "$moved input buffers placed beside their pins"
+mark_step "input buffers"
+
 check_constraints
 write_db $::env(OUTPUT_DB)
