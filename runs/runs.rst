@@ -52,3 +52,11 @@ Runs
      - 0
      - 0 (router), drc and lvs pass
      - 9,660 (final)
+   * - 06_clean_checkout_pass
+     - detailed route from a clean checkout; the ECO round stopped at DRT-1231, so no sign-off run
+     - -72.0 (global route), -105.2 (routed SPEF), -25.9 (ECO repair, not routed)
+     - 
+     - +6.1 (global route), -15.2 (routed SPEF)
+     - 0
+     - 0 (router), drc not run
+     - 
