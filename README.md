@@ -13,10 +13,12 @@ six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 
 The slice is **not signed off**. The frozen RTL has been routed with no
 router violation, through an ECO round to the GDS and the hand-off views,
-and the sign-off run on it gave SIGNOFF FAIL: routing, DRC, LVS, clocks and
-the gate-level bench pass, while setup, slew, parasitics, power, IR drop and
-the RTL comparison fail. signoff/pending lists each miss with its figure and
-cause, and runs/05 records the run.
+and the sign-off run on it gave SIGNOFF FAIL (runs/05): routing, DRC, LVS,
+clocks and the gate-level bench pass, while setup, slew, parasitics, power,
+IR drop and the RTL comparison fail. signoff/pending lists each miss with its
+figure and cause. One `make signoff` from a clean checkout (runs/06) routed
+the new synthesis clean and then stopped in the ECO round's detailed route
+(DRT-1231), so it has no sign-off run.
 
 ## Targets and results
 
@@ -31,17 +33,17 @@ cause, and runs/05 records the run.
 | hold at SS, TT and FF | slack at least 0 | +2.4 ps at FF (sign-off) | runs/05 |
 | SLVT share | at most 32% of cells | 4.5% on the final database | runs/05 |
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
-| static IR drop | at most 3% per rail | not run (parasitics did not fit, see pending) | runs/05 |
+| static IR drop | at most 3% per rail | 3.76% VDD, 3.04% VSS on the runs/05 database (estimate); 2.76% and 2.26% with the table SRAMs' own straps | runs/06 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage and placement figures come from one clean-clone run of
-`make ci` on commit 243bda4. The mutant figures come from the sign-off part
-of `make ci` (lock, design, bench, coverage and mutants) on commit b187f47,
-in which the bench and coverage figures were unchanged. The timing and SLVT
-figures come from the routed pass of runs/05 (flow of commit b0cefa6).
-Figures that depend on the SRAM timing views are estimates, since the kit's
-SRAM views are typical only.
+`make ci` on commit 243bda4, and `make ci` passed again in a clean clone on
+commit b2c2441 (24 min 31 s). The mutant figures come from the sign-off part
+of `make ci` on commit b187f47. The timing and SLVT figures come from the
+routed pass of runs/05 (flow of commit b0cefa6), the IR figures from that
+database, measured as runs/06 describes. Figures that depend on the SRAM
+views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -57,25 +59,30 @@ with coverage in CI.
 
 Open:
 
-- Setup misses by 76.9 ps at SS on the routed pass, and 159 pins exceed
-  the slew limit, on two high-fanout nets whose routed wires add up to
-  235 ps. That pass's ECO round repaired hold only; the round now repairs
-  slew and setup too, which has not been run yet.
-- Parasitics were missing on the 16 scan-out buffers, whose bracketed names
-  the SPEF reader does not find, so power and IR drop were not measured.
-  Stitching now names them without brackets, from the next placement on.
-- The sign-off RTL comparison fails on that pass's netlist, because
-  synthesis widened arrays before mapping them and the flops took other
-  registers' names. Synthesis now maps arrays first, and the comparison
-  passed on the new synthesized netlist alone; no layout has been built
-  from it yet.
+- The ECO round's detailed route stopped on the clean-checkout pass with
+  DRT-1231 (no access point for the SE pin of
+  `u_writeback.mem_wdata_data[207]`, a flop that the edits did not change).
+  Rerouting the nets around every changed cell did not help. Until this is
+  fixed, `make signoff` does not reach the GDS.
+- Setup: the new synthesis misses at placement (-30.3 ps, ideal clock) on
+  the path from the fill queue's head pointer to the skid buffer's discard
+  flag, which the old netlist met. On the routed pass it was -105.2 ps, and
+  the ECO round's repair reached -25.9 ps before its route stopped. On
+  runs/05, setup missed by 76.9 ps and 159 pins exceeded the slew limit.
+- IR drop at the table SRAMs was 3.76% on the runs/05 database. The table
+  SRAMs now have their own M5 straps (2.76% on the same database), which no
+  full pass has used yet.
+- Parasitics, power and the RTL comparison failed on runs/05 for causes that
+  are fixed (scan-out buffer names, array mapping); no sign-off run has
+  confirmed it on a layout yet.
 - runs/signoff.csv is not recorded yet.
-- Placement pulls input buffers up to 140 um from their pins (463 ports
-  over 20 um), so the outside driver drives that wire. The ECO round moves
-  only those on failing inputs.
+- Input buffers are now placed beside their pins after global placement
+  (507 of 594 inputs over 20 um before, 14 after, at placement); no full
+  pass has used this yet.
 - One mutant survives the bench: the decoder's third seen flag without
-  its reset. It changes no output, as the Verification section of the
-  specification shows, so no test can catch it.
+  its reset. The Verification section of the specification argues that
+  it changes no output; that argument was checked by simulating the mutant
+  in every bench run, not by a proof.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
