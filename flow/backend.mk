@@ -18,7 +18,8 @@ $(eval $(call flow_stamp,final,,$(BACKEND_COMMON) flow/scripts/final.tcl))
 $(eval $(call flow_stamp,gds,$(GDS_LEFS) $(GDS_CELLS),$(PLATFORM_DIR)/KLayout/asap7.lyt))
 $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/scripts/clock_slew.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
-$(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl flow/scripts/fill.tcl $(FLOW_SDC) $(ECO_EDITS)))
+$(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
+$(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
@@ -67,10 +68,29 @@ eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
 
-$(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha
-	$(call flow_run,eco,5_3_eco,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
+$(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha
+	$(call flow_run,eco,5_3_eco_edits,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
 		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),))
-	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco.log
+	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_edits.log
+
+# The route of the edits stops when a pin has no access point (DRT-1231, see eco_route.tcl): the pin
+# goes to a list whose cells' nets lose their wires in the next attempt. A pin that fails twice,
+# or a sixth attempt, stops the stage.
+ECO_RETRY_PINS := $(FLOW_PNR)/5_3_eco.pins
+$(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.sha
+	mkdir -p $(FLOW_PNR)/logs
+	rm -f $(ECO_RETRY_PINS)
+	for attempt in 1 2 3 4 5 6; do \
+		log=$(FLOW_PNR)/logs/5_3_eco_route_$$attempt.log; \
+		INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS) RETRY_PINS=$(ECO_RETRY_PINS) \
+			openroad -exit -no_init flow/scripts/eco_route.tcl > $$log 2>&1 && { grep 'FLW-06' $$log; exit 0; }; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		if [ -z "$$pin" ]; then tail -40 $$log; exit 1; fi; \
+		echo "attempt $$attempt: $$pin has no access point"; \
+		if [ -f $(ECO_RETRY_PINS) ] && grep -qxF "$$pin" $(ECO_RETRY_PINS); then \
+			echo "it had none after its nets were cleared either"; exit 1; fi; \
+		echo "$$pin" >> $(ECO_RETRY_PINS); \
+	done; exit 1
 
 # FINAL DATABASE, NETLISTS AND PARASITICS
 

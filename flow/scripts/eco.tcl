@@ -38,7 +38,27 @@ if {$edits ne ""} {
     repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
 }
-detailed_placement
+
+# Cells that the edits left alone are locked while the new and resized ones are legalised, so that
+# the placer moves no neighbour whose wires would have to be routed again. Should the locked
+# legalisation find no room, every cell is freed and the round goes on, said in the log.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+utl::info FLW 605 "[expr {[llength $locked] / 2}] unchanged cells locked for legalisation"
+set failed [catch {detailed_placement} message]
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+if {$failed} {
+    utl::warn FLW 606 "legalisation with the unchanged cells locked failed ($message); every cell is free"
+    detailed_placement
+}
 check_placement -verbose
 
 set touched {}
@@ -62,28 +82,5 @@ utl::info FLW 602 "[dict size $touched] nets to route again"
 global_route -end_incremental
 mark_step "edits"
 
-# ROUTING AND FILL
-
-set report_dir $::env(REPORT_DIR)
-file mkdir $report_dir
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set input [open $report_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $input]]
-    close $input
-}
-utl::info FLW 603 "$markers violations left by the router"
-source $flow_dir/scripts/fill.tcl
-check_placement -verbose
-global_connect
-check_supplies
-mark_step "route"
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-if {$markers > $route_max_violations} {
-    utl::warn FLW 604 "the ECO left $markers routing violations"
-}
+# The edited database goes to the route stage, eco_route.tcl, with the touched nets' guides.
 write_db $::env(OUTPUT_DB)
