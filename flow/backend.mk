@@ -156,9 +156,11 @@ $(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
 
 # SIGN-OFF
 
-# The project's own checks run on the final database whatever the verdict.
+# The project's own checks run on the final database whatever the verdict. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from this run's figures.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_PNR)/6_final.gds final views
-	status=0; signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_PNR)/6_final.odb SCAN_DB=$(FLOW_PNR)/6_final.odb \
 		SCAN_NETLIST=build/checks/final/ostuni_dmc.v || status=1; \
 	exit $$status
