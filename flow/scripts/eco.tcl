@@ -21,15 +21,28 @@ read_flow_constraints $::env(SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Masters and places before the edits, to find the nets that need new wires
+remove_fillers
+
+# Master, place and pin connections of every cell before the edits, to find the cells that move
+# and the nets that need new wires. Pin swaps and removed buffers change connections only.
+proc cell_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [list [cell_place $inst] [cell_nets $inst]]
 }
 
 # EDITS
 
-remove_fillers
 global_route -start_incremental
 set edits $::env(EDITS)
 if {$edits ne ""} {
@@ -46,7 +59,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isFixed] || ![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    if {[lindex [dict get $before $name] 0] ne [cell_place $inst]} continue
     lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
@@ -64,12 +77,22 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [cell_place $inst] [cell_nets $inst]]} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name state} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    foreach net_name [lindex $state 1] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net_name $net
         }
     }
 }

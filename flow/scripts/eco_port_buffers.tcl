@@ -25,7 +25,9 @@ dict for {port bterm} $ports {
     }
 }
 utl::info FLW 611 "[dict size $ports] inputs start setup misses"
-detailed_placement
+if {[dict size $ports]} {
+    detailed_placement
+}
 
 # REPAIR
 
@@ -34,5 +36,52 @@ detailed_placement
 if {![dict size $ports]} {
     repair_design
     repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
+}
+
+# USEFUL SKEW
+
+# A register that still misses setup, where the paths that start at it have time to spare, takes
+# its clock later through buffers on its clock pin (about 22 ps each at SS), one at a time, until
+# its inputs meet the margin or its own paths come within skew_spare_margin of a miss. Hold repair
+# below then mends the inputs that the later clock brings too close.
+set skew_buffer BUFx2_ASAP7_75t_R
+set skew_max_buffers 8
+set skew_max_registers 32
+set skew_step 25                      ;# ps at SS, a little over one buffer
+set skew_spare_margin 30              ;# ps at SS, left on the paths from a skewed register
+
+proc worst_setup {args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+
+set registers {}
+if {![dict size $ports]} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 0 -sort_by_slack] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell eq "" || ![regexp {^(ASYNC_)?(DFF|SDF)} [[[sta::sta_to_db_inst $cell] getMaster] getName]]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                dict set registers [get_full_name $cell] [list $cell $pin]
+            }
+        }
+        if {[dict size $registers] >= $skew_max_registers} break
+    }
+}
+dict for {name register} $registers {
+    lassign $register cell clock_pin
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set before_slack [worst_setup -to $cell]
+    set buffers 0
+    while {$buffers < $skew_max_buffers && [worst_setup -to $cell] < $cts_setup_margin
+            && [worst_setup -from $cell] > $skew_spare_margin + $skew_step} {
+        insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location $location \
+            -buffer_name useful_skew -net_name useful_skew
+        incr buffers
+    }
+    utl::info FLW 612 [format "%s: %d clock buffers, setup %.1f -> %.1f ps, paths from it %.1f ps" \
+        $name $buffers $before_slack [worst_setup -to $cell] [worst_setup -from $cell]]
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
