@@ -330,6 +330,17 @@ tree. So after the tree a macro's clock is delayed one buffer at a time
 while its inputs have less setup slack than its outputs and than 40 ps, as
 long as its input hold at FF stays above 20 ps.
 
+The ECO round on the routed database uses useful skew where repair falls
+short. A register that still misses setup after repair, while the paths that
+start at it have time to spare, gets up to eight ``BUFx2`` cells on its clock
+pin (about 21 ps each at SS), added one at a time until its inputs meet the
+5 ps margin or its own paths come within 30 ps of a miss. Hold repair then
+mends the inputs that the later clock brings too close. The fill sequencer's
+skid buffer is the case in point: its discard flags and frame take the head
+of the 64-entry prefetch queue through a multiplexer and a frame compare in
+one cycle, while the paths from them had over 400 ps of slack after the
+clock tree.
+
 Timing budgets
 --------------
 
