@@ -63,7 +63,8 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 # ECO
 
 # A round of edits on the extracted routed database: ECO_EDITS, or setup and hold repair when it is
-# set empty. With nothing to fix it only reroutes what it touched, so it always runs.
+# set empty. Its route lays every signal net again along the guides (see eco_route.tcl), so it
+# always runs.
 eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
@@ -73,24 +74,9 @@ $(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef 
 		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_edits.log
 
-# The route of the edits stops when a pin has no access point (DRT-1231, see eco_route.tcl): the pin
-# goes to a list whose cells' nets lose their wires in the next attempt. A pin that fails twice,
-# or a sixth attempt, stops the stage.
-ECO_RETRY_PINS := $(FLOW_PNR)/5_3_eco.pins
 $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.sha
-	mkdir -p $(FLOW_PNR)/logs
-	rm -f $(ECO_RETRY_PINS)
-	for attempt in 1 2 3 4 5 6; do \
-		log=$(FLOW_PNR)/logs/5_3_eco_route_$$attempt.log; \
-		INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS) RETRY_PINS=$(ECO_RETRY_PINS) \
-			openroad -exit -no_init flow/scripts/eco_route.tcl > $$log 2>&1 && { grep 'FLW-06' $$log; exit 0; }; \
-		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-		if [ -z "$$pin" ]; then tail -40 $$log; exit 1; fi; \
-		echo "attempt $$attempt: $$pin has no access point"; \
-		if [ -f $(ECO_RETRY_PINS) ] && grep -qxF "$$pin" $(ECO_RETRY_PINS); then \
-			echo "it had none after its nets were cleared either"; exit 1; fi; \
-		echo "$$pin" >> $(ECO_RETRY_PINS); \
-	done; exit 1
+	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
+	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
 # FINAL DATABASE, NETLISTS AND PARASITICS
 

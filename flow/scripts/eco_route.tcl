@@ -2,56 +2,30 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/backend_settings.tcl
 
 # Routes the edits of the ECO round (eco.tcl) on the routed database, then fills.
-#
-# The router's pin access can find no access point on a pin of a cell that the edits did not touch
-# (DRT-1231), ten minutes into the route, and the router's own wires on that cell's nets are then
-# in its way. The error carries no text to the script, so the Makefile reads the pin from the log,
-# adds it to RETRY_PINS and starts the next attempt, which takes the wires off every net of the
-# cells listed there before routing, so that the router lays them again along their guides.
 
 read_db $::env(INPUT_DB)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-set retry_file $::env(RETRY_PINS)
 
+# The router's incremental mode stops on pins of cells that the edits did not touch, when a later
+# iteration rips up their nets (DRT-1231, "does not have access point"), because it has no access
+# points for them. Every signal net is therefore routed again along its global-route guides, which
+# the database keeps from the first route and the edits' incremental global route.
 set cleared 0
-if {[file exists $retry_file]} {
-    set input [open $retry_file]
-    set pins [split [string trim [read $input]] "\n"]
-    close $input
-    global_route -start_incremental
-    foreach pin $pins {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 620 "the pin without access point, $pin, names no instance"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
-    global_route -end_incremental
 }
-utl::info FLW 621 "$cleared nets cleared of their wires around pins without access point"
+utl::info FLW 621 "$cleared nets cleared of their wires"
 
 # ROUTING
 
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
-        -verbose 1} message]} {
-    if {$message eq "DRT-1231"} {
-        exit 3
-    }
-    error $message
-}
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 mark_step "route"
 
 set markers 0
