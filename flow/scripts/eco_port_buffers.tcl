@@ -77,8 +77,10 @@ dict for {name register} $registers {
     set buffers 0
     while {$buffers < $skew_max_buffers && [worst_setup -to $cell] < $cts_setup_margin
             && [worst_setup -from $cell] > $skew_spare_margin + $skew_step} {
+        # The tool numbers cells and nets alike, so the two need different stems: a cell and a net
+        # of one name cannot both stand in the Verilog netlist.
         insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin -location $location \
-            -buffer_name useful_skew -net_name useful_skew
+            -buffer_name useful_skew_buffer -net_name useful_skew_clock
         incr buffers
     }
     utl::info FLW 612 [format "%s: %d clock buffers, setup %.1f -> %.1f ps, paths from it %.1f ps" \
