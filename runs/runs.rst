@@ -60,3 +60,11 @@ Runs
      - 0
      - 0 (router), drc not run
      - 
+   * - 07_eco_pass
+     - GDS, views and the sign-off run from a clean checkout (SIGNOFF FAIL); 8 checks not judged for a naming fault
+     - -109.9 (sign-off, SS)
+     - -12,452 (210 endpoints)
+     - -5.1 (sign-off, FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 9,900 (final)

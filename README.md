@@ -9,16 +9,17 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Routed slice of the frozen RTL: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_first.png)
+![Final layout of the frozen RTL after the ECO round: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_eco_pass.png)
 
-The slice is **not signed off**. The frozen RTL has been routed with no
-router violation, through an ECO round to the GDS and the hand-off views,
-and the sign-off run on it gave SIGNOFF FAIL (runs/05): routing, DRC, LVS,
-clocks and the gate-level bench pass, while setup, slew, parasitics, power,
-IR drop and the RTL comparison fail. signoff/pending lists each miss with its
-figure and cause. One `make signoff` from a clean checkout (runs/06) routed
-the new synthesis clean and then stopped in the ECO round's detailed route
-(DRT-1231), so it has no sign-off run.
+The slice is **not signed off**. One `make signoff` from a clean checkout
+(runs/07) went from synthesis through routing, an ECO round with useful skew,
+the GDS and the hand-off views to the sign-off run, which gave SIGNOFF FAIL.
+Routing, DRC, LVS, the grid, the bench, coverage and mutants pass. Setup
+(-109.9 ps at SS), hold (-5.1 ps at FF), one port register's clock skew,
+one clock pin's slew and 14 pins' slew fail. Eight checks and the scan shift
+simulation could not read the final netlist, because the useful-skew
+buffers had the names of their nets. signoff/pending lists each miss with
+its figure and cause.
 
 ## Targets and results
 
@@ -29,9 +30,9 @@ the new synthesis clean and then stopped in the ECO round's detailed route
 | fill to readable | at most 4 cycles | 2 | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | -76.9 ps, 44 endpoints (sign-off) | runs/05 |
-| hold at SS, TT and FF | slack at least 0 | +2.4 ps at FF (sign-off) | runs/05 |
-| SLVT share | at most 32% of cells | 4.5% on the final database | runs/05 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | -109.9 ps, 210 endpoints (sign-off) | runs/07 |
+| hold at SS, TT and FF | slack at least 0 | -5.1 ps at FF, 3 endpoints (sign-off) | runs/07 |
+| SLVT share | at most 32% of cells | 5.7% on the final database | runs/07 |
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
 | static IR drop | at most 3% per rail | 3.76% VDD, 3.04% VSS on the runs/05 database (estimate); 2.76% and 2.26% with the table SRAMs' own straps | runs/06 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
@@ -41,8 +42,8 @@ The bench, coverage and placement figures come from one clean-clone run of
 `make ci` on commit 243bda4, and `make ci` passed again in a clean clone on
 commit b2c2441 (24 min 31 s). The mutant figures come from the sign-off part
 of `make ci` on commit b187f47. The timing and SLVT figures come from the
-routed pass of runs/05 (flow of commit b0cefa6), the IR figures from that
-database, measured as runs/06 describes. Figures that depend on the SRAM
+clean-checkout pass of runs/07 (flow of commit 6b9647b), the IR figures from
+the runs/05 database, measured as runs/06 describes. Figures that depend on the SRAM
 views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
@@ -54,31 +55,29 @@ Closed: the specification, interface and design review; the RTL at six frame
 banks with its bench, reference model and protocol models; constraints for
 both modes; the flow from synthesis to GDS and the hand-off views with scan
 stitched and an ECO stage; the early sign-off run on the placed database;
-the project's own checks, which pass on the final database; RTL freeze,
+the project's own checks; RTL freeze,
 with coverage in CI.
 
 Open:
 
-- The ECO round's detailed route stopped on the clean-checkout pass with
-  DRT-1231 (no access point for the SE pin of
-  `u_writeback.mem_wdata_data[207]`, a flop that the edits did not change).
-  Rerouting the nets around every changed cell did not help. Until this is
-  fixed, `make signoff` does not reach the GDS.
-- Setup: the new synthesis misses at placement (-30.3 ps, ideal clock) on
-  the path from the fill queue's head pointer to the skid buffer's discard
-  flag, which the old netlist met. On the routed pass it was -105.2 ps, and
-  the ECO round's repair reached -25.9 ps before its route stopped. On
-  runs/05, setup missed by 76.9 ps and 159 pins exceeded the slew limit.
-- IR drop at the table SRAMs was 3.76% on the runs/05 database. The table
-  SRAMs now have their own M5 straps (2.76% on the same database), which no
-  full pass has used yet.
-- Parasitics, power and the RTL comparison failed on runs/05 for causes that
-  are fixed (scan-out buffer names, array mapping); no sign-off run has
-  confirmed it on a layout yet.
-- runs/signoff.csv is not recorded yet.
-- Input buffers are now placed beside their pins after global placement
-  (507 of 594 inputs over 20 um before, 14 after, at placement); no full
-  pass has used this yet.
+- Setup: -109.9 ps at SS on runs/07, 210 endpoints, mostly into the
+  response unit's slot tags. The ECO round repaired setup to -23.6 ps and
+  skewed 29 registers on the first route's wires, but its route then laid
+  every net again, because the router's incremental mode stopped with
+  DRT-1231 on untouched pins (runs/06 and runs/07). The next step is a
+  second repair round on the final database's own parasitics.
+- Hold -5.1 ps at FF (3 scan inputs), one port register's clock 50.4 ps off
+  the mean (limit 45.5), one clock pin at 70.3 ps at TT (limit 60), and 14
+  data pins over the slew limit, all on runs/07.
+- The useful-skew buffers of runs/07 share their names with their nets,
+  which stopped parasitics, power, IR drop, RTL comparison, equivalence,
+  structure, crossings, the final gate-level build and the scan shift
+  simulation. The names differ from commit f42b0cb on; no sign-off run has
+  used that yet, so IR drop with the table SRAMs' own straps (2.76% on the
+  runs/05 database) is still unconfirmed on a full pass.
+- Placement misses by 31.9 ps (ideal clock) on the fill queue's head
+  multiplexer into the skid buffer; the ECO round's repair and skew cover
+  it for now.
 - One mutant survives the bench: the decoder's third seen flag without
   its reset. The Verification section of the specification argues that
   it changes no output; that argument was checked by simulating the mutant
