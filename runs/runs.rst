@@ -68,3 +68,11 @@ Runs
      - 0
      - 0 (router), drc and lvs pass
      - 9,900 (final)
+   * - 08_eco_names
+     - ECO round to the sign-off run again with distinct names (SIGNOFF FAIL, every check judged)
+     - -109.9 (sign-off, SS)
+     - -12,440 (210 endpoints)
+     - -5.1 (sign-off, FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 9,900 (final)

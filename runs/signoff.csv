@@ -13,6 +13,7 @@ ostuni_dmc,excepted_endpoints,0
 ostuni_dmc,exceptions,2
 ostuni_dmc,hold_slack_ns,-0.005071
 ostuni_dmc,period_ns,0.909
+ostuni_dmc,power_mw,107.046
 ostuni_dmc,setup_slack_ns,-0.109923
 ostuni_dmc,synth_cells,50792
 ostuni_dmc,timed_endpoints,59936

@@ -13,13 +13,13 @@ six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 
 The slice is **not signed off**. One `make signoff` from a clean checkout
 (runs/07) went from synthesis through routing, an ECO round with useful skew,
-the GDS and the hand-off views to the sign-off run, which gave SIGNOFF FAIL.
-Routing, DRC, LVS, the grid, the bench, coverage and mutants pass. Setup
-(-109.9 ps at SS), hold (-5.1 ps at FF), one port register's clock skew,
-one clock pin's slew and 14 pins' slew fail. Eight checks and the scan shift
-simulation could not read the final netlist, because the useful-skew
-buffers had the names of their nets. signoff/pending lists each miss with
-its figure and cause.
+the GDS and the hand-off views to the sign-off run. Its ECO round was taken
+again with a naming fault fixed (runs/08), and that sign-off run judged
+every check: SIGNOFF FAIL. Routing, DRC, LVS, the grid, IR drop, power, the
+RTL comparison, equivalence, crossings, the gate-level bench, coverage,
+mutants and the project's own checks pass. Setup (-109.9 ps at SS), hold
+(-5.1 ps at FF), one port register's clock skew, one clock pin's slew and 14
+pins' slew fail, and signoff/pending lists each with its figure and cause.
 
 ## Targets and results
 
@@ -30,20 +30,20 @@ its figure and cause.
 | fill to readable | at most 4 cycles | 2 | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | -109.9 ps, 210 endpoints (sign-off) | runs/07 |
-| hold at SS, TT and FF | slack at least 0 | -5.1 ps at FF, 3 endpoints (sign-off) | runs/07 |
-| SLVT share | at most 32% of cells | 5.7% on the final database | runs/07 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | -109.9 ps, 210 endpoints (sign-off) | runs/08 |
+| hold at SS, TT and FF | slack at least 0 | -5.1 ps at FF, 3 endpoints (sign-off) | runs/08 |
+| SLVT share | at most 32% of cells | 5.7% on the final database | runs/08 |
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
-| static IR drop | at most 3% per rail | 3.76% VDD, 3.04% VSS on the runs/05 database (estimate); 2.76% and 2.26% with the table SRAMs' own straps | runs/06 |
+| static IR drop | at most 3% per rail | 2.74% VDD, 2.25% VSS at the table SRAMs (sign-off, estimate) | runs/08 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage and placement figures come from one clean-clone run of
 `make ci` on commit 243bda4, and `make ci` passed again in a clean clone on
-commit b2c2441 (24 min 31 s). The mutant figures come from the sign-off part
+commit a240734 (13 min). The mutant figures come from the sign-off part
 of `make ci` on commit b187f47. The timing and SLVT figures come from the
-clean-checkout pass of runs/07 (flow of commit 6b9647b), the IR figures from
-the runs/05 database, measured as runs/06 describes. Figures that depend on the SRAM
+sign-off run of runs/08 (flow of commit f42b0cb on the routed database of
+runs/07), and so do the IR figures. Figures that depend on the SRAM
 views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
@@ -60,7 +60,7 @@ with coverage in CI.
 
 Open:
 
-- Setup: -109.9 ps at SS on runs/07, 210 endpoints, mostly into the
+- Setup: -109.9 ps at SS on runs/08, 210 endpoints, mostly into the
   response unit's slot tags. The ECO round repaired setup to -23.6 ps and
   skewed 29 registers on the first route's wires, but its route then laid
   every net again, because the router's incremental mode stopped with
@@ -68,13 +68,13 @@ Open:
   second repair round on the final database's own parasitics.
 - Hold -5.1 ps at FF (3 scan inputs), one port register's clock 50.4 ps off
   the mean (limit 45.5), one clock pin at 70.3 ps at TT (limit 60), and 14
-  data pins over the slew limit, all on runs/07.
-- The useful-skew buffers of runs/07 share their names with their nets,
-  which stopped parasitics, power, IR drop, RTL comparison, equivalence,
-  structure, crossings, the final gate-level build and the scan shift
-  simulation. The names differ from commit f42b0cb on; no sign-off run has
-  used that yet, so IR drop with the table SRAMs' own straps (2.76% on the
-  runs/05 database) is still unconfirmed on a full pass.
+  data pins over the slew limit, all on runs/08; the last three have not
+  been looked into yet.
+- The sign-off run of runs/08 reran only the ECO round and what follows it
+  on the routed database of runs/07; no single uninterrupted make on the
+  current flow has reached the sign-off run yet.
+- The RTL comparison proves 13,599 of 13,603 next states; four of the
+  decoder's `park_op` bits rest on 64 random runs of 20,000 cycles.
 - Placement misses by 31.9 ps (ideal clock) on the fill queue's head
   multiplexer into the skid buffer; the ECO round's repair and skew cover
   it for now.
