@@ -67,5 +67,8 @@ What still fails, as signoff/pending lists it:
 - clock-pin slew 70.3 ps at TT on ``rst_pin$_DFF_P_`` against 60 ps;
 - data slew on 14 pins at SS, worst 392.5 ps against 320 ps.
 
-The last three have not been looked into yet. The layout is that of
+The reset flop ``rst_pin$_DFF_P_`` stands at the north edge beside its port
+and hangs on a level-5 clock net (``clkbuf_5_15__f_clk_regs_root``), about
+100 um of wire from that buffer, which explains its slew. The other two
+have not been traced yet. The layout is that of
 runs/07, so no new picture is kept.

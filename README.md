@@ -68,8 +68,9 @@ Open:
   second repair round on the final database's own parasitics.
 - Hold -5.1 ps at FF (3 scan inputs), one port register's clock 50.4 ps off
   the mean (limit 45.5), one clock pin at 70.3 ps at TT (limit 60), and 14
-  data pins over the slew limit, all on runs/08; the last three have not
-  been looked into yet.
+  data pins over the slew limit, all on runs/08. The reset flop's clock
+  pin hangs on a level-5 clock net 100 um from its buffer; the other two
+  have not been traced yet.
 - The sign-off run of runs/08 reran only the ECO round and what follows it
   on the routed database of runs/07; no single uninterrupted make on the
   current flow has reached the sign-off run yet.
