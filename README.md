@@ -101,7 +101,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
 | `make bench` | the bench runs alone |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
-| `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI) |
+| `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
 
