@@ -4,8 +4,9 @@ source $flow_dir/backend_settings.tcl
 # A metal-free ECO round on the routed database, timed on its own extracted parasitics. It changes
 # only the threshold flavour of cells: the kit's L, R and SL versions of a cell have the same size
 # and the same pin shapes, so no wire moves, and the parasitics that the repair reads stay those of
-# the layout. It repairs setup, then data slew, then hold, in that order; each step keeps the slack
-# of the others. The stage stops if any edit is more than a swap of flavour.
+# the layout. It repairs setup, then hold, keeping the setup margin and the slew limits. The slew
+# misses left on long data wires need buffers, which a flavour cannot give. The stage stops if any
+# edit is more than a swap of flavour.
 
 set eco_hold_margin 3          ;# ps at FF, that the round leaves on hold
 
@@ -64,54 +65,12 @@ repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate
     -skip_buffering -skip_buffer_removal -skip_last_gasp
 report_state "after setup repair"
 
-# SLEW
-
-# A driver whose pin is over the limit takes the fastest flavour, if no setup path gets worse.
-# (The faster flavour only shortens the driver's delay; its input capacitance is the same.)
-proc fastest {master_name} {
-    lassign [vt_base $master_name] base flavour
-    if {$flavour eq "" || $flavour eq "SL"} {
-        return ""
-    }
-    set db [ord::get_db]
-    foreach candidate {SL L} {
-        if {$candidate eq $flavour} break
-        set master [$db findMaster $base$candidate]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    return ""
-}
-proc slew_violators {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set text [utl::teeStringEnd]
-    set pins [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\)$)} $text]
-    if {[llength $pins] < [sta::max_slew_violation_count]} {
-        utl::error FLW 705 "read [llength $pins] of [sta::max_slew_violation_count] slew violations from the report"
-    }
-    return [lsort -unique $pins]
-}
-set swapped_for_slew 0
-foreach pin [slew_violators] {
-    set sta_pin [sta::find_pin $pin]
-    foreach driver [sta::net_driver_pins [$sta_pin net]] {
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        set master [fastest [[$inst getMaster] getName]]
-        if {$master eq ""} continue
-        $inst swapMaster $master
-        incr swapped_for_slew
-    }
-}
-utl::info FLW 702 "$swapped_for_slew drivers of over-limit pins made faster"
-report_state "after slew repair"
-
 # HOLD
 
 # Along each path that misses hold, cells take a slower flavour, from the start of the path, until
-# the end meets hold with the round's margin. A swap stands only if every setup path through the
-# cell keeps the setup margin and no slew limit is newly broken.
+# the end meets hold with the round's margin. A swap stands only if no pin of the cell falls below
+# the setup margin (or its own slack, if it was below already), the worst setup slack is no worse
+# and no slew limit is newly broken.
 proc slower {master_name} {
     lassign [vt_base $master_name] base flavour
     set order {SL L R}
@@ -129,26 +88,62 @@ proc slower {master_name} {
     }
     return $masters
 }
+# Setup slack at each pin of a cell: its outputs carry the paths through it, and a register's data
+# inputs its own setup check.
+proc cell_setup {cell} {
+    set slacks {}
+    foreach pin [get_pins -of_objects $cell] {
+        lappend slacks [get_property $pin slack_max]
+    }
+    return $slacks
+}
+proc setup_kept {before after} {
+    global cts_setup_margin
+    foreach old $before new $after {
+        if {$new < min($old, $cts_setup_margin)} {
+            return 0
+        }
+    }
+    return 1
+}
+# Path ends go stale once a cell changes, so only names are kept across swaps.
+proc hold_path_outputs {endpoint} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
+    set pins {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
 set hold_swaps 0
 set slews [sta::max_slew_violation_count]
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
-    foreach point [get_property $path_end points] {
-        if {[get_property $endpoint slack_min] >= $eco_hold_margin} break
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint $endpoints {
+    set end_pin [sta::find_pin $endpoint]
+    foreach pin_name [hold_path_outputs $end_pin] {
+        set pin [sta::find_pin $pin_name]
         set inst [sta::sta_to_db_inst [$pin instance]]
         foreach master [slower [[$inst getMaster] getName]] {
+            if {[get_property $end_pin slack_min] >= $eco_hold_margin} break
             set previous [$inst getMaster]
+            set setup_before [cell_setup [$pin instance]]
+            set worst_before [sta::worst_slack_cmd max]
             $inst swapMaster $master
-            if {[get_property $pin slack_max] < $cts_setup_margin || [sta::max_slew_violation_count] > $slews} {
+            if {![setup_kept $setup_before [cell_setup [$pin instance]]] || [sta::worst_slack_cmd max] < $worst_before
+                    || [sta::max_slew_violation_count] > $slews} {
                 $inst swapMaster $previous
                 break
             }
             incr hold_swaps
-            if {[get_property $endpoint slack_min] >= $eco_hold_margin} break
         }
     }
+    utl::info FLW 707 [format "%s: hold %.1f ps" $endpoint [get_property $end_pin slack_min]]
 }
 utl::info FLW 706 "$hold_swaps flavour swaps for hold"
 report_state "after hold repair"
