@@ -341,6 +341,22 @@ of the 64-entry prefetch queue through a multiplexer and a frame compare in
 one cycle, while the paths from them had over 400 ps of slack after the
 clock tree.
 
+The same round buffers every register clock pin whose slew is over the
+60 ps limit at SS, with a ``BUFx4`` beside the register: the tree can
+leave a register on a net of its upper levels, far from that net's buffer,
+and the pin then sees the net's wire (the reset flop had 17 ps at the
+buffer and 70 ps at its pin, at TT). Its ``repair_design`` works to 80% of
+the slew limit, because the nets that it makes are timed on estimated
+wires, which come out shorter than the router lays them.
+
+The round's route lays every signal net again, so the last round changes
+threshold flavours only, on the routed round's own extracted parasitics.
+The kit's L, R and SL versions of a cell have the same size and pin
+shapes, so no wire moves. Setup repair may only swap flavours; hold misses
+take slower flavours along their paths, as long as no pin of the swapped
+cell drops below the setup margin and the worst setup slack does not get
+worse. The stage stops if any cell changed more than its flavour.
+
 Timing budgets
 --------------
 

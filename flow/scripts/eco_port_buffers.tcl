@@ -33,8 +33,13 @@ if {[dict size $ports]} {
 
 # Moved cells' nets keep their extracted parasitics until the next extraction, so setup repair,
 # which would chase those stale paths, waits for the next round when anything moved.
+#
+# The nets that repair_design makes are timed on estimated wires, shorter than the ones the router
+# then lays: with no margin, 14 data pins were over the slew limit after the route (runs/08), all
+# at the far end of long wires. The margin is a share of the limit.
+set eco_slew_margin 20                ;# percent
 if {![dict size $ports]} {
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
 }
 
@@ -86,4 +91,24 @@ dict for {name register} $registers {
     utl::info FLW 612 [format "%s: %d clock buffers, setup %.1f -> %.1f ps, paths from it %.1f ps" \
         $name $buffers $before_slack [worst_setup -to $cell] [worst_setup -from $cell]]
 }
+# CLOCK PINS FAR FROM THEIR BUFFER
+
+# A register that the tree left on a net of its upper levels, far from that net's buffer, takes the
+# net's wire into its clock slew (the reset flop in runs/08: 17 ps at the buffer, 70 ps at the pin,
+# at TT). Each such register gets a clock buffer beside it. Slews are read at the slowest corner
+# loaded, where they are larger than at TT, against the TT limit.
+set clock_pin_buffer BUFx4_ASAP7_75t_L
+set clock_pin_buffers 0
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_slew_limit} continue
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_pin_buffer -net_name clock_pin_clock
+    incr clock_pin_buffers
+    utl::info FLW 613 [format "%s: clock slew %.1f ps, buffered beside it" [get_full_name $pin] $slew]
+}
+utl::info FLW 614 "$clock_pin_buffers clock pins over the slew limit buffered"
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
