@@ -20,7 +20,6 @@ $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
 $(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
-$(eval $(call flow_stamp,eco_vt,,$(BACKEND_COMMON) flow/scripts/eco_vt.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
@@ -66,7 +65,7 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 # A round of edits on the extracted routed database: ECO_EDITS, or setup and hold repair when it is
 # set empty. Its route lays every signal net again along the guides (see eco_route.tcl), so it
 # always runs.
-eco: $(FLOW_PNR)/5_4_eco_vt.odb
+eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
 
@@ -79,21 +78,12 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.
 	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
-# A round of flavour swaps on the ECO route's own parasitics, which moves no wire (see eco_vt.tcl).
-$(FLOW_PNR)/5_3_eco.spef: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/extract.sha
-	$(call flow_run,extract,5_3_eco_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
-
-$(FLOW_PNR)/5_4_eco_vt.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_PNR)/5_3_eco.spef $(FLOW_STAMPS)/eco_vt.sha
-	$(call flow_run,eco_vt,5_4_eco_vt,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_3_eco.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@)
-	grep 'FLW-07' $(FLOW_PNR)/logs/5_4_eco_vt.log
-
 # FINAL DATABASE, NETLISTS AND PARASITICS
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
 	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png
-
-$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_4_eco_vt.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
 
