@@ -4,8 +4,10 @@ source $flow_dir/backend_settings.tcl
 # Lays again the wires of the nets listed in NETS (one name a line, '#' starts a comment) on the
 # routed database, and leaves every other wire as it is. It serves the last rule violations that
 # the sign-off deck finds and the router does not, for example a corner spacing on M4. The nets
-# keep the guides of the ECO route in the database, and the fill stays, since filler cells have
-# no shapes on the routing layers.
+# keep the guides of the ECO route in the database. The fill goes out for the route and comes back
+# after it, as in the ECO route: with the fill in place the router found 102 violations in its
+# first pass over the existing wires and stopped with DRT-1231 on an untouched flop's SE pin
+# (runs/10).
 
 read_db $::env(INPUT_DB)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -33,6 +35,7 @@ foreach name $names {
     odb::dbWire_destroy [$net getWire]
 }
 utl::info FLW 632 "[llength $names] nets cleared of their wires"
+remove_fillers
 
 detailed_route -output_drc $report_dir/eco_nets_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 mark_step "route"
@@ -53,4 +56,9 @@ foreach name $names {
         utl::error FLW 635 "$name has no wire after the route"
     }
 }
+
+source $flow_dir/scripts/fill.tcl
+check_placement -verbose
+global_connect
+check_supplies
 write_db $::env(OUTPUT_DB)
