@@ -349,14 +349,6 @@ buffer and 70 ps at its pin, at TT). Its ``repair_design`` works to 80% of
 the slew limit, because the nets that it makes are timed on estimated
 wires, which come out shorter than the router lays them.
 
-The round's route lays every signal net again, so the last round changes
-threshold flavours only, on the routed round's own extracted parasitics.
-The kit's L, R and SL versions of a cell have the same size and pin
-shapes, so no wire moves. Setup repair may only swap flavours; hold misses
-take slower flavours along their paths, as long as no pin of the swapped
-cell drops below the setup margin and the worst setup slack does not get
-worse. The stage stops if any cell changed more than its flavour.
-
 Timing budgets
 --------------
 

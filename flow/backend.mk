@@ -20,7 +20,6 @@ $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
 $(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
-$(eval $(call flow_stamp,eco_nets,,$(BACKEND_COMMON) flow/scripts/eco_nets.tcl flow/eco/nets.txt))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
@@ -66,7 +65,7 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 # A round of edits on the extracted routed database: ECO_EDITS, or setup and hold repair when it is
 # set empty. Its route lays every signal net again along the guides (see eco_route.tcl), so it
 # always runs.
-eco: $(FLOW_PNR)/5_4_eco_nets.odb
+eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
 
@@ -79,17 +78,12 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.
 	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
-# The nets of flow/eco/nets.txt are laid again, each other wire staying as it is (see eco_nets.tcl).
-$(FLOW_PNR)/5_4_eco_nets.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/eco_nets.sha
-	$(call flow_run,eco_nets,5_4_eco_nets,INPUT_DB=$< OUTPUT_DB=$@ NETS=flow/eco/nets.txt REPORT_DIR=$(BACKEND_REPORTS))
-	grep 'FLW-063' $(FLOW_PNR)/logs/5_4_eco_nets.log
-
 # FINAL DATABASE, NETLISTS AND PARASITICS
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
 	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png
-$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_4_eco_nets.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
 
