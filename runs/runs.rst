@@ -76,3 +76,19 @@ Runs
      - 0
      - 0 (router), drc and lvs pass
      - 9,900 (final)
+   * - 09_release_pass
+     - one uninterrupted make from a clean checkout to the sign-off run (SIGNOFF FAIL); its flavour round broke 353 nets
+     - -95.7 (sign-off, SS)
+     - -9,852 (198 endpoints)
+     - -20.7 (sign-off, FF)
+     - 0
+     - 353 open nets (routing, lvs); drc passes
+     - 9,916 (final)
+   * - 10_without_flavour_round
+     - final database from the ECO route (SIGNOFF FAIL, every check judged); a route of two nets alone stopped at DRT-1231
+     - -97.0 (sign-off, SS)
+     - -10,030 (209 endpoints)
+     - -6.0 (sign-off, FF)
+     - 0
+     - 1 M4 corner spacing (routing); drc and lvs pass
+     - 9,916 (final)

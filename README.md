@@ -9,17 +9,23 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of the frozen RTL after the ECO round: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_eco_pass.png)
+![Final layout of the frozen RTL after the ECO round: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_pass.png)
 
 The slice is **not signed off**. One `make signoff` from a clean checkout
-(runs/07) went from synthesis through routing, an ECO round with useful skew,
-the GDS and the hand-off views to the sign-off run. Its ECO round was taken
-again with a naming fault fixed (runs/08), and that sign-off run judged
-every check: SIGNOFF FAIL. Routing, DRC, LVS, the grid, IR drop, power, the
-RTL comparison, equivalence, crossings, the gate-level bench, coverage,
-mutants and the project's own checks pass. Setup (-109.9 ps at SS), hold
-(-5.1 ps at FF), one port register's clock skew, one clock pin's slew and 14
-pins' slew fail, and signoff/pending lists each with its figure and cause.
+ran without a stop from synthesis through routing, an ECO round with useful
+skew, the GDS and the hand-off views to the sign-off run (runs/09). A stage
+that it ran after the ECO route broke 353 nets and was removed. Make then
+reran the same build from the final database on (runs/10). That pass
+gives SIGNOFF FAIL with every check judged. DRC, LVS, parasitics, the grid,
+IR drop, power, clock-pin slew, the RTL comparison, equivalence, crossings,
+the gate-level bench, coverage, mutants and the project's own checks pass.
+These fail, and signoff/pending lists each with its figure and cause:
+
+- setup, -97.0 ps at SS;
+- hold, -6.0 ps at FF;
+- one port register's clock skew;
+- slew on 11 data pins;
+- one M4 corner spacing that the router did not report.
 
 ## Targets and results
 
@@ -30,20 +36,20 @@ pins' slew fail, and signoff/pending lists each with its figure and cause.
 | fill to readable | at most 4 cycles | 2 | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | -109.9 ps, 210 endpoints (sign-off) | runs/08 |
-| hold at SS, TT and FF | slack at least 0 | -5.1 ps at FF, 3 endpoints (sign-off) | runs/08 |
-| SLVT share | at most 32% of cells | 5.7% on the final database | runs/08 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | -97.0 ps, 209 endpoints (sign-off) | runs/10 |
+| hold at SS, TT and FF | slack at least 0 | -6.0 ps at FF, 5 endpoints (sign-off) | runs/10 |
+| SLVT share | at most 32% of cells | 5.7% on the final database | runs/10 |
 | starting utilization | 52% | 52.0% | floorplan, runs/04 |
-| static IR drop | at most 3% per rail | 2.74% VDD, 2.25% VSS at the table SRAMs (sign-off, estimate) | runs/08 |
+| static IR drop | at most 3% per rail | 2.74% VDD, 2.25% VSS at the table SRAMs (sign-off, estimate) | runs/10 |
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage and placement figures come from one clean-clone run of
 `make ci` on commit 243bda4, and `make ci` passed again in a clean clone on
 commit a240734 (13 min). The mutant figures come from the sign-off part
-of `make ci` on commit b187f47. The timing and SLVT figures come from the
-sign-off run of runs/08 (flow of commit f42b0cb on the routed database of
-runs/07), and so do the IR figures. Figures that depend on the SRAM
+of `make ci` on commit b187f47. The timing, SLVT and IR figures come from
+the first sign-off run of runs/10 (flow of commit c6fb0e4, the same as
+today's, on the build of runs/09 from a clean checkout). Figures that depend on the SRAM
 views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
@@ -60,20 +66,30 @@ with coverage in CI.
 
 Open:
 
-- Setup: -109.9 ps at SS on runs/08, 210 endpoints, mostly into the
-  response unit's slot tags. The ECO round repaired setup to -23.6 ps and
-  skewed 29 registers on the first route's wires, but its route then laid
-  every net again, because the router's incremental mode stopped with
-  DRT-1231 on untouched pins (runs/06 and runs/07). The next step is a
-  second repair round on the final database's own parasitics.
-- Hold -5.1 ps at FF (3 scan inputs), one port register's clock 50.4 ps off
-  the mean (limit 45.5), one clock pin at 70.3 ps at TT (limit 60), and 14
-  data pins over the slew limit, all on runs/08. The reset flop's clock
-  pin hangs on a level-5 clock net 100 um from its buffer; the other two
-  have not been traced yet.
-- The sign-off run of runs/08 reran only the ECO round and what follows it
-  on the routed database of runs/07; no single uninterrupted make on the
-  current flow has reached the sign-off run yet.
+- Setup: -97.0 ps at SS on runs/10, 209 endpoints, mostly from the
+  allocator's directory into the response unit's slot tags. Every logic
+  cell of the worst path is SLVT already, and about 110 ps of it is wire
+  across the die. The ECO round repaired setup to -23.6 ps on the first
+  route's parasitics. It timed its new and resized nets on estimated wires,
+  and its route then laid every net again, because the router's
+  incremental mode stopped with DRT-1231 on untouched pins (runs/06,
+  runs/07). The next step is in the RTL or the floorplan: a register stage
+  on that path, or the directory placed nearer the response unit.
+- Hold -6.0 ps at FF on 5 scan inputs; `u_fill.beat_count[2]` clocked
+  50.2 ps after the port registers' mean (limit 45.5), because its leaf
+  buffer hangs on a long wire from its level-5 buffer; 11 data pins over
+  the slew limit at the far ends of long wires. All are on runs/10.
+- A flavour-swap round after the ECO route was tried in runs/09 and
+  removed. Its own timing did not hold once the database was read again,
+  and the layout that it wrote had 353 open nets.
+- One M4 corner spacing between `net10575` and `net13226`, found by the
+  sign-off deck and not by the router. A stage that laid only those two
+  nets again stopped twice with DRT-1231 on an untouched flop, and was
+  removed (runs/10).
+- route.tcl and eco_route.tcl both count the router's violation report
+  (nine like lines). A shared procedure in common.tcl would change every
+  stage's content stamp and rebuild the whole flow, so it waits for the
+  next full rebuild.
 - The RTL comparison proves 13,599 of 13,603 next states; four of the
   decoder's `park_op` bits rest on 64 random runs of 20,000 cycles.
 - Placement misses by 31.9 ps (ideal clock) on the fill queue's head
