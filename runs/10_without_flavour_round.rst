@@ -80,7 +80,10 @@ found 102 violations in the kept wires by 30%. At 50% it stopped:
    Error: eco_nets.tcl, 37 DRT-1231
 
 6055269 took the fill out for the route, as the ECO route does. The same
-102 violations and the same error came at the same points. That flop's
+102 violations and the same error came at the same points. A third try,
+outside make, first ran ``pin_access`` over the whole block and then the
+route. It stopped the same way, so a stale access point kept in the
+database is not the cause. That flop's
 nets had not been touched. The incremental mode thus failed here on two
 nets as it had on the ECO round's 2,863 (runs/06, runs/07). The stage was
 removed in c71a453, whose flow is again that of c6fb0e4, and the corner

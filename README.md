@@ -45,11 +45,12 @@ These fail, and signoff/pending lists each with its figure and cause:
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
 The bench, coverage and placement figures come from one clean-clone run of
-`make ci` on commit 243bda4, and `make ci` passed again in a clean clone on
-commit a240734 (13 min). The mutant figures come from the sign-off part
-of `make ci` on commit b187f47. The timing, SLVT and IR figures come from
-the first sign-off run of runs/10 (flow of commit c6fb0e4, the same as
-today's, on the build of runs/09 from a clean checkout). Figures that depend on the SRAM
+`make ci` on commit 243bda4, and `make ci` passed again in a clean clone
+with an empty HOME on commit f5c13bf (13 min). The mutant figures come from
+the sign-off part of `make ci` on commit b187f47. The timing, SLVT and IR
+figures come from the first sign-off run of runs/10: the flow of commit
+c6fb0e4, which is the flow of the current commit, on the build of runs/09
+from a clean checkout. Figures that depend on the SRAM
 views are estimates, since the kit's SRAM views are typical only.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
