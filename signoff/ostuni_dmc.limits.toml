@@ -65,3 +65,9 @@ max = 6
 [[goal]]
 figure = "bench_max_fill_readable_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 52% starting utilization of the frozen netlist and
+# macros, die 306.07 x 180.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 55210
