@@ -155,6 +155,12 @@ The two spare cycles are used when a column command follows an activate or
 precharge to its own modeled bank. The column command then waits until that
 command has written the open-row table, so that it never reads a stale entry.
 
+The decoder takes a response slot at dispatch. The slot's tag is registered at
+the decoder and again at the response unit before it is written, so the wire
+from the west region to the east has a cycle of its own. A slot is filled at
+the third edge after its dispatch at the earliest, which is when its tag is
+written.
+
 Activate to prefetch, 4 cycles against a limit of 6. The 32-way key compare
 takes cycle 1 and its result is registered in the compare stage. The decision
 stage at edge 2 takes the hit or one of two ready victims, which are chosen
@@ -191,6 +197,10 @@ Fill to readable, 3 cycles against a limit of 4:
    * - 3
      - the waiting command leaves its check (its response follows at edge 9)
      - decoder
+
+The fill sequencer keeps the frame and discard flag of the prefetch queue's
+head in registers of their own, loaded with the entry that is the head after
+each edge, so a beat entering the skid buffer is tagged without a 64-way read.
 
 A column command passes its beat check only once the beat has been written
 to the frame memory. A beat waiting in the skid buffer or the fill register

@@ -465,9 +465,20 @@ module dmc_cmd_decoder
   assign c1_enter = cq_pop | col_bypass;
   assign dispatch = k_dispatch | col_dispatch;
 
-  assign rob_alloc = dispatch;
-  assign rob_alloc_slot = dispatch_slot;
-  assign rob_alloc_tag = skid_tag[skid_head];
+  // The slot's tag goes to the east in two register stages, one at each end,
+  // so the wire across the die has a cycle of its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rob_alloc <= 1'b0;
+    end else begin
+      rob_alloc <= dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rob_alloc_slot <= dispatch_slot;
+    rob_alloc_tag <= skid_tag[skid_head];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -85,6 +85,36 @@ module dmc_fill_seq
     end
   end
 
+  // HEAD ENTRY
+  // The head's frame and discard flag are kept in registers of their own, loaded
+  // with the entry that is the head after the edge, so the 64-way read is off
+  // the path from the fill port into the skid buffer.
+  logic [QPTR_W-1:0]  entry_index [2];
+  logic [FRAME_W-1:0] entry_frame [2];
+  logic               entry_discard [2];
+  logic [FRAME_W-1:0] head_frame;
+  logic               head_discard;
+
+  assign entry_index[0] = queue_head;
+  assign entry_index[1] = queue_head + 1'b1;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (pf_sent & (queue_tail == entry_index[k])) begin
+        entry_frame[k] = pf_sent_frame;
+        entry_discard[k] = pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
+      end else begin
+        entry_frame[k] = queue_frame[entry_index[k]];
+        entry_discard[k] = queue_discard[entry_index[k]] | (claim_valid & (queue_frame[entry_index[k]] == claim_frame));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_frame <= queue_pop ? entry_frame[1] : entry_frame[0];
+    head_discard <= queue_pop ? entry_discard[1] : entry_discard[0];
+  end
+
   // SKID BUFFER
   logic               skid_valid [2];
   logic [FRAME_W-1:0] skid_frame [2];
@@ -100,8 +130,8 @@ module dmc_fill_seq
   logic               new_discard;
   logic [FRAME_W-1:0] new_frame;
 
-  assign new_frame = queue_frame[queue_head];
-  assign new_discard = (queue_count == '0) | queue_discard[queue_head] | (claim_valid & (claim_frame == new_frame));
+  assign new_frame = head_frame;
+  assign new_discard = (queue_count == '0) | head_discard | (claim_valid & (claim_frame == new_frame));
 
   assign fill_valid = skid_valid[skid_head];
   assign fill_frame = skid_frame[skid_head];

@@ -12,7 +12,7 @@ module dmc_rsp_format
   output logic [2:0]        rsp_status,
   output logic [DATA_W-1:0] rsp_data,
 
-  // slot taken at dispatch
+  // slot taken at dispatch, two cycles late
   input  logic              alloc,
   input  logic [SLOT_W-1:0] alloc_slot,
   input  logic [TAG_W-1:0]  alloc_tag,
@@ -67,10 +67,30 @@ module dmc_rsp_format
     end
   end
 
+  // The tag arrives from the decoder two cycles after dispatch and is written
+  // at the third edge. A slot is filled at the third edge after its dispatch
+  // at the earliest, so its tag is in place when it can first leave.
+  logic              alloc_q;
+  logic [SLOT_W-1:0] alloc_slot_q;
+  logic [TAG_W-1:0]  alloc_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_q <= 1'b0;
+    end else begin
+      alloc_q <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot_q <= alloc_slot;
+    alloc_tag_q <= alloc_tag;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (alloc & (alloc_slot == SLOT_W'(i))) begin
-        slot_tag[i] <= alloc_tag;
+      if (alloc_q & (alloc_slot_q == SLOT_W'(i))) begin
+        slot_tag[i] <= alloc_tag_q;
       end
       if (k_done & (k_slot == SLOT_W'(i))) begin
         slot_read[i] <= 1'b0;
