@@ -402,11 +402,13 @@ Floorplan
 ---------
 
 The outline is a rectangle, long side west to east, fixed at RTL freeze from
-a starting utilization of 52%. At freeze the synthesized slice has 7,497 um2
-of standard cells and 20,102 um2 of macros, so the core is 301.54 x 176.04 um
-and the die 305.86 x 180.36 um, with a margin of 2.16 um. That is 1.71:1
-rather than the planned 2:1, because the core height is set by a frame bank
-and six banks leave the width short.
+a starting utilization of 52%. The synthesized slice of runs/09 has 7,519 um2
+of standard cells and 20,102 um2 of macros, which gave a core of 301.75 x
+176.04 um and a die of 306.07 x 180.36 um (55,203 um2), with a margin of
+2.16 um. The flow settings now hold that die as numbers, so the outline no
+longer follows the netlist, and the floorplan reports the utilization that
+results. The outline is 1.71:1 rather than the planned 2:1, because the core
+height is set by a frame bank and six banks leave the width short.
 
 .. code-block:: text
 
@@ -424,8 +426,8 @@ and six banks leave the width short.
   memory is on the south edge. Data flows west to east, so every bank's read
   path crosses the die once.
 - The core height is set by a frame bank, two 84 um macros and an 8 um gap
-  between them: 176.04 um, which is 652 rows of 0.27 um. The width then
-  follows from the utilization.
+  between them: 176.04 um, which is 652 rows of 0.27 um. The width is 1,397
+  sites of 0.216 um.
 - The six frame banks form two groups of three around the crossbar spine. The
   south macro of each bank is flush with the core's south edge, and the north
   one is mirrored about X and flush with the north edge, so both present their

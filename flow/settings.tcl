@@ -11,8 +11,8 @@ set threads 8
 
 # FLOORPLAN
 
-set target_utilization 0.52
-set core_margin 2.16             ;# 40 sites, 8 rows
+set die_size {306.072 180.36}      ;# um, fixed at RTL freeze
+set core_margin 2.16               ;# 40 sites, 8 rows
 set bank_gap 8.0                 ;# between the two macros of a bank column
 set bank_channel 18.0            ;# between the pin edges of a facing pair
 set spine_width 32.0

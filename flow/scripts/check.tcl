@@ -14,8 +14,12 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# UTILIZATION AT THE FLOORPLAN
+# OUTLINE
 
+lassign $die_size die_width die_height
+if {abs([um [$die dx]] - $die_width) > 1e-3 || abs([um [$die dy]] - $die_height) > 1e-3} {
+    fault [format "die is %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+}
 set synthesis [odb::dbDatabase_create]
 odb::read_db $synthesis $::env(SYNTH_DB)
 set area 0.0
@@ -23,10 +27,8 @@ foreach inst [[[$synthesis getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - $target_utilization) > 0.005} {
-    fault [format "utilization at the floorplan is %.3f, not %.2f" $utilization $target_utilization]
-}
+utl::info FLW 209 [format "utilization of the synthesized netlist in the frozen core: %.3f" \
+    [expr {$area / ([um [$core dx]] * [um [$core dy]])}]]
 
 # MACROS
 

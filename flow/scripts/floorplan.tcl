@@ -31,14 +31,20 @@ set frame [$db findMaster $frame_master]
 set frame_width [expr {[$frame getWidth] / double($dbu)}]
 set frame_height [expr {[$frame getHeight] / double($dbu)}]
 
-# The height is set by a bank column, two frame macros and the gap between them.
-set rows [expr {int(ceil((2 * $frame_height + $bank_gap) / $row_height - 1e-6))}]
-set core_height [expr {$rows * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline was fixed at RTL freeze, from 52% of the frozen netlist's cell and macro area. The
+# height must still hold a bank column, two frame macros and the gap between them.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set column_height [expr {2 * $frame_height + $bank_gap}]
+if {$core_height < $column_height} {
+    utl::error FLW 2 [format "core height %.2f um is short of the bank column's %.2f um" $core_height $column_height]
+}
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        utl::error FLW 3 "core size $core_width x $core_height um is off the $site_width x $row_height um site grid"
+    }
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
