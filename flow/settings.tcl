@@ -44,5 +44,6 @@ set clock_layers {M4 M7}
 # PLACEMENT AND REPAIR
 
 set place_density 0.55
+set max_wire_length 100               ;# um, the routed crossbar nets of 128 um broke the slew limit at SS
 set setup_margin 0
 set setup_repair_moves unbuffer,sizeup,swap,buffer,vt_swap

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # The margins cover the slew that legalization adds. Without them, leaves of the scan enable
 # tree broke the slew limit after detailed placement.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 mark_step "repair_design"
 
 # Setup repair works on the functional mode as it is signed off, with the scan enable held low.
