@@ -21,6 +21,8 @@ $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
 $(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
+$(eval $(call flow_stamp,route_gate,,$(BACKEND_COMMON) flow/scripts/route_gate.tcl $(BACKEND_SDC)))
+$(eval $(call flow_stamp,route_drift,,$(BACKEND_COMMON) flow/scripts/route_drift.tcl $(FLOW_SDC)))
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
 timing_run = $(call flow_run,timing,timing_$(4)_$(2),INPUT_DB=$(1) SDC=constraints/ostuni_dmc.$(2).sdc MODE=$(2) \
@@ -30,7 +32,7 @@ timing_run = $(call flow_run,timing,timing_$(4)_$(2),INPUT_DB=$(1) SDC=constrain
 
 # CLOCK TREE
 
-cts: $(BACKEND_REPORTS)/timing_cts_func.rpt $(BACKEND_REPORTS)/clock_slew_cts.rpt
+cts: $(BACKEND_REPORTS)/timing_cts_func.rpt $(BACKEND_REPORTS)/clock_slew_cts.rpt $(BACKEND_REPORTS)/classes_cts.rpt
 $(FLOW_PNR)/4_cts.odb: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(call flow_run,cts,4_cts,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@)
 	grep -A17 'ss lead' $(FLOW_PNR)/logs/4_cts.log
@@ -38,6 +40,9 @@ $(FLOW_PNR)/4_cts.odb: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(BACKEND_REPORTS)/timing_cts_func.rpt: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/timing.sha
 	mkdir -p $(@D)
 	$(call timing_run,$<,func,placement,cts)
+
+$(BACKEND_REPORTS)/classes_cts.rpt: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/path_classes.sha
+	$(call classes_run,$<,placement,cts)
 
 # Clock-pin slew at TT, in a session of its own
 $(BACKEND_REPORTS)/clock_slew_cts.rpt: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/timing.sha
@@ -49,14 +54,32 @@ $(BACKEND_REPORTS)/clock_slew_final.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/
 
 # ROUTING
 
-global-route: $(FLOW_PNR)/5_1_grt.odb
+global-route: $(FLOW_PNR)/5_1_grt.odb $(BACKEND_REPORTS)/classes_grt.rpt $(BACKEND_REPORTS)/route_gate.rpt
 $(FLOW_PNR)/5_1_grt.odb: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/route_global.sha
 	mkdir -p $(BACKEND_REPORTS)
 	$(call flow_run,route_global,5_1_grt,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep -A12 'Final congestion report' $(FLOW_PNR)/logs/5_1_grt.log | tail -11
 
+$(BACKEND_REPORTS)/classes_grt.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/path_classes.sha
+	$(call classes_run,$<,global_route,grt)
+
+# Detailed routing starts only when the global route meets the gate (route_gate.tcl) in both modes.
+# ROUTE_GATE=report routes a closed gate anyway, to measure the rest of the flow, and says so.
+ROUTE_GATE ?= stop
+$(BACKEND_REPORTS)/route_gate.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route_gate.sha
+	$(call flow_run,route_gate,route_gate_func,MODE=func INPUT_DB=$< REPORT=$@.func \
+		SLACKS=$(BACKEND_REPORTS)/route_gate_slacks.txt)
+	$(call flow_run,route_gate,route_gate_shift,MODE=shift INPUT_DB=$< REPORT=$@.shift)
+	cat $@.func $@.shift > $@.new && rm $@.func $@.shift
+	cat $@.new
+	if grep -q 'GATE CLOSED' $@.new; then \
+		if [ "$(ROUTE_GATE)" = stop ]; then echo "detailed routing gated, see $@.new"; exit 1; fi; \
+		echo "GATE CLOSED, routed anyway: ROUTE_GATE=$(ROUTE_GATE)" >> $@.new; fi
+	mv $@.new $@
+
 route: $(FLOW_PNR)/5_route.odb
-$(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+$(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(BACKEND_REPORTS)/classes_grt.rpt $(BACKEND_REPORTS)/route_gate.rpt \
+		$(FLOW_STAMPS)/route.sha
 	$(call flow_run,route,5_route,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-04' $(FLOW_PNR)/logs/5_route.log
 
@@ -69,7 +92,17 @@ eco: $(FLOW_PNR)/5_3_eco.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
 
-$(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha
+# The gate's worst endpoints on the routed parasitics, for the gate's margins
+$(BACKEND_REPORTS)/route_drift.rpt: $(FLOW_PNR)/5_route.spef $(BACKEND_REPORTS)/route_gate.rpt $(FLOW_STAMPS)/route_drift.sha
+	$(call flow_run,route_drift,route_drift,INPUT_DB=$(FLOW_PNR)/5_route.odb SPEF=$< \
+		SLACKS=$(BACKEND_REPORTS)/route_gate_slacks.txt REPORT=$@)
+	cat $@
+
+$(BACKEND_REPORTS)/classes_route.rpt: $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/path_classes.sha
+	$(call classes_run,$(FLOW_PNR)/5_route.odb,$<,route)
+
+$(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha \
+		$(BACKEND_REPORTS)/route_drift.rpt $(BACKEND_REPORTS)/classes_route.rpt
 	$(call flow_run,eco,5_3_eco_edits,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
 		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_edits.log
@@ -82,10 +115,13 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
-	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png
+	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png $(BACKEND_REPORTS)/classes_final.rpt
 $(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
+
+$(BACKEND_REPORTS)/classes_final.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/path_classes.sha
+	$(call classes_run,$<,$(FLOW_PNR)/6_final.spef,final)
 
 $(BACKEND_REPORTS)/final.png: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/image.sha
 	$(call flow_run,image,image_final,QT_QPA_PLATFORM=offscreen INPUT_DB=$< IMAGE=$@ WIRES=1)

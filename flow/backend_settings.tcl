@@ -24,6 +24,8 @@ set clock_slew_limit 60               ;# ps at TT
 
 set cts_setup_margin 5
 set hold_margin 8
+set route_setup_margin 15             ;# repair at global route, over the gate's margin
+set route_hold_margin 12              ;# the worst fall of FF hold from global route to routing, runs/09
 set hold_max_buffer_percent 30
 
 # GLOBAL ROUTE
@@ -45,3 +47,14 @@ set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 # VIEWS
 
 set view_corners {ss tt ff}
+
+# GATE FOR DETAILED ROUTING
+
+# runs/09: the worst 200 endpoints moved -8.6 to +60.7 ps in setup at SS (mean +7.3) and -11.2 to
+# +13.7 ps in hold at FF (mean +1.4) from global route to the routed parasitics.
+set route_gate_setup_margin 10        ;# ps at SS, func, on global-route parasitics
+set route_gate_endpoints 200
+
+# ECO ROUTE
+
+set eco_route_attempts 4

@@ -31,12 +31,17 @@ $(eval $(call flow_stamp,resize,,$(FLOW_COMMON) flow/scripts/resize.tcl $(FLOW_S
 $(eval $(call flow_stamp,detail_place,,$(FLOW_COMMON) flow/scripts/detail_place.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,report,,$(FLOW_COMMON) flow/scripts/report.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,image,,$(FLOW_COMMON) flow/scripts/image.tcl))
+$(eval $(call flow_stamp,path_classes,,$(FLOW_COMMON) flow/backend_settings.tcl flow/scripts/path_classes.tcl $(FLOW_SDC)))
 
 # STAGES
 
 # A stage runs as $(call flow_run,script,log,variables).
 flow_run = mkdir -p $(FLOW_PNR)/logs && $(3) openroad -exit -no_init flow/scripts/$(1).tcl \
 	> $(FLOW_PNR)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_PNR)/logs/$(2).log; exit 1; }
+
+# The setup path classes of a database run as $(call classes_run,database,parasitics,name,variables).
+classes_run = mkdir -p $(FLOW_PNR)/reports && $(call flow_run,path_classes,classes_$(3),INPUT_DB=$(1) SDC=$(FLOW_SDC) \
+	PARASITICS=$(2) REPORT=$(FLOW_PNR)/reports/classes_$(3).rpt $(4)) && cat $(FLOW_PNR)/reports/classes_$(3).rpt
 
 .PHONY: synth floorplan global-place place flow-report flow-image flow-congestion flow-check flow-check-fault synth-count
 
@@ -61,7 +66,7 @@ $(FLOW_PNR)/3_2_resized.odb: $(FLOW_PNR)/3_1_global_place.odb $(FLOW_STAMPS)/res
 $(FLOW_PNR)/3_3_detail_place.odb: $(FLOW_PNR)/3_2_resized.odb $(FLOW_STAMPS)/detail_place.sha
 	$(call flow_run,detail_place,3_3_detail_place,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@)
 
-place: $(FLOW_PNR)/3_place.odb flow-report
+place: $(FLOW_PNR)/3_place.odb flow-report $(FLOW_PNR)/reports/classes_place.rpt
 $(FLOW_PNR)/3_place.odb: $(FLOW_PNR)/3_3_detail_place.odb
 	cp $< $@
 	cp $(FLOW_SDC) $(FLOW_PNR)/3_place.sdc
@@ -70,6 +75,10 @@ flow-report: $(FLOW_PNR)/reports/timing.rpt
 $(FLOW_PNR)/reports/timing.rpt: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/report.sha
 	$(call flow_run,report,report,INPUT_DB=$< SDC=$(FLOW_SDC) REPORT_DIR=$(@D))
 	cat $@
+
+# The clock is still ideal at placement.
+$(FLOW_PNR)/reports/classes_place.rpt: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/path_classes.sha
+	$(call classes_run,$<,placement,place,IDEAL_CLOCK=1)
 
 flow-image: $(FLOW_PNR)/reports/place.png
 $(FLOW_PNR)/reports/place.png: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/image.sha

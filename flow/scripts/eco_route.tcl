@@ -1,31 +1,68 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/backend_settings.tcl
 
-# Routes the edits of the ECO round (eco.tcl) on the routed database, then fills.
-
 read_db $::env(INPUT_DB)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
-# The router's incremental mode stops on pins of cells that the edits did not touch, when a later
-# iteration rips up their nets (DRT-1231, "does not have access point"), because it has no access
-# points for them. Every signal net is therefore routed again along its global-route guides, which
-# the database keeps from the first route and the edits' incremental global route.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
+# Only the nets that the edits touched are without wires. The incremental router can stop on the
+# pin of an untouched cell whose net a later iteration rips up (DRT-1231, no access point), since it
+# holds access points only for the pins of the nets it routes. That cell's nets lose their wires
+# too and the route starts again. Only when that does not converge is every signal net routed
+# again along the guides that the first route and the edits' global route left.
+proc clear_nets {nets} {
+    set cleared 0
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
+    return $cleared
 }
-utl::info FLW 621 "$cleared nets cleared of their wires"
+
+proc open_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
 
 # ROUTING
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+utl::info FLW 620 "[open_nets] nets to route"
+set routed 0
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
+            -verbose 1} message]} {
+        set routed 1
+        break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        utl::error FLW 622 "ECO route: $message"
+    }
+    set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 623 "ECO route stopped on $pin, whose cell is not in the database"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    utl::warn FLW 624 "ECO route, attempt $attempt, stopped on $pin: [clear_nets $nets] nets of [$inst getName] cleared"
+    mark_step "route attempt $attempt"
+}
+if {!$routed} {
+    utl::warn FLW 625 "ECO route did not converge in $eco_route_attempts attempts: [clear_nets [$block getNets]] nets cleared and routed again"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
 mark_step "route"
 
 set markers 0

@@ -31,8 +31,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $cts_setup_margin -sequence $setup_repair_moves
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+repair_timing -setup -setup_margin $route_setup_margin -sequence $setup_repair_moves
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
 mark_step "repair"
 
 global_route -start_incremental
