@@ -109,14 +109,29 @@ $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 
 # HAND-OFF VIEWS
 
+# Each view is read back in a tool session of its own before it takes its place in build/views,
+# so an unreadable view stops make.
 VIEW_CORNERS := ss tt ff
+VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
+VIEW_CHECKS := flow/scripts/views_sta.tcl flow/scripts/views_lef_check.tcl flow/scripts/views_lib_check.tcl \
+	flow/scripts/views_gds_check.py flow/scripts/views_scan.tcl
+$(eval $(call flow_stamp,view_checks,,$(FLOW_COMMON) $(VIEW_CHECKS)))
+
+# An OpenSTA session runs as $(call view_sta,script,log,variables).
+view_sta = mkdir -p $(FLOW_PNR)/logs && $(3) sta -no_init -exit flow/scripts/$(1).tcl \
+	> $(FLOW_PNR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_PNR)/logs/$(2).log; exit 1; }
+
 views: $(FLOW_VIEWS)/ostuni_dmc.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_VIEWS)/ostuni_dmc.spef \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).lib) $(FLOW_VIEWS)/ostuni_dmc.scan \
 	$(FLOW_VIEWS)/ostuni_dmc.func.sdc $(FLOW_VIEWS)/ostuni_dmc.shift.sdc
 
-$(FLOW_VIEWS)/ostuni_dmc.gds: $(FLOW_PNR)/6_final.gds
+# The outline and pin labels come from the LEF view, and the layer numbers from the kit's map.
+$(FLOW_VIEWS)/ostuni_dmc.gds: $(FLOW_PNR)/6_final.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_STAMPS)/view_checks.sha
 	mkdir -p $(@D)
-	cp $< $@
+	cp $< $(@:.gds=.new.gds)
+	$(VIEW_PYTHON) flow/scripts/views_gds_check.py $(@:.gds=.new.gds) $(FLOW_VIEWS)/ostuni_dmc.lef \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt || { rm -f $(@:.gds=.new.gds); exit 1; }
+	mv $(@:.gds=.new.gds) $@
 
 $(FLOW_VIEWS)/ostuni_dmc.v: $(FLOW_PNR)/6_final.odb
 	mkdir -p $(@D)
@@ -130,15 +145,30 @@ $(FLOW_VIEWS)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_VIEWS)/ostuni_dmc.lef: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
+$(FLOW_VIEWS)/ostuni_dmc.lef: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha $(FLOW_STAMPS)/view_checks.sha
 	mkdir -p $(@D)
-	$(call flow_run,views,views_lef,INPUT_DB=$< VIEW=lef OUTPUT=$@)
+	$(call flow_run,views,views_lef,INPUT_DB=$< VIEW=lef OUTPUT=$(@:.lef=.new.lef))
+	$(call flow_run,views_lef_check,views_lef_check,INPUT_DB=$< LEF=$(@:.lef=.new.lef))
+	grep FLW-0323 $(FLOW_PNR)/logs/views_lef_check.log
+	mv $(@:.lef=.new.lef) $@
 
-# One session for each corner, so that no view takes another corner's clock-to-output.
-$(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
+# One session for each corner, so that no view takes another corner's clock-to-output. The
+# read-back links the netlist view, so it checks both.
+$(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_STAMPS)/views.sha \
+		$(FLOW_STAMPS)/view_checks.sha
 	mkdir -p $(@D)
 	$(call flow_run,views,views_$*,INPUT_DB=$< VIEW=timing CORNER=$* SPEF=$(FLOW_PNR)/6_final.spef \
-		SDC=$(FLOW_SDC) OUTPUT=$@)
+		SDC=$(FLOW_SDC) OUTPUT=$(@:.lib=.new.lib))
+	$(call view_sta,views_lib_check,views_$*_check,CORNER=$* LIBERTY=$(@:.lib=.new.lib) NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v)
+	tail -1 $(FLOW_PNR)/logs/views_$*_check.log
+	mv $(@:.lib=.new.lib) $@
+
+$(FLOW_VIEWS)/ostuni_dmc.scan: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_checks.sha
+	mkdir -p $(@D)
+	$(call flow_run,views_scan,views_scan,INPUT_DB=$< OUTPUT=$@.new)
+	grep FLW-0307 $(FLOW_PNR)/logs/views_scan.log
+	grep '^chain' $@.new | awk '{print "length", $$8, "inverted", $$10}' | sort | uniq -c
+	mv $@.new $@
 
 # SIGN-OFF
 
