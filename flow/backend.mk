@@ -170,6 +170,25 @@ $(FLOW_VIEWS)/ostuni_dmc.scan: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_check
 	grep '^chain' $@.new | awk '{print "length", $$8, "inverted", $$10}' | sort | uniq -c
 	mv $@.new $@
 
+# INTEGRATION NOTES
+
+# The pin table and the comparison of the SS model with sign-off timing at the same ports, both
+# included in the integration notes. The comparison takes a few minutes of flat timing.
+.PHONY: views-notes
+views-notes: doc/integration_pins.rst doc/integration_timing.rst
+
+doc/integration_pins.rst: $(FLOW_PNR)/6_final.odb flow/scripts/views_pins.tcl $(FLOW_COMMON)
+	mkdir -p $(BACKEND_REPORTS)
+	$(call flow_run,views_pins,views_pins,INPUT_DB=$< PINS=$(BACKEND_REPORTS)/pins.tsv TABLE=$@)
+
+doc/integration_timing.rst: doc/integration_pins.rst $(FLOW_VIEWS)/ostuni_dmc_ss.lib $(FLOW_VIEWS)/ostuni_dmc.v \
+		flow/scripts/views_compare.tcl flow/scripts/views_sta.tcl $(FLOW_COMMON)
+	$(call view_sta,views_compare,views_compare_signoff,STAGE=signoff NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v \
+		SPEF=$(FLOW_PNR)/6_final.spef SDC=$(FLOW_SDC) PINS=$(BACKEND_REPORTS)/pins.tsv SELECTION=$(BACKEND_REPORTS)/compare.tsv)
+	$(call view_sta,views_compare,views_compare_model,STAGE=model LIBERTY=$(FLOW_VIEWS)/ostuni_dmc_ss.lib \
+		SELECTION=$(BACKEND_REPORTS)/compare.tsv TABLE=$@)
+	tail -1 $(FLOW_PNR)/logs/views_compare_model.log
+
 # SIGN-OFF
 
 # The project's own checks run on the final database whatever the verdict. SIGNOFF_ARGS=--record
