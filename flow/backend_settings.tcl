@@ -57,4 +57,4 @@ set route_gate_endpoints 200
 
 # ECO ROUTE
 
-set eco_route_attempts 4
+set eco_route_attempts 2

@@ -74,12 +74,20 @@ module dmc_fill_seq
     end
   end
 
+  logic [QUEUE_DEPTH-1:0] claim_hit;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      claim_hit[i] = claim_valid & (queue_frame[i] == claim_frame);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (pf_sent & (queue_tail == QPTR_W'(i))) begin
         queue_frame[i] <= pf_sent_frame;
         queue_discard[i] <= pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
-      end else if (claim_valid & (queue_frame[i] == claim_frame)) begin
+      end else if (claim_hit[i]) begin
         queue_discard[i] <= 1'b1;
       end
     end
@@ -88,7 +96,8 @@ module dmc_fill_seq
   // HEAD ENTRY
   // The head's frame and discard flag are kept in registers of their own, loaded
   // with the entry that is the head after the edge, so the 64-way read is off
-  // the path from the fill port into the skid buffer.
+  // the path from the fill port into the skid buffer. Claims are compared with
+  // every entry ahead of the read, which then selects one bit.
   logic [QPTR_W-1:0]  entry_index [2];
   logic [FRAME_W-1:0] entry_frame [2];
   logic               entry_discard [2];
@@ -105,7 +114,7 @@ module dmc_fill_seq
         entry_discard[k] = pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
       end else begin
         entry_frame[k] = queue_frame[entry_index[k]];
-        entry_discard[k] = queue_discard[entry_index[k]] | (claim_valid & (queue_frame[entry_index[k]] == claim_frame));
+        entry_discard[k] = queue_discard[entry_index[k]] | claim_hit[entry_index[k]];
       end
     end
   end
