@@ -401,7 +401,8 @@ commands.
 Board memory completes the operations on one row in command order, so a
 prefetch of a row that follows its writeback command returns the written
 data. It returns the first beat of a prefetch about 24 cycles after the
-command, and one beat a cycle after that while ``mem_fill_ready`` is high. It
+command, and one beat a cycle after that while ``mem_fill_ready`` is high.
+The slice needs the first beat at least two cycles after the command. It
 may lower ``mem_cmd_ready`` and ``mem_wdata_ready`` at any time, and may leave
 gaps between fill beats.
 

@@ -198,6 +198,12 @@ Fill to readable, 3 cycles against a limit of 4:
      - the waiting command leaves its check (its response follows at edge 9)
      - decoder
 
+A prefetch enters the fill sequencer's queue one cycle after board memory
+accepts it, from a register of its own, so ``mem_cmd_ready`` does not drive
+the queue's write enables. Its first beat comes back 24 cycles after the
+command, long after the entry is in place. The queue's space count includes
+that register.
+
 The fill sequencer keeps the frame and discard flag of the prefetch queue's
 head in registers of their own, loaded with the entry that is the head after
 each edge, so a beat entering the skid buffer is tagged without a 64-way read.

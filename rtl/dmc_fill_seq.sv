@@ -40,6 +40,27 @@ module dmc_fill_seq
     rst <= rst_pin;
   end
 
+  // PREFETCH REGISTER
+  // A prefetch enters the queue a cycle after board memory accepts it, so that
+  // mem_cmd_ready drives a few flops rather than the queue's write enables. Its
+  // first beat comes back 24 cycles after the command.
+  logic               pf_valid;
+  logic [FRAME_W-1:0] pf_frame;
+  logic               pf_discard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_valid <= 1'b0;
+    end else begin
+      pf_valid <= pf_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pf_frame <= pf_sent_frame;
+    pf_discard <= pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
+  end
+
   // OUTSTANDING PREFETCHES
   logic [FRAME_W-1:0] queue_frame [QUEUE_DEPTH];
   logic               queue_discard [QUEUE_DEPTH];
@@ -52,7 +73,7 @@ module dmc_fill_seq
 
   assign accept = mem_fill_valid & mem_fill_ready;
   assign queue_pop = accept & (beat_count == 6'd63) & (queue_count != '0);
-  assign queue_space = queue_count < (QPTR_W+1)'(QUEUE_DEPTH - 2);
+  assign queue_space = queue_count + (QPTR_W+1)'(pf_valid) < (QPTR_W+1)'(QUEUE_DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,13 +82,13 @@ module dmc_fill_seq
       queue_count <= '0;
       beat_count <= '0;
     end else begin
-      if (pf_sent) begin
+      if (pf_valid) begin
         queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + (QPTR_W+1)'(pf_sent) - (QPTR_W+1)'(queue_pop);
+      queue_count <= queue_count + (QPTR_W+1)'(pf_valid) - (QPTR_W+1)'(queue_pop);
       if (accept) begin
         beat_count <= beat_count + 1'b1;
       end
@@ -84,9 +105,9 @@ module dmc_fill_seq
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pf_sent & (queue_tail == QPTR_W'(i))) begin
-        queue_frame[i] <= pf_sent_frame;
-        queue_discard[i] <= pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
+      if (pf_valid & (queue_tail == QPTR_W'(i))) begin
+        queue_frame[i] <= pf_frame;
+        queue_discard[i] <= pf_discard | (claim_valid & (claim_frame == pf_frame));
       end else if (claim_hit[i]) begin
         queue_discard[i] <= 1'b1;
       end
@@ -109,9 +130,9 @@ module dmc_fill_seq
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      if (pf_sent & (queue_tail == entry_index[k])) begin
-        entry_frame[k] = pf_sent_frame;
-        entry_discard[k] = pf_sent_discard | (claim_valid & (claim_frame == pf_sent_frame));
+      if (pf_valid & (queue_tail == entry_index[k])) begin
+        entry_frame[k] = pf_frame;
+        entry_discard[k] = pf_discard | (claim_valid & (claim_frame == pf_frame));
       end else begin
         entry_frame[k] = queue_frame[entry_index[k]];
         entry_discard[k] = queue_discard[entry_index[k]] | claim_hit[entry_index[k]];
@@ -210,6 +231,6 @@ module dmc_fill_seq
   end
 
   assign mem_fill_ready = ready_q & ~rst;
-  assign busy = (queue_count != '0) | (skid_count != '0);
+  assign busy = pf_valid | (queue_count != '0) | (skid_count != '0);
 
 endmodule
