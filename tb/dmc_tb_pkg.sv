@@ -29,6 +29,30 @@ package dmc_tb_pkg;
   localparam int BOARD_ROUND_TRIP = 24;
   localparam int ROW_BEATS        = 64;
 
+  // LATENCY LIMITS AND FRAME BANKS
+  localparam int READ_HIT_LIMIT      = 10;
+  localparam int ACT_PREFETCH_LIMIT  = 6;
+  localparam int FILL_READABLE_LIMIT = 4;
+  localparam int FRAMES_PER_BANK     = 4;
+  localparam int MAX_FRAME_BANKS     = 8;
+  localparam int FAR_FRAME_BANK      = 0;   // westmost, farthest from the east port
+
+  typedef struct {
+    int     count;
+    int     worst;
+    longint total;
+  } latency_stat_t;
+
+  function automatic void add_sample(ref latency_stat_t stat, input int cycles);
+    if (stat.count == 0 || cycles > stat.worst) stat.worst = cycles;
+    stat.count++;
+    stat.total += cycles;
+  endfunction
+
+  function automatic string bank_label(int frame_bank);
+    return $sformatf("B%0d", frame_bank);
+  endfunction
+
   // ERROR REPORTING
   int  error_count = 0;
   longint current_edge = 0;

@@ -137,7 +137,34 @@
   endtask
 
   // LATENCY
-  // Every frame gets a row, so every frame bank is measured.
+  // A frame's bank cannot be seen at the ports, so the misses are spaced far
+  // enough apart for each claim to reach the ready victims before the next
+  // decision. With every frame empty after reset, a bank with no open frame is
+  // preferred and ties go to the lowest frame, so the first miss of each
+  // frame bank takes its frame 0 in bank order and the later misses fill the
+  // banks in order. The probe at the end confirms the grouping.
+  localparam int MISS_SPACING = 8;
+  localparam int PROBE_READS  = 24;
+
+  function automatic int miss_frame_bank(int miss, int banks);
+    if (miss < banks) return miss;
+    return (miss - banks) / (FRAMES_PER_BANK - 1);
+  endfunction
+
+  function automatic string stat_text(string name, latency_stat_t stat);
+    if (stat.count == 0) return $sformatf("%s no sample", name);
+    return $sformatf("%s worst %0d mean %0.2f of %0d", name, stat.worst, real'(stat.total) / real'(stat.count),
+                     stat.count);
+  endfunction
+
+  function automatic void check_latency(int frame_bank, string name, latency_stat_t stat, int limit);
+    if (stat.count == 0)
+      tb_error($sformatf("frame bank %s: no %s was measured", bank_label(frame_bank), name));
+    else if (stat.worst > limit)
+      tb_error($sformatf("frame bank %s: %s took %0d cycles, over the limit of %0d", bank_label(frame_bank), name,
+                         stat.worst, limit));
+  endfunction
+
   task automatic test_latency();
     int acts [32];
     int rows [32];
@@ -145,34 +172,50 @@
     int read_banks [$];
     int read_beats [$];
     int hits [$];
-    int read_hit_max = 0;
-    int act_prefetch_max = 0;
-    int fill_readable_max = -100;
-    int fill_readable_count = 0;
+    int hit_banks [$];
+    latency_stat_t read_hit [MAX_FRAME_BANKS];
+    latency_stat_t act_prefetch [MAX_FRAME_BANKS];
+    latency_stat_t fill_readable [MAX_FRAME_BANKS];
+    latency_stat_t all_read_hit;
+    latency_stat_t all_act_prefetch;
+    latency_stat_t all_fill_readable;
     int count;
+    int banks;
+    int waited = 0;
+    longint start;
+    longint reads_from;
+    stall_window_t gap;
     edge_limit = 12000;
     start_run();
     count = frames;
+    banks = frames / FRAMES_PER_BANK;
+
+    // misses, then reads waiting for their beat
+    // The fill port is held until every row's window has passed, so that
+    // each row's reads wait for its fill. An ACT queued behind held reads
+    // would wait for them in the west skid buffer, so every ACT goes first.
     board.fill_gap_chance = 10;
-
-    for (int bank = 0; bank < count; bank++) begin
-      rows[bank] = 100 + 37 * bank;
-      acts[bank] = act(bank, rows[bank]);
+    start = now() + 2;
+    for (int miss = 0; miss < count; miss++) begin
+      rows[miss] = 100 + 37 * miss;
+      acts[miss] = act(miss, rows[miss], start + longint'(MISS_SPACING * miss));
     end
-    wait_accepted(acts[count - 1]);
-
-    // reads waiting for their beat
-    for (int bank = 0; bank < count; bank++) begin
-      int beat = (bank * 7 + 3) % 60;
-      reads.push_back(rd(bank, beat, log_accept[acts[bank]] + longint'(WINDOW_RESET)));
-      read_banks.push_back(bank);
+    reads_from = start + longint'(MISS_SPACING * (count - 1) + WINDOW_RESET + 2);
+    gap.first = start;
+    gap.last  = reads_from + 8;
+    board.fill_gaps.push_back(gap);
+    for (int miss = 0; miss < count; miss++) begin
+      int beat = (miss * 7 + 3) % 60;
+      reads.push_back(rd(miss, beat, reads_from));
+      read_banks.push_back(miss);
       read_beats.push_back(beat);
-      reads.push_back(rd(bank, 63, log_accept[acts[bank]] + longint'(WINDOW_RESET)));
-      read_banks.push_back(bank);
+      reads.push_back(rd(miss, 63));
+      read_banks.push_back(miss);
       read_beats.push_back(63);
     end
     wait_responses();
     wait_fills();
+    board.fill_gaps.delete();
 
     for (int i = 0; i < reads.size(); i++) begin
       int bank = read_banks[i];
@@ -182,46 +225,91 @@
         tb_error($sformatf("no fill seen for bank %0d beat %0d", bank, read_beats[i]));
         continue;
       end
-      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 && previous <= fill + 4) begin
-        int cycles = int'(log_present[reads[i]] - fill - 6);
-        fill_readable_count++;
-        if (cycles > fill_readable_max) fill_readable_max = cycles;
-        if (cycles > 4)
-          tb_error($sformatf("bank %0d beat %0d: fill at edge %0d, response at %0d, fill to readable %0d cycles",
-                             bank, read_beats[i], fill, log_present[reads[i]], cycles));
-      end
+      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 && previous <= fill + 4)
+        add_sample(fill_readable[miss_frame_bank(bank, banks)], int'(log_present[reads[i]] - fill - 6));
     end
 
-    for (int bank = 0; bank < count; bank++) begin
-      int cycles = prefetch_cycles_of(acts[bank]);
-      if (cycles < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", bank));
-      else if (cycles > act_prefetch_max) act_prefetch_max = cycles;
+    for (int miss = 0; miss < count; miss++) begin
+      int cycles = prefetch_cycles_of(acts[miss]);
+      if (cycles < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", miss));
+      else add_sample(act_prefetch[miss_frame_bank(miss, banks)], cycles);
+    end
+
+    // FRAME BANK PROBE
+    // With every frame open, the first row of a frame bank is closed and its
+    // modeled bank opens a new row a few cycles later, which must take that
+    // frame, and does so as a plain miss, in 4 cycles. While it fills,
+    // reads of the other three rows placed in the same bank take the bank's
+    // cycles, so the fill must fall behind by about as many beats.
+    board.fill_gap_chance = 0;
+    for (int frame_bank = 0; frame_bank < banks; frame_bank++) begin
+      int bank = frame_bank;
+      int claim;
+      int others [$];
+      longint spread;
+      for (int miss = banks; miss < count; miss++)
+        if (miss_frame_bank(miss, banks) == frame_bank) others.push_back(miss);
+      void'(pre(bank));
+      rows[bank] += 1000;
+      claim = act(bank, rows[bank], now() + 6);
+      wait_presented(claim);
+      while (model.fill_beats_of(bank) < 8) step();
+      for (int k = 0; k < PROBE_READS; k++) begin
+        hits.push_back(rd(others[k % others.size()], (k * 5 + 1) % 64));
+        hit_banks.push_back(others[k % others.size()]);
+      end
+      wait_responses();
+      wait_fills();
+      spread = model.fill_edge_of(bank, 18'(rows[bank]), 63) - model.fill_edge_of(bank, 18'(rows[bank]), 0);
+      $display("latency: frame bank %s, new row of bank %0d filled over %0d cycles under %0d reads of banks %0d, %0d and %0d",
+               bank_label(frame_bank), bank, spread, PROBE_READS, others[0], others[1], others[2]);
+      if (spread < ROW_BEATS - 1 + PROBE_READS / 2)
+        tb_error($sformatf("frame bank %s: reads of banks %0d, %0d and %0d did not delay the fill of bank %0d",
+                           bank_label(frame_bank), others[0], others[1], others[2], bank));
+      if (prefetch_cycles_of(claim) < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", bank));
+      else add_sample(act_prefetch[frame_bank], prefetch_cycles_of(claim));
     end
 
     // read hits
-    board.fill_gap_chance = 0;
     for (int bank = 0; bank < count; bank++)
-      for (int k = 0; k < 4; k++) hits.push_back(rd(bank, k * 21));
+      for (int k = 0; k < 4; k++) begin
+        hits.push_back(rd(bank, k * 21));
+        hit_banks.push_back(bank);
+      end
     for (int k = 0; k < 4; k++)
-      for (int bank = 0; bank < count; bank++) hits.push_back(rd(bank, 5 + k * 19));
+      for (int bank = 0; bank < count; bank++) begin
+        hits.push_back(rd(bank, 5 + k * 19));
+        hit_banks.push_back(bank);
+      end
     for (int bank = 0; bank < count; bank++) begin
       void'(wr(bank, 9));
       hits.push_back(rd(bank, 9));
+      hit_banks.push_back(bank);
     end
     wait_responses();
-    foreach (hits[i]) begin
-      int cycles = int'(latency_of(hits[i]));
-      if (cycles > read_hit_max) read_hit_max = cycles;
-    end
-    if (read_hit_max > 10) tb_error($sformatf("read hit took %0d cycles", read_hit_max));
-    if (act_prefetch_max > 6) tb_error($sformatf("activate to prefetch took %0d cycles", act_prefetch_max));
-    if (fill_readable_count == 0) tb_error("no read waited for its fill beat, so fill to readable was not measured");
+    foreach (hits[i]) add_sample(read_hit[miss_frame_bank(hit_banks[i], banks)], int'(latency_of(hits[i])));
 
-    $display("latency: %0d read hits, %0d misses, %0d reads waiting for a beat", hits.size(), count,
-             fill_readable_count);
-    $display("FIGURE read_hit_cycles %0d", read_hit_max);
-    $display("FIGURE act_prefetch_cycles %0d", act_prefetch_max);
-    $display("FIGURE fill_readable_cycles %0d", fill_readable_max);
+    // PER FRAME BANK
+    for (int frame_bank = 0; frame_bank < banks; frame_bank++) begin
+      string place = "";
+      if (frame_bank == FAR_FRAME_BANK) place = " (farthest from the east port)";
+      $display("latency: frame bank %s%s: %s, %s, %s", bank_label(frame_bank), place,
+               stat_text("read hit", read_hit[frame_bank]), stat_text("activate to prefetch", act_prefetch[frame_bank]),
+               stat_text("fill to readable", fill_readable[frame_bank]));
+      check_latency(frame_bank, "read hit", read_hit[frame_bank], READ_HIT_LIMIT);
+      check_latency(frame_bank, "activate to prefetch", act_prefetch[frame_bank], ACT_PREFETCH_LIMIT);
+      check_latency(frame_bank, "fill to readable", fill_readable[frame_bank], FILL_READABLE_LIMIT);
+      if (read_hit[frame_bank].count != 0) add_sample(all_read_hit, read_hit[frame_bank].worst);
+      if (act_prefetch[frame_bank].count != 0) add_sample(all_act_prefetch, act_prefetch[frame_bank].worst);
+      if (fill_readable[frame_bank].count != 0) add_sample(all_fill_readable, fill_readable[frame_bank].worst);
+      waited += fill_readable[frame_bank].count;
+    end
+
+    $display("latency: %0d read hits, %0d misses, %0d reads waiting for a beat", hits.size(), count + banks,
+             waited);
+    if (all_read_hit.count != 0) $display("FIGURE read_hit_cycles %0d", all_read_hit.worst);
+    if (all_act_prefetch.count != 0) $display("FIGURE act_prefetch_cycles %0d", all_act_prefetch.worst);
+    if (all_fill_readable.count != 0) $display("FIGURE fill_readable_cycles %0d", all_fill_readable.worst);
     flush_and_compare();
   endtask
 
@@ -337,7 +425,8 @@
     for (int i = 0; i < 5; i++) begin
       int cycles = prefetch_cycles_of(chain[i]);
       $display("act_pairs: chained ACT %0d, prefetch after %0d cycles", i, cycles);
-      if (cycles < 0 || cycles > 6) tb_error($sformatf("chained ACT %0d: activate to prefetch %0d cycles", i, cycles));
+      if (cycles < 0 || cycles > ACT_PREFETCH_LIMIT)
+        tb_error($sformatf("chained ACT %0d: activate to prefetch %0d cycles", i, cycles));
     end
 
     // PRE and ACT pairs across ranks
@@ -507,7 +596,7 @@
       if (cycles > worst) worst = cycles;
     end
     $display("south_order: activate to prefetch with writebacks in flight, worst %0d cycles", worst);
-    if (worst > 6) tb_error($sformatf("activate to prefetch took %0d cycles behind writebacks", worst));
+    if (worst > ACT_PREFETCH_LIMIT) tb_error($sformatf("activate to prefetch took %0d cycles behind writebacks", worst));
 
     // same with writeback beats stalled
     acts.delete();
@@ -546,7 +635,7 @@
     wait_responses();
     $display("south_order: misses back to back, prefetches after %0d and %0d cycles",
              prefetch_cycles_of(first), prefetch_cycles_of(second));
-    if (prefetch_cycles_of(first) > 6 || prefetch_cycles_of(second) > 6 ||
+    if (prefetch_cycles_of(first) > ACT_PREFETCH_LIMIT || prefetch_cycles_of(second) > ACT_PREFETCH_LIMIT ||
         prefetch_cycles_of(first) < 0 || prefetch_cycles_of(second) < 0)
       tb_error("back-to-back misses: activate to prefetch out of bounds");
 
@@ -934,7 +1023,7 @@
     wait_responses();
     $display("full_banks: dirty-only victim with both writeback buffers free, activate to prefetch %0d cycles",
              prefetch_cycles_of(claim));
-    if (prefetch_cycles_of(claim) < 0 || prefetch_cycles_of(claim) > 6)
+    if (prefetch_cycles_of(claim) < 0 || prefetch_cycles_of(claim) > ACT_PREFETCH_LIMIT)
       tb_error($sformatf("dirty-only victim: activate to prefetch %0d cycles", prefetch_cycles_of(claim)));
     void'(pre(5));
     last = act(5, 805);
@@ -957,7 +1046,7 @@
     void'(rd(10, 7));
     wait_responses();
     $display("full_banks: activate passing a held write, prefetch after %0d cycles", prefetch_cycles_of(passing));
-    if (prefetch_cycles_of(passing) < 0 || prefetch_cycles_of(passing) > 6)
+    if (prefetch_cycles_of(passing) < 0 || prefetch_cycles_of(passing) > ACT_PREFETCH_LIMIT)
       tb_error($sformatf("activate behind a held write: prefetch after %0d cycles", prefetch_cycles_of(passing)));
     void'(pre(11));
     void'(pre(9));
