@@ -1253,6 +1253,79 @@
     flush_and_compare();
   endtask
 
+  // RESET ALONE
+  // The slice is left idle with every writable register changed, a written
+  // row open, a written row closed, a clean row resident and one column
+  // command held. A reset with nothing in flight must bring back the reset
+  // values, close every bank, empty the directory and start nothing on the
+  // south port.
+  task automatic test_reset_alone();
+    int last;
+    int holds;
+    int closed;
+    int reopened [3];
+    int reopen_banks [3] = '{5, 17, 2};
+    int reopen_rows [3] = '{42, 41, 40};
+    longint prefetches;
+    longint writebacks;
+    longint exit_edge;
+    edge_limit = now() + 8000;
+    start_run();
+
+    // state before the reset
+    void'(cfgw(REG_GEOMETRY, 'h1101));
+    void'(cfgw(REG_MAPPING, 1));
+    void'(cfgw(REG_WINDOW, 150));
+    void'(act(2, 40));
+    void'(act(17, 41));
+    last = act(5, 42);
+    void'(rd(5, 7));
+    wait_accepted(last);
+    for (int k = 0; k < 4; k++) begin
+      void'(wr(2, k * 9, log_accept[last] + 150));
+      void'(wr(17, k * 9 + 1));
+    end
+    void'(pre(17));
+    void'(pre(5));
+    holds = cfgr(REG_HOLDS);
+    wait_quiet();
+    if (log_data[holds][15:0] == 0) tb_error("reset_alone: no column command was held before the reset");
+
+    // reset with nothing in flight
+    prefetches = board.prefetch_commands;
+    writebacks = board.writeback_commands;
+    reset_drive = 1;
+    step(4);
+    reset_drive = 0;
+    exit_edge = now() + 1;
+    step(40);
+    if (board.prefetch_commands != prefetches || board.writeback_commands != writebacks)
+      tb_error("reset_alone: a board-memory command followed a reset of the idle slice");
+
+    // registers, banks and directory after it
+    for (int register_index = 0; register_index < 5; register_index++) void'(cfgr(register_index));
+    closed = rd(2, 0);
+    foreach (reopened[i]) reopened[i] = act(reopen_banks[i], reopen_rows[i]);
+    last = reopened[2];
+    wait_accepted(last);
+    for (int k = 0; k < 4; k++) begin
+      void'(rd(2, k * 9, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(17, k * 9 + 1));
+      void'(rd(5, 7 + k));
+    end
+    wait_responses();
+    if (status_of(closed) != int'(ST_BANK_CLOSED))
+      tb_error($sformatf("reset_alone: RD to a bank open before the reset answered %s",
+                         status_name(3'(status_of(closed)))));
+    foreach (reopened[i])
+      if (prefetch_cycles_of(reopened[i]) < 0)
+        tb_error($sformatf("reset_alone: row %0d of bank %0d was still resident after the reset", reopen_rows[i],
+                           reopen_banks[i]));
+    $display("reset_alone: reset ended at edge %0d, HOLDS was %0d before it, %0d resident rows fetched again",
+             exit_edge, log_data[holds][15:0], $size(reopened));
+    flush_and_compare();
+  endtask
+
   // RESET IN MID-TRAFFIC
   task automatic reset_traffic(int round);
     int last;
@@ -1266,13 +1339,13 @@
     for (int bank = 0; bank < 4; bank++) void'(act(24 + bank, 100 * round + 50 + bank));
   endtask
 
-  task automatic test_reset();
+  task automatic test_reset_traffic();
     int post;
     int length;
     longint start;
     longint exit_edge;
     bit reached;
-    edge_limit = 24000;
+    edge_limit = now() + 24000;
     start_run();
 
     for (int round = 0; round < 4; round++) begin
@@ -1296,7 +1369,7 @@
           default: reached = mem_wdata_valid;
         endcase
       end
-      if (!reached) $display("reset: round %0d found no edge with every port busy", round);
+      if (!reached) $display("reset_traffic: round %0d found no edge with every port busy", round);
       set_ready_chances(100);
       while (req_queue.size() < 2) void'(cfgr(REG_GEOMETRY));
 
@@ -1323,7 +1396,7 @@
       if (log_accept[post] != exit_edge + 2)
         tb_error($sformatf("first request after reset taken at edge %0d, reset ended at edge %0d",
                            log_accept[post], exit_edge));
-      $display("reset: round %0d, reset ended at edge %0d, first request taken at edge %0d", round, exit_edge,
+      $display("reset_traffic: round %0d, reset ended at edge %0d, first request taken at edge %0d", round, exit_edge,
                log_accept[post]);
 
       for (int register_index = 0; register_index < 5; register_index++) void'(cfgr(register_index));
@@ -1342,6 +1415,86 @@
       wait_quiet();
     end
     flush_and_compare();
+  endtask
+
+  // FIRST CYCLE AFTER RESET
+  // Each round ends a reset with a request presented from edge E, the first
+  // edge at which rst_n is sampled high, and more queued behind it. The first
+  // must be taken at exactly E + 2, when mem_fill_ready must also be high.
+  // Odd rounds reset with a fill and a drain in flight. A one-cycle reset is
+  // left to reset_traffic, because its E is also the last edge R + 1 at which
+  // a transfer is still taken and then abandoned.
+  task automatic test_reset_first_cycle();
+    string kinds [4] = '{"ACT of a written row", "RD to a bank open before", "CFGR of WINDOW", "ACT of a filling row"};
+    edge_limit = now() + 12000;
+    start_run();
+
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int last;
+      int length = 2 + round % 3;
+      bit fill_ready;
+      longint exit_edge;
+
+      // traffic before the reset
+      void'(cfgw(REG_WINDOW, 130 + round));
+      last = act(3, 60 + round);
+      void'(act(20, 70 + round));
+      wait_accepted(last);
+      for (int k = 0; k < 4; k++) void'(wr(3, 8 * k + round, log_accept[last] + 130 + round));
+      void'(rd(20, 1));
+      void'(pre(3));
+      last = act(4, 80 + round);
+      wait_responses();
+      if (round % 2 == 0) wait_quiet();
+      else while (model.fill_beats_of(4) < 8) step();
+
+      // reset, with the first request presented from edge E
+      reset_drive = 1;
+      step(length);
+      reset_drive = 0;
+      exit_edge = now() + 1;
+      case (round)
+        0:       first = act(3, 60);
+        1:       first = rd(20, 5);
+        2:       first = cfgr(REG_WINDOW);
+        default: first = act(4, 80 + round);
+      endcase
+      last = act(21, 90 + round);
+      void'(rd(4, 0));
+      wait_until(exit_edge + 2);
+      fill_ready = mem_fill_ready;
+      wait_accepted(first);
+      if (log_accept[first] != exit_edge + 2)
+        tb_error($sformatf("reset_first_cycle: %s presented from edge %0d was taken at edge %0d, not %0d", kinds[round],
+                           exit_edge, log_accept[first], exit_edge + 2));
+      if (!fill_ready) tb_error($sformatf("reset_first_cycle: mem_fill_ready low at edge %0d", exit_edge + 2));
+      wait_accepted(last);
+      void'(rd(21, 63, log_accept[last] + longint'(WINDOW_RESET)));
+      if (round != 1) void'(rd(round == 0 ? 3 : 4, round, 0));
+      wait_responses();
+
+      case (round)
+        1: if (status_of(first) != int'(ST_BANK_CLOSED))
+             tb_error($sformatf("reset_first_cycle: RD to a bank open before the reset answered %s",
+                                status_name(3'(status_of(first)))));
+        2: ;
+        default: if (prefetch_cycles_of(first) < 0 || prefetch_cycles_of(first) > ACT_PREFETCH_LIMIT)
+                   tb_error($sformatf("reset_first_cycle: %s, activate to prefetch %0d cycles", kinds[round],
+                                      prefetch_cycles_of(first)));
+      endcase
+      $display("reset_first_cycle: round %0d, %0d-cycle reset ended at edge %0d, %s taken at edge %0d", round, length,
+               exit_edge, kinds[round], log_accept[first]);
+      close_all_banks();
+      wait_quiet();
+    end
+    flush_and_compare();
+  endtask
+
+  task automatic test_reset();
+    test_reset_alone();
+    test_reset_traffic();
+    test_reset_first_cycle();
   endtask
 
   // DIRECTED CASES

@@ -615,17 +615,20 @@ module ostuni_dmc_tb;
   initial begin
     step(1);
     case (test_name)
-      "random":         test_random();
-      "latency":        test_latency();
-      "act_pairs":      test_act_pairs();
-      "fill_conflict":  test_fill_conflict();
-      "south_order":    test_south_order();
-      "drain_pressure": test_drain_pressure();
-      "full_banks":     test_full_banks();
-      "config":         test_config();
-      "reset":          test_reset();
-      "cases":          test_cases();
-      "workload":       test_workload();
+      "random":            test_random();
+      "latency":           test_latency();
+      "act_pairs":         test_act_pairs();
+      "fill_conflict":     test_fill_conflict();
+      "south_order":       test_south_order();
+      "drain_pressure":    test_drain_pressure();
+      "full_banks":        test_full_banks();
+      "config":            test_config();
+      "reset":             test_reset();
+      "reset_alone":       test_reset_alone();
+      "reset_traffic":     test_reset_traffic();
+      "reset_first_cycle": test_reset_first_cycle();
+      "cases":             test_cases();
+      "workload":          test_workload();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
