@@ -236,22 +236,23 @@
     end
 
     // FRAME BANK PROBE
-    // With every frame open, the first row of a frame bank is closed and its
-    // modeled bank opens a new row a few cycles later, which must take that
-    // frame, and does so as a plain miss, in 4 cycles. While it fills,
-    // reads of the other three rows placed in the same bank take the bank's
-    // cycles, so the fill must fall behind by about as many beats.
+    // With every frame open, the first row of each frame bank is closed and
+    // its modeled bank opens a new row in the next cycle, which must take the
+    // frame just freed. While it fills, reads of the other three rows placed
+    // in that bank take the bank's cycles, so the fill must fall behind by
+    // about as many beats.
     board.fill_gap_chance = 0;
     for (int frame_bank = 0; frame_bank < banks; frame_bank++) begin
       int bank = frame_bank;
       int claim;
       int others [$];
       longint spread;
+      string readers;
       for (int miss = banks; miss < count; miss++)
         if (miss_frame_bank(miss, banks) == frame_bank) others.push_back(miss);
       void'(pre(bank));
       rows[bank] += 1000;
-      claim = act(bank, rows[bank], now() + 6);
+      claim = act(bank, rows[bank]);
       wait_presented(claim);
       while (model.fill_beats_of(bank) < 8) step();
       for (int k = 0; k < PROBE_READS; k++) begin
@@ -261,11 +262,11 @@
       wait_responses();
       wait_fills();
       spread = model.fill_edge_of(bank, 18'(rows[bank]), 63) - model.fill_edge_of(bank, 18'(rows[bank]), 0);
-      $display("latency: frame bank %s, new row of bank %0d filled over %0d cycles under %0d reads of banks %0d, %0d and %0d",
-               bank_label(frame_bank), bank, spread, PROBE_READS, others[0], others[1], others[2]);
+      readers = $sformatf("%0d reads of banks %0d, %0d and %0d", PROBE_READS, others[0], others[1], others[2]);
+      $display("latency: frame bank %s: ACT of bank %0d behind its PRE, prefetch after %0d, fill over %0d cycles under %s",
+               bank_label(frame_bank), bank, prefetch_cycles_of(claim), spread, readers);
       if (spread < ROW_BEATS - 1 + PROBE_READS / 2)
-        tb_error($sformatf("frame bank %s: reads of banks %0d, %0d and %0d did not delay the fill of bank %0d",
-                           bank_label(frame_bank), others[0], others[1], others[2], bank));
+        tb_error($sformatf("frame bank %s: %s did not delay the fill of bank %0d", bank_label(frame_bank), readers, bank));
       if (prefetch_cycles_of(claim) < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", bank));
       else add_sample(act_prefetch[frame_bank], prefetch_cycles_of(claim));
     end
