@@ -101,7 +101,8 @@ First review
      - Each port's ready and valid are gated by the reset register of the
        logic behind it. The interface states per port when transfers stop
        and start, and that work in flight is abandoned.
-     - bench ``reset``
+     - bench ``reset`` (tests ``reset_alone``, ``reset_traffic`` and
+       ``reset_first_cycle``), case ``reset_first_cycle``
      - pass
    * - R8
      - Each bank's read data carried separately to the spine puts about 1,830

@@ -113,7 +113,9 @@ Pipelines and latency
 
 A cycle count starts at the edge where a port transfers the request and ends
 at the edge where the result is first presented. The budgets hold for the
-farthest frame bank with every output port ready.
+farthest frame bank with every output port ready. The figures below come
+from the bench's ``latency`` run on commit 067ffb7, which measures each of
+them in every frame bank and finds the same figures in all six.
 
 Read hit, 8 cycles against a limit of 10:
 
@@ -169,9 +171,9 @@ opened still offers one. The ready victims sample the directory two cycles
 before use, so an activate one cycle behind the precharge that frees its only
 closed frame waits two cycles and presents its prefetch after 6. A victim
 whose drain started in those two cycles counts as clean. The bench measures
-4 cycles for a burst of misses and 6 for that case.
+4 cycles for a burst of misses and 6 for that case, in every frame bank.
 
-Fill to readable, 3 cycles against a limit of 4:
+Fill to readable, 2 cycles against a limit of 4:
 
 .. list-table::
    :header-rows: 1
@@ -186,23 +188,22 @@ Fill to readable, 3 cycles against a limit of 4:
      - bank fill register
      - bank channel
    * - 2
-     - frame memory write and fill count, check flag of a waiting command
+     - frame memory write and fill count, and the check flag of a waiting
+       command, which then leaves its check as a read hit does in its cycle 2
+       (its response follows at edge 8)
      - bank channel, allocator, decoder
-   * - 3
-     - the waiting command leaves its check (its response follows at edge 9)
-     - decoder
 
 A column command passes its beat check only once the beat has been written
 to the frame memory. A beat waiting in the skid buffer or the fill register
 is therefore never read or overwritten by a column command, and no bypass is
 needed. The fill loses a bank cycle only to a column access to the same
-frame bank, so the 3 cycles hold while the filling bank takes no column
+frame bank, so the 2 cycles hold while the filling bank takes no column
 access, and a waiting command is held, never wrong, when it does.
 
 These fit the shortest activate-to-column window of 112 cycles with 16 cycles
-to spare: 4 to the south port, 24 for board memory, 64 beats and 4 to
-readable. The sum holds for a miss that finds the fill port idle. The fill
-port carries one row every 64 cycles, so a miss within 64 cycles of the
+to spare: 4 to the south port, 24 for board memory, 64 beats and the limit
+of 4 to readable. The sum holds for a miss that finds the fill port idle. The
+fill port carries one row every 64 cycles, so a miss within 64 cycles of the
 previous one waits for its fill, and reads of its late beats are held.
 
 Arbitration, allocation and ordering

@@ -31,9 +31,9 @@ These fail, and signoff/pending lists each with its figure and cause:
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 | bench `latency` |
-| activate to prefetch | at most 6 cycles | 4 (6 for a dirty-only victim) | bench `latency`, `full_banks` |
-| fill to readable | at most 4 cycles | 2 | bench `latency` |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency` |
+| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim) | bench `latency`, `full_banks` |
+| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload` |
 | setup at SS, 5% OCV, 27 ps | slack at least 0 | -97.0 ps, 209 endpoints (sign-off) | runs/10 |
@@ -44,7 +44,10 @@ These fail, and signoff/pending lists each with its figure and cause:
 | line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
 
-The bench, coverage and placement figures come from one clean-clone run of
+The latency figures come from
+`signoff run signoff/ostuni_dmc.toml --only lock,design,bench --out build/signoff/bench -j 4`
+on commit 067ffb7. The other bench figures and the coverage and placement
+figures come from one clean-clone run of
 `make ci` on commit 243bda4, and `make ci` passed again in a clean clone
 with an empty HOME on commit f5c13bf (13 min). The mutant figures come from
 the sign-off part of `make ci` on commit b187f47. The timing, SLVT and IR
@@ -52,6 +55,48 @@ figures come from the first sign-off run of runs/10: the flow of commit
 c6fb0e4, which is the flow of the current commit, on the build of runs/09
 from a clean checkout. Figures that depend on the SRAM
 views are estimates, since the kit's SRAM views are typical only.
+
+### Latency by frame bank
+
+The bench's `latency` run measures the three latencies in each frame bank.
+The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
+B0, the westmost bank of the west group (Floorplan section of the
+specification), is the farthest from the response port on the east edge.
+Each cell gives the worst figure, then the mean and the number of samples.
+The run is the command above, on commit 067ffb7.
+
+| frame bank | read hit | activate to prefetch | fill to readable |
+|---|---|---|---|
+| limit | at most 10 | at most 6 | at most 4 |
+| **B0, farthest from the east port** | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+| B1 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+| B2 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+| B3 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 7) |
+| B4 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+| B5 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+
+The 6 cycles of activate to prefetch come from the one miss per bank that
+follows the precharge freeing its frame by one cycle. The other four misses
+per bank take 4.
+
+A frame's bank cannot be seen at the ports. The run therefore places its
+misses after reset in the allocator's order, where a bank with no open frame
+comes first and ties go to the lowest frame, and then checks the grouping. A
+new row is filled into each bank while the other three rows placed there are
+read, and its 64 beats must stretch over at least 75 cycles. They took 87,
+and 63 in a trial with the grouping deliberately wrong. The check shows which
+rows share a bank but not the bank's number, which rests on that tie-break.
+At RTL the latencies do not depend on the bank, so the figures say nothing
+of the wire delay to B0, which only timing covers.
+
+An ACT that reaches the west skid buffer behind a full column queue of held
+reads waits there until the reads ahead of it pass their check. In a variant
+of the `latency` run that queued each row's reads between the misses, ACTs
+waited up to 67 cycles for their prefetch, against the limit of 6, although
+the interface note (Timing at the ports) lets activates to other banks pass
+held column commands. The committed run sends its misses first. Either the
+interface note needs to state this exception or the decoder needs a way past
+a full column queue.
 
 The RTL is frozen at commit 102a159. From there on an RTL change needs a
 reason from a report, a review or a failing test.
