@@ -1422,9 +1422,9 @@
   // Each round ends a reset with a request presented from edge E, the first
   // edge at which rst_n is sampled high, and more queued behind it. The first
   // must be taken at exactly E + 2, when mem_fill_ready must also be high.
-  // Odd rounds reset with a fill and a drain in flight. A one-cycle reset is
-  // left to reset_traffic, because its E is also the last edge R + 1 at which
-  // a transfer is still taken and then abandoned.
+  // Odd rounds reset while a fill is in flight. A one-cycle reset is left to
+  // reset_traffic, because its E is also the last edge R + 1 at which a
+  // transfer is still taken and then abandoned.
   task automatic test_reset_first_cycle();
     string kinds [4] = '{"ACT of a written row", "RD to a bank open before", "CFGR of WINDOW", "ACT of a filling row"};
     edge_limit = now() + 12000;
