@@ -457,6 +457,8 @@ foreach corner {ss ff} {
         [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
 }
 
+source $flow_dir/scripts/scan_restitch.tcl
+
 # REPAIR
 
 repair_design

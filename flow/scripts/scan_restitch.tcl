@@ -1,0 +1,202 @@
+# SCAN CHAINS BY LEAF
+
+# The chains stitched at placement join flops on different leaves, and each such link then sees
+# the skew between two leaves on hold. So the chains are stitched again on the built tree, leaf
+# by leaf, and hold repair only has the links between leaves to mend.
+
+# Net ahead of any buffers and inverters
+proc unbuffered_net {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc flop_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flop_leaf {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} {
+        utl::error FLW 311 "the clock of [$inst getName] has no driver"
+    }
+    return [$driver getInst]
+}
+
+# Leaves and their flops
+set leaf_flops {}
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend leaf_flops [flop_leaf $inst] $inst
+        incr flop_count
+    }
+}
+
+# Links across leaves at placement
+set links_across 0
+foreach flop [concat {*}[dict values $leaf_flops]] {
+    set driver [driver_of [unbuffered_net [[$flop findITerm SI] getNet]]]
+    if {$driver ne "" && [string match SDFH* [[[$driver getInst] getMaster] getName]] \
+            && [flop_leaf [$driver getInst]] ne [flop_leaf $flop]} {
+        incr links_across
+    }
+}
+
+# A flop whose data input comes straight from an untimed port is a synchroniser's first stage.
+# A chain must not end on one, because the crossings check allows such a stage no load but the
+# next stage.
+set first_stages {}
+foreach flop [concat {*}[dict values $leaf_flops]] {
+    set net [unbuffered_net [[$flop findITerm D] getNet]]
+    set slack [get_property [get_pins [$flop getName]/D] slack_max]
+    if {[llength [$net getBTerms]] && ($slack eq "" || abs($slack) > 1e5)} {
+        dict set first_stages $flop 1
+    }
+}
+
+# CHAIN ORDER
+
+# Leaves are taken from the west by the mean place of their flops, and chain i gets the i-th even
+# share of the flops, as at placement. A leaf at a share's edge is split between two chains.
+set leaf_places {}
+dict for {leaf flops} $leaf_flops {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        lassign [flop_center $flop] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+    }
+    lappend leaf_places [list $leaf [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+set sequence {}
+foreach entry [lsort -real -index 1 $leaf_places] {
+    foreach flop [dict get $leaf_flops [lindex $entry 0]] {
+        lappend sequence [list $flop {*}$entry]
+    }
+}
+
+# Within its share a chain runs south through the western half of its leaves and back north
+# through the eastern half, so that both its ends lie near its north pins. The flops of a leaf
+# follow each other, nearest first.
+set chain_orders {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set share [lrange $sequence [expr {$chain * $flop_count / $scan_chains}] \
+        [expr {($chain + 1) * $flop_count / $scan_chains - 1}]]
+    set parts {}
+    set places {}
+    foreach entry $share {
+        lassign $entry flop leaf x y
+        dict lappend parts $leaf $flop
+        dict set places $leaf [list $leaf $x $y]
+    }
+    set west {}
+    set east {}
+    set placed 0
+    dict for {leaf flops} $parts {
+        if {$placed < [llength $share] / 2} {
+            lappend west [dict get $places $leaf]
+        } else {
+            lappend east [dict get $places $leaf]
+        }
+        incr placed [llength $flops]
+    }
+    set order {}
+    set here [lrange [lindex [lsort -real -decreasing -index 2 $west] 0] 1 2]
+    foreach entry [concat [lsort -real -decreasing -index 2 $west] [lsort -real -increasing -index 2 $east]] {
+        set pending [dict get $parts [lindex $entry 0]]
+        while {[llength $pending]} {
+            set best 0
+            set best_distance Inf
+            for {set index 0} {$index < [llength $pending]} {incr index} {
+                lassign [flop_center [lindex $pending $index]] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            set flop [lindex $pending $best]
+            set pending [lreplace $pending $best $best]
+            lappend order $flop
+            set here [flop_center $flop]
+        }
+    }
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [lindex $order $index]]} break
+    }
+    if {$index < 0} {
+        utl::error FLW 312 "scan chain $chain holds only first stages of synchronisers"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    lappend chain_orders $order
+}
+if {[llength [concat {*}$chain_orders]] != $flop_count} {
+    utl::error FLW 315 "the new chains hold [llength [concat {*}$chain_orders]] of $flop_count scan flops"
+}
+
+# STITCHING
+
+# New links and scan-out buffers
+set old_nets {}
+set links_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    set previous_leaf ""
+    foreach flop [lindex $chain_orders $chain] {
+        set input [$flop findITerm SI]
+        lappend old_nets [[$input getNet] getName]
+        $input disconnect
+        $input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            utl::error FLW 313 "[$flop getName] has no net on QN"
+        }
+        if {$previous_leaf ne "" && [flop_leaf $flop] ne $previous_leaf} {
+            incr links_after
+        }
+        set previous_leaf [flop_leaf $flop]
+    }
+    set buffer [$block findInst scan_out_${chain}_buffer]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 314 "scan_out\[$chain\] has no buffer"
+    }
+    set input [$buffer findITerm A]
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous
+    $buffer setLocation {*}[flop_center $flop]
+}
+
+# Nets that now drive nothing go, and so do the buffers and inverters that repair put on the old
+# links, up to the first cell that has other loads.
+set removed_nets 0
+set removed_cells 0
+while {[llength $old_nets]} {
+    set net [$block findNet [lindex $old_nets 0]]
+    set old_nets [lrange $old_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    set driver [driver_of $net]
+    if {$driver eq "" && [llength [$net getITerms]]} continue
+    if {$driver ne "" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        lappend old_nets [[[[$driver getInst] findITerm A] getNet] getName]
+        odb::dbInst_destroy [$driver getInst]
+        incr removed_cells
+    }
+    odb::dbNet_destroy $net
+    incr removed_nets
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 310 [format "%d scan flops on %d leaves restitched into %d chains: %d links across leaves, %d before" \
+    $flop_count [dict size $leaf_flops] $scan_chains $links_after $links_across]
+utl::info FLW 316 [format "%d synchroniser first stages kept off the chain ends, %d nets and %d cells of old links removed" \
+    [dict size $first_stages] $removed_nets $removed_cells]
+mark_step "scan chains by leaf"
