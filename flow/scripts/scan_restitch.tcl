@@ -4,11 +4,11 @@
 # the skew between two leaves on hold. So the chains are stitched again on the built tree, leaf
 # by leaf, and hold repair only has the links between leaves to mend.
 
-# Net ahead of any buffers and inverters
-proc unbuffered_net {net} {
+# Net ahead of any buffers, and inverters too where asked
+proc unbuffered_net {net {cells BUF|INV}} {
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![regexp "^($cells)" [[[$driver getInst] getMaster] getName]]} {
             return $net
         }
         set net [[[$driver getInst] findITerm A] getNet]
@@ -39,8 +39,9 @@ foreach inst [$block getInsts] {
 }
 
 # Links across leaves at placement
+set all_flops [concat {*}[dict values $leaf_flops]]
 set links_across 0
-foreach flop [concat {*}[dict values $leaf_flops]] {
+foreach flop $all_flops {
     set driver [driver_of [unbuffered_net [[$flop findITerm SI] getNet]]]
     if {$driver ne "" && [string match SDFH* [[[$driver getInst] getMaster] getName]] \
             && [flop_leaf [$driver getInst]] ne [flop_leaf $flop]} {
@@ -48,11 +49,31 @@ foreach flop [concat {*}[dict values $leaf_flops]] {
     }
 }
 
+# Where repair put a buffer between a flop and the link that it drives, to keep the link's load
+# off a critical net, the new link is taken from the same buffered net.
+set scan_taps {}
+set taps [lmap flop $all_flops {[$flop findITerm SI] getNet}]
+set scan_out_buffers {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set buffer [$block findInst scan_out_${chain}_buffer]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 314 "scan_out\[$chain\] has no buffer"
+    }
+    lappend scan_out_buffers $buffer
+    lappend taps [[$buffer findITerm A] getNet]
+}
+foreach tap $taps {
+    set driver [driver_of [unbuffered_net $tap BUF]]
+    if {$driver ne "" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        dict set scan_taps [$driver getInst] $tap
+    }
+}
+
 # A flop whose data input comes straight from an untimed port is a synchroniser's first stage.
 # A chain must not end on one, because the crossings check allows such a stage no load but the
 # next stage.
 set first_stages {}
-foreach flop [concat {*}[dict values $leaf_flops]] {
+foreach flop $all_flops {
     set net [unbuffered_net [[$flop findITerm D] getNet]]
     set slack [get_property [get_pins [$flop getName]/D] slack_max]
     if {[llength [$net getBTerms]] && ($slack eq "" || abs($slack) > 1e5)} {
@@ -154,7 +175,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend old_nets [[$input getNet] getName]
         $input disconnect
         $input connect $previous
-        set previous [[$flop findITerm QN] getNet]
+        if {[dict exists $scan_taps $flop]} {
+            set previous [dict get $scan_taps $flop]
+        } else {
+            set previous [[$flop findITerm QN] getNet]
+        }
         if {$previous eq "NULL"} {
             utl::error FLW 313 "[$flop getName] has no net on QN"
         }
@@ -163,10 +188,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set previous_leaf [flop_leaf $flop]
     }
-    set buffer [$block findInst scan_out_${chain}_buffer]
-    if {$buffer eq "NULL"} {
-        utl::error FLW 314 "scan_out\[$chain\] has no buffer"
-    }
+    set buffer [lindex $scan_out_buffers $chain]
     set input [$buffer findITerm A]
     lappend old_nets [[$input getNet] getName]
     $input disconnect
