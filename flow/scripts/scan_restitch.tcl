@@ -1,7 +1,7 @@
 # SCAN CHAINS BY LEAF
 
-# The chains stitched at placement join flops on different leaves, and each such link then sees
-# the skew between two leaves on hold. So the chains are stitched again on the built tree, leaf
+# The chains stitched at placement join flops on different leaves, and on hold each such link sees
+# the unshared part of two clock paths. So the chains are stitched again on the built tree, leaf
 # by leaf, and hold repair only has the links between leaves to mend.
 
 # Net ahead of any buffers, and inverters too where asked
@@ -26,6 +26,15 @@ proc flop_leaf {inst} {
         utl::error FLW 311 "the clock of [$inst getName] has no driver"
     }
     return [$driver getInst]
+}
+
+# Driver of a leaf buffer or clock gate
+proc leaf_branch {leaf} {
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+        set input [$leaf findITerm CLK]
+    }
+    return [[driver_of [$input getNet]] getInst]
 }
 
 # Leaves and their flops
@@ -83,8 +92,7 @@ foreach flop $all_flops {
 
 # CHAIN ORDER
 
-# Leaves are taken from the west by the mean place of their flops, and chain i gets the i-th even
-# share of the flops, as at placement. A leaf at a share's edge is split between two chains.
+# Leaves from the west, in even shares as at placement
 set leaf_places {}
 dict for {leaf flops} $leaf_flops {
     set x 0.0
@@ -96,6 +104,16 @@ dict for {leaf flops} $leaf_flops {
     }
     lappend leaf_places [list $leaf [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
 }
+
+# Leaves on one branch are kept together, so that a link between them shares its clock path up to
+# the leaf buffers.
+set branch_places {}
+foreach entry $leaf_places {
+    dict lappend branch_places [leaf_branch [lindex $entry 0]] [lindex $entry 2]
+}
+set leaf_places [lmap entry $leaf_places {
+    list {*}$entry [mean [dict get $branch_places [leaf_branch [lindex $entry 0]]]]
+}]
 set sequence {}
 foreach entry [lsort -real -index 1 $leaf_places] {
     foreach flop [dict get $leaf_flops [lindex $entry 0]] {
@@ -104,8 +122,7 @@ foreach entry [lsort -real -index 1 $leaf_places] {
 }
 
 # Within its share a chain runs south through the western half of its leaves and back north
-# through the eastern half, so that both its ends lie near its north pins. The flops of a leaf
-# follow each other, nearest first.
+# through the eastern half, branch by branch, so that both its ends lie near its north pins.
 set chain_orders {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set share [lrange $sequence [expr {$chain * $flop_count / $scan_chains}] \
@@ -113,9 +130,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set parts {}
     set places {}
     foreach entry $share {
-        lassign $entry flop leaf x y
+        lassign $entry flop leaf x y branch_y
         dict lappend parts $leaf $flop
-        dict set places $leaf [list $leaf $x $y]
+        dict set places $leaf [list $leaf $x $y $branch_y]
     }
     set west {}
     set east {}
@@ -130,7 +147,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order {}
     set here [lrange [lindex [lsort -real -decreasing -index 2 $west] 0] 1 2]
-    foreach entry [concat [lsort -real -decreasing -index 2 $west] [lsort -real -increasing -index 2 $east]] {
+    set west [lsort -real -decreasing -index 3 [lsort -real -decreasing -index 2 $west]]
+    set east [lsort -real -increasing -index 3 [lsort -real -increasing -index 2 $east]]
+    foreach entry [concat $west $east] {
         set pending [dict get $parts [lindex $entry 0]]
         while {[llength $pending]} {
             set best 0
@@ -196,8 +215,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $buffer setLocation {*}[flop_center $flop]
 }
 
-# Nets that now drive nothing go, and so do the buffers and inverters that repair put on the old
-# links, up to the first cell that has other loads.
+# Old links left without loads
 set removed_nets 0
 set removed_cells 0
 while {[llength $old_nets]} {
