@@ -2,9 +2,10 @@
 
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_wire_layer M5
-set sink_cluster_size 16
-set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
+set sink_cluster_size 40
+set sink_cluster_diameter 35          ;# um, to keep the leaves within the typical slew limit
 set pad_delay_ss 25                   ;# ps, of one clock buffer driving another beside it
 set pad_delay_ff 15
 set gate_group_distance 12            ;# um, between clock gates that share a chain

@@ -66,7 +66,8 @@ foreach iterm $macro_pins {
 }
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_regs]
-$root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]
+set root_location [list [$port_box xMin] [expr {[[$block getCoreArea] yMax] - [[$root getMaster] getHeight]}]]
+$root setLocation {*}$root_location
 $root setPlacementStatus PLACED
 set register_root [odb::dbNet_create $block clk_regs_root]
 [$root findITerm A] connect $clock_net
@@ -75,6 +76,21 @@ foreach iterm $register_pins {
     $iterm disconnect
     $iterm connect $register_root
 }
+
+# The gates get a root buffer of their own, so that the register root has the port's net to
+# itself. Synthesis gives them the smallest gate, which took 70 to 90 ps to drive the wire to the
+# top of its tree. A larger one has the same clock pin load.
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_port]
+$port_root setLocation {*}$root_location
+$port_root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $root_net
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+}
+[$port_root findITerm A] connect $clock_net
+[$port_root findITerm Y] connect $root_net
 utl::info FLW 301 "[llength $register_pins] registers, [llength $gate_pins] clock gates and [llength $macro_pins] SRAMs on the clock"
 
 # REGISTER AND GATED TREES
@@ -87,22 +103,48 @@ repair_clock_inverters
 # placement then moves them to the nearest rows at the macro's edge.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
-    -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+    -dont_use_dummy_load -no_obstruction_aware \
     -clk_nets [join [lmap net [list $register_root {*}$gated_nets] {$net getName}]]
+
+# The builder moves the root buffer to the top of its tree, which leaves the port's weak driver
+# a trunk across half the die. The root goes back under the pin and drives the trunk itself. The
+# gates' root moves to the trunk's end, beside the top of the register tree, so that the gates
+# are fed from the middle of the die and share the trunk with the registers. Clock nets are
+# repaired only once the gates' root is in place.
+$root setLocation {*}$root_location
+foreach iterm [$register_root getITerms] {
+    if {[$iterm isInputSignal]} {
+        set tree_top [$iterm getInst]
+    }
+}
+[$port_root findITerm A] disconnect
+[$port_root findITerm A] connect $register_root
+$port_root setLocation {*}[$tree_top getLocation]
+
+# Each gated tree starts with a root buffer that only repeats its gate. The gate drives the
+# branches itself, which takes one buffer out of every gated register's clock and moves the gate's
+# clock later, towards the registers that launch its enable.
+foreach net $gated_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+    set branch_net [[[lindex $loads 0] findITerm Y] getNet]
+    foreach iterm [$branch_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy [lindex $loads 0]
+    odb::dbNet_destroy $branch_net
+}
 detailed_placement
 mark_step "clock trees"
 
-# The port's driver is weak for what is left on its net, so a root buffer takes the net over.
-set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_port]
-$port_root setLocation {*}[$root getLocation]
-$port_root setPlacementStatus PLACED
-set root_net [odb::dbNet_create $block clk_root]
-foreach iterm [$clock_net getITerms] {
-    $iterm disconnect
-    $iterm connect $root_net
-}
-[$port_root findITerm A] connect $clock_net
-[$port_root findITerm Y] connect $root_net
 set clock_port_net $clock_net
 set clock_net $root_net
 
@@ -139,14 +181,14 @@ proc bank_registers {inst} {
     return [lsort -unique $found]
 }
 
-# Each SRAM is fed by a buffer of its own beside the root, so that the SRAMs' long wires stay off
-# the root net. The root net is buffered here, before the gates and leaves are levelled, because
-# the repair buffers shift the gates' arrivals.
+# Each SRAM is fed by a buffer of its own beside the top of the register tree, so that the SRAMs'
+# long wires stay off the gates' root net. The clock nets are buffered here, before the gates and
+# leaves are levelled, because the repair buffers shift the gates' arrivals.
 set macro_leads {}
 foreach iterm $macro_pins {
     set name "clkbuf_sram_[llength $macro_leads]"
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-    $feed setLocation {*}[$root getLocation]
+    $feed setLocation {*}[$tree_top getLocation]
     $feed setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     [$feed findITerm A] connect $clock_net
@@ -164,8 +206,8 @@ repair_clock_nets
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Registers behind a net of the tree, through buffers and gates
-proc registers_below {net} {
+# Registers behind a net of the tree, through buffers and, unless told not to, through gates
+proc registers_below {net {through_gates 1}} {
     set found {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -179,7 +221,7 @@ proc registers_below {net} {
                 lappend found $iterm
             } elseif {[string match BUF* $name]} {
                 lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $name]} {
+            } elseif {[string match ICG* $name] && $through_gates} {
                 lappend pending [[$inst findITerm GCLK] getNet]
             }
         }
@@ -235,13 +277,25 @@ proc distance {iterm other} {
     return [expr {double(abs([$box xCenter] - [$other_box xCenter]) + abs([$box yCenter] - [$other_box yCenter])) / $dbu}]
 }
 
-# The gates stay on the clock's root net, and their registers then arrive early. The chains bring
-# them level with the free registers at SS and FF together. Gates that sit together on one net
-# share one chain and leave it where their counts end, because the scan links between their
-# registers would otherwise see both chains as unshared clock path on hold. The counts are taken
-# again after each round, since the chains change the load on the root net.
-set free_registers [lmap iterm [registers_below $register_root] {iterm_name $iterm}]
+# Gates whose registers arrive early get chains that bring them level with the free registers at
+# SS and FF together. Gates that sit together on one net share one chain and leave it where their
+# counts end, because the scan links between their registers would otherwise see both chains as
+# unshared clock path on hold. The counts are taken again after each round, since the chains
+# change the load on the root net.
+set free_registers [lmap iterm [registers_below $register_root 0] {iterm_name $iterm}]
 set pad_count 0
+
+# Where the gated registers arrive late on the mean, the free registers get a chain at the top of
+# their tree instead, which they all share.
+set gated_registers [lmap iterm [concat {*}[lmap net $gated_nets {registers_below $net}]] {iterm_name $iterm}]
+set late_ss [expr {[mean [lmap pin $gated_registers {clock_arrival $pin ss}]] - [mean [lmap pin $free_registers {clock_arrival $pin ss}]]}]
+set late_ff [expr {[mean [lmap pin $gated_registers {clock_arrival $pin ff}]] - [mean [lmap pin $free_registers {clock_arrival $pin ff}]]}]
+delay_clock [list [$tree_top findITerm A]] [pads_for $late_ss $late_ff]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 311 [format "%d clock buffers ahead of the register tree, for gated registers %.1f ps late at SS and %.1f ps at FF" \
+    $pad_count $late_ss $late_ff]
+
 for {set round 0} {$round < $gate_pad_rounds} {incr round} {
     set free_ss [mean [lmap pin $free_registers {clock_arrival $pin ss}]]
     set free_ff [mean [lmap pin $free_registers {clock_arrival $pin ff}]]
@@ -302,7 +356,7 @@ set moved 0
 foreach top [list $register_root {*}$gated_nets] {
     set leaves {}
     set branches {}
-    foreach iterm [registers_below $top] {
+    foreach iterm [registers_below $top 0] {
         set leaf [[driver_of [$iterm getNet]] getInst]
         if {![string match BUF* [[$leaf getMaster] getName]] || [dict exists $leaves $leaf]} continue
         set branch [driver_of [[$leaf findITerm A] getNet]]
