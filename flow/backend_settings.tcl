@@ -11,6 +11,7 @@ set pad_delay_ff 15
 set gate_group_distance 12            ;# um, between clock gates that share a chain
 set gate_pad_rounds 3
 set leaf_late_limit 15                ;# ps, late on the mean at SS or FF before a leaf moves
+set leaf_wire_limit 40                ;# um, from a leaf to its branch before the leaf moves
 set leaf_move_gain 20                 ;# um, that a move must take off the leaf's wire
 set leaf_trim_limit 15                ;# ps, early on the mean at SS or FF before a leaf is padded
 set leaf_trim_rounds 3

@@ -344,8 +344,10 @@ mark_step "clock gates padded"
 
 # LATE LEAVES
 
-# The tree builder hangs a few leaves on a branch far from them. A leaf that arrives late on the
-# mean moves to the nearest branch of its own tree that is no later than its own branch.
+# The tree builder hangs a few leaves on a branch far from them, some across an SRAM column. A
+# leaf that arrives late on the mean, or whose branch lies farther than the wire limit, moves to
+# the nearest branch of its own tree that is no later than its own branch. The distance counts
+# too, because a long leaf wire that the estimate passed came out three times slower once routed.
 set arrivals {}
 foreach iterm [registers_below $clock_port_net] {
     dict lappend arrivals [[$iterm getNet] getName] [list [clock_arrival [iterm_name $iterm] ss] [clock_arrival [iterm_name $iterm] ff]]
@@ -368,8 +370,9 @@ foreach top [list $register_root {*}$gated_nets] {
         set registers [dict get $arrivals [$output getName]]
         set late_ss [expr {[mean [lmap pair $registers {lindex $pair 0}]] - $mean_ss}]
         set late_ff [expr {[mean [lmap pair $registers {lindex $pair 1}]] - $mean_ff}]
-        if {max($late_ss, $late_ff) < $leaf_late_limit || [llength [$output getITerms]] != [llength $registers] + 1} continue
         set input [$leaf findITerm A]
+        if {max($late_ss, $late_ff) < $leaf_late_limit && [distance $input $branch] < $leaf_wire_limit} continue
+        if {[llength [$output getITerms]] != [llength $registers] + 1} continue
         set best $branch
         dict for {other arrival} $branches {
             if {$arrival <= [dict get $branches $branch] && [distance $input $other] < [distance $input $best]} {
@@ -509,6 +512,51 @@ foreach corner {ss ff} {
     set arrivals [lsort -real [lmap pin $all_registers {clock_arrival $pin $corner}]]
     utl::info FLW 304 [format "register clock arrival at %s: %.1f to %.1f ps, mean %.1f" $corner \
         [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
+}
+
+# Registers that a port reaches through logic, or that reach a port. Scan enable is left out,
+# since the functional mode holds it and it would make every register a port register.
+proc port_registers {} {
+    set found {}
+    set seen {}
+    set pending {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getNet] ne "NULL" && [$bterm getName] ni {clk scan_en} && [$bterm getIoType] in {INPUT OUTPUT}} {
+            lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+        }
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending end] net forward
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen $forward,[$net getId]]} continue
+        dict set seen $forward,[$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                dict set found "[$inst getName]/CLK" 1
+            } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+                foreach next [$inst getITerms] {
+                    if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                        lappend pending [list [$next getNet] $forward]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set port_registers [port_registers]
+foreach corner {ss ff} {
+    set arrivals [lmap pin $port_registers {list [clock_arrival $pin $corner] $pin}]
+    set port_mean [mean [lmap pair $arrivals {lindex $pair 0}]]
+    set arrivals [lsort -real -index 0 $arrivals]
+    set worst [expr {abs([lindex $arrivals 0 0] - $port_mean) > abs([lindex $arrivals end 0] - $port_mean) ? 0 : "end"}]
+    utl::info FLW 310 [format "%d port registers at %s: %.1f to %.1f ps about their mean of %.1f, worst %s" \
+        [llength $arrivals] $corner [expr {[lindex $arrivals 0 0] - $port_mean}] [expr {[lindex $arrivals end 0] - $port_mean}] \
+        $port_mean [lindex $arrivals $worst 1]]
 }
 
 # REPAIR
