@@ -2,14 +2,16 @@
 
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_wire_layer M5
-set sink_cluster_size 16
-set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
+set sink_cluster_size 40
+set sink_cluster_diameter 35          ;# um, to keep the leaves within the typical slew limit
 set pad_delay_ss 25                   ;# ps, of one clock buffer driving another beside it
 set pad_delay_ff 15
 set gate_group_distance 12            ;# um, between clock gates that share a chain
 set gate_pad_rounds 3
 set leaf_late_limit 15                ;# ps, late on the mean at SS or FF before a leaf moves
+set leaf_wire_limit 40                ;# um, from a leaf to its branch before the leaf moves
 set leaf_move_gain 20                 ;# um, that a move must take off the leaf's wire
 set leaf_trim_limit 15                ;# ps, early on the mean at SS or FF before a leaf is padded
 set leaf_trim_rounds 3
