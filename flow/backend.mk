@@ -111,6 +111,13 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.
 	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
+# The router's own checker over the final layout, for the markers that its count during the route
+# missed. It takes about half an hour, so it is not part of make signoff.
+.PHONY: route-check
+route-check: $(FLOW_PNR)/6_final.odb
+	$(call flow_run,route_check,route_check,INPUT_DB=$< REPORT_DIR=$(BACKEND_REPORTS))
+	grep 'FLW-041[23]' $(FLOW_PNR)/logs/route_check.log
+
 # FINAL DATABASE, NETLISTS AND PARASITICS
 
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
