@@ -144,6 +144,7 @@
   // frame bank takes its frame 0 in bank order and the later misses fill the
   // banks in order. The probe at the end confirms the grouping.
   localparam int MISS_SPACING = 8;
+  localparam int READS_BEHIND = 14;    // activates between a row's activate and its reads
   localparam int PROBE_READS  = 24;
 
   function automatic int miss_frame_bank(int miss, int banks);
@@ -165,7 +166,9 @@
                          stat.worst, limit));
   endfunction
 
-  task automatic test_latency();
+  // With reads_between set, the reads of each row follow the activates of
+  // later rows, which then wait behind reads held for their beats.
+  task automatic test_latency(bit reads_between = 0);
     int acts [32];
     int rows [32];
     int reads [$];
@@ -182,6 +185,7 @@
     int count;
     int banks;
     int waited = 0;
+    int lag;
     longint start;
     longint reads_from;
     stall_window_t gap;
@@ -196,22 +200,27 @@
     // would wait for them in the west skid buffer, so every ACT goes first.
     board.fill_gap_chance = 10;
     start = now() + 2;
-    for (int miss = 0; miss < count; miss++) begin
-      rows[miss] = 100 + 37 * miss;
-      acts[miss] = act(miss, rows[miss], start + longint'(MISS_SPACING * miss));
-    end
     reads_from = start + longint'(MISS_SPACING * (count - 1) + WINDOW_RESET + 2);
     gap.first = start;
     gap.last  = reads_from + 8;
     board.fill_gaps.push_back(gap);
-    for (int miss = 0; miss < count; miss++) begin
-      int beat = (miss * 7 + 3) % 60;
-      reads.push_back(rd(miss, beat, reads_from));
-      read_banks.push_back(miss);
-      read_beats.push_back(beat);
-      reads.push_back(rd(miss, 63));
-      read_banks.push_back(miss);
-      read_beats.push_back(63);
+    lag = reads_between ? READS_BEHIND : count;
+    for (int slot = 0; slot < count + lag; slot++) begin
+      int miss = slot - lag;
+      if (slot < count) begin
+        rows[slot] = 100 + 37 * slot;
+        acts[slot] = act(slot, rows[slot], start + longint'(MISS_SPACING * slot));
+      end
+      if (miss >= 0) begin
+        int beat = (miss * 7 + 3) % 60;
+        longint when = reads_between ? start + longint'(MISS_SPACING * miss + WINDOW_RESET + 2) : reads_from;
+        reads.push_back(rd(miss, beat, when));
+        read_banks.push_back(miss);
+        read_beats.push_back(beat);
+        reads.push_back(rd(miss, 63, when));
+        read_banks.push_back(miss);
+        read_beats.push_back(63);
+      end
     end
     wait_responses();
     wait_fills();

@@ -629,6 +629,7 @@ module ostuni_dmc_tb;
       "reset_first_cycle": test_reset_first_cycle();
       "cases":             test_cases();
       "workload":          test_workload();
+      "act_behind_reads":  test_latency(1);
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
