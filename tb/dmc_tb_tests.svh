@@ -681,6 +681,205 @@
     flush_and_compare();
   endtask
 
+  // RESPONSE TAG TURNAROUND
+  // The tag of a response slot is written at the third edge after dispatch,
+  // which is also the earliest edge at which the command pipeline fills the
+  // slot. Commands that it answers at once are sent back to back through all
+  // slots, before and after a reset of one cycle, and each kind must be
+  // presented at acceptance + 4 at least once, so that the case with no margin
+  // is met. The reference model checks every tag.
+  localparam int TURNAROUND_EDGES = 4;
+  localparam int TURNAROUND_COLUMN_KIND = 11;       // answered by the column pipeline
+
+  function automatic void turnaround_round(int round, ref int kind_of [int], ref string kind_names [$]);
+    kind_of[cfgr(round % 5)]                                = 0;
+    kind_of[cfgr(7)]                                        = 1;
+    kind_of[cfgw(REG_WINDOW, WINDOW_RESET)]                 = 2;
+    kind_of[cfgw(REG_FRAMES, 0)]                            = 3;
+    kind_of[pre(10 + round % 4)]                            = 4;
+    kind_of[act(0, 1)]                                      = 5;
+    kind_of[push(make_command(OP_ACT, 5, 18'(1 << 17), 0))] = 6;
+    kind_of[push(make_command(4'd6, 3, 0, 0))]              = 7;
+    kind_of[act(20 + round, 40 + round)]                    = 8;
+    kind_of[cfgr(REG_HOLDS)]                                = 9;
+    kind_of[pre(19 + round)]                                = 10;
+    kind_of[push(make_command(OP_RD, 12, 0, 6'(round)))]    = 11;
+    if (kind_names.size() == 0)
+      kind_names = '{"CFGR", "CFGR of an unknown register", "CFGW", "CFGW of a read-only register",
+                     "PRE of a closed bank", "ACT of an open bank", "ACT of a row out of range",
+                     "unknown opcode", "ACT that misses", "CFGR of HOLDS", "PRE of an open bank",
+                     "RD of a closed bank"};
+  endfunction
+
+  task automatic test_tag_turnaround();
+    int kind_of [int];
+    string kind_names [$];
+    int fastest [int];
+    int abandoned [$];
+    int post;
+    edge_limit = 8000;
+    start_run();
+    set_ready_chances(100);
+    void'(act(0, 1));
+    wait_quiet();
+
+    for (int round = 0; round < 6; round++) begin
+      turnaround_round(round, kind_of, kind_names);
+      if (round == 2) begin
+        wait_accepted(submit_count - 6);
+
+        // one-cycle reset with the slot tags of six commands in flight
+        reset_drive = 1;
+        step(1);
+        reset_drive = 0;
+        step(1);
+        wait_responses();
+        wait_quiet();
+        foreach (log_accept[submit]) if (!log_present.exists(submit)) abandoned.push_back(submit);
+        foreach (abandoned[i]) kind_of.delete(abandoned[i]);
+        post = act(0, 1);
+        wait_accepted(post);
+      end
+      wait_quiet();
+    end
+
+    foreach (kind_of[submit]) begin
+      int kind = kind_of[submit];
+      int cycles = int'(latency_of(submit));
+      if (cycles < TURNAROUND_EDGES)
+        tb_error($sformatf("%s presented %0d edges after acceptance, before its slot tag is written",
+                           kind_names[kind], cycles));
+      if (!fastest.exists(kind) || cycles < fastest[kind]) fastest[kind] = cycles;
+    end
+    foreach (kind_names[kind]) begin
+      if (!fastest.exists(kind)) tb_error($sformatf("%s was never answered", kind_names[kind]));
+      else begin
+        $display("tag_turnaround: %-28s earliest response %0d edges after acceptance", kind_names[kind], fastest[kind]);
+        if (kind != TURNAROUND_COLUMN_KIND && fastest[kind] != TURNAROUND_EDGES)
+          tb_error($sformatf("%s never met its slot tag at edge %0d, so the tag margin was not tested",
+                             kind_names[kind], TURNAROUND_EDGES));
+      end
+    end
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
+  // FILL QUEUE HEAD
+  // Board memory answers each prefetch at the next edge, the shortest round
+  // trip that the handshake allows, so a prefetch reaches the head of the fill
+  // queue one edge before its first beat. It does so into an empty queue, and,
+  // with the second command held back, in the cycle at which the row ahead
+  // takes its last beat. Beats 0, 1 and 63 of every row are read back.
+  bit     quick_answer = 1;
+  longint quick_prefetch_edges [$];
+  longint quick_last_beat_edges [$];
+
+  task automatic quick_board();
+    longint prefetches = board.prefetch_commands;
+    longint beats = board.fill_beats;
+    forever begin
+      step();
+      if (board.prefetch_commands != prefetches) begin
+        if (quick_answer) board.fills[board.fills.size() - 1].first_edge = now() + 1;
+        quick_prefetch_edges.push_back(now());
+        prefetches = board.prefetch_commands;
+      end
+      if (board.fill_beats != beats && board.fill_beats % ROW_BEATS == 0) quick_last_beat_edges.push_back(now());
+      beats = board.fill_beats;
+    end
+  endtask
+
+  task automatic test_fill_queue_head();
+    int first;
+    int second;
+    int aligned = 0;
+    int offsets [4] = '{0, -1, 1, 0};
+    int claim_offsets [2] = '{0, 20};
+    edge_limit = 20000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    fork
+      quick_board();
+    join_none
+
+    foreach (offsets[round]) begin
+      int bank = 2 * round;
+      int prefetches = quick_prefetch_edges.size();
+      longint held;
+      stall_window_t window;
+
+      // first row into an empty queue
+      first = act(bank, 300 + round);
+      while (quick_prefetch_edges.size() == prefetches) step();
+      held = quick_prefetch_edges[prefetches];
+
+      // second row sent at the first row's last beat
+      window.first = held + 1;
+      window.last  = held + ROW_BEATS - 1 + offsets[round];
+      board.cmd_stalls.push_back(window);
+      second = act(bank + 1, 400 + round);
+      while (quick_last_beat_edges.size() < prefetches + 2) step();
+      board.cmd_stalls.delete();
+      if (quick_prefetch_edges[prefetches + 1] == quick_last_beat_edges[prefetches]) aligned++;
+      $display("fill_queue_head: round %0d, prefetches at edges %0d and %0d, first row's last beat at %0d", round,
+               quick_prefetch_edges[prefetches], quick_prefetch_edges[prefetches + 1],
+               quick_last_beat_edges[prefetches]);
+
+      foreach (offsets[k]) if (k <= round)
+        for (int side = 0; side < 2; side++) begin
+          void'(rd(2 * k + side, 0, log_accept[first] + longint'(WINDOW_RESET)));
+          void'(rd(2 * k + side, 1));
+          void'(rd(2 * k + side, 63));
+        end
+      wait_responses();
+      expect_ok(first, "first row's ACT");
+      expect_ok(second, "second row's ACT");
+    end
+    if (aligned == 0)
+      tb_error("no prefetch was taken at the edge of the last beat ahead of it, so that case was not tested");
+
+    // every frame but two open, at the usual round trip
+    quick_answer = 0;
+    for (int bank = 8; bank < frames - 2; bank++) void'(act(bank, 500 + bank));
+    wait_quiet();
+    wait_fills();
+
+    // The row behind the head is closed while it waits, and reopening its
+    // bank with another row reclaims its frame at the head's last beat, then
+    // while it is the head itself. A written beat makes the frame dirty, so a
+    // fill count left wrong by a stray beat stops its drain.
+    foreach (claim_offsets[round]) begin
+      int ahead = quick_prefetch_edges.size();
+      int claim;
+      longint last_beat;
+      first  = act(frames - 2, 600 + 10 * round);
+      second = act(frames - 1, 601 + 10 * round);
+      void'(pre(frames - 1));
+      while (quick_prefetch_edges.size() < ahead + 2) step();
+      last_beat = quick_prefetch_edges[ahead] + longint'(BOARD_ROUND_TRIP) + ROW_BEATS - 1;
+      claim = act(frames - 1, 602 + 10 * round, last_beat - 3 + claim_offsets[round]);
+      wait_accepted(claim);
+      void'(rd(frames - 1, 63));
+      void'(rd(frames - 1, 0));
+      void'(wr(frames - 1, 1));
+      void'(rd(frames - 2, 0));
+      wait_responses();
+      wait_fills();
+      while (quick_last_beat_edges.size() < ahead + 1) step();
+      $display("fill_queue_head: reclaim accepted at edge %0d, prefetch after %0d cycles, head's last beat at %0d",
+               log_accept[claim], prefetch_cycles_of(claim), quick_last_beat_edges[ahead]);
+      if (log_accept[claim] + 3 != quick_last_beat_edges[ahead] + claim_offsets[round] ||
+          prefetch_cycles_of(claim) != 4)
+        tb_error("the frame behind the head was not reclaimed at the planned edge, so that case was not tested");
+      void'(pre(frames - 2));
+      void'(pre(frames - 1));
+      wait_quiet();
+    end
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
   // DRAIN PRESSURE
   task automatic stream_reads(int count, int first_bank, int bank_count, output int rate);
     offer_cycles  = 0;

@@ -620,6 +620,8 @@ module ostuni_dmc_tb;
       "act_pairs":      test_act_pairs();
       "fill_conflict":  test_fill_conflict();
       "south_order":    test_south_order();
+      "tag_turnaround": test_tag_turnaround();
+      "fill_queue_head": test_fill_queue_head();
       "drain_pressure": test_drain_pressure();
       "full_banks":     test_full_banks();
       "config":         test_config();
