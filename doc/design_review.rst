@@ -214,3 +214,134 @@ The message model found one more case, which the plan left open.
        the same turn.
      - message model, case ``model_writeback_order``
      - pass
+
+Registered slot tag and fill queue head
+---------------------------------------
+
+Two timing changes were reviewed in the same way. The response slot's tag
+now passes a register in the decoder and another in the response unit before
+it is written. The fill sequencer keeps the frame and discard flag of its
+queue head in registers, loaded at every edge with the entry that heads the
+queue after that edge. We worked the earliest completion of each command
+kind, resets and the queue's corner cases through both, and ran the bench on
+the RTL, on its parent and on copies of the RTL with one fault each (with
+``tb/run.sh`` and ``DMC_RTL_FILES``). None of these copies is kept.
+
+A command that the command pipeline answers at once (``ACT``, ``PRE``,
+``CFGR``, ``CFGW``, an unknown opcode and every error found there) is
+dispatched in the cycle after acceptance and fills its slot at the third edge
+after dispatch. That is the edge at which its tag is written, and the
+response is presented at acceptance + 4. A parked ``ACT`` or ``PRE`` fills
+its slot at the fourth edge at the earliest, and one that waits in the
+decision stage later still. Every column command, ``BANK_CLOSED`` and rank
+errors included, passes the crossbar's result pipeline and fills at the
+seventh edge. The claim holds, with no margin for the command pipeline.
+
+The head registers give the same beats as the 64-way read in every case we
+found: a prefetch into an empty queue, a prefetch into the entry behind the
+head as the head pops, and a claim of either entry's frame in that cycle.
+After a reset of one cycle, ``head_frame`` holds the old head's frame for one
+cycle while the queue is empty, so a beat taken then is discarded. It may be
+offered to another frame bank's fill register, which drops it in the next
+cycle, and nothing differs at the ports. Because the registers are loaded
+again at every edge, a wrong term lasts one cycle and shows only on a beat
+taken in the next cycle, which the bench reached for some terms only.
+
+The new flops run on the free clock with no gate, so scan shift and clock
+gating are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - C1
+     - A command answered at once by the command pipeline fills its slot at
+       the edge at which its tag is written. A third tag stage, or a command
+       pipeline one stage shorter, returns the previous tag of the slot.
+     - none
+     - No change. The run requires each of eleven such kinds to be presented
+       at acceptance + 4 at least once, so a pipeline change that leaves this
+       case untested also fails it.
+     - bench ``tag_turnaround``
+     - pass; with a third tag stage every run fails (tag 272 returned for
+       284)
+   * - C2
+     - A reset of one cycle with the tags of six dispatched commands in
+       flight.
+     - none
+     - Both valid bits are reset. A stale tag can land only in an empty slot,
+       before the first dispatch after reset. The reset of ``alloc_q`` is not
+       needed, since a copy without it passes every run.
+     - bench ``tag_turnaround``, ``reset``
+     - pass
+   * - C3
+     - Board memory answers a prefetch at the next edge, which the interface
+       does not exclude. Beat 0 is taken one edge after the command, into an
+       empty queue or as the row ahead takes its last beat. Without the forwarding
+       of the prefetch into the head registers, beat 0 is written into
+       another frame.
+     - minor
+     - The RTL forwards both cases. The board model answered after 24
+       cycles only, so copies without either forwarding passed every run.
+       The new run answers at the next edge and reads beats 0, 1 and 63 of
+       every row.
+     - bench ``fill_queue_head``
+     - pass; both copies fail (wrong data on beat 0, then a watchdog on
+       beat 63)
+   * - C4
+     - The frame of the prefetch behind the head is reclaimed in the cycle
+       at which the head takes its last beat, or while that prefetch is the
+       head. Without the claim term of the head registers, the old row's
+       next beat is written into the frame and counted as a beat of the new
+       row. Reads of the new row are held by its window until its own beat
+       has replaced the stray one, so they return the right data.
+     - minor
+     - The RTL has both terms. Copies without either passed every run. The
+       new run reclaims the frame at both times, writes the new row and
+       flushes.
+     - bench ``fill_queue_head``
+     - pass; both copies stop on the watchdog after the claim
+   * - C5
+     - ``queue_pop`` selects between two reads of the same queue, and Yosys
+       shares them as one 64-way read whose index ``queue_pop`` selects. The
+       path from ``mem_fill_valid`` (input delay 320 ps) then runs through
+       the read into ``head_discard``.
+     - risk
+     - Select with an AND-OR of the two reads, so that the reads are not
+       shared. A registered copy of the next head index would also remove
+       the increment ahead of the read.
+     - unit synthesis only
+     - estimate: slack from ``mem_fill_valid`` 264 ps before, 21 ps after,
+       247 ps with the AND-OR select
+   * - C6
+     - A claim of a frame in the cycle at which its prefetch command is
+       accepted, with beat 0 at the next edge.
+     - minor
+     - The RTL forwards the claim with the prefetch. No run reaches this,
+       and a copy without the term passes every run.
+     - not covered
+     - open
+
+The figures of C5 come from a synthesis of ``dmc_fill_seq`` alone (Yosys
+``synth``, ABC with buffering and sizing to the ASAP7 RVT SS library, OpenSTA
+at 909 ps with an ideal clock, 320 ps on the fill inputs and none on the
+others, no wires). They are estimates for comparison only. The worst path
+between registers ends at ``skid_discard`` at 642 ps before the change and at
+``head_discard`` at 682 ps after it, so the unit gains nothing without wires.
+The gain that was reported rests on wire delay, and the path class report
+after placement should show ``head_discard`` and ``head_frame`` from the
+south ports.
+
+The sign-off mutant run with its default seed drew none of its 50 mutants
+from the new lines. It caught 30 of 30, and 19 of 20 in control logic, where
+the survivor is a lost reset of ``seen_valid`` in the decoder, outside this
+change.
+
+The two new runs are listed in ``tb/run.sh``. The sign-off bench takes at most
+twelve runs and lists eleven, so only one of them fits in its list as it is.
