@@ -54,7 +54,8 @@
       "+test=config",
       "+test=reset",
       "+test=cases",
-      "+test=workload"
+      "+test=workload",
+      "+test=pipeline_edges"
     ]
   },
   "spec": "doc/interface.rst",
