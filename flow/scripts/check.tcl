@@ -27,8 +27,8 @@ foreach inst [[[$synthesis getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-utl::info FLW 209 [format "utilization of the synthesized netlist in the frozen core: %.3f" \
-    [expr {$area / ([um [$core dx]] * [um [$core dy]])}]]
+set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+utl::info FLW 209 [format "utilization of the synthesized netlist in the frozen core: %.3f" $utilization]
 
 # MACROS
 
