@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ostuni_dmc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci bench mutants coverage early
+.PHONY: all ci bench bench-misses mutants coverage early
 
 all: place
 
@@ -15,6 +15,11 @@ include flow/backend.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Listed misses: runs that fail on the present RTL and stay out of the sign-off bench until fixed.
+BENCH_MISSES := act_behind_reads
+bench-misses:
+	DMC_TB_BUILD=build/tb_misses tb/run.sh $(BENCH_MISSES)
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
