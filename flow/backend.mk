@@ -33,7 +33,7 @@ timing_run = $(call flow_run,timing,timing_$(4)_$(2),INPUT_DB=$(1) SDC=constrain
 # CLOCK TREE
 
 cts: $(BACKEND_REPORTS)/timing_cts_func.rpt $(BACKEND_REPORTS)/clock_slew_cts.rpt $(BACKEND_REPORTS)/classes_cts.rpt
-$(FLOW_PNR)/4_cts.odb: $(FLOW_PNR)/3_place.odb $(FLOW_STAMPS)/cts.sha
+$(FLOW_PNR)/4_cts.odb: $(FLOW_PNR)/3_place.odb $(FLOW_PNR)/reports/classes_place.rpt $(FLOW_STAMPS)/cts.sha
 	$(call flow_run,cts,4_cts,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@)
 	grep -A17 'ss lead' $(FLOW_PNR)/logs/4_cts.log
 
@@ -55,7 +55,7 @@ $(BACKEND_REPORTS)/clock_slew_final.rpt: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/
 # ROUTING
 
 global-route: $(FLOW_PNR)/5_1_grt.odb $(BACKEND_REPORTS)/classes_grt.rpt $(BACKEND_REPORTS)/route_gate.rpt
-$(FLOW_PNR)/5_1_grt.odb: $(FLOW_PNR)/4_cts.odb $(FLOW_STAMPS)/route_global.sha
+$(FLOW_PNR)/5_1_grt.odb: $(FLOW_PNR)/4_cts.odb $(BACKEND_REPORTS)/classes_cts.rpt $(FLOW_STAMPS)/route_global.sha
 	mkdir -p $(BACKEND_REPORTS)
 	$(call flow_run,route_global,5_1_grt,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep -A12 'Final congestion report' $(FLOW_PNR)/logs/5_1_grt.log | tail -11
