@@ -1008,6 +1008,222 @@
     flush_and_compare();
   endtask
 
+  // PREFETCH ENTRY INTO THE FILL QUEUE
+  // Prefetch commands are held at the south port and let go at a chosen edge,
+  // so that a claim, a queue pop, a reset or a configuration write meets the
+  // prefetch on its way into the fill queue.
+  function automatic void hold_commands();
+    stall_window_t window;
+    window.first = now() + 1;
+    window.last  = now() + 100000;
+    board.cmd_stalls.delete();
+    board.cmd_stalls.push_back(window);
+  endfunction
+
+  function automatic void release_commands(longint at_edge);
+    board.cmd_stalls[0].last = at_edge - 1;
+  endfunction
+
+  task automatic wait_prefetch_presented();
+    while (!(mem_cmd_valid && !mem_cmd_write)) step();
+  endtask
+
+  task automatic wait_prefetch_taken(longint expected);
+    longint commands = board.prefetch_commands;
+    while (board.prefetch_commands == commands && now() < expected + 50) step();
+    if (now() != expected)
+      tb_error($sformatf("prefetch_entry: prefetch command taken at edge %0d, not at %0d", now(), expected));
+  endtask
+
+  task automatic test_prefetch_entry();
+    int count;
+    int target;
+    int neighbour;
+    int first;
+    int second;
+    int submit;
+    longint release_edge;
+    longint reset_edge;
+    longint fill_count;
+    longint last_fill = -1;
+    edge_limit = 40000;
+    start_run();
+    count = frames;
+    target = count - 1;
+    neighbour = count - 2;
+
+    for (int bank = 0; bank < target; bank++) void'(act(bank, 50 + bank));
+    wait_responses();
+    wait_fills();
+
+    // claim around the prefetch command
+    // The target's frame is the only closed one, so its second ACT takes back
+    // the frame of the first ACT's prefetch, which is still held at the port.
+    // The superseded row's first beat comes two edges after its command, the
+    // earliest that the interface allows, so its discard flag is needed at
+    // once. The new row's prefetch is held past the window, so that a beat
+    // of the old row that is wrongly kept releases the reads.
+    for (int offset = 1; offset <= 8; offset++) begin
+      hold_commands();
+      first = act(target, 700 + 2 * offset);
+      wait_prefetch_presented();
+      void'(pre(target));
+      second = act(target, 701 + 2 * offset);
+      wait_accepted(second);
+      release_edge = log_accept[second] + longint'(offset);
+      release_commands(release_edge);
+      wait_prefetch_taken(release_edge);
+      board.fills[0].first_edge = release_edge + 2;
+      hold_commands();
+      for (int beat = 0; beat < 64; beat += 9) void'(rd(target, beat, log_accept[second] + longint'(WINDOW_RESET)));
+      void'(rd(target, 63));
+      wait_until(log_accept[second] + longint'(WINDOW_RESET) + 20);
+      release_commands(now() + 1);
+      wait_responses();
+      expect_ok(first, "prefetch_entry: first ACT");
+      expect_ok(second, "prefetch_entry: second ACT");
+      void'(pre(target));
+      wait_quiet();
+    end
+    $display("prefetch_entry: frame claimed again 1 to 8 edges after its ACT, prefetch read back each time");
+
+    // first beat two edges after its command
+    // The previous row's last beat is held so that the queue pops at the
+    // command's edge, one edge later or two edges later.
+    void'(pre(neighbour));
+    wait_quiet();
+    for (int pop_delay = 0; pop_delay <= 2; pop_delay++) begin
+      stall_window_t last_beat;
+      longint commands = board.prefetch_commands;
+      longint first_beat;
+      first = act(neighbour, 800 + pop_delay);
+      while (board.prefetch_commands == commands) step();
+      hold_commands();
+      second = act(target, 810 + pop_delay);
+      while (board.fills.size() == 0 || board.fills[0].next_beat != 63) step();
+      last_beat.first = now() + 1;
+      last_beat.last  = now() + 100000;
+      board.fill_gaps.push_back(last_beat);
+      wait_prefetch_presented();
+      release_edge = now() + 2;
+      release_commands(release_edge);
+      board.fill_gaps[0].last = release_edge + longint'(pop_delay) - 1;
+      wait_prefetch_taken(release_edge);
+      board.fills[board.fills.size() - 1].first_edge = release_edge + 2;
+      wait_fills();
+      board.fill_gaps.delete();
+      first_beat = release_edge + ((pop_delay < 2) ? 2 : 3);
+      if (model.fill_edge_of(target, 18'(810 + pop_delay), 0) != first_beat)
+        tb_error($sformatf("prefetch_entry: first beat taken at edge %0d, expected at %0d",
+                           model.fill_edge_of(target, 18'(810 + pop_delay), 0), first_beat));
+      void'(rd(neighbour, 63, log_accept[second] + longint'(WINDOW_RESET)));
+      for (int beat = 0; beat < 4; beat++) void'(rd(target, beat));
+      void'(rd(target, 63));
+      wait_responses();
+      void'(pre(neighbour));
+      void'(pre(target));
+      wait_quiet();
+    end
+    $display("prefetch_entry: first beat two edges after its command, queue popped 0 to 2 edges after it");
+
+    // one-cycle reset around the prefetch command
+    // The command is let go at R + 1, the last edge at which it can transfer,
+    // or at R + 2, when ready is high while the sequencer is in reset.
+    for (int late = 0; late < 2; late++) begin
+      stall_window_t window;
+      hold_commands();
+      first = act(target, 820 + late);
+      wait_prefetch_presented();
+      reset_edge = now() + 2;
+      window.first = reset_edge;
+      window.last  = reset_edge;
+      reset_windows.push_back(window);
+      release_commands(reset_edge + 1 + longint'(late));
+      second = act(target, 830 + late, reset_edge + 3);
+      wait_accepted(second);
+      reset_windows.delete();
+      if (log_accept[second] != reset_edge + 3)
+        tb_error($sformatf("prefetch_entry: ACT after reset taken at edge %0d, reset at edge %0d",
+                           log_accept[second], reset_edge));
+      for (int beat = 0; beat < 64; beat += 21) void'(rd(target, beat, log_accept[second] + longint'(WINDOW_RESET)));
+      void'(rd(target, 63));
+      wait_responses();
+      void'(pre(target));
+      wait_quiet();
+    end
+    $display("prefetch_entry: one-cycle reset with the prefetch command at R + 1 and R + 2");
+
+    // configuration write behind a prefetch
+    // The write must wait until the fill of the closed row has ended. The
+    // reference model forgets the row's fill at the write, so the last beat's
+    // edge is taken from the board memory's count.
+    hold_commands();
+    fill_count = board.fill_beats;
+    void'(act(target, 840));
+    void'(pre(target));
+    submit = cfgw(REG_GEOMETRY, int'(model.geometry));
+    wait_accepted(submit);
+    step(4);
+    release_commands(now() + 1);
+    while (!log_present.exists(submit)) begin
+      step();
+      if (last_fill < 0 && board.fill_beats == fill_count + ROW_BEATS) last_fill = now();
+    end
+    wait_responses();
+    board.cmd_stalls.delete();
+    expect_ok(submit, "prefetch_entry: GEOMETRY write");
+    if (last_fill < 0 || log_present[submit] <= last_fill)
+      tb_error($sformatf("prefetch_entry: GEOMETRY write answered at edge %0d, last beat of the row at edge %0d",
+                         log_present[submit], last_fill));
+    $display("prefetch_entry: GEOMETRY write answered at edge %0d, after the last beat at edge %0d",
+             log_present[submit], last_fill);
+    wait_quiet();
+
+    // full fill queue
+    // Fills are stopped while ACT and PRE pairs each send a prefetch, until
+    // the queue's space count holds the commands back. The rows of the last
+    // round are then opened again and read.
+    begin
+      stall_window_t stopped;
+      longint commands = board.prefetch_commands;
+      longint last_command;
+      int outstanding_most = 0;
+      int reopen [32];
+      stopped.first = now() + 1;
+      stopped.last  = now() + 100000;
+      board.fill_gaps.push_back(stopped);
+      for (int round = 0; round < 4; round++)
+        for (int bank = 0; bank < count; bank++) begin
+          void'(act(bank, 1000 + 32 * round + bank));
+          void'(pre(bank));
+        end
+      last_command = now();
+      while (now() < last_command + 200) begin
+        step();
+        if (board.prefetch_commands != commands) last_command = now();
+        commands = board.prefetch_commands;
+        if (board.fills.size() > outstanding_most) outstanding_most = board.fills.size();
+      end
+      board.fill_gaps.delete();
+      $display("prefetch_entry: %0d prefetches outstanding with fills stopped", outstanding_most);
+      if (outstanding_most < 60 || outstanding_most > 64)
+        tb_error($sformatf("prefetch_entry: %0d prefetches outstanding with fills stopped, the queue holds 64",
+                           outstanding_most));
+      wait_responses();
+      for (int bank = 0; bank < count; bank++) reopen[bank] = act(bank, 1000 + 32 * 3 + bank);
+      wait_accepted(reopen[count - 1]);
+      for (int bank = 0; bank < count; bank++) begin
+        void'(rd(bank, 0, log_accept[reopen[count - 1]] + longint'(WINDOW_RESET)));
+        void'(rd(bank, (bank * 7) % 64));
+        void'(rd(bank, 63));
+      end
+      wait_responses();
+      close_all_banks();
+      wait_quiet();
+    end
+    flush_and_compare();
+  endtask
+
   // CONFIGURATION
   task automatic test_config();
     int bad_windows [5] = '{0, 111, 1024, 'h8070, 'h0470};

@@ -622,6 +622,7 @@ module ostuni_dmc_tb;
       "south_order":    test_south_order();
       "drain_pressure": test_drain_pressure();
       "full_banks":     test_full_banks();
+      "prefetch_entry": test_prefetch_entry();
       "config":         test_config();
       "reset":          test_reset();
       "cases":          test_cases();

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests_all="random latency act_pairs fill_conflict south_order drain_pressure full_banks config reset cases workload"
+tests_all="random latency act_pairs fill_conflict south_order drain_pressure full_banks prefetch_entry config reset cases workload"
 period_ns=0.909
 build_dir=${DMC_TB_BUILD:-build/tb}
 build_only=0
