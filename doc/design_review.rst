@@ -214,3 +214,116 @@ The message model found one more case, which the plan left open.
        the same turn.
      - message model, case ``model_writeback_order``
      - pass
+
+Fill sequencer timing changes
+-----------------------------
+
+Two timing changes went into the fill sequencer after its head entry was
+registered. The claim compare for the head's discard flag is now made for
+every queue entry ahead of the 64-way read. A prefetch that board memory
+accepts now enters the queue one cycle later, from a register of its own,
+and the queue's space count and ``busy`` include that register. We reviewed
+both against the interface and the plan, worked the cases below through the
+RTL, and checked each one with the new bench run ``prefetch_entry``.
+
+To see which run catches a lost term, we also ran the bench on copies of the
+RTL with one term of the fill sequencer removed. These copies are not part of
+the repository. Before ``prefetch_entry`` existed, all eleven bench runs
+passed with any of the terms in F2, F4, F6 and F7 removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - F1
+     - A claim arrives at the edge that loads the head register. The compare
+       made for every entry could differ from the old compare made after the
+       read.
+     - none
+     - No change needed. A Yosys equivalence check of the sequencer before
+       and after the change (``equiv_simple`` and ``equiv_induct``, two
+       cycles) proves all 1,782 compare points. With ``claim_valid`` left out
+       of the per-entry compare, 66 stay unproven.
+     - equivalence check, ``prefetch_entry``
+     - equivalent
+   * - F2
+     - The frame of a prefetch is claimed again in the cycle that board
+       memory accepts the command, while the prefetch waits in the register,
+       or after its queue write. The old row's first beat comes two edges
+       after the command.
+     - none
+     - No change needed. The register's flag, the queue write and the head
+       bypass each take the claim of their own cycle. ``prefetch_entry``
+       lets the command go 1 to 8 edges after the second ``ACT`` and holds
+       the new row's prefetch past the window, so a kept beat of the old row
+       would release a read.
+     - ``prefetch_entry``
+     - pass. Fails with any of the three claim terms removed (a read of the
+       new row returns old data).
+   * - F3
+     - A fill beat is taken one edge after its prefetch command while the
+       queue is empty, or while its head pops at that edge. The queue count
+       is still 0, so the beat is taken as discarded and beat 0 never reaches
+       the frame.
+     - none
+     - Excluded by the interface, which now requires the first beat at least
+       two cycles after the command. Before the change one cycle was enough.
+       The bench's board memory always waits 24 edges.
+     - ``prefetch_entry``
+     - pass with the first beat at exactly two edges and the head popping 0,
+       1 or 2 edges after the command. At one edge the run fails (beat 0 is
+       read back with old data).
+   * - F4
+     - The head entry is loaded from the register when the new entry is the
+       head after the edge. With a 24-edge round trip no beat ever uses that
+       bypass.
+     - none
+     - No change needed. The bypass is now exercised by the two-edge beats of
+       F2 and F3.
+     - ``prefetch_entry``
+     - pass. Fails with the bypass removed.
+   * - F5
+     - A one-cycle reset while a prefetch is in the register. The command is
+       taken at ``R + 1``, or ``mem_cmd_ready`` is high at ``R + 2`` while the
+       sequencer is in reset. In the second case the port shows no transfer,
+       but the internal accept is still high, because it is not gated by
+       reset.
+     - none
+     - No change needed. The register's valid bit is reset, so no entry is
+       left behind for a prefetch that board memory has dropped. The first
+       ``ACT`` after reset is taken at ``E + 2`` and its row is read.
+     - ``prefetch_entry``, ``reset``
+     - pass. Both runs fail without the valid bit's reset.
+   * - F6
+     - The queue fills while fills are stopped. The space count is read only
+       by the writeback sequencer, which loads one prefetch at a time into
+       the south command register. That command is not counted.
+     - none
+     - No change needed. Counting the register keeps at most 63 prefetches
+       in the queue, the register and the command register together, so one
+       of the 64 entries stays spare. Without the register term the bound is
+       64, which still does not overflow.
+     - ``prefetch_entry``
+     - pass with 62 prefetches outstanding. With the space count compared
+       to the full depth, 64 are outstanding and reads return wrong data.
+       Without the register term the run still passes, as expected.
+   * - F7
+     - A ``GEOMETRY`` write waits behind a prefetch command. In the cycle
+       after the command is taken, the south command register is empty and
+       the queue has no entry yet.
+     - none
+     - No change needed. ``busy`` includes the register, so the write waits
+       until the row's 64 beats have arrived.
+     - ``prefetch_entry``
+     - pass. Without the register in ``busy``, the write is answered one
+       cycle after the command, while the whole fill is still outstanding.
+
+We found no fault in either change. F3 is the only case in which the
+interface changed. It depends on board memory's round trip, which the
+interface gives as about 24 cycles.
