@@ -629,6 +629,7 @@ module ostuni_dmc_tb;
       "reset_first_cycle": test_reset_first_cycle();
       "tag_turnaround":    test_tag_turnaround();
       "fill_queue_head":   test_fill_queue_head();
+      "prefetch_entry":    test_prefetch_entry();
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
       "workload":          test_workload();
