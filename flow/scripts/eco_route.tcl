@@ -35,15 +35,21 @@ proc open_nets {} {
 
 # ROUTING
 
-utl::info FLW 620 "[open_nets] nets to route"
+# The router's error carries only its code, so the pin is read from the log that the attempt wrote.
+# ECO_ROUTE_ATTEMPTS can set fewer attempts for one run, down to none.
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : $eco_route_attempts}]
+utl::info FLW 620 "[open_nets] nets to route, [expr {$attempts}] incremental attempts"
 set routed 0
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
-            -verbose 1} message]} {
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
+        -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
         set routed 1
         break
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
         utl::error FLW 622 "ECO route: $message"
     }
     set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
@@ -60,7 +66,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     mark_step "route attempt $attempt"
 }
 if {!$routed} {
-    utl::warn FLW 625 "ECO route did not converge in $eco_route_attempts attempts: [clear_nets [$block getNets]] nets cleared and routed again"
+    utl::warn FLW 625 "ECO route not done in $attempts incremental attempts: [clear_nets [$block getNets]] nets cleared and routed again"
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 mark_step "route"
