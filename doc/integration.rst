@@ -6,9 +6,10 @@ them, one for each board-memory channel. Each slice is a flat ASAP7 block
 clocked at 1.1 GHz, with its requests on the west edge, its responses on the
 east edge, board memory on the south edge and clock, reset and scan on the
 north edge. These notes give what the chip team needs to place, connect, time
-and test a slice. Every figure comes from the final database of runs/10. The
-slice is not signed off yet, and inside the block setup misses by 97.0 ps at
-SS and hold by 6.0 ps at FF on that database.
+and test a slice. Every figure comes from the final database of runs/12, release 1.0.
+The slice is not signed off. Inside the block setup passes at SS (+0.6 ps),
+hold misses by 12.5 ps at FF and 2.8 ps at TT, and 22 clock pins are over the
+60 ps slew limit at TT on that database.
 
 Views
 -----
@@ -187,7 +188,7 @@ checks each of them against the netlist:
 - ``mem_cmd_stride[3:1]``, which are tied low since the stride is 1 or 16.
 
 The model holds only the paths through the ports, so the block's own setup
-and hold misses of runs/10 do not appear in it.
+and hold misses of runs/12 do not appear in it.
 
 The table compares the SS model with sign-off timing of the same ports
 (OpenSTA on the final netlist with the routed parasitics and the ``func``
@@ -212,15 +213,15 @@ cells. ``make views-notes`` renews the table from the final database.
 The model is optimistic at every port of the sample, in two ways.
 
 - ``write_timing_model`` leaves the 5% derates out of its arcs. That makes
-  the setup figures short by 17.0 ps to 36.4 ps, the hold figures by
-  32.1 ps to 37.5 ps and the clock-to-output figures by 24.8 ps to 41.4 ps.
+  the setup figures short by 17.9 ps to 39.4 ps, the hold figures by
+  25.5 ps to 28.2 ps and the clock-to-output figures by 18.9 ps to 35.2 ps.
   With the top's own derate on the slice, clock to output comes within
-  3.5 ps of sign-off, on the pessimistic side. Setup and hold are timing
+  9.7 ps of sign-off, on the pessimistic side at six of the seven outputs
+  and 1.9 ps optimistic at the seventh. Setup and hold are timing
   checks, which a cell derate does not change.
 - Each output has a single clock-to-output arc, which is its latest path.
-  The earliest change at the pin comes sooner, by 53.9 ps to 331.9 ps in
-  the sample (``rsp_valid``) before derates, and the model does not show
-  it.
+  The earliest change at the pin comes sooner, by 52.1 ps to 226.1 ps in
+  the sample before derates, and the model does not show it.
 
 So the model serves setup at the top with a margin, and it cannot serve
 hold. The top must time paths into a slice with at least 40 ps of setup
@@ -235,13 +236,14 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan flop, whose output is QN,
 and the flops are stitched into 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both ends sit together on the north
-edge. In runs/10 every chain has 848 flops except chains 7 and 15, which
-have 849, and 13,570 flops are stitched in all.
+edge. In runs/12 chains 0, 2, 4, 6, 9, 11 and 13 have 851 flops and the
+other nine have 852, and 13,625 flops are stitched in all. The chains are
+stitched after the clock tree, by leaf and then by position.
 
 - The tester shifts at 100 MHz with ``scan_en`` high, so a full load takes
-  849 cycles (8.49 us).
+  852 cycles (8.52 us).
 - A chain with an odd number of flops inverts, so a bit shifted into
-  chains 7 and 15 leaves at ``scan_out`` as its complement. The other
+  chains 0, 2, 4, 6, 9, 11 and 13 leaves at ``scan_out`` as its complement. The other
   chains pass it as it is.
 - ``scan_en`` must be held low in ``func``. It is the test enable of the
   clock gates too, so a high ``scan_en`` opens every gate.
@@ -308,17 +310,17 @@ with it, since its straps move with the copy.
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs/10)
+   * - figure (runs/12)
      - value
    * - static drop on VDD
-     - 2.74% (19.2 mV) at ``u_alloc.u_cmd_table.u_ram``, estimate
+     - 2.73% (19.1 mV), estimate
    * - static drop on VSS
-     - 2.25% (15.8 mV) at ``u_alloc.u_col_table.u_ram``, estimate
+     - 2.26% (15.8 mV), estimate
    * - power at TT, at the workload's activity
-     - 107.0 mW, of which 78.1 mW in the SRAMs, estimate
+     - 105.1 mW, of which 78.1 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
-estimates. VDD has 0.26% (1.8 mV) left.
+estimates. VDD has 0.27% (1.9 mV) left.
 
 Layers and keep-outs
 --------------------

@@ -92,3 +92,19 @@ Runs
      - 0
      - 1 M4 corner spacing (routing); drc and lvs pass
      - 9,916 (final)
+   * - 11_integration_gate
+     - global route and the gate (closed), with the slot tag, fill head and prefetch registers; four clock tree trials
+     - -18.0 (tree), -30.8 (global route)
+     - 
+     - +8.0 (tree), +5.9 (global route, FF)
+     - 0
+     - not run
+     - 7,646 (floorplan)
+   * - 12_release_1_0
+     - release 1.0: clean checkout to the sign-off run (SIGNOFF FAIL, every check judged), routed past a closed gate
+     - +0.6 (sign-off, SS)
+     - 0
+     - -12.5 (sign-off, FF, 52 endpoints), -2.8 (TT)
+     - 0
+     - 0 (router), drc, lvs and routing pass
+     - 9,485 (final)

@@ -9,61 +9,53 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of the frozen RTL after the ECO round: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_pass.png)
+![Final layout of release 1.0: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_0.png)
 
-The slice is **not signed off**. One `make signoff` from a clean checkout
-ran without a stop from synthesis through routing, an ECO round with useful
-skew, the GDS and the hand-off views to the sign-off run (runs/09). A stage
-that it ran after the ECO route broke 353 nets and was removed. Make then
-reran the same build from the final database on (runs/10). That pass
-gives SIGNOFF FAIL with every check judged. DRC, LVS, parasitics, the grid,
-IR drop, power, clock-pin slew, the RTL comparison, equivalence, crossings,
-the gate-level bench, coverage, mutants and the project's own checks pass.
-These fail, and signoff/pending lists each with its figure and cause:
+The slice is **not signed off**. Release 1.0 is the build of runs/12, one
+`make signoff` from a clean checkout of commit fc6fe08 (the clone was
+brought to later commits before the stages that they change, as the record
+says). Its sign-off run gives SIGNOFF FAIL. Setup at SS now passes in both
+modes, and so do port skew, data slew, routing, DRC, LVS, parasitics, the
+grid, IR drop, power, the RTL comparison, equivalence, crossings, the
+gate-level bench, coverage and mutants. These fail, and signoff/pending
+lists each with its figure and cause:
 
-- setup, -97.0 ps at SS;
-- hold, -6.0 ps at FF;
-- one port register's clock skew;
-- slew on 11 data pins;
-- one M4 corner spacing that the router did not report.
+- hold, -12.5 ps at FF on 52 endpoints and -2.8 ps at TT on 7;
+- clock-pin slew at TT, 71.0 ps on 22 of 13,625 clock pins (limit 60).
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency` |
-| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim) | bench `latency`, `full_banks` |
-| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency` |
-| column accesses per kcycle | at least 990 | 1000 | bench `workload` |
-| fill beats per kcycle | at least 990 | 1000 | bench `workload` |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | -97.0 ps, 209 endpoints (sign-off) | runs/10 |
-| hold at SS, TT and FF | slack at least 0 | -6.0 ps at FF, 5 endpoints (sign-off) | runs/10 |
-| SLVT share | at most 32% of cells | 5.7% on the final database | runs/10 |
-| starting utilization | 52% | 52.0% | floorplan, runs/04 |
-| static IR drop | at most 3% per rail | 2.74% VDD, 2.25% VSS at the table SRAMs (sign-off, estimate) | runs/10 |
-| line and branch coverage | at least 90% | 99.9% and 99.0% | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency`, runs/12 |
+| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/12; `make bench-misses` |
+| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency`, runs/12 |
+| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/12 |
+| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/12 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +0.6 ps (sign-off) | runs/12 |
+| hold at SS, TT and FF | slack at least 0 | +6.2 ps at SS, -2.8 ps at TT (7 endpoints), -12.5 ps at FF (52 endpoints) (sign-off) | runs/12 |
+| clock-pin slew at TT | at most 60 ps | 71.0 ps, 22 of 13,625 pins over (sign-off) | runs/12 |
+| port skew | at most 45.5 ps | 34.0 ps (sign-off) | runs/12 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.1% utilization at the end | runs/12 |
+| SLVT share | at most 32% of cells | 6.3% on the final database | runs/12 |
+| static IR drop | at most 3% per rail | 2.73% VDD, 19.1 mV (sign-off, estimate) | runs/12 |
+| power at TT, workload | reported | 105.1 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/12 |
+| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/12 |
 
-The latency figures come from
-`signoff run signoff/ostuni_dmc.toml --only lock,design,bench --out build/signoff/bench -j 4`
-on commit 067ffb7. The other bench figures and the coverage and placement
-figures come from one clean-clone run of
-`make ci` on commit 243bda4, and `make ci` passed again in a clean clone
-with an empty HOME on commit f5c13bf (13 min). The mutant figures come from
-the sign-off part of `make ci` on commit b187f47. The timing, SLVT and IR
-figures come from the first sign-off run of runs/10: the flow of commit
-c6fb0e4, which is the flow of the current commit, on the build of runs/09
-from a clean checkout. Figures that depend on the SRAM
-views are estimates, since the kit's SRAM views are typical only.
-
-### Latency by frame bank
+Every figure of the table comes from the sign-off run of runs/12 (the build
+of commit fc6fe08 brought to 7fbbce5, see its record), and the SLVT share
+from the project's own checks on the same database. `make ci` passed in a
+clean clone with an empty HOME on commit 41ae810 (15 min). Figures that
+depend on the SRAM views are estimates, since the kit's SRAM views are
+typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
 B0, the westmost bank of the west group (Floorplan section of the
 specification), is the farthest from the response port on the east edge.
 Each cell gives the worst figure, then the mean and the number of samples.
-The run is the command above, on commit 067ffb7.
+The run is the bench of runs/12.
 
 | frame bank | read hit | activate to prefetch | fill to readable |
 |---|---|---|---|
@@ -89,58 +81,62 @@ rows share a bank but not the bank's number, which rests on that tie-break.
 At RTL the latencies do not depend on the bank, so the figures say nothing
 of the wire delay to B0, which only timing covers.
 
-An ACT that reaches the west skid buffer behind a full column queue of held
-reads waits there until the reads ahead of it pass their check. In a variant
-of the `latency` run that queued each row's reads between the misses, ACTs
-waited up to 67 cycles for their prefetch, against the limit of 6, although
-the interface note (Timing at the ports) lets activates to other banks pass
-held column commands. The committed run sends its misses first. Either the
-interface note needs to state this exception or the decoder needs a way past
-a full column queue.
+An ACT that reaches the west skid buffer behind a full column queue of
+reads held for their beats waits there until the reads ahead of it pass
+their check. The bench run `act_behind_reads` (the `latency` run with each
+row's reads behind the activates of later rows) measures 69 cycles to the
+prefetch, against the limit of 6, although the interface (Timing at the
+ports) lets activates to other modeled banks pass held column commands. It
+is a listed miss: `make bench-misses` runs it and fails, and the sign-off
+bench leaves it out. Either the interface must state this exception or the
+decoder needs a way past a full column queue.
 
-The RTL is frozen at commit 102a159. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 102a159. Each RTL change since names the report,
+review or failing test behind it: the slot tag, fill head and prefetch
+registers of runs/11 came from the path class report.
 
 ## Closed and open
 
 Closed: the specification, interface and design review; the RTL at six frame
 banks with its bench, reference model and protocol models; constraints for
-both modes; the flow from synthesis to GDS and the hand-off views with scan
-stitched and an ECO stage; the early sign-off run on the placed database;
-the project's own checks; RTL freeze,
-with coverage in CI.
+both modes; the flow from synthesis to GDS with scan stitched again by clock
+leaf after the tree, a gate before detailed routing and an ECO stage; the
+hand-off views, each read back (doc/integration.rst); the early sign-off run
+on the placed database; the project's own checks; coverage in CI. Setup,
+port skew, data slew and the M4 corner spacing, open in runs/10, pass in
+runs/12.
 
 Open:
 
-- Setup: -97.0 ps at SS on runs/10, 209 endpoints, mostly from the
-  allocator's directory into the response unit's slot tags. Every logic
-  cell of the worst path is SLVT already, and about 110 ps of it is wire
-  across the die. The ECO round repaired setup to -23.6 ps on the first
-  route's parasitics. It timed its new and resized nets on estimated wires,
-  and its route then laid every net again, because the router's
-  incremental mode stopped with DRT-1231 on untouched pins (runs/06,
-  runs/07). The next step is in the RTL or the floorplan: a register stage
-  on that path, or the directory placed nearer the response unit.
-- Hold -6.0 ps at FF on 5 scan inputs; `u_fill.beat_count[2]` clocked
-  50.2 ps after the port registers' mean (limit 45.5), because its leaf
-  buffer hangs on a long wire from its level-5 buffer; 11 data pins over
-  the slew limit at the far ends of long wires. All are on runs/10.
-- A flavour-swap round after the ECO route was tried in runs/09 and
-  removed. Its own timing did not hold once the database was read again,
-  and the layout that it wrote had 353 open nets.
-- One M4 corner spacing between `net10575` and `net13226`, found by the
-  sign-off deck and not by the router. A stage that laid only those two
-  nets again stopped twice with DRT-1231 on an untouched flop, and was
-  removed (runs/10).
-- route.tcl and eco_route.tcl both count the router's violation report
-  (nine like lines). A shared procedure in common.tcl would change every
-  stage's content stamp and rebuild the whole flow, so it waits for the
-  next full rebuild.
-- The RTL comparison proves 13,599 of 13,603 next states; four of the
-  decoder's `park_op` bits rest on 64 random runs of 20,000 cycles.
-- Placement misses by 31.9 ps (ideal clock) on the fill queue's head
-  multiplexer into the skid buffer; the ECO round's repair and skew cover
-  it for now.
+- Hold: -12.5 ps at FF on 52 endpoints and -2.8 ps at TT on 7, at registers
+  behind the response unit's and the decoder's word clock gates. Those gates
+  hang on long clock wires from the trunk of the new tree. The ECO round's
+  hold repair was timed on the first route, and its route laid every net
+  again.
+- Clock-pin slew: 71.0 ps at TT on 22 pins, at leaves of up to 40 registers.
+- The gate before detailed routing stayed closed in runs/12 (setup -32.7 ps
+  at global route against a margin of 10), and the run was routed with
+  `ROUTE_GATE=report` to measure the rest. Routing gained 37 ps, so the
+  gate's margin is cautious for this design.
+- The ECO route's incremental mode stopped with DRT-1231 on an untouched
+  pin (`u_response.rsp_data[152]/SE`) in its third iteration, after 33
+  minutes. eco_route.tcl now clears that cell's nets and tries again, which
+  has not yet been run; runs/12 laid every net again.
+- An activate behind reads held for their beats waits past the 6-cycle
+  limit (`make bench-misses`, above).
+- The router's count misses markers that its own checker finds on the
+  written layout. `make route-check` runs that checker over the final
+  database (about half an hour); it is not part of `make signoff`, and it
+  was not run on runs/12.
+- The Liberty model leaves out the 5% derates and gives one clock-to-output
+  arc per output, so it is optimistic by up to 41 ps at SS
+  (doc/integration.rst).
+- route.tcl and eco_route.tcl both count the router's violation report, and
+  the timing stages open their sessions with the same few lines. A shared
+  procedure in common.tcl would change every stage's content stamp and
+  rebuild the whole flow, so it waits for the next full rebuild.
+- The RTL comparison proves all but four compare points; four of the
+  decoder's `park_op` bits rest on 20,000 random cycles.
 - One mutant survives the bench: the decoder's third seen flag without
   its reset. The Verification section of the specification argues that
   it changes no output; that argument was checked by simulating the mutant
@@ -150,6 +146,17 @@ Open:
 - At six banks, a workload that dirties two rows per phase outruns the single
   drain engine (866 columns and 850 fills per kcycle in that form); the
   committed workload dirties one row per phase and reaches 1000 and 1000.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this note, tagged `release-1.0`. Its
+RTL, constraints and stage scripts are those that built runs/12, and its
+Makefiles differ only in two report prerequisites (the path classes at
+placement and after the tree). It is not signed off: `signoff run
+--release` on that build gives RELEASE_VERDICT, with hold and clock-pin
+slew open as listed above. The runs behind it are runs/11 (the integration
+build and the clock tree trials) and runs/12 (the release build from a
+clean checkout).
 
 ## Building
 
@@ -162,7 +169,9 @@ needs Debian's `rumur`, which it installs when missing.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
 | `make bench` | the bench runs alone |
+| `make bench-misses` | the listed misses of the bench, which fail |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
+| `make route-check` | the router's checker over the final database (half an hour) |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
