@@ -116,8 +116,8 @@ Open:
 - Clock-pin slew: 71.0 ps at TT on 22 pins, at leaves of up to 40 registers.
 - The gate before detailed routing stayed closed in runs/12 (setup -32.7 ps
   at global route against a margin of 10), and the run was routed with
-  `ROUTE_GATE=report` to measure the rest. Routing gained 37 ps, so the
-  gate's margin is cautious for this design.
+  `ROUTE_GATE=report` to measure the rest. The first route read -37.6 ps,
+  and the ECO round took setup to +0.6 ps.
 - The ECO route's incremental mode stopped with DRT-1231 on an untouched
   pin (`u_response.rsp_data[152]/SE`) in its third iteration, after 33
   minutes. eco_route.tcl now clears that cell's nets and tries again, which
