@@ -162,7 +162,16 @@ are leaves of fewer registers near the far gates, and an ECO route that
 keeps the other wires, which eco_route.tcl now attempts.
 
 ``signoff run --release`` on this build, with the new signoff/pending,
-gave RELEASE_RUN_VERDICT.
+gave this verdict. A release run lets no pending row excuse a miss, and
+routing and electrical, whose old rows were removed, now pass:
+
+::
+
+   SIGNOFF FAIL ostuni_dmc (not signed off): 26 passed; failed: slack, clocks; not applicable:
+   lock, frozen, antenna, rebuilt, levels, faults
+
+Slack failed on hold at FF and TT in both modes and clocks on clock-pin
+slew at TT, each with the figure of its pending row.
 
 The layout picture ``route_release_1_0.png`` beside this record is the
 final database.

@@ -153,7 +153,7 @@ Release 1.0 is the commit that adds this note, tagged `release-1.0`. Its
 RTL, constraints and stage scripts are those that built runs/12, and its
 Makefiles differ only in two report prerequisites (the path classes at
 placement and after the tree). It is not signed off: `signoff run
---release` on that build gives RELEASE_VERDICT, with hold and clock-pin
+--release` on that build gives SIGNOFF FAIL (26 checks pass; slack and clocks fail), with hold and clock-pin
 slew open as listed above. The runs behind it are runs/11 (the integration
 build and the clock tree trials) and runs/12 (the release build from a
 clean checkout).
