@@ -46,7 +46,8 @@ lists each with its figure and cause:
 Every figure of the table comes from the sign-off run of runs/12 (the build
 of commit fc6fe08 brought to 7fbbce5, see its record), and the SLVT share
 from the project's own checks on the same database. `make ci` passed in a
-clean clone with an empty HOME on commit 41ae810 (15 min). Figures that
+clean clone with an empty HOME on commit 41ae810 (15 min) and on ad2c5d3
+(14 min), after which only documents changed. Figures that
 depend on the SRAM views are estimates, since the kit's SRAM views are
 typical only.
 
@@ -149,7 +150,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this note, tagged `release-1.0`. Its
+Release 1.0 is the commit tagged `release-1.0`, the last that this note
+describes. Its
 RTL, constraints and stage scripts are those that built runs/12, and its
 Makefiles differ only in two report prerequisites (the path classes at
 placement and after the tree). It is not signed off: `signoff run
