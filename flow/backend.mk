@@ -66,11 +66,19 @@ $(BACKEND_REPORTS)/classes_grt.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/path_
 # Detailed routing starts only when the global route meets the gate (route_gate.tcl) in both modes.
 # ROUTE_GATE=report routes a closed gate anyway, to measure the rest of the flow, and says so.
 ROUTE_GATE ?= stop
-$(BACKEND_REPORTS)/route_gate.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route_gate.sha
+# Clock-pin slew is read at TT on the global route, in a session of its own; in runs/12 that read
+# was 2.7 ps above the routed one on the mean, so the gate holds it to the limit itself.
+$(BACKEND_REPORTS)/route_gate.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route_gate.sha $(FLOW_STAMPS)/timing.sha
 	$(call flow_run,route_gate,route_gate_func,MODE=func INPUT_DB=$< REPORT=$@.func \
 		SLACKS=$(BACKEND_REPORTS)/route_gate_slacks.txt)
 	$(call flow_run,route_gate,route_gate_shift,MODE=shift INPUT_DB=$< REPORT=$@.shift)
-	cat $@.func $@.shift > $@.new && rm $@.func $@.shift
+	$(call flow_run,clock_slew,clock_slew_grt,INPUT_DB=$< SDC=$(FLOW_SDC) PARASITICS=global_route \
+		REPORT=$(BACKEND_REPORTS)/clock_slew_grt.rpt)
+	awk 'NR == 1 { if ($$0 !~ /^clock pins [0-9]+, worst slew .* [0-9]+ over the [0-9.]+ ps limit at TT$$/) exit 1; \
+		over = $$(NF - 7); print; print (over > 0 ? "GATE CLOSED in clock: " over " clock pins over the limit at TT" : "GATE OPEN in clock"); \
+		found = 1 } END { if (!found) exit 1 }' $(BACKEND_REPORTS)/clock_slew_grt.rpt > $@.clock \
+		|| { echo "clock_slew_grt.rpt has no reading"; exit 1; }
+	cat $@.func $@.shift $@.clock > $@.new && rm $@.func $@.shift $@.clock
 	cat $@.new
 	if grep -q 'GATE CLOSED' $@.new; then \
 		if [ "$(ROUTE_GATE)" = stop ]; then echo "detailed routing gated, see $@.new"; exit 1; fi; \
@@ -101,10 +109,14 @@ $(BACKEND_REPORTS)/route_drift.rpt: $(FLOW_PNR)/5_route.spef $(BACKEND_REPORTS)/
 $(BACKEND_REPORTS)/classes_route.rpt: $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/path_classes.sha
 	$(call classes_run,$(FLOW_PNR)/5_route.odb,$<,route)
 
+# Clock-pin slew at TT on the first route, for the ECO's clock-pin buffers
+$(BACKEND_REPORTS)/clock_slew_route.rpt: $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/timing.sha
+	$(call flow_run,clock_slew,clock_slew_route,INPUT_DB=$(FLOW_PNR)/5_route.odb SDC=$(FLOW_SDC) PARASITICS=$< REPORT=$@)
+
 $(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha \
-		$(BACKEND_REPORTS)/route_drift.rpt $(BACKEND_REPORTS)/classes_route.rpt
+		$(BACKEND_REPORTS)/route_drift.rpt $(BACKEND_REPORTS)/classes_route.rpt $(BACKEND_REPORTS)/clock_slew_route.rpt
 	$(call flow_run,eco,5_3_eco_edits,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
-		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),))
+		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),) CLOCK_SLEW_REPORT=$(BACKEND_REPORTS)/clock_slew_route.rpt)
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_edits.log
 
 $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.sha

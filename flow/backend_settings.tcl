@@ -4,8 +4,11 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_wire_layer M5
-set sink_cluster_size 40
-set sink_cluster_diameter 35          ;# um, to keep the leaves within the typical slew limit
+# Leaves of 40 registers (runs/12) read 26 to 45 ps at TT on estimated wires but up to 75 ps once
+# routed, since the router lays leaf nets on M2 and M3; leaves of 24 read at most 27.5 ps.
+set sink_cluster_size 24
+set sink_cluster_diameter 25          ;# um, to keep the leaves within the typical slew limit
+set leaf_span_limit 40                ;# um, half perimeter of a leaf's registers, over which the leaf is cut
 set pad_delay_ss 25                   ;# ps, of one clock buffer driving another beside it
 set pad_delay_ff 15
 set gate_group_distance 12            ;# um, between clock gates that share a chain
@@ -35,6 +38,7 @@ set hold_max_buffer_percent 30
 set route_adjustment {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
 set route_congestion_iterations 30
 set route_max_overflow 0              ;# GCell overflow allowed after the last iteration
+set route_repair_rounds 4             ;# repairs after the first, while the incremental route leaves the gate closed
 
 # DETAILED ROUTE
 

@@ -9,6 +9,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
+} elseif {$::env(PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
 } else {
     read_spef $::env(PARASITICS)
 }
@@ -43,7 +45,7 @@ utl::teeFileBegin $::env(REPORT)
 puts [format "clock pins %d, worst slew %.1f ps at %s, %d over the %.0f ps limit at TT" [llength $slews] \
     {*}[lindex $slews 0] [llength $over] $clock_slew_limit]
 puts [format "tree inputs %d, worst slew %.1f ps at %s" [llength $tree] {*}[lindex $tree 0]]
-foreach entry [lrange $over 0 19] {
+foreach entry $over {
     puts [format "%8.1f  %s" {*}$entry]
 }
 utl::teeFileEnd

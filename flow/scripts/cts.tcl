@@ -142,6 +142,80 @@ foreach net $gated_nets {
     odb::dbInst_destroy [lindex $loads 0]
     odb::dbNet_destroy $branch_net
 }
+
+# LONG LEAVES
+
+# The builder's clusters keep to the size but not always to the diameter: in runs/12 the registers
+# of a crossbar channel, which stand in one column beside the SRAMs, made leaves 85 to 152 um tall,
+# and those leaves broke the clock-pin slew limit by up to 115 ps once routed. The router lays
+# leaf nets on the signal layers, where the estimate's clock wire does not hold. Each leaf whose
+# registers span more than the limit (half perimeter) is cut at the median of its longer side
+# until every part keeps to it; each part gets a leaf buffer of the same cell at its centre, fed
+# from the leaf's own input net.
+proc sink_span {iterms} {
+    set xs [lmap iterm $iterms {[$iterm getBBox] xCenter}]
+    set ys [lmap iterm $iterms {[$iterm getBBox] yCenter}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list $dx $dy]
+}
+proc cut_sinks {iterms limit} {
+    lassign [sink_span $iterms] dx dy
+    if {[llength $iterms] < 2 || $dx + $dy <= $limit} {
+        return [list $iterms]
+    }
+    set keyed [lmap iterm $iterms {
+        set box [$iterm getBBox]
+        list [expr {$dx >= $dy ? [$box xCenter] : [$box yCenter]}] $iterm
+    }]
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    return [concat [cut_sinks [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}] $limit] \
+        [cut_sinks [lmap pair [lrange $keyed $half end] {lindex $pair 1}] $limit]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_cuts 0
+set cut_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set pins [lmap iterm $sinks {list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]}]
+    if {![llength $sinks] || [llength [lsearch -all -inline -not -glob $pins {SDFH* CLK}]]} continue
+    set parts [cut_sinks $sinks [expr {$leaf_span_limit * $dbu}]]
+    if {[llength $parts] < 2} continue
+    incr cut_leaves
+    set index 0
+    foreach part $parts {
+        set x [expr {int([mean [lmap iterm $part {[$iterm getBBox] xCenter}]])}]
+        set y [expr {int([mean [lmap iterm $part {[$iterm getBBox] yCenter}]])}]
+        if {$index == 0} {
+            $inst setLocation $x $y
+        } else {
+            set name "[$inst getName]_cut$index"
+            set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+            [$buffer findITerm Y] connect $net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr leaf_cuts
+        }
+        incr index
+    }
+}
+utl::info FLW 317 "$cut_leaves leaves over $leaf_span_limit um cut into $leaf_cuts more"
 detailed_placement
 mark_step "clock trees"
 

@@ -95,13 +95,31 @@ dict for {name register} $registers {
 
 # A register that the tree left on a net of its upper levels, far from that net's buffer, takes the
 # net's wire into its clock slew (the reset flop in runs/08: 17 ps at the buffer, 70 ps at the pin,
-# at TT). Each such register gets a clock buffer beside it. Slews are read at the slowest corner
-# loaded, where they are larger than at TT, against the TT limit.
+# at TT). Each such register gets a clock buffer beside it. The pins are those over the limit in
+# the TT report of the first route (CLOCK_SLEW_REPORT, from clock_slew.tcl). In runs/12 they were
+# read at SS instead, which buffered 151 pins; each buffer put about 45 ps on its register's clock,
+# and all 43 registers that then missed hold at FF at sign-off were among them.
 set clock_pin_buffer BUFx4_ASAP7_75t_L
 set clock_pin_buffers 0
-foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $clock_slew_limit} continue
+set report [open $::env(CLOCK_SLEW_REPORT)]
+set lines [split [string trimright [read $report] \n] \n]
+close $report
+if {![regexp {^clock pins \d+, worst slew \S+ ps at \S+, (\d+) over the \S+ ps limit at TT$} [lindex $lines 0] -> over_count]} {
+    utl::error FLW 615 "$::env(CLOCK_SLEW_REPORT) has no reading"
+}
+set over_pins {}
+foreach line [lrange $lines 2 end] {
+    if {![regexp {^\s*(\d+\.\d)\s+(\S+)$} $line -> slew name]} {
+        utl::error FLW 616 "$::env(CLOCK_SLEW_REPORT): unread line '$line'"
+    }
+    lappend over_pins [list $name $slew]
+}
+if {[llength $over_pins] != $over_count} {
+    utl::error FLW 617 "$::env(CLOCK_SLEW_REPORT) lists [llength $over_pins] pins for $over_count over the limit"
+}
+foreach entry $over_pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
     insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

@@ -42,6 +42,25 @@ global_connect
 check_placement -verbose
 mark_step "incremental route"
 
+# Legalising the repair's cells and routing their nets again took setup from +2.6 ps to -32.7 ps in
+# runs/12 (the writeback SRAM address behind u_crossbar.drain_valid), so the gate closed. While
+# setup at SS is under the gate's margin or hold is negative, repair runs again on the new routes.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    utl::info FLW 404 [format "after the incremental route: setup %.1f ps, hold %.1f ps" $setup $hold]
+    if {$setup >= $route_gate_setup_margin && $hold >= 0} break
+    repair_timing -setup -setup_margin $route_setup_margin -sequence $setup_repair_moves
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
+    global_connect
+    check_placement -verbose
+    mark_step "repair round $round"
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
