@@ -12,6 +12,8 @@ set leaf_span_limit 40                ;# um, half perimeter of a leaf's register
 set pad_delay_ss 25                   ;# ps, of one clock buffer driving another beside it
 set pad_delay_ff 15
 set gate_group_distance 12            ;# um, between clock gates that share a chain
+set gate_feed_slew 60                 ;# ps at the clock input, at the slowest corner, over which a group of gates may get a buffer
+set gate_feed_setup 30                ;# ps at SS, enable setup slack under which such a group gets it
 set gate_pad_rounds 3
 set leaf_late_limit 15                ;# ps, late on the mean at SS or FF before a leaf moves
 set leaf_wire_limit 40                ;# um, from a leaf to its branch before the leaf moves

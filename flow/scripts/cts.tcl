@@ -569,6 +569,73 @@ for {set round 0} {$round < $macro_trim_rounds} {incr round} {
     if {!$added} break
 }
 
+# FEEDS FOR SLOW GATES
+
+# Gates that stand together at the far end of a long wire see a slow edge at their clock input:
+# 118 ps at SS on the global route at the decoder's word gates, 82 um from their driver, on the
+# tree of c4373f2. The gate's setup time grows with that slew (70 ps), which left the enables from
+# req_valid 3.5 ps above zero at global route, under the gate's margin, where no repair reaches. A
+# group whose clock input is over the slew limit and whose enables have under gate_feed_setup of
+# setup slack on the finished tree gets a clock buffer beside it, which also puts the gates' clock
+# later. Read before the chains and trims, those slacks are far from their final values. Feeding
+# every slow group (12 on the tree of c4373f2) put the response unit's port registers 36.7 ps after
+# the mean at SS, against 24.1 without.
+set groups {}
+set pending $gate_pins
+while {[llength $pending]} {
+    set first [lindex $pending 0]
+    set group {}
+    set rest {}
+    foreach iterm $pending {
+        if {[$iterm getNet] eq [$first getNet] && [distance $iterm $first] < $gate_group_distance} {
+            lappend group $iterm
+        } else {
+            lappend rest $iterm
+        }
+    }
+    set pending $rest
+    # Slews read in the SDC's unit, ps, before any feed changes the nets
+    set slew [tcl::mathfunc::max {*}[lmap iterm $group {get_property [get_pins [iterm_name $iterm]] slew_max_rise}]]
+    set setup [tcl::mathfunc::min {*}[lmap iterm $group {
+        get_property [get_pins "[[$iterm getInst] getName]/ENA"] slack_max}]]
+    if {$slew > $gate_feed_slew && $setup < $gate_feed_setup} {
+        lappend groups [list $group $slew $setup]
+    }
+}
+set feeds 0
+foreach entry $groups {
+    lassign $entry group slew setup
+    set first [lindex $group 0]
+    delay_clock $group 1
+    incr feeds
+    utl::info FLW 319 [format "%s and %d more gates: clock slew %.1f ps, enable setup %.1f ps, fed by %s" \
+        [iterm_name $first] [expr {[llength $group] - 1}] $slew $setup [[[driver_of [$first getNet]] getInst] getName]]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# The sharper edge makes the gates faster, and their registers came 15 ps earlier at FF (1,536 of
+# the 3,143 port registers sit behind the decoder's word gates), so each fed group's registers are
+# set level with the free registers again by a chain behind its feed.
+set free_ss [mean [lmap pin $free_registers {clock_arrival $pin ss}]]
+set free_ff [mean [lmap pin $free_registers {clock_arrival $pin ff}]]
+foreach entry $groups {
+    set group [lindex $entry 0]
+    set registers {}
+    foreach iterm $group {
+        lappend registers {*}[lmap pin [registers_below [[[$iterm getInst] findITerm GCLK] getNet]] {iterm_name $pin}]
+    }
+    set early_ss [expr {$free_ss - [mean [lmap pin $registers {clock_arrival $pin ss}]]}]
+    set early_ff [expr {$free_ff - [mean [lmap pin $registers {clock_arrival $pin ff}]]}]
+    set count [pads_for $early_ss $early_ff]
+    delay_clock $group $count
+    utl::info FLW 320 [format "%s and %d more gates: registers %.1f ps early at SS and %.1f ps at FF, %d clock buffers" \
+        [iterm_name [lindex $group 0]] [expr {[llength $group] - 1}] $early_ss $early_ff $count]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 318 "$feeds clock buffers beside gates over $gate_feed_slew ps at their clock input with under $gate_feed_setup ps of enable setup"
+
 utl::report [format "%-52s %4s %7s %7s %7s %7s %7s %7s %7s" SRAM banks "ss reg" "ss lead" "ff reg" "ff lead" \
     "in" "out" "hold"]
 foreach entry $macro_leads {
