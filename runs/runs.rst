@@ -108,3 +108,19 @@ Runs
      - 0
      - 0 (router), drc, lvs and routing pass
      - 9,485 (final)
+   * - 13_leaf_trials
+     - clock tree trials on the runs/12 placement; clean checkout of c4373f2 to the ECO route (gate closed at +4.6 ps, routed past, stopped in the ECO route)
+     - +9.0 (first route, SS)
+     - 
+     - +1.6 (first route, FF)
+     - 0
+     - 0 (router)
+     - not read
+   * - 14_closure
+     - clean checkout of 5a6a2a1 to the sign-off run: gate open, incremental ECO route, SIGNOFF PASS (with the emptied pending list)
+     - +16.6 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 (router), drc, lvs and routing pass
+     - 9,527 (final)

@@ -6,15 +6,15 @@ ostuni_dmc,bench_fill_per_kcycle,1000
 ostuni_dmc,bench_fill_per_kcycle_overall,982
 ostuni_dmc,bench_fill_readable_cycles,2
 ostuni_dmc,bench_read_hit_cycles,8
-ostuni_dmc,cell_area_um2,9484.89
+ostuni_dmc,cell_area_um2,9526.78
 ostuni_dmc,core_area_um2,53120.4
 ostuni_dmc,die_area_um2,55203.1
 ostuni_dmc,excepted_endpoints,0
 ostuni_dmc,exceptions,2
-ostuni_dmc,hold_slack_ns,-0.012491
+ostuni_dmc,hold_slack_ns,0.004691
 ostuni_dmc,period_ns,0.909
-ostuni_dmc,power_mw,105.057
-ostuni_dmc,setup_slack_ns,0.000574
+ostuni_dmc,power_mw,105.804
+ostuni_dmc,setup_slack_ns,0.016635
 ostuni_dmc,synth_cells,52167
 ostuni_dmc,timed_endpoints,60156
-ostuni_dmc,wire_length_um,679411
+ostuni_dmc,wire_length_um,680697

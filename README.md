@@ -9,45 +9,41 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of release 1.0: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_0.png)
+![Final layout of runs/14: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_closure.png)
 
-The slice is **not signed off**. Release 1.0 is the build of runs/12, one
-`make signoff` from a clean checkout of commit fc6fe08 (the clone was
-brought to later commits before the stages that they change, as the record
-says). Its sign-off run gives SIGNOFF FAIL. Setup at SS now passes in both
-modes, and so do port skew, data slew, routing, DRC, LVS, parasitics, the
-grid, IR drop, power, the RTL comparison, equivalence, crossings, the
-gate-level bench, coverage and mutants. These fail, and signoff/pending
-lists each with its figure and cause:
-
-- hold, -12.5 ps at FF on 52 endpoints and -2.8 ps at TT on 7;
-- clock-pin slew at TT, 71.0 ps on 22 of 13,625 clock pins (limit 60).
+The slice is **signed off**: runs/14 is one `make signoff` from a clean
+checkout of commit 5a6a2a1, with no pull, override or stage run by hand.
+Its recorded sign-off run failed only on the three rows of signoff/pending,
+under which nothing failed any more; with those rows removed, `signoff run`
+and `signoff run --release` on the same build both give SIGNOFF PASS (28
+checks pass; lock, frozen, antenna, rebuilt, levels and faults not
+applicable). The project's own checks pass too. Setup, hold at every
+corner, clock-pin slew and port skew, open in runs/12, pass.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency`, runs/12 |
-| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/12; `make bench-misses` |
-| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency`, runs/12 |
-| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/12 |
-| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/12 |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | +0.6 ps (sign-off) | runs/12 |
-| hold at SS, TT and FF | slack at least 0 | +6.2 ps at SS, -2.8 ps at TT (7 endpoints), -12.5 ps at FF (52 endpoints) (sign-off) | runs/12 |
-| clock-pin slew at TT | at most 60 ps | 71.0 ps, 22 of 13,625 pins over (sign-off) | runs/12 |
-| port skew | at most 45.5 ps | 34.0 ps (sign-off) | runs/12 |
-| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.1% utilization at the end | runs/12 |
-| SLVT share | at most 32% of cells | 6.3% on the final database | runs/12 |
-| static IR drop | at most 3% per rail | 2.73% VDD, 19.1 mV (sign-off, estimate) | runs/12 |
-| power at TT, workload | reported | 105.1 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/12 |
-| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/12 |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency`, runs/14 |
+| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/14; `make bench-misses` |
+| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency`, runs/14 |
+| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
+| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/14 |
+| hold at SS, TT and FF | slack at least 0 | +9.1 ps at SS, +10.9 ps at TT, +4.7 ps at FF, both modes (sign-off) | runs/14 |
+| clock-pin slew at TT | at most 60 ps | 35.5 ps (sign-off) | runs/14 |
+| port skew | at most 45.5 ps | 32.2 ps (sign-off) | runs/14 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.2% utilization at the end | runs/14 |
+| SLVT share | at most 32% of cells | 6.2% on the final database | runs/14 |
+| static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/14 |
+| power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/14 |
+| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/14 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/14 |
 
-Every figure of the table comes from the sign-off run of runs/12 (the build
-of commit fc6fe08 brought to 7fbbce5, see its record), and the SLVT share
-from the project's own checks on the same database. `make ci` passed in a
-clean clone with an empty HOME on commit 41ae810 (15 min) and on ad2c5d3
-(14 min), after which only documents changed. Figures that
+Every figure of the table comes from the sign-off run of runs/14 (the build
+of commit 5a6a2a1), and the SLVT share from the project's own checks on the
+same database. `make ci` passed in a clean clone with an empty HOME on
+5a6a2a1 (11 min), after which only documents and signoff/pending changed. Figures that
 depend on the SRAM views are estimates, since the kit's SRAM views are
 typical only.
 
@@ -56,7 +52,7 @@ The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
 B0, the westmost bank of the west group (Floorplan section of the
 specification), is the farthest from the response port on the east edge.
 Each cell gives the worst figure, then the mean and the number of samples.
-The run is the bench of runs/12.
+The run is the bench of runs/14.
 
 | frame bank | read hit | activate to prefetch | fill to readable |
 |---|---|---|---|
@@ -103,32 +99,30 @@ banks with its bench, reference model and protocol models; constraints for
 both modes; the flow from synthesis to GDS with scan stitched again by clock
 leaf after the tree, a gate before detailed routing and an ECO stage; the
 hand-off views, each read back (doc/integration.rst); the early sign-off run
-on the placed database; the project's own checks; coverage in CI. Setup,
-port skew, data slew and the M4 corner spacing, open in runs/10, pass in
-runs/12.
+on the placed database; the project's own checks; coverage in CI. Hold,
+clock-pin slew and the gate, open in runs/12, are closed in runs/14: the
+clock leaves hold 24 registers and long leaves are cut, the decoder's word
+gates get a feed buffer, global route repairs again after its incremental
+route, and the ECO buffers only clock pins over the limit at TT. The ECO
+route kept every other wire (881 nets, no DRT-1231).
 
 Open:
 
-- Hold: -12.5 ps at FF on 52 endpoints and -2.8 ps at TT on 7, at registers
-  behind the response unit's and the decoder's word clock gates. Those gates
-  hang on long clock wires from the trunk of the new tree. The ECO round's
-  hold repair was timed on the first route, and its route laid every net
-  again.
-- Clock-pin slew: 71.0 ps at TT on 22 pins, at leaves of up to 40 registers.
-- The gate before detailed routing stayed closed in runs/12 (setup -32.7 ps
-  at global route against a margin of 10), and the run was routed with
-  `ROUTE_GATE=report` to measure the rest. The first route read -37.6 ps,
-  and the ECO round took setup to +0.6 ps.
-- The ECO route's incremental mode stopped with DRT-1231 on an untouched
-  pin (`u_response.rsp_data[152]/SE`) in its third iteration, after 33
-  minutes. eco_route.tcl now clears that cell's nets and tries again, which
-  has not yet been run; runs/12 laid every net again.
+- From global route to routing, the worst setup endpoint of the gate fell
+  by 23.7 ps in runs/14 (18.2 in runs/13, 12.0 in runs/12), more than the
+  gate's margin of 10 ps. The first route read -1.2 ps and the ECO round
+  closed it; the margin was not raised.
+- The port registers behind the response unit's word gates sit +42.5 ps
+  from the mean at FF on the tree's estimate (sign-off port skew 32.2 ps,
+  limit 45.5).
+- The retry of the incremental ECO route after DRT-1231 has never been
+  needed, so it has not run.
 - An activate behind reads held for their beats waits past the 6-cycle
   limit (`make bench-misses`, above).
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`, and it
-  was not run on runs/12.
+  was not run on runs/14.
 - The Liberty model leaves out the 5% derates and gives one clock-to-output
   arc per output, so it is optimistic by up to 41 ps at SS
   (doc/integration.rst).
@@ -148,17 +142,16 @@ Open:
   drain engine (866 columns and 850 fills per kcycle in that form); the
   committed workload dirties one row per phase and reaches 1000 and 1000.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0`, the last that this note
-describes. Its
-RTL, constraints and stage scripts are those that built runs/12, and its
-Makefiles differ only in two report prerequisites (the path classes at
-placement and after the tree). It is not signed off: `signoff run
---release` on that build gives SIGNOFF FAIL (26 checks pass; slack and clocks fail), with hold and clock-pin
-slew open as listed above. The runs behind it are runs/11 (the integration
-build and the clock tree trials) and runs/12 (the release build from a
-clean checkout).
+Release 1.0 is the commit tagged `release-1.0` (b1e5eac), built as runs/12
+and not signed off: `signoff run --release` on that build gave SIGNOFF FAIL
+(26 checks pass; slack and clocks fail).
+
+The build of runs/14 (commit 5a6a2a1) is the first that is signed off:
+`signoff run --release` on it gives SIGNOFF PASS. The commit that records
+it, with signoff/pending emptied, is the next release candidate; no tag has
+been set for it.
 
 ## Building
 
