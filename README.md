@@ -129,7 +129,10 @@ Open:
 - route.tcl and eco_route.tcl both count the router's violation report, and
   the timing stages open their sessions with the same few lines. A shared
   procedure in common.tcl would change every stage's content stamp and
-  rebuild the whole flow, so it waits for the next full rebuild.
+  rebuild the whole flow, so it waits for the next full rebuild. In
+  cts.tcl, the feed for slow gates groups the gates with a copy of the
+  13-line loop that the gate chains use; a shared procedure would rebuild
+  the signed-off tree, so it waits too.
 - The RTL comparison proves all but four compare points; four of the
   decoder's `park_op` bits rest on 20,000 random cycles.
 - One mutant survives the bench: the decoder's third seen flag without
