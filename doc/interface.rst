@@ -350,6 +350,8 @@ high, for every frame bank.
 The activate-to-prefetch figure holds for a miss that finds a clean closed
 frame, or a dirty one while the drain engine and a writeback buffer are free.
 Otherwise the prefetch waits until the drain of its frame can start.
+An ``ACT`` that waits in the west skid buffer behind held column commands is
+covered in `Behind held column commands`_.
 
 A read hit is a ``RD`` that is accepted at least ``WINDOW`` cycles after its
 bank's ``ACT``, whose beat has been accepted from board memory at least 4
@@ -362,8 +364,9 @@ is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``. A column
 command whose beat has not yet been accepted from board memory is held until
 it has. A held command holds every column command behind it, and each held
 command adds one to ``HOLDS``. Activates and precharges to other modeled
-banks pass held column commands. A ``CFGR`` of ``HOLDS`` is answered after every
-older column command has passed its check.
+banks pass held column commands within the limits of `Behind held column
+commands`_. A ``CFGR`` of ``HOLDS`` is answered after every older column command
+has passed its check.
 
 Because commands to different banks may take effect out of order, an ``ACT``
 can be answered with ``NO_FRAME`` while an older ``PRE`` that would free a
@@ -373,6 +376,108 @@ Throughput is one column access and one fill beat per cycle, when they are
 to different frame banks and the east and south ports are ready. The request
 port accepts one request per cycle, so ``ACT`` and ``PRE`` take request slots
 from column commands.
+
+Behind held column commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has room for a fixed number of requests behind a column command
+that is held at its check. When a limit below is reached, the request next in
+line waits at the head of the west skid buffer, the second entry of the
+buffer accepts one more request of any kind, and ``req_ready`` is low from the
+next cycle. Requests leave the skid buffer in order, so an ``ACT`` in it waits
+although it is to another modeled bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - room behind the held command
+     - an ``ACT`` in the skid buffer presents its prefetch
+   * - column queue
+     - four column commands: one in the table read stage, two in the column
+       queue and one at the head of the skid buffer
+     - 5 cycles after the command at the check leaves it
+   * - response slots
+     - 11 requests of any kind, because every request holds one of 12
+       response slots from dispatch until its response is presented
+     - 4 cycles after the response of the held command is presented
+   * - parking
+     - two parked activates or precharges, each behind an older column
+       command to its own modeled bank
+     - after the parked commands, 7 cycles after the command at the check
+       leaves it when two precharges are parked
+
+Activates and precharges between the column commands take no place in the
+column queue. A configuration command waits at the head of the skid buffer
+while a command is parked, and a ``CFGR`` of ``HOLDS`` while any column
+command is before its check, with the same effect on ``req_ready``.
+
+With the column queue full, ``req_ready`` is high again two cycles after the
+command at the check leaves it. It falls after one more request while the
+column command then at the head of the skid buffer still finds the queue
+full, so the port takes one request for each column command that leaves its
+check. A command leaves its check 6 cycles before its response is presented.
+A command held by the window leaves it ``WINDOW + 2`` cycles after the ``ACT``
+of its bank, so an ``ACT`` waiting behind it presents its prefetch
+``WINDOW + 7`` cycles after that ``ACT``. A command waiting for its beat leaves
+its check 2 cycles after the beat is accepted, and the waiting ``ACT``
+presents its prefetch 7 cycles after the beat.
+
+Legal traffic reaches the column queue limit. Reads accepted within
+``WINDOW`` cycles of the ``ACT`` of their row are held until ``WINDOW + 2``
+cycles after it, so a held read with more than four column commands behind
+it in that time stops the west port until then. Reads accepted after the
+window are held too while their beat has not arrived. That happens when
+misses come faster than the fill port's one row per 64 cycles, because the
+fill of each row waits for the rows before it, and when board memory leaves
+gaps in the fill data.
+
+The wait of an ``ACT`` behind reads held for their beats costs less than it
+seems, because its own fill also waits for the fill port. Its prefetch joins
+the fill queue behind every row still to be filled. If about 31 beats or
+more are still due after the beat that releases the read at the check (7
+cycles to the prefetch and about 24 for board memory), the new row is filled
+no later than without the wait. If that beat is the last one due, the fill
+port stands idle for about 31 cycles and the new row is readable that much
+later.
+
+The bench confirms these figures at RTL on commit be10d68, with ``WINDOW`` at
+112. ``act_behind_reads`` is a run of the bench, a listed miss that
+``make bench-misses`` runs. The other four cases ran in a copy of the bench
+with one added run, which is not part of the bench. Edges count from the
+``ACT`` of the bank whose reads are held. In every case ``req_ready`` was low
+from the edge after the waiting ``ACT`` was accepted. It rose two cycles after
+the read at the check left it (after its response, for the response slots),
+and four cycles after in the case with parked precharges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - waiting ``ACT`` accepted
+     - its prefetch presented
+     - released by
+   * - five reads one cycle after their ``ACT``, held by the window
+     - edge 7
+     - edge 119 (``WINDOW + 7``), after 112 cycles
+     - the first read leaving its check at edge 114, response at 120
+   * - one read held by the window, then 13 activates to other banks
+     - edges 13 and 14 (the 12th and 13th)
+     - edges 124 and 125, after 111 cycles
+     - the response of the read at edge 120
+   * - three reads held by the window with a ``PRE`` to each of their banks
+     - edge 10
+     - edge 121 (``WINDOW + 9``), after 111 cycles
+     - the first read leaving its check at edge 114
+   * - five reads of beat 63 after the window, fill held until then
+     - edge 119
+     - edge 200, after 81 cycles
+     - beat 63 accepted at edge 193, fill port then idle for 31 cycles
+   * - ``act_behind_reads``, the ``ACT`` of bank 17
+     - edge 332 of the run
+     - edge 401, after 69 cycles
+     - beat 63 of bank 0 accepted at edge 394; the row's fill started at
+       edge 1545, one cycle after the previous row's last beat
 
 Frames and eviction
 -------------------
