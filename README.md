@@ -24,9 +24,9 @@ corner, clock-pin slew and port skew, open in runs/12, pass.
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank | bench `latency`, runs/14 |
-| activate to prefetch | at most 6 cycles | 4 (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/14; `make bench-misses` |
-| fill to readable | at most 4 cycles | 2 in every frame bank | bench `latency`, runs/14 |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency`, runs/14 |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a clean closed frame that does not wait behind held column commands (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 in the skid buffer behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/14; `make bench-misses` |
+| fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency`, runs/14 |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
 | setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/14 |
@@ -78,15 +78,16 @@ rows share a bank but not the bank's number, which rests on that tie-break.
 At RTL the latencies do not depend on the bank, so the figures say nothing
 of the wire delay to B0, which only timing covers.
 
-An ACT that reaches the west skid buffer behind a full column queue of
-reads held for their beats waits there until the reads ahead of it pass
-their check. The bench run `act_behind_reads` (the `latency` run with each
-row's reads behind the activates of later rows) measures 69 cycles to the
-prefetch, against the limit of 6, although the interface (Timing at the
-ports) lets activates to other modeled banks pass held column commands. It
-is a listed miss: `make bench-misses` runs it and fails, and the sign-off
-bench leaves it out. Either the interface must state this exception or the
-decoder needs a way past a full column queue.
+An ACT that reaches the west skid buffer behind a held column command with
+four more behind it waits there until the command at the check leaves it,
+and then presents its prefetch 5 cycles later. The interface states this
+limit and the two others, 12 response slots and two parking entries, under
+Timing at the ports. The bench run `act_behind_reads` (the `latency` run
+with each row's reads behind the activates of later rows) measures 69 cycles
+to the prefetch, 7 cycles after the beat that releases the read at the
+check, as the interface gives. The RTL is unchanged, so the run stays a
+listed miss against the limit of 6. `make bench-misses` runs it and fails
+(69 on be10d68), and the sign-off bench leaves it out.
 
 The RTL was frozen at commit 102a159. Each RTL change since names the report,
 review or failing test behind it: the slot tag, fill head and prefetch
