@@ -236,7 +236,11 @@ Arbitration, allocation and ordering
   them before a read of a late beat is held.
 - The column pipeline is served in order. It holds a read or write until its
   bank's window has passed and its beat has been written to the frame
-  memory, and a held command holds the ones behind it.
+  memory, and a held command holds the ones behind it. There is room for
+  four more column commands behind it, in the table read stage, the column
+  queue and the head of the west skid buffer. One more request then waits
+  in the skid buffer, even an activate to another bank, and ``req_ready`` is
+  low until two cycles after the held command leaves its check.
 - Commands to one modeled bank take effect in acceptance order. A column
   command enters the table read stage only when no older activate or
   precharge to its bank is in the command pipeline or parked. An activate or
