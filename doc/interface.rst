@@ -398,8 +398,9 @@ although it is to another modeled bank.
        queue and one at the head of the skid buffer
      - 5 cycles after the command at the check leaves it
    * - response slots
-     - 11 requests of any kind, because every request holds one of 12
-       response slots from dispatch until its response is presented
+     - 11 requests of any kind, fewer while older responses are still due,
+       because every request holds one of 12 response slots from dispatch
+       until its response is presented
      - 4 cycles after the response of the held command is presented
    * - parking
      - two parked activates or precharges, each behind an older column
