@@ -1523,6 +1523,82 @@
     flush_and_compare();
   endtask
 
+  // CLAIM AT THE PREFETCH ACCEPTANCE
+  // The only closed frame is claimed again by an ACT one cycle behind its PRE,
+  // at the edge at which board memory accepts the frame's held prefetch. Only
+  // the fill sequencer's prefetch register can mark that prefetch superseded
+  // then. A calibration round with no hold gives the claim's edge, one edge
+  // before the new row's prefetch is presented. The old row's beat 0 comes two
+  // edges after its command, and the new row's prefetch is held past the
+  // window, so a kept beat of the old row would release the reads.
+  task automatic test_claim_at_accept();
+    int target;
+    int first;
+    int close;
+    int second;
+    int claim_cycles;
+    longint claim_edge;
+    longint beat_zero;
+    edge_limit = now() + 5000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    target = frames - 1;
+    for (int bank = 0; bank < target; bank++) void'(act(bank, 60 + bank));
+    wait_responses();
+    wait_fills();
+
+    // calibration
+    void'(act(target, 900));
+    wait_quiet();
+    close = pre(target);
+    second = act(target, 901);
+    wait_quiet();
+    claim_cycles = prefetch_cycles_of(second) - 1;
+    if (log_accept[second] != log_accept[close] + 1 || claim_cycles < 1 || claim_cycles > 5)
+      tb_error($sformatf("claim_at_accept: calibration ACT taken at edge %0d after the PRE at %0d, prefetch after %0d",
+                         log_accept[second], log_accept[close], prefetch_cycles_of(second)));
+    void'(pre(target));
+    wait_quiet();
+
+    // claim at the acceptance edge
+    hold_commands();
+    first = act(target, 902);
+    wait_prefetch_presented();
+    close = pre(target);
+    second = act(target, 903);
+    wait_accepted(second);
+    claim_edge = log_accept[second] + longint'(claim_cycles);
+    release_commands(claim_edge);
+    wait_prefetch_taken(claim_edge);
+    board.fills[0].first_edge = claim_edge + 2;
+    hold_commands();
+    for (int beat = 0; beat < 64; beat += 7) void'(rd(target, beat, log_accept[second] + longint'(WINDOW_RESET)));
+    void'(rd(target, 63));
+    wait_until(log_accept[second] + longint'(WINDOW_RESET) + 20);
+    release_commands(now() + 1);
+    wait_responses();
+    wait_fills();
+    expect_ok(first, "claim_at_accept: first ACT");
+    expect_ok(second, "claim_at_accept: second ACT");
+    if (log_accept[second] != log_accept[close] + 1 || prefetch_cycles_of(second) != claim_cycles + 1)
+      tb_error($sformatf("claim_at_accept: ACT taken at edge %0d after the PRE at %0d, prefetch after %0d, not %0d",
+                         log_accept[second], log_accept[close], prefetch_cycles_of(second), claim_cycles + 1));
+    if (prefetch_cycles_of(second) > ACT_PREFETCH_LIMIT)
+      tb_error($sformatf("claim_at_accept: activate to prefetch %0d cycles, limit %0d", prefetch_cycles_of(second),
+                         ACT_PREFETCH_LIMIT));
+    beat_zero = model.fill_edge_of(target, 18'(902), 0);
+    if (beat_zero != claim_edge + 2)
+      tb_error($sformatf("claim_at_accept: old row's beat 0 taken at edge %0d, not at %0d", beat_zero, claim_edge + 2));
+    $display("claim_at_accept: claim and prefetch acceptance at edge %0d, old row's beat 0 at %0d, prefetch after %0d",
+             claim_edge, beat_zero, prefetch_cycles_of(second));
+
+    void'(wr(target, 5));
+    void'(rd(target, 5));
+    void'(rd(target, 6));
+    flush_and_compare();
+  endtask
+
   // CONFIGURATION
   task automatic test_config();
     int bad_windows [5] = '{0, 111, 1024, 'h8070, 'h0470};
@@ -1927,6 +2003,7 @@
     test_tag_turnaround();
     test_prefetch_entry();
     test_fill_queue_head();
+    test_claim_at_accept();
   endtask
 
   // DIRECTED CASES

@@ -630,6 +630,7 @@ module ostuni_dmc_tb;
       "tag_turnaround":    test_tag_turnaround();
       "fill_queue_head":   test_fill_queue_head();
       "prefetch_entry":    test_prefetch_entry();
+      "claim_at_accept":   test_claim_at_accept();
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
       "workload":          test_workload();
