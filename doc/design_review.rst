@@ -326,10 +326,16 @@ gating are unchanged.
      - A claim of a frame in the cycle at which its prefetch command is
        accepted, with beat 0 at the earliest edge.
      - minor
-     - The RTL forwards the claim with the prefetch. No run reaches this,
-       and a copy without the term passes every run.
-     - not covered
-     - open
+     - The RTL forwards the claim with the prefetch. Since the prefetch
+       register was added, the term is the claim compare on that register's
+       discard flag (F2). The run takes the claim's edge from a round with no
+       hold, lets the held command go at exactly that edge, answers it after
+       two edges and holds the new row's prefetch past the window.
+       ``prefetch_entry`` reaches the case at one of its eight release edges
+       but does not check that it does.
+     - bench ``claim_at_accept``, ``prefetch_entry``
+     - pass; a copy without the term fails both (reads of the new row are
+       served before its prefetch is sent and return the old row's data)
 
 The figures of C5 come from a synthesis of ``dmc_fill_seq`` alone (Yosys
 ``synth``, ABC with buffering and sizing to the ASAP7 RVT SS library, OpenSTA
@@ -347,8 +353,8 @@ the survivor is a lost reset of ``seen_valid`` in the decoder, outside this
 change.
 
 The sign-off bench takes at most twelve runs, so ``tag_turnaround``,
-``prefetch_entry`` and ``fill_queue_head`` run one after another as its
-twelfth run, ``pipeline_edges``.
+``prefetch_entry``, ``fill_queue_head`` and ``claim_at_accept`` run one after
+another as its twelfth run, ``pipeline_edges``.
 
 Fill sequencer timing changes
 -----------------------------
