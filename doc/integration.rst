@@ -6,10 +6,8 @@ them, one for each board-memory channel. Each slice is a flat ASAP7 block
 clocked at 1.1 GHz, with its requests on the west edge, its responses on the
 east edge, board memory on the south edge and clock, reset and scan on the
 north edge. These notes give what the chip team needs to place, connect, time
-and test a slice. Every figure comes from the final database of runs/12, release 1.0.
-The slice is not signed off. Inside the block setup passes at SS (+0.6 ps),
-hold misses by 12.5 ps at FF and 2.8 ps at TT, and 22 clock pins are over the
-60 ps slew limit at TT on that database.
+and test a slice. Every figure comes from the final database of runs/15, the
+build of release 1.1, which is signed off.
 
 Views
 -----
@@ -37,13 +35,24 @@ takes its place there, and a view that does not read back stops make.
        whole outline, VDD and VSS on M9
      - OpenROAD: every pin against the database, obstructions on M1 to M7
    * - timing model
-     - ``ostuni_dmc_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - the ``func`` mode on the routed parasitics, one corner a file
-     - OpenSTA: links the netlist, every port with its arcs to ``clk``
-   * - netlist
+     - ``ostuni_dmc_ss_late.lib`` and ``ostuni_dmc_ss_early.lib``, the
+       same for ``tt`` and ``ff``
+     - the ``func`` mode at sign-off, with its derates, a late and an early
+       library for each corner
+     - OpenSTA: each library links the functional netlist, every port with
+       its arcs to ``clk``; compared with sign-off timing at every port at
+       SS and FF
+   * - functional netlist
      - ``ostuni_dmc.v``
-     - the final Verilog with scan stitched into 16 chains
-     - OpenSTA, with the timing model
+     - the final Verilog with scan stitched into 16 chains, without fill,
+       decap and tap cells, for simulation and timing
+     - OpenSTA: links with the Liberty views alone, with the layout's cell
+       count less those cells
+   * - physical netlist
+     - ``ostuni_dmc_physical.v``
+     - the same with fill, decap and tap cells and every cell's supply
+       pins, for LVS
+     - OpenSTA: the layout's cell count
    * - parasitics
      - ``ostuni_dmc.spef``
      - the routed parasitics of the final database
@@ -60,8 +69,8 @@ takes its place there, and a view that does not read back stops make.
        flop left out
 
 The SRAM cells in the GDS are empty, because the kit has no layout for its
-SRAMs, so they stay abstract in the chip's GDS as well. The netlist holds the
-filler, decap and tap cells too, and a timing tool links them as black boxes.
+SRAMs, so they stay abstract in the chip's GDS as well. In runs/15 the
+functional netlist holds 57,980 cells and the physical one 186,237.
 
 Outline and pins
 ----------------
@@ -148,17 +157,48 @@ writebacks in flight are dropped.
 Timing model
 ------------
 
-Each Liberty file holds one library (``ostuni_dmc_ss``, ``ostuni_dmc_tt``
-and ``ostuni_dmc_ff``) with one cell ``ostuni_dmc``. Each corner was written
-in a session of its own, because with several corners loaded the fast view
-takes the slow clock-to-output and hides hold misses at the top. Load one
-corner into each analysis as well.
+Each corner has a pair of libraries with one cell ``ostuni_dmc``. The late
+library (``ostuni_dmc_ss_late``) gives each output its latest clock to
+output, and the early one (``ostuni_dmc_ss_early``) its earliest. Both hold
+the same setup and hold checks at the inputs. Read them as a pair for one
+corner, for example ``read_liberty -max ostuni_dmc_ff_late.lib`` and
+``read_liberty -min ostuni_dmc_ff_early.lib``. Each corner was written in a
+session of its own, because with several corners loaded the fast view takes
+the slow clock to output and hides hold misses at the top. Load one corner
+into each analysis as well.
 
-The model was written from the ``func`` SDC without its ``set_driving_cell``,
-because the driving cell of the ``clk`` port would otherwise be counted into
-every arc. The top's own clock tree and the driver of each input are timed
-by the top. The ``clk`` pin carries the block's clock tree as minimum and
-maximum clock-tree-path arcs, which the top's clock balancing reads.
+``write_timing_model`` leaves the derates out of its arcs and gives each
+output only its latest change, so the libraries are written by the views
+stage from sign-off timing of the final database: OpenSTA with the routed
+parasitics and the ``func`` SDC, one corner loaded. The arcs therefore
+contain the sign-off derates, 5% on cells and nets and 10% on the SRAMs. A
+cell derate also applies to a model's arcs, so the top must derate the slice
+by 1.0, early and late:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */ostuni_dmc]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */ostuni_dmc]
+
+The arcs count from the clock at the ``clk`` pin and leave out the clock
+uncertainty, which the top applies. Setup is taken against the block's
+earliest capture clock and hold against its latest. Behind a
+``BUFx2_ASAP7_75t_L``, the clock reaches the block's first buffer 5.4 to
+7.7 ps after the edge at SS. Each arc takes this arrival from the other end
+of its range (the early one for hold and the latest clock to output), so the
+model stays pessimistic whatever load the top times its clock driver with.
+This costs 2.2 ps at most.
+
+- An input has a setup and a hold check for each data edge, taken with the
+  ``BUFx2_ASAP7_75t_L`` drive that the port budgets assume. They do not
+  depend on the input slew.
+- An output has its clock to output and its transition for loads of 1.25 to
+  80 fF, the 5 fF of sign-off among them, and a maximum capacitance of
+  80 fF. Each load was timed with the routed parasitics read again, because
+  OpenSTA keeps a net's reduced parasitics with the load of the time.
+- The ``clk`` pin carries the block's clock tree as minimum and maximum
+  clock-tree-path arcs, which the top's clock balancing reads. They are the
+  earliest and latest arrival at a register or SRAM clock pin, derated.
 
 .. list-table::
    :header-rows: 1
@@ -167,68 +207,46 @@ maximum clock-tree-path arcs, which the top's clock balancing reads.
      - clock tree, min (ps)
      - clock tree, max (ps)
    * - SS
-     - 195
-     - 416
+     - 181.7
+     - 378.1
    * - TT
-     - 154
-     - 333
+     - 142.1
+     - 295.6
    * - FF
-     - 129
-     - 287
+     - 119.9
+     - 251.1
 
-The figures are for a rising edge at the ``clk`` pin, with no driver on
-it.
-
-Each input has a setup and a hold arc to ``clk``, and each output a
-clock-to-output arc. Nine ports have no arcs in ``func``, and the read-back
-checks each of them against the netlist:
+Nine ports have no arcs in ``func``, and the read-back checks each of them
+against the netlist:
 
 - ``scan_en``, which is held low;
 - ``req_cmd[43:41]`` and ``req_cmd[17:16]``, reserved bits with no load;
 - ``mem_cmd_stride[3:1]``, which are tied low since the stride is 1 or 16.
 
-The model holds only the paths through the ports, so the block's own setup
-and hold misses of runs/12 do not appear in it.
+The models hold only the paths through the ports, in ``func``. The ``shift``
+mode is not modeled, so hold at the scan ports in ``shift`` must be timed at
+the top with the port budgets above or flat on the netlist and parasitics.
 
-The table compares the SS model with sign-off timing of the same ports
-(OpenSTA on the final netlist with the routed parasitics and the ``func``
-SDC, at SS). For each edge it takes the two inputs and the two outputs with
-the least setup slack at sign-off. The model is timed in a top of its own,
-with a ``BUFx2_ASAP7_75t_L`` on every input, 5 fF on every output and the
-same uncertainties as the SDC.
-
-- Setup is how long before the next clock edge the data must reach the pin,
-  and a negative figure means that it may arrive after the edge.
-- Hold is how long after the edge the data must stay at the pin.
-- Clock to output is the latest arrival at the pin, and its minimum the
-  earliest.
-
-All figures count from the clock edge ahead of the ``clk`` driver, and
-the setup and hold figures contain the uncertainties. The derated columns
-time the model again with 5% cell derates, as the top applies to its own
-cells. ``make views-notes`` renews the table from the final database.
+The views stage compares both corners that sign-off times, SS and FF, with
+sign-off timing of the same final database at every port. The model pair is
+timed in a top of its own, with a ``BUFx2_ASAP7_75t_L`` on every input, 5 fF
+on every output, the SDC's uncertainties and derates and the slice derated
+by 1.0. Each input gives its setup and hold for a rising and a falling data
+edge, and each output its latest and earliest clock to output for both
+edges, 4,708 figures at each corner. Every figure counts from the clock
+edge ahead of the ``clk`` driver, in both sessions. A model figure that is
+optimistic by more than 0.01 ps fails the views stage. In runs/15 the model
+is pessimistic at every port, by the amounts in the table.
 
 .. include:: integration_timing.rst
 
-The model is optimistic at every port of the sample, in two ways.
+The same comparison is run on a copy of the SS and FF models without the
+first setup arc (``mem_cmd_ready``) and on one whose setup figure there is
+5 ps short. Both must fail, and the views stage stops if either passes.
+The read-back of the libraries must fail on the copy without the arc too.
 
-- ``write_timing_model`` leaves the 5% derates out of its arcs. That makes
-  the setup figures short by 17.9 ps to 39.4 ps, the hold figures by
-  25.5 ps to 28.2 ps and the clock-to-output figures by 18.9 ps to 35.2 ps.
-  With the top's own derate on the slice, clock to output comes within
-  9.7 ps of sign-off, on the pessimistic side at six of the seven outputs
-  and 1.9 ps optimistic at the seventh. Setup and hold are timing
-  checks, which a cell derate does not change.
-- Each output has a single clock-to-output arc, which is its latest path.
-  The earliest change at the pin comes sooner, by 52.1 ps to 226.1 ps in
-  the sample before derates, and the model does not show it.
-
-So the model serves setup at the top with a margin, and it cannot serve
-hold. The top must time paths into a slice with at least 40 ps of setup
-margin on top of the model, which covers the largest shortfall of the
-sample, or hold them to the port budgets above. Hold at the top, into and out
-of a slice, must be timed flat on the slice's netlist and parasitics, which
-are among the views.
+So the top can time setup and hold into and out of a slice with the model
+pair and no margin of its own.
 
 Scan
 ----
@@ -236,7 +254,7 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan flop, whose output is QN,
 and the flops are stitched into 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both ends sit together on the north
-edge. In runs/12 chains 0, 2, 4, 6, 9, 11 and 13 have 851 flops and the
+edge. In runs/15 chains 0, 2, 4, 6, 9, 11 and 13 have 851 flops and the
 other nine have 852, and 13,625 flops are stitched in all. The chains are
 stitched after the clock tree, by leaf and then by position.
 
@@ -310,17 +328,17 @@ with it, since its straps move with the copy.
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs/12)
+   * - figure (runs/15)
      - value
    * - static drop on VDD
-     - 2.73% (19.1 mV), estimate
+     - 2.74% (19.1 mV), estimate
    * - static drop on VSS
      - 2.26% (15.8 mV), estimate
    * - power at TT, at the workload's activity
-     - 105.1 mW, of which 78.1 mW in the SRAMs, estimate
+     - 105.8 mW, of which 78.1 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
-estimates. VDD has 0.27% (1.9 mV) left.
+estimates. VDD has 0.26% (1.8 mV) left.
 
 Layers and keep-outs
 --------------------

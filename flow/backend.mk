@@ -20,7 +20,7 @@ $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
 $(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
-$(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl $(BACKEND_SDC)))
+$(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl flow/scripts/port_timing.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_gate,,$(BACKEND_COMMON) flow/scripts/route_gate.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_drift,,$(BACKEND_COMMON) flow/scripts/route_drift.tcl $(FLOW_SDC)))
 
@@ -167,18 +167,27 @@ $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 # Each view is read back in a tool session of its own before it takes its place in build/views,
 # so an unreadable view stops make.
 VIEW_CORNERS := ss tt ff
+COMPARE_CORNERS := ss ff
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 VIEW_CHECKS := flow/scripts/views_sta.tcl flow/scripts/views_lef_check.tcl flow/scripts/views_lib_check.tcl \
-	flow/scripts/views_gds_check.py flow/scripts/views_scan.tcl
+	flow/scripts/views_gds_check.py flow/scripts/views_scan.tcl flow/scripts/views_netlist_check.tcl \
+	flow/scripts/views_compare.tcl flow/scripts/views_pins.tcl flow/scripts/port_timing.tcl
 $(eval $(call flow_stamp,view_checks,,$(FLOW_COMMON) $(VIEW_CHECKS)))
 
 # An OpenSTA session runs as $(call view_sta,script,log,variables).
 view_sta = mkdir -p $(FLOW_PNR)/logs && $(3) sta -no_init -exit flow/scripts/$(1).tcl \
 	> $(FLOW_PNR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_PNR)/logs/$(2).log; exit 1; }
 
-views: $(FLOW_VIEWS)/ostuni_dmc.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_VIEWS)/ostuni_dmc.spef \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).lib) $(FLOW_VIEWS)/ostuni_dmc.scan \
-	$(FLOW_VIEWS)/ostuni_dmc.func.sdc $(FLOW_VIEWS)/ostuni_dmc.shift.sdc
+# A session that must fail runs as $(call view_sta_fails,script,log,variables).
+view_sta_fails = mkdir -p $(FLOW_PNR)/logs && if $(3) sta -no_init -exit flow/scripts/$(1).tcl \
+	> $(FLOW_PNR)/logs/$(2).log 2>&1; then echo "FAIL $(2): a damaged model passed"; exit 1; fi; \
+	grep '^FAIL' $(FLOW_PNR)/logs/$(2).log || { echo "FAIL $(2): no verdict"; exit 1; }
+
+views: $(FLOW_VIEWS)/ostuni_dmc.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_VIEWS)/ostuni_dmc.v \
+	$(FLOW_VIEWS)/ostuni_dmc_physical.v $(FLOW_VIEWS)/ostuni_dmc.spef \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner)_late.lib $(FLOW_VIEWS)/ostuni_dmc_$(corner)_early.lib) \
+	$(foreach corner,$(COMPARE_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).compare.tsv) \
+	$(FLOW_VIEWS)/ostuni_dmc.scan $(FLOW_VIEWS)/ostuni_dmc.func.sdc $(FLOW_VIEWS)/ostuni_dmc.shift.sdc
 
 # The outline and pin labels come from the LEF view, and the layer numbers from the kit's map.
 $(FLOW_VIEWS)/ostuni_dmc.gds: $(FLOW_PNR)/6_final.gds $(FLOW_VIEWS)/ostuni_dmc.lef $(FLOW_STAMPS)/view_checks.sha
@@ -188,9 +197,19 @@ $(FLOW_VIEWS)/ostuni_dmc.gds: $(FLOW_PNR)/6_final.gds $(FLOW_VIEWS)/ostuni_dmc.l
 		$(PLATFORM_DIR)/KLayout/asap7.lyt || { rm -f $(@:.gds=.new.gds); exit 1; }
 	mv $(@:.gds=.new.gds) $@
 
-$(FLOW_VIEWS)/ostuni_dmc.v: $(FLOW_PNR)/6_final.odb
+# The functional netlist leaves out fill, decap and tap cells, and serves simulation and timing.
+# The Liberty read-backs link it. The physical netlist keeps them with their supplies for LVS.
+$(FLOW_VIEWS)/ostuni_dmc.v: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha
 	mkdir -p $(@D)
-	cp $(FLOW_PNR)/6_final.v $@
+	$(call flow_run,views,views_netlist,INPUT_DB=$< VIEW=netlist OUTPUT=$(@:.v=.new.v))
+	mv $(@:.v=.new.v) $@
+
+$(FLOW_VIEWS)/ostuni_dmc_physical.v: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_checks.sha
+	mkdir -p $(@D)
+	cp $(FLOW_PNR)/6_final_power.v $(@:.v=.new.v)
+	$(call view_sta,views_netlist_check,views_physical_check,NETLIST=$(@:.v=.new.v) DEF=$(FLOW_PNR)/6_final.def)
+	tail -1 $(FLOW_PNR)/logs/views_physical_check.log
+	mv $(@:.v=.new.v) $@
 
 $(FLOW_VIEWS)/ostuni_dmc.spef: $(FLOW_PNR)/6_final.odb
 	mkdir -p $(@D)
@@ -207,16 +226,47 @@ $(FLOW_VIEWS)/ostuni_dmc.lef: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/views.sha $
 	grep FLW-0323 $(FLOW_PNR)/logs/views_lef_check.log
 	mv $(@:.lef=.new.lef) $@
 
-# One session for each corner, so that no view takes another corner's clock-to-output. The
-# read-back links the netlist view, so it checks both.
-$(FLOW_VIEWS)/ostuni_dmc_%.lib: $(FLOW_PNR)/6_final.odb $(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_STAMPS)/views.sha \
-		$(FLOW_STAMPS)/view_checks.sha
+# One session for each corner, so that no view takes another corner's clock to output. Each
+# library of the pair is read back with the functional netlist.
+$(FLOW_VIEWS)/ostuni_dmc_%_late.lib $(FLOW_VIEWS)/ostuni_dmc_%_early.lib: $(FLOW_PNR)/6_final.odb \
+		$(FLOW_VIEWS)/ostuni_dmc.v $(FLOW_STAMPS)/views.sha $(FLOW_STAMPS)/view_checks.sha
 	mkdir -p $(@D)
-	$(call flow_run,views,views_$*,INPUT_DB=$< VIEW=timing CORNER=$* SPEF=$(FLOW_PNR)/6_final.spef \
-		SDC=$(FLOW_SDC) OUTPUT=$(@:.lib=.new.lib))
-	$(call view_sta,views_lib_check,views_$*_check,CORNER=$* LIBERTY=$(@:.lib=.new.lib) NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v)
-	tail -1 $(FLOW_PNR)/logs/views_$*_check.log
-	mv $(@:.lib=.new.lib) $@
+	$(call flow_run,views,views_$*,INPUT_DB=$< VIEW=timing CORNER=$* SPEF=$(FLOW_PNR)/6_final.spef SDC=$(FLOW_SDC) \
+		OUTPUT=$(FLOW_VIEWS)/ostuni_dmc_$*_late.new.lib EARLY=$(FLOW_VIEWS)/ostuni_dmc_$*_early.new.lib)
+	grep FLW-033 $(FLOW_PNR)/logs/views_$*.log
+	for side in late early; do \
+		$(call view_sta,views_lib_check,views_$*_$${side}_check,CORNER=$* DEF=$(FLOW_PNR)/6_final.def \
+			LIBERTY=$(FLOW_VIEWS)/ostuni_dmc_$*_$${side}.new.lib NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v); \
+		tail -1 $(FLOW_PNR)/logs/views_$*_$${side}_check.log; \
+	done
+	mv $(FLOW_VIEWS)/ostuni_dmc_$*_late.new.lib $(FLOW_VIEWS)/ostuni_dmc_$*_late.lib
+	mv $(FLOW_VIEWS)/ostuni_dmc_$*_early.new.lib $(FLOW_VIEWS)/ostuni_dmc_$*_early.lib
+
+$(BACKEND_REPORTS)/pins.tsv: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_checks.sha
+	mkdir -p $(@D)
+	$(call flow_run,views_pins,views_pins,INPUT_DB=$< PINS=$@)
+
+# The models are compared with sign-off timing of the final database at every port, in setup,
+# hold and both clock-to-output figures. The comparison is also run on a model without one arc
+# and on one that is optimistic at one port, and must fail on both.
+compare_model = STAGE=model CORNER=$(1) LATE=$(2) EARLY=$(FLOW_VIEWS)/ostuni_dmc_$(1)_early.lib \
+	FIGURES=$(BACKEND_REPORTS)/compare_model_$(1).tsv SIGNOFF=$(BACKEND_REPORTS)/compare_signoff_$(1).tsv \
+	PINS=$(BACKEND_REPORTS)/pins.tsv REPORT=$(3)
+$(FLOW_VIEWS)/ostuni_dmc_%.compare.tsv: $(FLOW_VIEWS)/ostuni_dmc_%_late.lib $(FLOW_VIEWS)/ostuni_dmc_%_early.lib \
+		$(FLOW_VIEWS)/ostuni_dmc.v $(BACKEND_REPORTS)/pins.tsv $(FLOW_STAMPS)/view_checks.sha
+	$(call view_sta,views_compare,views_compare_signoff_$*,STAGE=signoff CORNER=$* NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v \
+		SPEF=$(FLOW_PNR)/6_final.spef SDC=$(FLOW_SDC) FIGURES=$(BACKEND_REPORTS)/compare_signoff_$*.tsv)
+	$(call view_sta,views_compare,views_compare_model_$*,$(call compare_model,$*,$<,$@.new))
+	tail -1 $(FLOW_PNR)/logs/views_compare_model_$*.log
+	for kind in no_arc optimistic; do \
+		$(call view_sta,views_compare,views_damage_$*_$${kind},STAGE=damage KIND=$${kind} LIBERTY=$< \
+			OUTPUT=$(FLOW_VIEWS)/ostuni_dmc_$*_late.$${kind}.lib); \
+		$(call view_sta_fails,views_compare,views_compare_$*_$${kind},$(call compare_model,$*,$(FLOW_VIEWS)/ostuni_dmc_$*_late.$${kind}.lib,$@.$${kind})); \
+	done
+	$(call view_sta_fails,views_lib_check,views_$*_no_arc_check,CORNER=$* DEF=$(FLOW_PNR)/6_final.def \
+		LIBERTY=$(FLOW_VIEWS)/ostuni_dmc_$*_late.no_arc.lib NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v)
+	rm -f $(FLOW_VIEWS)/ostuni_dmc_$*_late.*.lib $@.no_arc $@.optimistic
+	mv $@.new $@
 
 $(FLOW_VIEWS)/ostuni_dmc.scan: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_checks.sha
 	mkdir -p $(@D)
@@ -227,22 +277,18 @@ $(FLOW_VIEWS)/ostuni_dmc.scan: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/view_check
 
 # INTEGRATION NOTES
 
-# The pin table and the comparison of the SS model with sign-off timing at the same ports, both
-# included in the integration notes. The comparison takes a few minutes of flat timing.
+# The pin table and the summary of the model comparison, both included in the integration notes.
 .PHONY: views-notes
 views-notes: doc/integration_pins.rst doc/integration_timing.rst
 
 doc/integration_pins.rst: $(FLOW_PNR)/6_final.odb flow/scripts/views_pins.tcl $(FLOW_COMMON)
 	mkdir -p $(BACKEND_REPORTS)
-	$(call flow_run,views_pins,views_pins,INPUT_DB=$< PINS=$(BACKEND_REPORTS)/pins.tsv TABLE=$@)
+	$(call flow_run,views_pins,views_pins_table,INPUT_DB=$< PINS=$(BACKEND_REPORTS)/pins_table.tsv TABLE=$@)
 
-doc/integration_timing.rst: doc/integration_pins.rst $(FLOW_VIEWS)/ostuni_dmc_ss.lib $(FLOW_VIEWS)/ostuni_dmc.v \
-		flow/scripts/views_compare.tcl flow/scripts/views_sta.tcl $(FLOW_COMMON)
-	$(call view_sta,views_compare,views_compare_signoff,STAGE=signoff NETLIST=$(FLOW_VIEWS)/ostuni_dmc.v \
-		SPEF=$(FLOW_PNR)/6_final.spef SDC=$(FLOW_SDC) PINS=$(BACKEND_REPORTS)/pins.tsv SELECTION=$(BACKEND_REPORTS)/compare.tsv)
-	$(call view_sta,views_compare,views_compare_model,STAGE=model LIBERTY=$(FLOW_VIEWS)/ostuni_dmc_ss.lib \
-		SELECTION=$(BACKEND_REPORTS)/compare.tsv TABLE=$@)
-	tail -1 $(FLOW_PNR)/logs/views_compare_model.log
+doc/integration_timing.rst: $(foreach corner,$(COMPARE_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).compare.tsv) \
+		flow/scripts/views_compare.tcl
+	$(call view_sta,views_compare,views_compare_table,STAGE=table TABLE=$@ \
+		REPORTS="$(foreach corner,$(COMPARE_CORNERS),$(FLOW_VIEWS)/ostuni_dmc_$(corner).compare.tsv)")
 
 # SIGN-OFF
 

@@ -1,32 +1,39 @@
 source [file join [file dirname [info script]] views_sta.tcl]
 
 set corner $::env(CORNER)
+set library [lindex [split [file tail $::env(LIBERTY)] .] 0]
 read_libraries [list $corner]
-read_liberty $::env(LIBERTY)
-set model [get_lib_cells -quiet ostuni_dmc_$corner/ostuni_dmc]
+read_liberty -corner $corner $::env(LIBERTY)
+set model [get_lib_cells -quiet $library/ostuni_dmc]
 if {$model eq ""} {
-    puts "FAIL views-lib: $::env(LIBERTY) has no cell ostuni_dmc in a library ostuni_dmc_$corner"
+    puts "FAIL views-lib: $::env(LIBERTY) has no cell ostuni_dmc in a library $library"
     exit 1
 }
 
 # NETLIST
 
+# The functional netlist must link with the Liberty views alone, and hold every cell of the
+# layout that is not a fill, decap or tap cell.
 read_verilog $::env(NETLIST)
 link_design ostuni_dmc
-
-# Fill, decap and tap cells have no Liberty view and link as black boxes.
-set physical 0
-set unresolved {}
-foreach inst [get_cells *] {
-    if {[[$inst cell] liberty_cell] ne "NULL"} continue
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [get_property $inst ref_name]]} {
-        incr physical
-    } else {
-        lappend unresolved [get_name $inst]
-    }
-}
+set unresolved [lmap inst [get_cells *] {expr {[[$inst cell] liberty_cell] eq "NULL" ? [get_name $inst] : [continue]}}]
 if {[llength $unresolved]} {
     puts "FAIL views-lib: [llength $unresolved] instances of $::env(NETLIST) have no Liberty cell, such as [lindex $unresolved 0]"
+    exit 1
+}
+set layout 0
+set section ""
+set input [open $::env(DEF)]
+while {[gets $input line] >= 0} {
+    regexp {^(COMPONENTS|END COMPONENTS)} $line section
+    if {$section eq "COMPONENTS" && [regexp {^\s*- \S+ (\S+)} $line -> master]
+            && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        incr layout
+    }
+}
+close $input
+if {[llength [get_cells *]] != $layout} {
+    puts "FAIL views-lib: $::env(NETLIST) has [llength [get_cells *]] cells, the layout $layout besides fill, decap and taps"
     exit 1
 }
 
@@ -68,7 +75,7 @@ foreach port [get_ports *] {
     set name [get_name $port]
     lappend names $name
     set direction [get_property $port direction]
-    set pin [get_lib_pins -quiet ostuni_dmc_$corner/ostuni_dmc/$name]
+    set pin [get_lib_pins -quiet $library/ostuni_dmc/$name]
     if {$pin eq ""} {
         lappend faults "no pin $name"
         continue
@@ -88,7 +95,7 @@ foreach port [get_ports *] {
         lappend faults "$name has no [join $missing { or }] arc to clk"
     }
 }
-foreach pin [get_lib_pins ostuni_dmc_$corner/ostuni_dmc/*] {
+foreach pin [get_lib_pins $library/ostuni_dmc/*] {
     set name [get_name $pin]
     if {![$pin is_bus] && $name ni $names && $name ni {VDD VSS}} {
         lappend faults "the model has $name, the netlist not"
@@ -99,5 +106,5 @@ if {[llength $faults]} {
     puts "FAIL views-lib: [file tail $::env(LIBERTY)] against [file tail $::env(NETLIST)]: [join [lrange $faults 0 9] {; }]"
     exit 1
 }
-puts "PASS views-lib: [file tail $::env(LIBERTY)] links with [file tail $::env(NETLIST)] ($physical physical cells),\
+puts "PASS views-lib: [file tail $::env(LIBERTY)] links with [file tail $::env(NETLIST)] ($layout cells, as in the layout),\
     [llength $names] ports of which $timed have their arcs to clk, untimed in func: [join $waived {, }]"

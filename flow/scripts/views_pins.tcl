@@ -45,6 +45,10 @@ foreach pin [lsort -index 2 $pins] {
     puts $stream "$name\t$direction\t$edge\t$layer\t[microns $x]\t[microns $y]"
 }
 close $stream
+if {![info exists ::env(TABLE)]} {
+    utl::info FLW 313 "[llength $pins] pins written to $::env(PINS)"
+    exit
+}
 
 # PIN TABLE
 
