@@ -11,7 +11,7 @@ XPROP_RTL := $(shell sed -e 's/\#.*//' rtl/files.txt 2>/dev/null)
 CHECK_SETTINGS ?= checks/settings.tcl
 
 .PHONY: checks checks-faults check-scan check-scan-fault check-xprop check-xprop-fault \
-	check-util check-util-fault check-vt check-vt-fault
+	check-util check-util-fault check-vt check-vt-fault mutant-proof mutant-proof-fault
 
 # Every check runs, whatever the one before it gave.
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -89,3 +89,17 @@ check-xprop-fault: $(XPROP_RTL) checks/xprop_tb.sv
 	grep -e '^rsp_valid unknown' -e '^FAIL' $(CHECKS_BUILD)/xprop_fault.log
 	grep -q '^rsp_valid unknown' $(CHECKS_BUILD)/xprop_fault.log
 	echo "PASS check-xprop-fault: rsp_valid was unknown after the lost reset"
+
+# SURVIVING MUTANT
+
+mutant-proof:
+	checks/mutant_proof.sh $(CHECKS_BUILD)/mutant_proof survivor
+
+# The inverted window flag of the check stage is caught by the bench, so the proof must fail on it.
+mutant-proof-fault:
+	mkdir -p $(CHECKS_BUILD)
+	if checks/mutant_proof.sh $(CHECKS_BUILD)/mutant_proof_fault window > $(CHECKS_BUILD)/mutant_proof_fault.log 2>&1; then \
+		cat $(CHECKS_BUILD)/mutant_proof_fault.log; echo "FAIL mutant-proof-fault: a bench-caught mutant was proved"; exit 1; fi
+	grep -e 'asserted in frame' -e '^FAIL' $(CHECKS_BUILD)/mutant_proof_fault.log
+	grep -q 'asserted in frame' $(CHECKS_BUILD)/mutant_proof_fault.log
+	echo "PASS mutant-proof-fault: the proof found a counterexample for the inverted window flag"
