@@ -47,7 +47,7 @@ frame_banks=$(sed -n 's/^ *parameter int FRAME_BANKS = \([0-9][0-9]*\)$/\1/p' rt
 
 # MITER
 # Every flip-flop of both copies starts at zero and the reset pin is asserted in the first
-# cycle, then left free. Unknown values (out-of-range reads of fill_count) are set to zero
+# cycle, then left free. Unknown values, from out-of-range reads such as fill_count[frame], are zero
 # in both copies alike, because a free value there would be drawn apart in the two copies.
 cat > "$work/miter.ys" <<EOF
 read_slang rtl/dmc_pkg.sv rtl/dmc_clock_gate.sv sim/ICGx1_ASAP7_75t_L.v rtl/dmc_cmd_decoder.sv $work/dmc_cmd_decoder_mutant.sv --top dmc_cmd_decoder --top dmc_cmd_decoder_mutant -G FRAME_BANKS=$frame_banks
