@@ -525,15 +525,45 @@ had to settle and what they leave out are part of this specification, in
 the note on the protocol models. Each of their counterexamples
 is a bench case in tests/cases/.
 
-One mutant of the sign-off's draw survives every bench run, and we found that
-no test can catch it: the decoder's third seen flag (``seen_valid[2]``)
-without its reset. The flag then copies the second flag through the reset, so
-the hold flag (``early``) of a command accepted just before the reset is
-written once more after the reset has been applied. The hold flags feed only
-the ``HOLDS`` count. No command in flight outlives a reset, and every command
-accepted after it writes its own hold flag three edges after acceptance,
-before the check stage can first read that flag. The stray write is always
-overwritten before it is read, so no output changes.
+One mutant of the sign-off's draw survives every bench run: the decoder's
+third seen flag (``seen_valid[2]``) without its reset. The flag then copies
+the second flag through the reset, so the hold flag (``early``) of a command
+accepted just before the reset is written once more after the reset has been
+applied. The hold flags feed only the ``HOLDS`` count. No command in flight
+outlives a reset, and every command accepted after it writes its own hold
+flag three edges after acceptance, before the check stage can first read that
+flag. The stray write is therefore overwritten before it is read, and no
+output changes.
+
+We proved this with a sequential equivalence check (``make mutant-proof``).
+The mutant is made from the committed decoder by a scripted edit, which must
+match exactly one line, and it is the one the sign-off reports (``rst`` stuck
+at 0 in the logic of ``seen_valid[2]``). The scope is the decoder alone,
+because the hold flags are written and read inside it and ``holds`` is one of
+its outputs. Yosys builds a miter of design and mutant in which both copies
+share every input, and every output of the decoder is compared in every
+cycle. ABC's ``dprove`` reduces the miter and its PDR engine proves the
+reduced miter. On commit 92aa478 the proof ended in PROVED after 13 minutes
+on one thread. ``dprove`` cut the miter from 4,796 latches to 688 and left it
+undecided, and PDR then proved the property in 709 s, at frame 55.
+
+The proof covers any input sequence at the decoder's ports, so it holds for
+whatever the rest of the slice drives. It rests on these assumptions:
+
+- Every flip-flop of both copies starts at zero, as in the sign-off's own
+  analysis. A power-up state with arbitrary contents is not covered.
+- The decoder's reset pin is asserted in the first cycle and free
+  afterwards, so resets of any length at any time are covered.
+- The write data clock gates are modeled by the ICG cell's behavioral model
+  and turned into clock enables, which is exact for that model.
+- An out-of-range read, such as the fill count of a frame of 24 or more
+  from the table, returns zero in both copies.
+
+No SRAM lies inside the scope, and no module is cut. Pointed at a mutant
+that the bench catches (the check stage's window flag inverted), the same
+script finds a counterexample in frame 5 within 13 s (``make
+mutant-proof-fault``). The sign-off still lists the mutant as a survivor,
+because its own analysis gives up after about a minute.
 
 The project's own checks cover what the sign-off command does not measure:
 a scan shift through every chain of the placed netlist, a four-state run of

@@ -136,9 +136,14 @@ Open:
 - The RTL comparison proves all but four compare points; four of the
   decoder's `park_op` bits rest on 20,000 random cycles.
 - One mutant survives the bench: the decoder's third seen flag without
-  its reset. The Verification section of the specification argues that
-  it changes no output; that argument was checked by simulating the mutant
-  in every bench run, not by a proof.
+  its reset. `make mutant-proof` proves it equivalent to the design by a
+  sequential equivalence check of the decoder alone (Yosys miter, ABC
+  `dprove` and PDR, 13 minutes): every output of the decoder is equal in
+  every cycle for any inputs, from an all-zero start with the reset asserted
+  in the first cycle and free afterwards. A power-up state with arbitrary
+  contents is not covered, and the sign-off still counts the mutant as a
+  survivor. The Verification section of the specification gives the scope
+  and assumptions.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
@@ -172,6 +177,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make route-check` | the router's checker over the final database (half an hour) |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make mutant-proof` | the equivalence proof of the surviving mutant (13 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
 
 `build/` holds every generated file. `make` rebuilds each stage when the
