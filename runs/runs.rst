@@ -124,3 +124,11 @@ Runs
      - 0
      - 0 (router), drc, lvs and routing pass
      - 9,527 (final)
+   * - 15_release_1_1
+     - clean checkout of 8074e83 to the sign-off run and the release run, with the lock: SIGNOFF PASS; the flow repeats runs/14, new timing models and netlists
+     - +16.6 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 (router), drc, lvs and routing pass; router's check 0 confirmed
+     - 9,527 (final)

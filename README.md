@@ -9,50 +9,49 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of runs/14: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_closure.png)
+![Final layout of runs/15, the same as that of runs/14: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_closure.png)
 
-The slice is **signed off**: runs/14 is one `make signoff` from a clean
-checkout of commit 5a6a2a1, with no pull, override or stage run by hand.
-Its recorded sign-off run failed only on the three rows of signoff/pending,
-under which nothing failed any more; with those rows removed, `signoff run`
-and `signoff run --release` on the same build both give SIGNOFF PASS (28
-checks pass; lock, frozen, antenna, rebuilt, levels and faults not
-applicable). The project's own checks pass too. Setup, hold at every
-corner, clock-pin slew and port skew, open in runs/12, pass.
+The slice is **signed off** as release 1.1: runs/15 is one `make signoff`
+from a clean checkout of commit 8074e83, with no pull, override or stage
+run by hand, and its sign-off run and `signoff run --release` on the same
+build both give SIGNOFF PASS (29 checks pass in the release run, the lock
+and the record among them). The project's own checks
+pass too. The hand-off views in `build/views` include a late and an early
+timing model for each corner, which are pessimistic at every port at SS
+and FF (doc/integration.rst).
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency`, runs/14 |
-| activate to prefetch | at most 6 cycles | 4 for a miss on a clean closed frame that does not wait behind held column commands (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 in the skid buffer behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/14; `make bench-misses` |
-| fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency`, runs/14 |
-| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
-| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/14 |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/14 |
-| hold at SS, TT and FF | slack at least 0 | +9.1 ps at SS, +10.9 ps at TT, +4.7 ps at FF, both modes (sign-off) | runs/14 |
-| clock-pin slew at TT | at most 60 ps | 35.5 ps (sign-off) | runs/14 |
-| port skew | at most 45.5 ps | 32.2 ps (sign-off) | runs/14 |
-| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.2% utilization at the end | runs/14 |
-| SLVT share | at most 32% of cells | 6.2% on the final database | runs/14 |
-| static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/14 |
-| power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/14 |
-| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/14 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/14 |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency`, runs/15 |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a clean closed frame that does not wait behind held column commands (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 in the skid buffer behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/15; `make bench-misses` |
+| fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency`, runs/15 |
+| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
+| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/15 |
+| hold at SS, TT and FF | slack at least 0 | +9.1 ps at SS, +10.9 ps at TT, +4.7 ps at FF, both modes (sign-off) | runs/15 |
+| clock-pin slew at TT | at most 60 ps | 35.5 ps (sign-off) | runs/15 |
+| port skew | at most 45.5 ps | 32.2 ps (sign-off) | runs/15 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.2% utilization at the end | runs/15 |
+| SLVT share | at most 32% of cells | 6.2% on the final database | runs/15 |
+| static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/15 |
+| power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/15 |
+| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/15 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/15 |
 
-Every figure of the table comes from the sign-off run of runs/14 (the build
-of commit 5a6a2a1), and the SLVT share from the project's own checks on the
+Every figure of the table comes from the sign-off run of runs/15 (the build
+of commit 8074e83), and the SLVT share from the project's own checks on the
 same database. `make ci` passed in a clean clone with an empty HOME on
-5a6a2a1 (11 min), after which only documents and signoff/pending changed. Figures that
-depend on the SRAM views are estimates, since the kit's SRAM views are
-typical only.
+8074e83 (12 min). Figures that depend on the SRAM views are
+estimates, since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
 B0, the westmost bank of the west group (Floorplan section of the
 specification), is the farthest from the response port on the east edge.
 Each cell gives the worst figure, then the mean and the number of samples.
-The run is the bench of runs/14.
+The run is the bench of runs/15.
 
 | frame bank | read hit | activate to prefetch | fill to readable |
 |---|---|---|---|
@@ -105,28 +104,41 @@ clock-pin slew and the gate, open in runs/12, are closed in runs/14: the
 clock leaves hold 24 registers and long leaves are cut, the decoder's word
 gates get a feed buffer, global route repairs again after its incremental
 route, and the ECO buffers only clock pins over the limit at TT. The ECO
-route kept every other wire (881 nets, no DRT-1231).
+route kept every other wire (881 nets, no DRT-1231). Release 1.1 adds a
+timing model that carries the sign-off derates and the earliest clock to
+output and is compared with sign-off at every port, a functional netlist
+for simulation and timing beside the physical one for LVS, the limits
+behind held column commands in the interface, a bench run for design
+review finding C6, and an equivalence proof of the surviving mutant.
 
 Open:
 
 - From global route to routing, the worst setup endpoint of the gate fell
-  by 23.7 ps in runs/14 (18.2 in runs/13, 12.0 in runs/12), more than the
-  gate's margin of 10 ps. The first route read -1.2 ps and the ECO round
-  closed it; the margin was not raised.
+  by 23.7 ps in runs/15 (23.7 in runs/14, 18.2 in runs/13, 12.0 in
+  runs/12), more than the gate's margin of 10 ps. The first route read
+  -1.2 ps and the ECO round closed it. The margin stays at 10 ps in
+  release 1.1; runs/15 was not used to set it.
 - The port registers behind the response unit's word gates sit +42.5 ps
   from the mean at FF on the tree's estimate (sign-off port skew 32.2 ps,
   limit 45.5).
 - The retry of the incremental ECO route after DRT-1231 has never been
   needed, so it has not run.
 - An activate behind reads held for their beats waits past the 6-cycle
-  limit (`make bench-misses`, above).
+  limit. The interface now states when this happens (Timing at the ports,
+  Behind held column commands), and `act_behind_reads` stays a listed miss
+  (`make bench-misses`, above).
+- The interface lets the activate-to-prefetch figure wait for the drain
+  engine when the closed frame found is dirty and the engine or both
+  writeback buffers are busy. The specification's limit of 6 cycles has no
+  such condition, and release 1.1 does not change it.
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
-  database (about half an hour); it is not part of `make signoff`, and it
-  was not run on runs/14.
-- The Liberty model leaves out the 5% derates and gives one clock-to-output
-  arc per output, so it is optimistic by up to 41 ps at SS
-  (doc/integration.rst).
+  database (about half an hour); it is not part of `make signoff`. It ran
+  on the final database of runs/14, whose DEF is the same as that of
+  runs/15: 675 markers in its tiles, none confirmed.
+- The timing model's input checks do not depend on the input slew, the
+  models cover `func` only, and the comparison times sign-off on the flow's
+  own extraction rather than on the sign-off command's.
 - route.tcl and eco_route.tcl both count the router's violation report, and
   the timing stages open their sessions with the same few lines. A shared
   procedure in common.tcl would change every stage's content stamp and
@@ -153,14 +165,16 @@ Open:
 
 ## Releases
 
-Release 1.0 is the commit tagged `release-1.0` (b1e5eac), built as runs/12
-and not signed off: `signoff run --release` on that build gave SIGNOFF FAIL
-(26 checks pass; slack and clocks fail).
+| release | commit | build | `signoff run --release` | what it changed |
+|---|---|---|---|---|
+| 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
+| 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 
-The build of runs/14 (commit 5a6a2a1) is the first that is signed off:
-`signoff run --release` on it gives SIGNOFF PASS. The commit that records
-it, with signoff/pending emptied, is the next release candidate; no tag has
-been set for it.
+A release is the commit that its build was made from. The commits after
+8074e83 add the equivalence proof of the surviving mutant (outside `make
+signoff`), the record of runs/15 and the documents regenerated from its
+build. The tags `release-1.0` and `release-1.1` mark the two commits in the
+checkout where they were made; the table is the record.
 
 ## Building
 
