@@ -2242,3 +2242,84 @@
     $display("FIGURE fill_per_kcycle_overall %0d", (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
     flush_and_compare();
   endtask
+
+  // DIRTY VICTIMS WHILE THE DRAIN ENGINE IS BUSY
+  // Every frame is open and written, so each PRE leaves its own dirty frame as
+  // the only closed one and the ACT behind it must claim that frame. The
+  // victims of the first two ACTs share the farthest frame bank. With
+  // victims = 3 a third pair follows within 64 cycles, and with wdata_stall
+  // set mem_wdata_ready is low from the first PRE for WDATA_STALL cycles.
+  localparam int VICTIM_BANKS [3] = '{0, 6, 1};   // B0, B0, B1 in the allocator's order after reset
+  localparam int THIRD_VICTIM_DELAY = 16;
+  localparam int WDATA_STALL = 300;
+  localparam int VICTIM_BEATS [4] = '{0, 21, 42, 63};
+
+  task automatic test_dirty_victims(int victims, bit wdata_stall = 0);
+    int acts [$];
+    int old_rows [$];
+    int new_rows [$];
+    int last;
+    int late = 0;
+    int worst = 0;
+    longint base;
+    stall_window_t stall;
+    edge_limit = 30000;
+    start_run();
+
+    // every frame open and written
+    for (int bank = 0; bank < frames; bank++) last = act(bank, 200 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int bank = 0; bank < frames; bank++)
+      foreach (VICTIM_BEATS[k]) void'(wr(bank, VICTIM_BEATS[k]));
+    wait_responses();
+    step(4);
+
+    // PRE and ACT pairs
+    base = now() + 4;
+    if (wdata_stall) begin
+      stall.first = base;
+      stall.last  = base + longint'(WDATA_STALL) - 1;
+      board.wdata_stalls.push_back(stall);
+    end
+    for (int i = 0; i < victims; i++) begin
+      int bank = VICTIM_BANKS[i];
+      longint at = base + ((i < 2) ? longint'(2 * i) : longint'(THIRD_VICTIM_DELAY));
+      old_rows.push_back(row_of_bank(bank));
+      new_rows.push_back(600 + bank);
+      void'(pre(bank, at));
+      acts.push_back(act(bank, new_rows[i], at + 1));
+    end
+
+    // new rows read once filled, then the old rows back from board memory
+    for (int i = 0; i < victims; i++) begin
+      wait_accepted(acts[i]);
+      foreach (VICTIM_BEATS[k]) void'(rd(VICTIM_BANKS[i], VICTIM_BEATS[k], log_accept[acts[i]] + longint'(WINDOW_RESET)));
+    end
+    wait_quiet();
+    board.wdata_stalls.delete();
+    for (int i = 0; i < victims; i++) begin
+      int bank = VICTIM_BANKS[i];
+      void'(pre(bank));
+      last = act(bank, old_rows[i]);
+      wait_accepted(last);
+      foreach (VICTIM_BEATS[k]) void'(rd(bank, VICTIM_BEATS[k], log_accept[last] + longint'(WINDOW_RESET)));
+      wait_responses();
+    end
+
+    // activate to prefetch, per ACT
+    for (int i = 0; i < victims; i++) begin
+      int cycles = prefetch_cycles_of(acts[i]);
+      $display("%s: ACT %0d of %0d, bank %0d row %0d on the dirty frame of row %0d, accepted at edge %0d, prefetch after %0d cycles",
+               test_name, i + 1, victims, VICTIM_BANKS[i], new_rows[i], old_rows[i], log_accept[acts[i]], cycles);
+      if (cycles < 0) tb_error($sformatf("ACT of bank %0d has no prefetch", VICTIM_BANKS[i]));
+      else if (cycles > ACT_PREFETCH_LIMIT) late++;
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE act_prefetch_cycles %0d", worst);
+    if (late != 0)
+      tb_error($sformatf("%0d of %0d activates on dirty victims over the activate-to-prefetch limit of %0d (worst %0d)",
+                         late, victims, ACT_PREFETCH_LIMIT, worst));
+    flush_and_compare();
+  endtask

@@ -635,6 +635,9 @@ module ostuni_dmc_tb;
       "cases":             test_cases();
       "workload":          test_workload();
       "act_behind_reads":  test_latency(1);
+      "dirty_victim_pair":  test_dirty_victims(2);
+      "dirty_victim_three": test_dirty_victims(3);
+      "dirty_victim_stall": test_dirty_victims(3, 1);
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
