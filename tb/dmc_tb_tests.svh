@@ -2254,6 +2254,18 @@
   localparam int WDATA_STALL = 300;
   localparam int VICTIM_BEATS [4] = '{0, 21, 42, 63};
 
+  task automatic open_written_frames();
+    int last;
+    for (int bank = 0; bank < frames; bank++) last = act(bank, 200 + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    for (int bank = 0; bank < frames; bank++)
+      foreach (VICTIM_BEATS[k]) void'(wr(bank, VICTIM_BEATS[k]));
+    wait_responses();
+    step(4);
+  endtask
+
   task automatic test_dirty_victims(int victims, bit wdata_stall = 0);
     int acts [$];
     int old_rows [$];
@@ -2265,16 +2277,7 @@
     stall_window_t stall;
     edge_limit = 30000;
     start_run();
-
-    // every frame open and written
-    for (int bank = 0; bank < frames; bank++) last = act(bank, 200 + bank);
-    wait_responses();
-    wait_fills();
-    wait_until(log_accept[last] + longint'(WINDOW_RESET));
-    for (int bank = 0; bank < frames; bank++)
-      foreach (VICTIM_BEATS[k]) void'(wr(bank, VICTIM_BEATS[k]));
-    wait_responses();
-    step(4);
+    open_written_frames();
 
     // PRE and ACT pairs
     base = now() + 4;
@@ -2321,5 +2324,51 @@
     if (late != 0)
       tb_error($sformatf("%0d of %0d activates on dirty victims over the activate-to-prefetch limit of %0d (worst %0d)",
                          late, victims, ACT_PREFETCH_LIMIT, worst));
+    flush_and_compare();
+  endtask
+
+  // A dirty victim whose old row is activated again at once. The second
+  // victim's frame is closed behind its claim and is then the only closed
+  // frame, so the old row takes its own frame back while that frame's drain
+  // waits for the engine. The old row's prefetch must follow its writeback
+  // command, so only the two claims on dirty frames are held to the limit.
+  task automatic test_dirty_victim_reopen();
+    int claims [2];
+    int reopen;
+    int worst = 0;
+    int old_row;
+    longint base;
+    edge_limit = 30000;
+    start_run();
+    open_written_frames();
+
+    base = now() + 4;
+    old_row = row_of_bank(VICTIM_BANKS[1]);
+    void'(pre(VICTIM_BANKS[0], base));
+    claims[0] = act(VICTIM_BANKS[0], 600 + VICTIM_BANKS[0], base + 1);
+    void'(pre(VICTIM_BANKS[1], base + 2));
+    claims[1] = act(VICTIM_BANKS[1], 600 + VICTIM_BANKS[1], base + 3);
+    void'(pre(VICTIM_BANKS[1], base + 4));
+    reopen = act(VICTIM_BANKS[1], old_row, base + 5);
+    wait_accepted(reopen);
+    foreach (VICTIM_BEATS[k]) begin
+      void'(rd(VICTIM_BANKS[1], VICTIM_BEATS[k], log_accept[reopen] + longint'(WINDOW_RESET)));
+      void'(rd(VICTIM_BANKS[0], VICTIM_BEATS[k]));
+    end
+    wait_quiet();
+
+    foreach (claims[i]) begin
+      int cycles = prefetch_cycles_of(claims[i]);
+      $display("%s: ACT bank %0d row %0d on a dirty frame, accepted at edge %0d, prefetch after %0d cycles", test_name,
+               VICTIM_BANKS[i], 600 + VICTIM_BANKS[i], log_accept[claims[i]], cycles);
+      if (cycles > worst) worst = cycles;
+      if (cycles < 0 || cycles > ACT_PREFETCH_LIMIT)
+        tb_error($sformatf("ACT of bank %0d on a dirty victim: prefetch after %0d cycles, over the limit of %0d",
+                           VICTIM_BANKS[i], cycles, ACT_PREFETCH_LIMIT));
+    end
+    $display("%s: ACT bank %0d row %0d back into its own frame, accepted at edge %0d, prefetch after %0d cycles",
+             test_name, VICTIM_BANKS[1], old_row, log_accept[reopen], prefetch_cycles_of(reopen));
+    $display("FIGURE act_prefetch_cycles %0d", worst);
+    if (prefetch_cycles_of(reopen) < 0) tb_error("the old row activated again has no prefetch");
     flush_and_compare();
   endtask

@@ -638,6 +638,7 @@ module ostuni_dmc_tb;
       "dirty_victim_pair":  test_dirty_victims(2);
       "dirty_victim_three": test_dirty_victims(3);
       "dirty_victim_stall": test_dirty_victims(3, 1);
+      "dirty_victim_reopen": test_dirty_victim_reopen();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
