@@ -10,6 +10,7 @@ const
   PENDING: 2;         -- prefetches waiting for the south command port
   INFLIGHT: 2;        -- prefetches sent and not yet filled
   ACTIVATES: 5;       -- activates in one run
+  QUEUED_DRAINS: 0;   -- 1: a dirty claim queues its drain and does not wait
 
 type
   frame_t: scalarset(FRAMES);
@@ -43,6 +44,7 @@ type
     drained: count_t;
     drain_buffer: buffer_t;
     data: row_data_t;
+    owed: array [chunk_t] of boolean;  -- chunks of the old row not yet drained
   end;
 
   buffer_state_t: enum { FREE, FILLING, FULL, SENT };
@@ -81,6 +83,8 @@ var
   full_count: 0..BUFFERS;
   wqueue: array [slot_t] of buffer_t;         -- writeback commands sent, beats follow in order
   wqueue_count: 0..BUFFERS;
+  drains: array [0..FRAMES-1] of frame_t;     -- claimed frames waiting for the drain engine
+  drain_count: 0..FRAMES;
 
   watched: addr_t;                            -- the one row whose versions are kept
   memory: versions_t;
@@ -111,13 +115,16 @@ begin
   return exists f: frame_t do hits(f, b, r) end;
 end;
 
--- Victim classes: 1 clean, 2 drain running and not written since, 3 dirty
--- with its fill complete, 0 not claimable.
+-- Victim classes: 1 clean, 2 drain running (or queued) and not written
+-- since, 3 dirty with its fill complete, 0 not claimable.
 function victim_class(f: frame_t): 0..3;
 begin
   alias fr: frames[f] do
-    if fr.state = OPEN | fr.drain = WAITING then
+    if fr.state = OPEN then
       return 0;
+    end;
+    if fr.drain = WAITING then
+      if QUEUED_DRAINS = 1 & !fr.dirty then return 2; else return 0; end;
     end;
     if fr.state = INVALID then
       return 1;
@@ -198,6 +205,18 @@ begin
   end;
 end;
 
+function engine_free(): boolean;
+begin
+  return forall f: frame_t do frames[f].drain != RUNNING end;
+end;
+
+procedure owe_row(f: frame_t);
+begin
+  for c: chunk_t do
+    frames[f].owed[c] := true;
+  end;
+end;
+
 -- IDLE
 function idle(): boolean;
 begin
@@ -217,6 +236,9 @@ begin
     undefine frames[f];
     frames[f].state := INVALID;
     frames[f].drain := IDLE;
+    for c: chunk_t do
+      frames[f].owed[c] := false;
+    end;
   end;
   for b: bank_t do
     bank_open[b] := false;
@@ -234,6 +256,8 @@ begin
   full_count := 0;
   undefine wqueue;
   wqueue_count := 0;
+  undefine drains;
+  drain_count := 0;
   watched.bank := wb;
   watched.row := wr;
   for c: chunk_t do
@@ -266,7 +290,7 @@ ruleset b: bank_t; r: row_t do
     rule "activate miss"
       !flushing & budget > 0 & !bank_open[b] & !resident(b, r)
       & (victim_class(f) = 1 | (victim_class(f) > 1 & !clean_victim_exists()))
-      & (victim_class(f) = 3 | pending_count < PENDING)
+      & ((victim_class(f) = 3 & QUEUED_DRAINS = 0) | pending_count < PENDING)
     ==>
     var class: 0..3;
     begin
@@ -277,13 +301,18 @@ ruleset b: bank_t; r: row_t do
         if class = 3 then
           fr.drain := WAITING;
           fr.drain_addr := frames[f].tag;
+          owe_row(f);
+          if QUEUED_DRAINS = 1 then
+            drains[drain_count] := f;
+            drain_count := drain_count + 1;
+          end;
         end;
         fr.state := OPEN;
         fr.tag.bank := b;
         fr.tag.row := r;
         fr.dirty := false;
         fr.filled := 0;
-        if class != 3 then
+        if class != 3 | QUEUED_DRAINS = 1 then
           push_prefetch(f, frames[f].tag);
         end;
       end;
@@ -357,25 +386,43 @@ begin
     undefine frames[f];
     frames[f].state := INVALID;
     frames[f].drain := IDLE;
+    for c: chunk_t do
+      frames[f].owed[c] := false;
+    end;
   end;
   flushing := false;
 end;
 
 -- DRAINS
+-- With queued drains, one engine serves the claimed frames in claim order,
+-- and a closed dirty frame may be drained ahead between them.
 ruleset f: frame_t; i: buffer_t do
   rule "drain start"
     buffers[i].state = FREE
+    & (QUEUED_DRAINS = 0 | engine_free())
     & ((frames[f].drain = IDLE & frames[f].state = CLOSED & frames[f].dirty
         & frames[f].filled = CHUNKS)
-       | (frames[f].drain = WAITING & pending_count < PENDING))
+       | (frames[f].drain = WAITING & QUEUED_DRAINS = 0 & pending_count < PENDING)
+       | (frames[f].drain = WAITING & QUEUED_DRAINS = 1 & drain_count > 0 & drains[0] = f))
   ==>
   begin
     alias fr: frames[f] do
       if fr.drain = WAITING then
-        push_prefetch(f, frames[f].tag);
+        if QUEUED_DRAINS = 1 then
+          for k: 0..FRAMES-2 do
+            if k + 1 < drain_count then
+              drains[k] := drains[k + 1];
+            end;
+          end;
+          undefine drains[drain_count - 1];
+          drain_count := drain_count - 1;
+        else
+          push_prefetch(f, frames[f].tag);
+        end;
       else
         fr.drain_addr := frames[f].tag;
         fr.dirty := false;
+        owe_row(f);
       end;
       start_drain(f, i);
     end;
@@ -390,7 +437,9 @@ ruleset f: frame_t do
     alias fr: frames[f] do
       alias buf: buffers[fr.drain_buffer] do
         assert buf.state = FILLING "drain into a buffer that is not filling";
+        assert fr.data[fr.drained] = current(fr.drain_addr, fr.drained) "drain reads other than the last write to its row";
         buf.data[fr.drained] := fr.data[fr.drained];
+        fr.owed[fr.drained] := false;
         fr.drained := fr.drained + 1;
         if fr.drained = CHUNKS then
           buf.state := FULL;
@@ -449,8 +498,9 @@ end;
 rule "fill beat"
   inflight_count > 0
   & (inflight[0].discard
-     | !(frames[inflight[0].frame].drain = RUNNING
-         & frames[inflight[0].frame].drained <= inflight[0].next))
+     | (!(frames[inflight[0].frame].drain = RUNNING
+          & frames[inflight[0].frame].drained <= inflight[0].next)
+        & !(QUEUED_DRAINS = 1 & frames[inflight[0].frame].drain = WAITING)))
 ==>
 var k: chunk_t;
 begin
@@ -460,7 +510,8 @@ begin
       assert fr.state != INVALID "fill for an invalid frame";
       assert frames[inflight[0].frame].tag = inflight[0].addr "fill for another row";
       assert fr.filled = k "fill beat out of order";
-      assert fr.drain != WAITING "fill ahead of its drain";
+      assert fr.drain != WAITING | QUEUED_DRAINS = 1 "fill ahead of its drain";
+      assert !fr.owed[k] "fill overwrites a chunk that the drain has not read";
       fr.data[k] := inflight[0].data[k];
       fr.filled := k + 1;
     end;

@@ -16,12 +16,13 @@ verify() {
     cp "$source" "$copy" || return 2
     local edit
     for edit in "$@"; do
+        cp "$copy" "$copy.before" || return 2
         sed -i "$edit" "$copy" || return 2
+        if cmp -s "$copy.before" "$copy"; then
+            echo "$name: edit did not apply: $edit" >&2
+            return 2
+        fi
     done
-    if cmp -s "$source" "$copy" && [ $# -gt 0 ]; then
-        echo "$name: edit did not apply" >&2
-        return 2
-    fi
     rumur --threads 2 --deadlock-detection stuck --output "$OUT/$name.c" "$copy" \
         > "$OUT/$name.rumur.log" 2>&1 || { cat "$OUT/$name.rumur.log"; return 2; }
     cc -O2 -mcx16 -o "$OUT/$name" "$OUT/$name.c" -lpthread || return 2
@@ -48,30 +49,38 @@ verify() {
 }
 
 NO_LIVENESS='s/^liveness /-- liveness /'
+QUEUED='s/^  QUEUED_DRAINS: 0;/  QUEUED_DRAINS: 1;/'
 
-# MODELS
-check() {
-    local failed=0
-    verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
-    verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 3;/' || failed=1
-    verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
-    verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
-    return $failed
-}
+# The queued-drain variant must reach a drain queued behind a running drain
+# with no buffer free and the head fill waiting, or its checks prove nothing.
+FULL_BUFFERS='$a invariant "no drain queued behind a running drain and two full buffers with the head fill waiting" !(drain_count > 0 \& !engine_free() \& (forall i: buffer_t do buffers[i].state != FREE end) \& inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)));'
 
-# PLANTED FAULTS
-# Each copy must fail. A fault that passes, or a copy that cannot be
-# checked, fails the target.
+# EXPECTED ERRORS
+# A copy that passes, or that cannot be checked, fails the target.
 expect_error() {
     verify "$@"
     local status=$?
     if [ $status -eq 1 ]; then
         return 0
     fi
-    echo "$1: fault not found"
+    echo "$1: no error found"
     return 1
 }
 
+# MODELS
+check() {
+    local failed=0
+    verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
+    verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 3;/' || failed=1
+    verify frames_queued "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" || failed=1
+    verify frames_queued_live "$ROOT/model/frames.m" "$QUEUED" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 4;/' || failed=1
+    expect_error frames_queued_reach "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" "$FULL_BUFFERS" || failed=1
+    verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
+    verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
+    return $failed
+}
+
+# PLANTED FAULTS
 faults() {
     local failed=0
     expect_error fault_own_row "$ROOT/model/frames.m" "$NO_LIVENESS" \
@@ -95,6 +104,10 @@ faults() {
     expect_error fault_precharge_order "$ROOT/model/column.m" "$NO_LIVENESS" \
         's/if !(check.request.op != NONE & check.request.bank = command.request.bank) then/if true then/' \
         || failed=1
+    expect_error fault_queued_fill "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" \
+        's/^\( *\)& frames\[inflight\[0\]\.frame\]\.drained <= inflight\[0\]\.next)/\1\& false)/' || failed=1
+    expect_error fault_queued_own_row "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" \
+        's/frames\[f\]\.drain = WAITING & frames\[f\]\.drain_addr = a/false/' || failed=1
     return $failed
 }
 
