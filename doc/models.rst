@@ -119,13 +119,14 @@ state to the default run. The variant checks:
   writeback beats);
 - a prefetch returns the latest data of its row, so the old row reaches its
   next frame only through its writeback (the prefetch command);
-- work in flight completes, and no state is stuck, with both buffers taken
-  while a drain runs and another waits.
+- no state is stuck, also with both buffers taken while a drain runs and
+  another waits (5 activates), and work in flight completes (liveness, 4
+  activates in ``make model`` and 5 in a run by hand).
 
 A third run, ``frames_queued_reach``, adds the invariant that no drain is
 queued behind a running drain while no buffer is free and the fill at the
 head waits for its frame. It must fail, which shows that the checks above
-cover that state. In the run below its trace has 23 rules. The claim of
+cover that state. In the recorded run its trace has 23 rules. The claim of
 frame 1 for a second row queues its drain, and frame 0 is then drained ahead
 twice, into both buffers, the second time after it was opened and written
 during the first drain. The fill of frame 1 holds the fill port meanwhile.
@@ -307,7 +308,7 @@ things that the plan leaves unsaid, and each fails when it is left out:
 - A fill beat waits for the drain read of its own chunk, and for a queued
   drain as a whole (``fault_queued_fill``).
 
-With the wait for drain read ``i`` removed, the variant fails within 14
+With the wait for drain read ``i`` removed, the variant failed within 14
 rules. Row 0 of bank 0 is opened in frame 1, filled, written and closed, a
 new row of bank 0 claims frame 1 and queues its drain, the drain starts,
 and the first fill beat of the new row arrives before the drain has read
