@@ -130,7 +130,12 @@ Open:
 - The interface lets the activate-to-prefetch figure wait for the drain
   engine when the closed frame found is dirty and the engine or both
   writeback buffers are busy. The specification's limit of 6 cycles has no
-  such condition, and release 1.1 does not change it.
+  such condition, and release 1.1 does not change it. Four bench runs on
+  dirty victims are listed misses (`make bench-misses`): two, three and
+  three with `mem_wdata_ready` held low take 71, 126 and 346 cycles to the
+  last prefetch, and a reopened victim 71 cycles. The protocol models check
+  a queued-drain rule that would remove the wait (doc/models.rst), which
+  the RTL does not implement yet.
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`. It ran
