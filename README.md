@@ -43,7 +43,8 @@ and FF (doc/integration.rst).
 Every figure of the table comes from the sign-off run of runs/15 (the build
 of commit 8074e83), and the SLVT share from the project's own checks on the
 same database. `make ci` passed in a clean clone with an empty HOME on
-8074e83 (12 min). Figures that depend on the SRAM views are
+8074e83 (12 min) and on a354224 (14 min), after which only the README
+changed. Figures that depend on the SRAM views are
 estimates, since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
