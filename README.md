@@ -180,8 +180,8 @@ A release is the commit that its build was made from. The commits after
 8074e83 add the equivalence proof of the surviving mutant (outside `make
 signoff`), four bench runs on dirty victims that are listed misses and not
 part of the sign-off bench, a queued-drain variant of the protocol model,
-the record of runs/15 and the documents regenerated from its build. The
-tags `release-1.0` and `release-1.1` mark the two commits in the checkout
+and the record of runs/15. The integration notes regenerated from the
+build of runs/15 equal those committed in 8074e83. The tags `release-1.0` and `release-1.1` mark the two commits in the checkout
 where they were made; the table is the record.
 
 ## Building
