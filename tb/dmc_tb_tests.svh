@@ -1033,6 +1033,8 @@
     edge_limit = 40000;
     start_run();
 
+    start_stall_count();
+
     // read stream with dirty evictions
     read_banks = frames - 6;
     for (int bank = 0; bank < read_banks; bank++) last = act(bank, 3000 + bank);
@@ -1171,6 +1173,8 @@
     $display("drain_pressure: drain with two clean closed frames, %0d reads refused", refused);
     if (refused != 0) tb_error($sformatf("req_ready fell %0d times with two clean closed frames", refused));
     wait_quiet();
+    stall_count_on = 0;
+    fill_stall_figures("drain_pressure");
     flush_and_compare();
   endtask
 
@@ -2186,45 +2190,73 @@
   // own fill and drain fall in banks that the columns of that time leave
   // alone. A cycle is measured when a column command and a fill beat are both
   // offered, which is the case that the stated throughput covers.
-  function automatic int phase_bank(int phase);
-    return (phase % 4) + 8 * ((phase / 4) % 2) + 16 * ((phase / 8) % 2);
+  //
+  // With rows set to 2, each phase opens a second row on the bank four above
+  // the first and dirties both, which is the dirty-heavy form of the workload.
+  function automatic int phase_bank(int phase, int member = 0);
+    return (phase % 4) + 4 * member + 8 * ((phase / 4) % 2) + 16 * ((phase / 8) % 2);
   endfunction
 
-  function automatic bit row_ready(int phase, int acts [int]);
-    int submit = acts[phase];
-    int bank = phase_bank(phase);
-    if (!log_present.exists(submit)) return 0;
-    if (now() < log_accept[submit] + longint'(WINDOW_RESET) + 2) return 0;
-    return model.bank_act_index[bank] == log_index[submit] && model.fill_beats_of(bank) == ROW_BEATS;
+  function automatic bit row_ready(int phase, int acts [int], int rows = 1);
+    for (int member = 0; member < rows; member++) begin
+      int submit = acts[phase * rows + member];
+      int bank = phase_bank(phase, member);
+      if (!log_present.exists(submit)) return 0;
+      if (now() < log_accept[submit] + longint'(WINDOW_RESET) + 2) return 0;
+      if (model.bank_act_index[bank] != log_index[submit] || model.fill_beats_of(bank) != ROW_BEATS) return 0;
+    end
+    return 1;
   endfunction
 
-  task automatic test_workload();
+  function automatic void fill_stall_figures(string prefix);
+    longint cycles = (stall_window == 0) ? 1 : stall_window;
+    $display("%s: fill port stalled in %0d of %0d cycles", prefix, stall_cycles, stall_window);
+    figure("fill_port_stall_cycles", stall_cycles);
+    figure("fill_port_stall_per_kcycle", (stall_cycles * 1000) / cycles);
+  endfunction
+
+  function automatic void start_stall_count();
+    stall_window   = 0;
+    stall_cycles   = 0;
+    stall_count_on = 1;
+  endfunction
+
+  task automatic test_workload(int rows = 1);
     int phases = 40;
     int acts [int];
     longint phase_start;
     edge_limit = 30000;
     start_run();
 
-    for (int phase = 0; phase < 2; phase++) acts[phase] = act(phase_bank(phase), 2000 + phase);
-    while (!row_ready(0, acts)) step();
+    for (int phase = 0; phase < 2; phase++)
+      for (int member = 0; member < rows; member++)
+        acts[phase * rows + member] = act(phase_bank(phase, member), 2000 + phase);
+    while (!row_ready(0, acts, rows)) step();
 
     measure_on = 1;
     overall_on = 1;
+    start_stall_count();
     for (int phase = 0; phase < phases; phase++) begin
-      int bank = phase_bank(phase);
       int columns = 0;
-      if (phase + 2 < phases) acts[phase + 2] = act(phase_bank(phase + 2), 2000 + phase + 2);
-      if (phase >= 1) void'(pre(phase_bank(phase - 1)));
+      bit dirtied [int];
+      dirtied.delete();
+      if (phase + 2 < phases)
+        for (int member = 0; member < rows; member++)
+          acts[(phase + 2) * rows + member] = act(phase_bank(phase + 2, member), 2000 + phase + 2);
+      if (phase >= 1)
+        for (int member = 0; member < rows; member++) void'(pre(phase_bank(phase - 1, member)));
       phase_start = now();
       forever begin
-        if (columns >= 32 && (phase + 1 >= phases || row_ready(phase + 1, acts))) break;
+        if (columns >= 32 * rows && (phase + 1 >= phases || row_ready(phase + 1, acts, rows))) break;
         if (now() > phase_start + 2000) begin
           tb_error($sformatf("workload: row %0d never became ready", phase + 1));
           break;
         end
         if (req_queue.size() < 2) begin
-          bit write = columns == 0 || random.percent(50);
-          void'(push(make_command(write ? OP_WR : OP_RD, bank, 0, 6'(random.below(64)))));
+          int member = random.below(rows);
+          bit write = !dirtied.exists(member) || random.percent(50);
+          dirtied[member] = 1;
+          void'(push(make_command(write ? OP_WR : OP_RD, phase_bank(phase, member), 0, 6'(random.below(64)))));
           columns++;
         end
         step();
@@ -2233,13 +2265,15 @@
     wait_responses();
     measure_on = 0;
     overall_on = 0;
+    stall_count_on = 0;
 
-    $display("workload: %0d rows, %0d measured cycles, %0d cycles in all", phases, window_cycles, overall_cycles);
+    $display("workload: %0d rows, %0d measured cycles, %0d cycles in all", phases * rows, window_cycles, overall_cycles);
     if (window_cycles < 1000) tb_error("workload: fewer than 1000 measured cycles");
     $display("FIGURE column_per_kcycle %0d", (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
     $display("FIGURE fill_per_kcycle %0d", (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
     $display("FIGURE column_per_kcycle_overall %0d", (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
     $display("FIGURE fill_per_kcycle_overall %0d", (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    fill_stall_figures("workload");
     flush_and_compare();
   endtask
 
@@ -2254,9 +2288,13 @@
   localparam int WDATA_STALL = 300;
   localparam int VICTIM_BEATS [4] = '{0, 21, 42, 63};
 
-  task automatic open_written_frames();
+  // With spaced set, the activates are placed as in the latency run, so that
+  // bank n lands in frame bank miss_frame_bank(n).
+  task automatic open_written_frames(bit spaced = 0);
     int last;
-    for (int bank = 0; bank < frames; bank++) last = act(bank, 200 + bank);
+    longint start = now() + 2;
+    for (int bank = 0; bank < frames; bank++)
+      last = act(bank, 200 + bank, spaced ? start + longint'(MISS_SPACING * bank) : 0);
     wait_responses();
     wait_fills();
     wait_until(log_accept[last] + longint'(WINDOW_RESET));
@@ -2275,7 +2313,7 @@
     int worst = 0;
     longint base;
     stall_window_t stall;
-    edge_limit = 30000;
+    edge_limit = now() + 30000;
     start_run();
     open_written_frames();
 
@@ -2320,7 +2358,7 @@
       else if (cycles > ACT_PREFETCH_LIMIT) late++;
       if (cycles > worst) worst = cycles;
     end
-    $display("FIGURE act_prefetch_cycles %0d", worst);
+    figure("act_prefetch_cycles", worst);
     if (late != 0)
       tb_error($sformatf("%0d of %0d activates on dirty victims over the activate-to-prefetch limit of %0d (worst %0d)",
                          late, victims, ACT_PREFETCH_LIMIT, worst));
@@ -2338,7 +2376,7 @@
     int worst = 0;
     int old_row;
     longint base;
-    edge_limit = 30000;
+    edge_limit = now() + 30000;
     start_run();
     open_written_frames();
 
@@ -2368,7 +2406,347 @@
     end
     $display("%s: ACT bank %0d row %0d back into its own frame, accepted at edge %0d, prefetch after %0d cycles",
              test_name, VICTIM_BANKS[1], old_row, log_accept[reopen], prefetch_cycles_of(reopen));
-    $display("FIGURE act_prefetch_cycles %0d", worst);
+    figure("act_prefetch_cycles", worst);
     if (prefetch_cycles_of(reopen) < 0) tb_error("the old row activated again has no prefetch");
     flush_and_compare();
+  endtask
+
+  // FIGURES OF COMBINED RUNS
+  // A run that chains several tests keeps the worst value of each figure and
+  // prints it once at the end, so that every figure appears once per run.
+  bit     figures_held = 0;
+  longint held_figures [string];
+
+  function automatic void figure(string name, longint value);
+    if (!figures_held) $display("FIGURE %s %0d", name, value);
+    else if (!held_figures.exists(name) || value > held_figures[name]) held_figures[name] = value;
+  endfunction
+
+  function automatic void print_held_figures();
+    foreach (held_figures[name]) $display("FIGURE %s %0d", name, held_figures[name]);
+    held_figures.delete();
+    figures_held = 0;
+  endfunction
+
+  // Every 64 beats of a row in board memory must hold the modeled contents.
+  function automatic void check_board_row(int bank, int row, string what);
+    int wrong = 0;
+    for (int beat = 0; beat < ROW_BEATS; beat++) begin
+      bit known;
+      bit [255:0] expected = model.modeled_value(bank, 18'(row), 6'(beat), known);
+      bit [28:0] address = model.beat_address(bank, 18'(row), 6'(beat));
+      if (known && board.read(address) != expected) begin
+        wrong++;
+        if (wrong <= 2)
+          tb_error($sformatf("%s: board memory at 0x%0h (bank %0d row %0d beat %0d) holds %h, expected %h", what,
+                             address, bank, row, beat, board.read(address), expected));
+      end
+    end
+    $display("%s: bank %0d row %0d in board memory, %0d of %0d beats wrong", what, bank, row, wrong, ROW_BEATS);
+  endfunction
+
+  // first writeback command of a row presented after an edge, or -1
+  function automatic longint writeback_presented(int bank, int row, longint after);
+    bit [28:0] address = beat0_address(model.geometry, model.mapping, bank, 18'(row));
+    foreach (writeback_address_log[i])
+      if (writeback_address_log[i] == address && writeback_present_log[i] > after) return writeback_present_log[i];
+    return -1;
+  endfunction
+
+  function automatic int limit_misses(int acts [$], string what, ref int worst);
+    int late = 0;
+    foreach (acts[i]) begin
+      int cycles = prefetch_cycles_of(acts[i]);
+      expect_ok(acts[i], what);
+      if (cycles < 0) tb_error($sformatf("%s: ACT %0d has no prefetch", what, i + 1));
+      else if (cycles > ACT_PREFETCH_LIMIT) late++;
+      if (cycles > worst) worst = cycles;
+    end
+    return late;
+  endfunction
+
+  // DIRTY VICTIM BURST
+  // A PRE and an ACT to every open modeled bank in turn, one request a cycle,
+  // so that every ACT claims the dirty frame that its PRE has just closed.
+  // The banks go in frame-bank order from the farthest. With wdata_stall set
+  // mem_wdata_ready is low for BURST_WDATA_STALL cycles from the first PRE,
+  // so both writeback buffers fill and the drains stop behind them.
+  localparam int BURST_WDATA_STALL = 1000;
+
+  task automatic test_dirty_victim_burst(bit wdata_stall = 0);
+    int order [$];
+    int acts [$];
+    int old_rows [$];
+    int banks;
+    int late;
+    int worst = 0;
+    longint base;
+    stall_window_t stall;
+    edge_limit = now() + 40000;
+    start_run();
+    open_written_frames(1);
+    banks = frames / FRAMES_PER_BANK;
+    for (int frame_bank = 0; frame_bank < banks; frame_bank++)
+      for (int bank = 0; bank < frames; bank++)
+        if (miss_frame_bank(bank, banks) == frame_bank) order.push_back(bank);
+
+    // PRE and ACT pairs
+    base = now() + 4;
+    if (wdata_stall) begin
+      stall.first = base;
+      stall.last  = base + longint'(BURST_WDATA_STALL) - 1;
+      board.wdata_stalls.push_back(stall);
+    end
+    start_stall_count();
+    foreach (order[i]) begin
+      old_rows.push_back(row_of_bank(order[i]));
+      void'(pre(order[i], base + longint'(2 * i)));
+      acts.push_back(act(order[i], 600 + order[i], base + longint'(2 * i + 1)));
+    end
+
+    // new rows, then the old rows back from board memory
+    foreach (order[i]) begin
+      wait_accepted(acts[i]);
+      foreach (VICTIM_BEATS[k]) void'(rd(order[i], VICTIM_BEATS[k], log_accept[acts[i]] + longint'(WINDOW_RESET)));
+    end
+    wait_quiet();
+    stall_count_on = 0;
+    board.wdata_stalls.delete();
+    foreach (order[i]) check_board_row(order[i], old_rows[i], test_name);
+    foreach (order[i]) begin
+      void'(pre(order[i]));
+      void'(act(order[i], old_rows[i]));
+    end
+    wait_responses();
+    foreach (order[i]) foreach (VICTIM_BEATS[k]) void'(rd(order[i], VICTIM_BEATS[k]));
+    wait_responses();
+
+    late = limit_misses(acts, test_name, worst);
+    $display("%s: %0d activates on dirty victims in %0d cycles, frame banks %s to %s, prefetch after at most %0d cycles",
+             test_name, acts.size(), log_accept[acts[acts.size() - 1]] - log_accept[acts[0]] + 1,
+             bank_label(FAR_FRAME_BANK), bank_label(banks - 1), worst);
+    figure("act_prefetch_cycles", worst);
+    fill_stall_figures(test_name);
+    if (late != 0)
+      tb_error($sformatf("%0d of %0d activates on dirty victims over the activate-to-prefetch limit of %0d (worst %0d)",
+                         late, acts.size(), ACT_PREFETCH_LIMIT, worst));
+    flush_and_compare();
+  endtask
+
+  // FRAME CLAIMED AGAIN WITH ITS DRAIN QUEUED
+  // The first claim starts its drain at once, so the second one, on frame F
+  // of the farthest frame bank, finds the engine busy and queues its drain.
+  // Bank X is closed at once, which leaves F clean and closed with its drain
+  // still queued, and the ACT of another bank right behind must take F. The
+  // superseded fill of X must not reach F, and the old row of X must still
+  // reach board memory.
+  task automatic test_dirty_victim_reclaim();
+    int claims [$];
+    int first = VICTIM_BANKS[0];
+    int x = VICTIM_BANKS[1];
+    int w;
+    int claim_banks [3];
+    int old_first;
+    int old_x;
+    int late;
+    int worst = 0;
+    longint base;
+    edge_limit = now() + 30000;
+    start_run();
+    open_written_frames(1);
+    w = (frames < 32) ? frames : x;
+    claim_banks = '{first, x, w};
+    old_first = row_of_bank(first);
+    old_x = row_of_bank(x);
+
+    base = now() + 4;
+    start_stall_count();
+    void'(pre(first, base));
+    claims.push_back(act(first, 600 + first, base + 1));
+    void'(pre(x, base + 2));
+    claims.push_back(act(x, 600 + x, base + 3));
+    void'(pre(x, base + 4));
+    claims.push_back(act(w, 700 + w, base + 5));
+    wait_accepted(claims[2]);
+    for (int beat = 0; beat < ROW_BEATS; beat++)
+      void'(rd(w, beat, log_accept[claims[2]] + longint'(WINDOW_RESET)));
+    foreach (VICTIM_BEATS[k]) void'(rd(first, VICTIM_BEATS[k]));
+    wait_quiet();
+    stall_count_on = 0;
+    check_board_row(x, old_x, test_name);
+    check_board_row(first, old_first, test_name);
+
+    // old row of X back through a frame
+    void'(pre(w));
+    void'(act(x, old_x));
+    foreach (VICTIM_BEATS[k]) void'(rd(x, VICTIM_BEATS[k], now() + longint'(WINDOW_RESET) + 8));
+    wait_quiet();
+
+    late = limit_misses(claims, test_name, worst);
+    foreach (claims[i])
+      $display("%s: ACT %0d of 3, bank %0d, accepted at edge %0d, prefetch after %0d cycles", test_name, i + 1,
+               claim_banks[i], log_accept[claims[i]], prefetch_cycles_of(claims[i]));
+    figure("act_prefetch_cycles", worst);
+    fill_stall_figures(test_name);
+    if (late != 0)
+      tb_error($sformatf("%0d of 3 activates over the activate-to-prefetch limit of %0d (worst %0d)", late,
+                         ACT_PREFETCH_LIMIT, worst));
+    flush_and_compare();
+  endtask
+
+  // FRAME WRITTEN UNDER ITS OWN DRAIN
+  // Frame F of bank X, in the farthest frame bank, is closed dirty while two
+  // clean frames are closed, so its background drain starts and no throttle
+  // acts. Reads to the other frames of that bank then take every bank cycle,
+  // which holds the drain. X is opened again by a hit, written after its
+  // window and closed, and the two clean frames are reopened by hits, so F is
+  // the only closed frame. It stays unclaimable until the drain ends. The end
+  // of the drain is seen at the ports as its writeback command, which is sent
+  // once the row is complete in its buffer, so the wait is checked against
+  // that command.
+  localparam int CLEAN_SPARES [2] = '{1, 2};
+  localparam int READS_AFTER_CLAIM = 32;
+
+  task automatic test_dirty_victim_rewrite();
+    int stream [$];
+    int x = VICTIM_BANKS[1];
+    int y;
+    int x_row;
+    int spare_rows [2];
+    int reopens [2];
+    int writes [$];
+    int precharge;
+    int hit;
+    int closing;
+    int claim = -1;
+    int reads_left = READS_AFTER_CLAIM;
+    int stage = 0;
+    int banks;
+    int writebacks;
+    int cycles;
+    longint drain_end;
+    longint prefetch_edge;
+    longint start;
+    edge_limit = now() + 30000;
+    start_run();
+    open_written_frames(1);
+    banks = frames / FRAMES_PER_BANK;
+    y = (frames < 32) ? frames : x;
+    x_row = row_of_bank(x);
+    for (int bank = 0; bank < frames; bank++)
+      if (bank != x && miss_frame_bank(bank, banks) == miss_frame_bank(x, banks)) stream.push_back(bank);
+
+    // two clean closed frames
+    writebacks = int'(board.writeback_commands);
+    foreach (CLEAN_SPARES[i]) begin
+      spare_rows[i] = row_of_bank(CLEAN_SPARES[i]);
+      void'(pre(CLEAN_SPARES[i]));
+    end
+    while (board.writeback_commands < writebacks + 2) step();
+    wait_quiet();
+
+    // reads to the bank of F around the sequence
+    start = now();
+    start_stall_count();
+    while (stage < 5 || reads_left > 0) begin
+      case (stage)
+        0: if (now() >= start + 16) begin
+          precharge = pre(x);
+          stage = 1;
+        end
+        1: if (log_accept.exists(precharge) && now() >= log_accept[precharge] + 8) begin
+          hit = act(x, x_row);
+          stage = 2;
+        end
+        2: if (log_accept.exists(hit) && now() >= log_accept[hit] + longint'(WINDOW_RESET) + 2) begin
+          foreach (VICTIM_BEATS[k]) writes.push_back(wr(x, VICTIM_BEATS[k]));
+          closing = pre(x);
+          stage = 3;
+        end
+        3: if (log_present.exists(closing)) begin
+          foreach (CLEAN_SPARES[i]) reopens[i] = act(CLEAN_SPARES[i], spare_rows[i]);
+          stage = 4;
+        end
+        4: if (log_present.exists(reopens[1]) && now() >= log_present[reopens[1]] + 4) begin
+          claim = act(y, 700 + y);
+          stage = 5;
+        end
+        default: ;
+      endcase
+      if (now() > start + 3000) begin
+        tb_error($sformatf("%s: sequence stuck at step %0d", test_name, stage));
+        break;
+      end
+      if (req_queue.size() < 2 && (stage < 5 || reads_left > 0)) begin
+        void'(rd(stream[random.below(stream.size())], random.below(64)));
+        if (stage == 5) reads_left--;
+      end
+      step();
+    end
+    if (claim < 0) return;
+    wait_accepted(claim);
+    for (int beat = 0; beat < ROW_BEATS; beat++)
+      void'(rd(y, beat, log_accept[claim] + longint'(WINDOW_RESET)));
+    wait_quiet();
+    stall_count_on = 0;
+    check_board_row(x, x_row, test_name);
+
+    // the row of X back through a frame
+    void'(pre(y));
+    void'(act(x, x_row));
+    foreach (VICTIM_BEATS[k]) void'(rd(x, VICTIM_BEATS[k], now() + longint'(WINDOW_RESET) + 8));
+    wait_quiet();
+
+    // wait against the end of the drain
+    expect_ok(hit, "ACT of the row under drain");
+    expect_ok(claim, "ACT on the frame written under its drain");
+    cycles = prefetch_cycles_of(claim);
+    drain_end = writeback_presented(x, x_row, log_accept[precharge]);
+    $display("%s: bank %0d row %0d closed at edge %0d, opened again at %0d, written at %0d (response), closed at %0d",
+             test_name, x, x_row, log_accept[precharge], log_accept[hit], log_present[writes[0]],
+             log_present[closing]);
+    $display("%s: ACT bank %0d row %0d accepted at edge %0d, prefetch after %0d cycles, drain writeback presented at edge %0d",
+             test_name, y, 700 + y, log_accept[claim], cycles, drain_end);
+    if (drain_end < 0) tb_error("the drain of the closed frame sent no writeback command");
+    else if (drain_end <= log_present[writes[0]])
+      tb_error($sformatf("the drain ended at edge %0d, before the write answered at edge %0d", drain_end,
+                         log_present[writes[0]]));
+    if (cycles < 0) tb_error("the ACT on the frame written under its drain has no prefetch");
+    else begin
+      prefetch_edge = log_accept[claim] + longint'(cycles);
+      figure("drain_wait_prefetch_cycles", cycles);
+      if (drain_end >= 0) begin
+        figure("drain_wait_after_writeback_cycles", prefetch_edge - drain_end);
+        if (prefetch_edge > drain_end + longint'(ACT_PREFETCH_LIMIT))
+          tb_error($sformatf("prefetch at edge %0d, %0d cycles after the drain's writeback command, over %0d",
+                             prefetch_edge, prefetch_edge - drain_end, ACT_PREFETCH_LIMIT));
+      end
+    end
+    fill_stall_figures(test_name);
+    flush_and_compare();
+  endtask
+
+  // ALL DIRTY-VICTIM CASES
+  task automatic test_dirty_victim_cases(string names [$]);
+    string run_name = test_name;
+    figures_held = names.size() > 1;
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (names[i])
+        "dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall":
+          test_dirty_victims((names[i] == "dirty_victim_pair") ? 2 : 3, names[i] == "dirty_victim_stall");
+        "dirty_victim_reopen":
+          test_dirty_victim_reopen();
+        "dirty_victim_burst", "dirty_victim_burst_stall":
+          test_dirty_victim_burst(names[i] == "dirty_victim_burst_stall");
+        "dirty_victim_reclaim":
+          test_dirty_victim_reclaim();
+        "dirty_victim_rewrite":
+          test_dirty_victim_rewrite();
+        default:
+          tb_error($sformatf("unknown test %s", names[i]));
+      endcase
+    end
+    test_name = run_name;
+    if (figures_held) print_held_figures();
   endtask

@@ -141,6 +141,13 @@ module ostuni_dmc_tb;
   longint offer_cycles = 0;
   longint offer_columns = 0;
 
+  // fill port stalls and writeback commands
+  bit         stall_count_on = 0;
+  longint     stall_window = 0;
+  longint     stall_cycles = 0;
+  bit [28:0]  writeback_address_log [$];
+  longint     writeback_present_log [$];
+
   // CLOCK
   initial begin
     int total_ps;
@@ -317,8 +324,12 @@ module ostuni_dmc_tb;
     if (mem_cmd_valid && cmd_first_seen < 0) cmd_first_seen = at_edge - 1;
     if (cmd_transfer) begin
       board.take_command(at_edge, mem_cmd_write, mem_cmd_addr, mem_cmd_stride);
-      if (mem_cmd_write) model.observe_writeback(mem_cmd_addr, mem_cmd_stride, accepted_count);
-      else model.observe_prefetch(mem_cmd_addr, mem_cmd_stride, cmd_first_seen, at_edge, accepted_count);
+      if (mem_cmd_write) begin
+        model.observe_writeback(mem_cmd_addr, mem_cmd_stride, accepted_count);
+        writeback_address_log.push_back(mem_cmd_addr);
+        writeback_present_log.push_back(cmd_first_seen);
+      end else
+        model.observe_prefetch(mem_cmd_addr, mem_cmd_stride, cmd_first_seen, at_edge, accepted_count);
       cmd_first_seen = -1;
     end
     if (fill_transfer) begin
@@ -354,6 +365,10 @@ module ostuni_dmc_tb;
     if (offer_on && column_offered) begin
       offer_cycles++;
       if (req_transfer) offer_columns++;
+    end
+    if (stall_count_on) begin
+      stall_window++;
+      if (fill_offered && !mem_fill_ready) stall_cycles++;
     end
 
     last_rsp_valid      = rsp_valid;
@@ -612,8 +627,20 @@ module ostuni_dmc_tb;
   // STIMULUS
   `include "dmc_tb_tests.svh"
 
+  localparam string DIRTY_VICTIM_RUNS [8] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
+                                               "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
+                                               "dirty_victim_reclaim", "dirty_victim_rewrite"};
+
+  // dirty-victim runs that follow pipeline_edges, which keeps the sign-off bench at twelve runs
+  localparam string EDGE_VICTIM_RUNS [1] = '{"dirty_victim_rewrite"};
+
   initial begin
+    string victim_runs [$];
     step(1);
+    foreach (DIRTY_VICTIM_RUNS[i])
+      if (test_name == "dirty_victims" || test_name == DIRTY_VICTIM_RUNS[i]) victim_runs.push_back(DIRTY_VICTIM_RUNS[i]);
+    if (test_name == "pipeline_edges")
+      foreach (EDGE_VICTIM_RUNS[i]) victim_runs.push_back(EDGE_VICTIM_RUNS[i]);
     case (test_name)
       "random":            test_random();
       "latency":           test_latency();
@@ -633,14 +660,12 @@ module ostuni_dmc_tb;
       "claim_at_accept":   test_claim_at_accept();
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
-      "workload":          test_workload();
+      "workload", "workload_dirty": test_workload((test_name == "workload_dirty") ? 2 : 1);
       "act_behind_reads":  test_latency(1);
-      "dirty_victim_pair":  test_dirty_victims(2);
-      "dirty_victim_three": test_dirty_victims(3);
-      "dirty_victim_stall": test_dirty_victims(3, 1);
-      "dirty_victim_reopen": test_dirty_victim_reopen();
-      default: tb_error($sformatf("unknown test %s", test_name));
+      "dirty_victims":     ;
+      default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", test_name));
     endcase
+    if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
     finish_run();
   end
 
