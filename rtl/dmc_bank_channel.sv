@@ -78,7 +78,6 @@ module dmc_bank_channel
   logic              fill_discard;
   logic [DATA_W-1:0] fill_data;
   logic              fill_data_clk;
-  logic              fill_blocked;
   logic              fill_drop;
   logic              fill_free;
 
@@ -87,10 +86,9 @@ module dmc_bank_channel
   logic [1:0]        drain_slot;
   logic [BEAT_W-1:0] drain_ptr;
 
-  // A fill beat of a frame still being drained waits for the whole drain, so
-  // that the drain, which frees the next victim, keeps the bank cycles.
-  assign fill_blocked = drain_active & (drain_slot == fill_slot);
-  assign fill_write = fill_valid & ~fill_discard & ~col_valid & ~fill_blocked;
+  // The fill sequencer sends a beat of a frame under drain only once the
+  // drain has read that beat.
+  assign fill_write = fill_valid & ~fill_discard & ~col_valid;
   assign fill_drop = fill_valid & fill_discard;
   assign fill_free = ~fill_valid | fill_write | fill_drop;
   assign fill_take = fill_offer & fill_free;

@@ -2,7 +2,8 @@
 module dmc_fill_seq
   import dmc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 64
+  parameter int QUEUE_DEPTH = 64,
+  parameter int FRAMES      = 24
 ) (
   input  logic               clk,
   input  logic               rst_pin,
@@ -20,6 +21,12 @@ module dmc_fill_seq
 
   input  logic               claim_valid,
   input  logic [FRAME_W-1:0] claim_frame,
+
+  // drains that still owe beats of an old row
+  input  logic [FRAMES-1:0]  drain_held,
+  input  logic               drain_busy,
+  input  logic [FRAME_W-1:0] drain_busy_frame,
+  input  logic [6:0]         drain_busy_beats,
 
   // head beat to the frame banks
   output logic               fill_valid,
@@ -147,6 +154,7 @@ module dmc_fill_seq
 
   // SKID BUFFER
   logic               skid_valid [2];
+  logic               skid_free [2];
   logic [FRAME_W-1:0] skid_frame [2];
   logic [BEAT_W-1:0]  skid_beat [2];
   logic               skid_discard [2];
@@ -163,7 +171,7 @@ module dmc_fill_seq
   assign new_frame = head_frame;
   assign new_discard = (queue_count == '0) | head_discard | (claim_valid & (claim_frame == new_frame));
 
-  assign fill_valid = skid_valid[skid_head];
+  assign fill_valid = skid_free[skid_head];
   assign fill_frame = skid_frame[skid_head];
   assign fill_beat = skid_beat[skid_head];
   assign fill_discard = skid_discard[skid_head];
@@ -173,6 +181,33 @@ module dmc_fill_seq
   assign head_pop = fill_valid & (fill_take | fill_discard);
   assign skid_count_next = skid_count + 2'(accept) - 2'(head_pop);
 
+  // BEATS OWED TO A DRAIN
+  // A beat may overwrite its frame only once the old row's beat has reached
+  // the writeback buffer, so an entry is held while its frame's drain is
+  // queued, or running and short of that beat. The hold is registered from
+  // this cycle's drain state, which can only hold a beat for longer.
+  logic               entry_valid [2];
+  logic               entry_owed [2];
+  logic               new_owed;
+  logic               kept_owed [2];
+
+  assign new_owed = drain_held[new_frame]
+                  | (drain_busy & (drain_busy_frame == new_frame) & ({1'b0, beat_count} >= drain_busy_beats));
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      kept_owed[i] = drain_held[skid_frame[i]]
+                   | (drain_busy & (drain_busy_frame == skid_frame[i]) & ({1'b0, skid_beat[i]} >= drain_busy_beats));
+      if (accept & (skid_tail == 1'(i))) begin
+        entry_valid[i] = 1'b1;
+        entry_owed[i] = new_owed;
+      end else begin
+        entry_valid[i] = skid_valid[i] & ~(head_pop & (skid_head == 1'(i)));
+        entry_owed[i] = kept_owed[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_head <= 1'b0;
@@ -181,6 +216,8 @@ module dmc_fill_seq
       ready_q <= 1'b1;
       skid_valid[0] <= 1'b0;
       skid_valid[1] <= 1'b0;
+      skid_free[0] <= 1'b0;
+      skid_free[1] <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       ready_q <= skid_count_next < 2'd2;
@@ -191,11 +228,8 @@ module dmc_fill_seq
         skid_head <= ~skid_head;
       end
       for (int i = 0; i < 2; i++) begin
-        if (accept & (skid_tail == 1'(i))) begin
-          skid_valid[i] <= 1'b1;
-        end else if (head_pop & (skid_head == 1'(i))) begin
-          skid_valid[i] <= 1'b0;
-        end
+        skid_valid[i] <= entry_valid[i];
+        skid_free[i] <= entry_valid[i] & ~entry_owed[i];
       end
     end
   end

@@ -59,10 +59,15 @@ module dmc_frame_alloc
   output logic [FRAME_W-1:0]         pf_frame,
   output logic [KEY_W-1:0]           pf_key,
   input  logic                       pf_space,
+  output logic                       drain_push,
+  output logic [FRAME_W-1:0]         drain_push_frame,
+  output logic [KEY_W-1:0]           drain_push_key,
   output logic                       drain_start,
   output logic [FRAME_W-1:0]         drain_frame,
   output logic [KEY_W-1:0]           drain_key,
   input  logic                       drain_ready,
+  input  logic                       drain_busy,
+  input  logic [FRAME_W-1:0]         drain_busy_frame,
 
   // work in flight, for configuration changes
   input  logic                       others_busy,
@@ -250,10 +255,15 @@ module dmc_frame_alloc
   logic [NF-1:0]      clean;
   logic [FRAME_BANKS-1:0] bank_quiet;
 
+  // A frame written again during its own drain waits for that drain to end,
+  // so that it never has a running and a queued drain at once.
+  logic [NF-1:0] redirtied;
+
   always_comb begin
     for (int f = 0; f < NF; f++) begin
       clean[f] = ~dir_valid[f] | ~dir_dirty[f];
-      eligible[f] = ~(dir_valid[f] & dir_open[f]) & (clean[f] | (dir_count[f] == 7'd64));
+      redirtied[f] = drain_busy & (drain_busy_frame == FRAME_W'(f)) & ~clean[f];
+      eligible[f] = ~(dir_valid[f] & dir_open[f]) & (clean[f] | (dir_count[f] == 7'd64)) & ~redirtied[f];
     end
     for (int k = 0; k < FRAME_BANKS; k++) begin
       bank_quiet[k] = 1'b1;
@@ -430,6 +440,7 @@ module dmc_frame_alloc
   logic                victim_usable [2];
   logic                victim_dirty [2];
   logic                victim_drained [2];
+  logic [KEY_W-1:0]    victim_key [2];
   logic                use_victim;
   logic                use_second;
   logic [FRAME_W-1:0]  victim;
@@ -453,14 +464,53 @@ module dmc_frame_alloc
       victim_drained[v] = (drain_recent_valid[0] & (drain_recent_frame[0] == victim_frame[v]))
                         | (drain_recent_valid[1] & (drain_recent_frame[1] == victim_frame[v]));
       victim_dirty[v] = ~victim_clean[v] & ~victim_drained[v];
-      victim_usable[v] = victim_valid[v] & ~(last_open_valid & (last_open_frame == victim_frame[v])) & (~victim_dirty[v] | drain_ready) & pf_space;
+      victim_usable[v] = victim_valid[v] & ~(last_open_valid & (last_open_frame == victim_frame[v])) & pf_space;
+      victim_key[v] = dir_key[victim_frame[v]];
     end
   end
 
-  assign use_victim = victim_usable[0] | victim_usable[1];
+  // RECENTLY CLOSED FRAMES
+  // A frame closed in the last two cycles is not yet among the ready victims.
+  // It is taken, as the most recently used, only when neither ready victim
+  // can be, so that a miss behind the precharge that frees its frame is not
+  // held for the victim pipeline.
+  logic               closed_valid [2];
+  logic [FRAME_W-1:0] closed_frame [2];
+  logic               closed_usable [2];
+  logic               closed_dirty [2];
+  logic [KEY_W-1:0]   closed_key [2];
+  logic               use_closed;
+  logic               use_older;
+  logic [FRAME_W-1:0] ready_frame;
+  logic [FRAME_W-1:0] recent_frame;
+  logic               ready_dirty;
+  logic               recent_dirty;
+  logic [KEY_W-1:0]   ready_key;
+  logic [KEY_W-1:0]   recent_key;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      closed_usable[c] = closed_valid[c] & eligible[closed_frame[c]] & pf_space;
+      closed_dirty[c] = ~clean[closed_frame[c]];
+      closed_key[c] = dir_key[closed_frame[c]];
+    end
+  end
+
+  assign use_victim = victim_usable[0] | victim_usable[1] | closed_usable[0] | closed_usable[1];
   assign use_second = ~victim_usable[0];
-  assign victim = use_second ? victim_frame[1] : victim_frame[0];
-  assign victim_is_dirty = use_second ? victim_dirty[1] : victim_dirty[0];
+  assign use_closed = ~victim_usable[0] & ~victim_usable[1];
+  assign use_older = closed_usable[1];
+
+  assign ready_frame = use_second ? victim_frame[1] : victim_frame[0];
+  assign ready_dirty = use_second ? victim_dirty[1] : victim_dirty[0];
+  assign ready_key = use_second ? victim_key[1] : victim_key[0];
+  assign recent_frame = use_older ? closed_frame[1] : closed_frame[0];
+  assign recent_dirty = use_older ? closed_dirty[1] : closed_dirty[0];
+  assign recent_key = use_older ? closed_key[1] : closed_key[0];
+
+  assign victim = use_closed ? recent_frame : ready_frame;
+  assign victim_is_dirty = use_closed ? recent_dirty : ready_dirty;
+  assign drain_push_key = use_closed ? recent_key : ready_key;
 
   // register and value checks
   always_comb begin
@@ -594,6 +644,8 @@ module dmc_frame_alloc
   assign claim_valid = k2_done & act_claim;
   assign claim_frame = victim;
   assign dirty_claim = claim_valid & victim_is_dirty;
+  assign drain_push = dirty_claim;
+  assign drain_push_frame = victim;
   assign pf_push = claim_valid;
   assign pf_frame = victim;
   assign pf_key = k2_key;
@@ -610,10 +662,11 @@ module dmc_frame_alloc
     end
   end
 
-  assign background_drain = drain_ready & drain_candidate_found & ~dirty_claim;
-  assign drain_start = dirty_claim | background_drain;
-  assign drain_frame = dirty_claim ? victim : drain_candidate;
-  assign drain_key = dir_key[drain_frame];
+  // Background drains run only while no claimed frame waits for its drain.
+  assign background_drain = drain_ready & drain_candidate_found;
+  assign drain_start = background_drain;
+  assign drain_frame = drain_candidate;
+  assign drain_key = dir_key[drain_candidate];
 
   // window timer of the activated bank
   logic [TIMER_W:0] window_left;
@@ -632,9 +685,13 @@ module dmc_frame_alloc
       open_flag <= '0;
       last_claim_valid <= 1'b0;
       last_open_valid <= 1'b0;
+      closed_valid[0] <= 1'b0;
+      closed_valid[1] <= 1'b0;
     end else begin
       last_claim_valid <= claim_valid;
       last_open_valid <= act_ok;
+      closed_valid[0] <= k2_done & pre_close;
+      closed_valid[1] <= closed_valid[0];
       if (k2_done & cfg_flush) begin
         dir_valid <= '0;
       end
@@ -673,6 +730,8 @@ module dmc_frame_alloc
     if (act_ok) begin
       last_open_frame <= act_frame;
     end
+    closed_frame[0] <= k2_pre_frame;
+    closed_frame[1] <= closed_frame[0];
     for (int f = 0; f < NF; f++) begin
       if (claim_valid & (victim == FRAME_W'(f))) begin
         dir_key[f] <= k2_key;

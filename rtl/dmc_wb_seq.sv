@@ -2,7 +2,8 @@
 module dmc_wb_seq
   import dmc_pkg::*;
 #(
-  parameter int PF_DEPTH = 4
+  parameter int PF_DEPTH = 4,
+  parameter int FRAMES   = 24
 ) (
   input  logic                clk,
   input  logic                rst_pin,
@@ -36,12 +37,18 @@ module dmc_wb_seq
   input  logic                queue_space,
 
   // drains
+  input  logic                drain_push,
+  input  logic [FRAME_W-1:0]  drain_push_frame,
+  input  logic [KEY_W-1:0]    drain_push_key,
   input  logic                drain_start,
   input  logic [FRAME_W-1:0]  drain_frame,
   input  logic [KEY_W-1:0]    drain_key,
   output logic                drain_ready,
   output logic                drain_go,
   output logic [FRAME_W-1:0]  drain_go_frame,
+  output logic [FRAMES-1:0]   drain_held,
+  output logic                drain_busy,
+  output logic [6:0]          drain_busy_beats,
 
   input  logic                drain_valid,
   input  logic [BEAT_W-1:0]   drain_beat,
@@ -51,6 +58,7 @@ module dmc_wb_seq
 );
 
   localparam int PF_PTR_W = $clog2(PF_DEPTH);
+  localparam int DQ_PTR_W = $clog2(FRAMES);
 
   localparam logic [2:0] BUF_FREE     = 3'd0;
   localparam logic [2:0] BUF_FILLING  = 3'd1;
@@ -119,15 +127,97 @@ module dmc_wb_seq
   logic             fill_buf;                 // buffer being drained into
   logic             cmd_ptr;                  // next buffer to send a command for
 
-  assign drain_ready = (buf_state[0] != BUF_FILLING) & (buf_state[1] != BUF_FILLING) & (buf_state[alloc_ptr] == BUF_FREE);
+  // DRAIN QUEUE
+  // Claimed dirty frames wait here for the drain engine in claim order. A
+  // frame has at most one queued drain, because its fill waits for that
+  // drain and it cannot be written before, so FRAMES entries never fill.
+  logic [FRAME_W-1:0]  dq_frame [FRAMES];
+  logic [KEY_W-1:0]    dq_key [FRAMES];
+  logic [FRAMES-1:0]   dq_valid;
+  logic [DQ_PTR_W-1:0] dq_head;
+  logic [DQ_PTR_W-1:0] dq_tail;
+  logic                dq_push;
+  logic                dq_pop;
+  logic                engine_free;
+  logic                drain_any;
+  logic [FRAME_W-1:0]  drain_any_frame;
+  logic [KEY_W-1:0]    drain_any_key;
+  logic                go_queued;
 
-  // A prefetch of a row still waiting in a writeback buffer follows its command.
+  assign engine_free = (buf_state[0] != BUF_FILLING) & (buf_state[1] != BUF_FILLING) & (buf_state[alloc_ptr] == BUF_FREE);
+  assign drain_ready = engine_free & ~(|dq_valid);
+
+  // A claim in the cycle that a background drain of the same frame starts
+  // needs no drain of its own, since that drain takes the old row.
+  assign dq_push = drain_push & ~(drain_start & (drain_frame == drain_push_frame));
+  assign dq_pop = engine_free & dq_valid[dq_head];
+
+  assign drain_any = dq_pop | drain_start;
+  assign drain_any_frame = dq_pop ? dq_frame[dq_head] : drain_frame;
+  assign drain_any_key = dq_pop ? dq_key[dq_head] : drain_key;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_head <= '0;
+      dq_tail <= '0;
+      dq_valid <= '0;
+    end else begin
+      if (dq_push) begin
+        dq_tail <= (dq_tail == DQ_PTR_W'(FRAMES - 1)) ? '0 : dq_tail + 1'b1;
+      end
+      if (dq_pop) begin
+        dq_head <= (dq_head == DQ_PTR_W'(FRAMES - 1)) ? '0 : dq_head + 1'b1;
+      end
+      for (int i = 0; i < FRAMES; i++) begin
+        if (dq_push & (dq_tail == DQ_PTR_W'(i))) begin
+          dq_valid[i] <= 1'b1;
+        end else if (dq_pop & (dq_head == DQ_PTR_W'(i))) begin
+          dq_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FRAMES; i++) begin
+      if (dq_push & (dq_tail == DQ_PTR_W'(i))) begin
+        dq_frame[i] <= drain_push_frame;
+        dq_key[i] <= drain_push_key;
+      end
+    end
+  end
+
+  // HELD FRAMES
+  // Fill beats of a frame wait while its drain is queued. The flag clears
+  // once the drain has begun in its bank, when the buffer's beat count
+  // takes over.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_held <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        if (dq_push & (drain_push_frame == FRAME_W'(f))) begin
+          drain_held[f] <= 1'b1;
+        end else if (drain_go & go_queued & (drain_go_frame == FRAME_W'(f))) begin
+          drain_held[f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A prefetch of a row still waiting in a writeback buffer or in the drain
+  // queue follows its writeback command.
   logic same_row_block;
 
   always_comb begin
     same_row_block = 1'b0;
     for (int b = 0; b < 2; b++) begin
       if (((buf_state[b] == BUF_FILLING) | (buf_state[b] == BUF_COMPLETE)) & (buf_key[b] == pf_head_key)) begin
+        same_row_block = 1'b1;
+      end
+    end
+    for (int i = 0; i < FRAMES; i++) begin
+      if (dq_valid[i] & (dq_key[i] == pf_head_key)) begin
         same_row_block = 1'b1;
       end
     end
@@ -309,8 +399,8 @@ module dmc_wb_seq
       cmd_ptr <= 1'b0;
       drain_go <= 1'b0;
     end else begin
-      drain_go <= drain_start;
-      if (drain_start) begin
+      drain_go <= drain_any;
+      if (drain_any) begin
         alloc_ptr <= ~alloc_ptr;
         fill_buf <= alloc_ptr;
       end
@@ -318,7 +408,7 @@ module dmc_wb_seq
         cmd_ptr <= ~cmd_ptr;
       end
       for (int b = 0; b < 2; b++) begin
-        if (drain_start & (alloc_ptr == 1'(b))) begin
+        if (drain_any & (alloc_ptr == 1'(b))) begin
           buf_state[b] <= BUF_FILLING;
           buf_beats[b] <= '0;
         end else if ((buf_state[b] == BUF_FILLING) & drain_valid & (fill_buf == 1'(b))) begin
@@ -340,13 +430,18 @@ module dmc_wb_seq
   end
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
-      buf_key[alloc_ptr] <= drain_key;
-      drain_go_frame <= drain_frame;
+    if (drain_any) begin
+      buf_key[alloc_ptr] <= drain_any_key;
+      drain_go_frame <= drain_any_frame;
+      go_queued <= dq_pop;
     end
   end
 
-  assign busy = pf_head_valid | cmd_valid
+  // running drain, for the fill hold and the victim choice
+  assign drain_busy = buf_state[fill_buf] == BUF_FILLING;
+  assign drain_busy_beats = buf_beats[fill_buf];
+
+  assign busy = (|dq_valid) | pf_head_valid | cmd_valid
               | (buf_state[0] == BUF_FILLING) | (buf_state[0] == BUF_COMPLETE) | (buf_state[0] == BUF_QUEUED)
               | (buf_state[1] == BUF_FILLING) | (buf_state[1] == BUF_COMPLETE) | (buf_state[1] == BUF_QUEUED);
 

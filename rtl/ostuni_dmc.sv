@@ -112,6 +112,9 @@ module ostuni_dmc
   logic [FRAME_W-1:0]   pf_frame;
   logic [KEY_W-1:0]     pf_key;
   logic                 pf_space;
+  logic                 drain_push;
+  logic [FRAME_W-1:0]   drain_push_frame;
+  logic [KEY_W-1:0]     drain_push_key;
   logic                 drain_start;
   logic [FRAME_W-1:0]   drain_frame;
   logic [KEY_W-1:0]     drain_key;
@@ -134,6 +137,9 @@ module ostuni_dmc
   logic                 fill_seq_busy;
   logic                 drain_go;
   logic [FRAME_W-1:0]   drain_go_frame;
+  logic [NF-1:0]        drain_held;
+  logic                 drain_busy;
+  logic [6:0]           drain_busy_beats;
   logic                 drain_valid;
   logic [BEAT_W-1:0]    drain_beat;
   logic [DATA_W-1:0]    drain_data;
@@ -264,10 +270,15 @@ module ostuni_dmc
     .pf_frame           (pf_frame),
     .pf_key             (pf_key),
     .pf_space           (pf_space),
+    .drain_push         (drain_push),
+    .drain_push_frame   (drain_push_frame),
+    .drain_push_key     (drain_push_key),
     .drain_start        (drain_start),
     .drain_frame        (drain_frame),
     .drain_key          (drain_key),
     .drain_ready        (drain_ready),
+    .drain_busy         (drain_busy),
+    .drain_busy_frame   (drain_go_frame),
     .others_busy        (others_busy),
     .k_done             (k_done),
     .k_done_slot        (k_done_slot),
@@ -277,7 +288,9 @@ module ostuni_dmc
   );
 
   // FILL SEQUENCER
-  dmc_fill_seq u_fill (
+  dmc_fill_seq #(
+    .FRAMES (NF)
+  ) u_fill (
     .clk             (clk),
     .rst_pin         (rst_pin),
     .scan_en         (scan_en),
@@ -290,6 +303,10 @@ module ostuni_dmc
     .queue_space     (queue_space),
     .claim_valid     (claim_valid),
     .claim_frame     (claim_frame),
+    .drain_held      (drain_held),
+    .drain_busy      (drain_busy),
+    .drain_busy_frame (drain_go_frame),
+    .drain_busy_beats (drain_busy_beats),
     .fill_valid      (fill_valid),
     .fill_frame      (fill_frame),
     .fill_beat       (fill_beat),
@@ -300,7 +317,9 @@ module ostuni_dmc
   );
 
   // WRITEBACK SEQUENCER
-  dmc_wb_seq u_writeback (
+  dmc_wb_seq #(
+    .FRAMES (NF)
+  ) u_writeback (
     .clk             (clk),
     .rst_pin         (rst_pin),
     .scan_en         (scan_en),
@@ -324,12 +343,18 @@ module ostuni_dmc
     .pf_sent_frame   (pf_sent_frame),
     .pf_sent_discard (pf_sent_discard),
     .queue_space     (queue_space),
+    .drain_push      (drain_push),
+    .drain_push_frame (drain_push_frame),
+    .drain_push_key  (drain_push_key),
     .drain_start     (drain_start),
     .drain_frame     (drain_frame),
     .drain_key       (drain_key),
     .drain_ready     (drain_ready),
     .drain_go        (drain_go),
     .drain_go_frame  (drain_go_frame),
+    .drain_held      (drain_held),
+    .drain_busy      (drain_busy),
+    .drain_busy_beats (drain_busy_beats),
     .drain_valid     (drain_valid),
     .drain_beat      (drain_beat),
     .drain_data      (drain_data),
