@@ -10,7 +10,6 @@ const
   PENDING: 2;         -- prefetches waiting for the south command port
   INFLIGHT: 2;        -- prefetches sent and not yet filled
   ACTIVATES: 5;       -- activates in one run
-  QUEUED_DRAINS: 0;   -- 1: a dirty claim queues its drain and does not wait
 
 type
   frame_t: scalarset(FRAMES);
@@ -115,8 +114,10 @@ begin
   return exists f: frame_t do hits(f, b, r) end;
 end;
 
--- Victim classes: 1 clean, 2 drain running (or queued) and not written
--- since, 3 dirty with its fill complete, 0 not claimable.
+-- Victim classes: 1 clean, 2 drain queued or running and not written
+-- since, 3 dirty with its fill complete, 0 not claimable. A miss may take
+-- any claimable frame, which covers the victim order and ready victims
+-- sampled two cycles early.
 function victim_class(f: frame_t): 0..3;
 begin
   alias fr: frames[f] do
@@ -124,7 +125,7 @@ begin
       return 0;
     end;
     if fr.drain = WAITING then
-      if QUEUED_DRAINS = 1 & !fr.dirty then return 2; else return 0; end;
+      if fr.dirty then return 0; else return 2; end;
     end;
     if fr.state = INVALID then
       return 1;
@@ -142,14 +143,9 @@ begin
   end;
 end;
 
-function clean_victim_exists(): boolean;
-begin
-  return exists f: frame_t do victim_class(f) = 1 end;
-end;
-
 -- SOUTH ORDERING
 -- A prefetch of a row waits while that row sits in a writeback buffer that
--- has not sent its command, or while a claimed frame still waits to drain it.
+-- has not sent its command, or in the drain queue.
 function row_waits(a: addr_t): boolean;
 begin
   return (exists i: buffer_t do
@@ -289,8 +285,8 @@ ruleset b: bank_t; r: row_t do
   ruleset f: frame_t do
     rule "activate miss"
       !flushing & budget > 0 & !bank_open[b] & !resident(b, r)
-      & (victim_class(f) = 1 | (victim_class(f) > 1 & !clean_victim_exists()))
-      & ((victim_class(f) = 3 & QUEUED_DRAINS = 0) | pending_count < PENDING)
+      & victim_class(f) > 0
+      & pending_count < PENDING
     ==>
     var class: 0..3;
     begin
@@ -302,19 +298,16 @@ ruleset b: bank_t; r: row_t do
           fr.drain := WAITING;
           fr.drain_addr := frames[f].tag;
           owe_row(f);
-          if QUEUED_DRAINS = 1 then
-            drains[drain_count] := f;
-            drain_count := drain_count + 1;
-          end;
+          assert drain_count < FRAMES "drain queue overflow";
+          drains[drain_count] := f;
+          drain_count := drain_count + 1;
         end;
         fr.state := OPEN;
         fr.tag.bank := b;
         fr.tag.row := r;
         fr.dirty := false;
         fr.filled := 0;
-        if class != 3 | QUEUED_DRAINS = 1 then
-          push_prefetch(f, frames[f].tag);
-        end;
+        push_prefetch(f, frames[f].tag);
       end;
       bank_open[b] := true;
       bank_frame[b] := f;
@@ -394,31 +387,26 @@ begin
 end;
 
 -- DRAINS
--- With queued drains, one engine serves the claimed frames in claim order,
--- and a closed dirty frame may be drained ahead between them.
+-- One engine serves the claimed frames in claim order. The RTL drains a
+-- closed dirty frame ahead only while the queue is empty, and the model lets
+-- it go ahead at any time, so every order of the two is covered.
 ruleset f: frame_t; i: buffer_t do
   rule "drain start"
-    buffers[i].state = FREE
-    & (QUEUED_DRAINS = 0 | engine_free())
+    buffers[i].state = FREE & engine_free()
     & ((frames[f].drain = IDLE & frames[f].state = CLOSED & frames[f].dirty
         & frames[f].filled = CHUNKS)
-       | (frames[f].drain = WAITING & QUEUED_DRAINS = 0 & pending_count < PENDING)
-       | (frames[f].drain = WAITING & QUEUED_DRAINS = 1 & drain_count > 0 & drains[0] = f))
+       | (frames[f].drain = WAITING & drain_count > 0 & drains[0] = f))
   ==>
   begin
     alias fr: frames[f] do
       if fr.drain = WAITING then
-        if QUEUED_DRAINS = 1 then
-          for k: 0..FRAMES-2 do
-            if k + 1 < drain_count then
-              drains[k] := drains[k + 1];
-            end;
+        for k: 0..FRAMES-2 do
+          if k + 1 < drain_count then
+            drains[k] := drains[k + 1];
           end;
-          undefine drains[drain_count - 1];
-          drain_count := drain_count - 1;
-        else
-          push_prefetch(f, frames[f].tag);
         end;
+        undefine drains[drain_count - 1];
+        drain_count := drain_count - 1;
       else
         fr.drain_addr := frames[f].tag;
         fr.dirty := false;
@@ -500,7 +488,7 @@ rule "fill beat"
   & (inflight[0].discard
      | (!(frames[inflight[0].frame].drain = RUNNING
           & frames[inflight[0].frame].drained <= inflight[0].next)
-        & !(QUEUED_DRAINS = 1 & frames[inflight[0].frame].drain = WAITING)))
+        & frames[inflight[0].frame].drain != WAITING))
 ==>
 var k: chunk_t;
 begin
@@ -510,7 +498,6 @@ begin
       assert fr.state != INVALID "fill for an invalid frame";
       assert frames[inflight[0].frame].tag = inflight[0].addr "fill for another row";
       assert fr.filled = k "fill beat out of order";
-      assert fr.drain != WAITING | QUEUED_DRAINS = 1 "fill ahead of its drain";
       assert !fr.owed[k] "fill overwrites a chunk that the drain has not read";
       fr.data[k] := inflight[0].data[k];
       fr.filled := k + 1;

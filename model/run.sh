@@ -49,10 +49,9 @@ verify() {
 }
 
 NO_LIVENESS='s/^liveness /-- liveness /'
-QUEUED='s/^  QUEUED_DRAINS: 0;/  QUEUED_DRAINS: 1;/'
 
-# The queued-drain variant must reach a drain queued behind a running drain
-# with no buffer free and the head fill waiting, or its checks prove nothing.
+# The message model must reach a drain queued behind a running drain with no
+# buffer free and the head fill waiting, or its checks prove nothing.
 FULL_BUFFERS='$a invariant "no drain queued behind a running drain and two full buffers with the head fill waiting" !(drain_count > 0 \& !engine_free() \& (forall i: buffer_t do buffers[i].state != FREE end) \& inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)));'
 
 # EXPECTED ERRORS
@@ -71,16 +70,18 @@ expect_error() {
 check() {
     local failed=0
     verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
-    verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 3;/' || failed=1
-    verify frames_queued "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" || failed=1
-    verify frames_queued_live "$ROOT/model/frames.m" "$QUEUED" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 4;/' || failed=1
-    expect_error frames_queued_reach "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" "$FULL_BUFFERS" || failed=1
+    verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 4;/' || failed=1
+    expect_error frames_reach "$ROOT/model/frames.m" "$NO_LIVENESS" "$FULL_BUFFERS" || failed=1
     verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
     verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
     return $failed
 }
 
 # PLANTED FAULTS
+# Board memory that takes no writeback beat while the head fill waits for a
+# drain, which the interface forbids.
+WDATA_HELD='s/^  wqueue_count > 0$/  wqueue_count > 0 \& !(inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)))/'
+
 faults() {
     local failed=0
     expect_error fault_own_row "$ROOT/model/frames.m" "$NO_LIVENESS" \
@@ -104,10 +105,9 @@ faults() {
     expect_error fault_precharge_order "$ROOT/model/column.m" "$NO_LIVENESS" \
         's/if !(check.request.op != NONE & check.request.bank = command.request.bank) then/if true then/' \
         || failed=1
-    expect_error fault_queued_fill "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" \
+    expect_error fault_fill_ahead "$ROOT/model/frames.m" "$NO_LIVENESS" \
         's/^\( *\)& frames\[inflight\[0\]\.frame\]\.drained <= inflight\[0\]\.next)/\1\& false)/' || failed=1
-    expect_error fault_queued_own_row "$ROOT/model/frames.m" "$QUEUED" "$NO_LIVENESS" \
-        's/frames\[f\]\.drain = WAITING & frames\[f\]\.drain_addr = a/false/' || failed=1
+    expect_error fault_wdata_held "$ROOT/model/frames.m" "$NO_LIVENESS" "$WDATA_HELD" || failed=1
     return $failed
 }
 
