@@ -40,7 +40,8 @@ its frame dirty.
 The writeback sequencer drains dirty closed frames into one of two writeback
 buffers, then sends each row to board memory as one writeback command and 64
 data beats. Drains run ahead of need, so that a miss normally finds a clean
-frame at once.
+frame at once. A miss whose closed frames are all dirty claims one just as
+quickly, and the drain of its old row is queued.
 
 The two ideas taken from "Arquitectura de memoria para explotar la localidad y
 el paralelismo a nivel de banco" are the pool of row buffers shared by all
@@ -71,12 +72,13 @@ Units
        tables
    * - fill sequencer
      - ``dmc_fill_seq``
-     - south skid buffer, queue of 64 outstanding prefetches with discard
-       marks, beat routing
+     - south skid buffer with the drain check of its head beat, queue of 64
+       outstanding prefetches with discard marks, beat routing
    * - writeback sequencer
      - ``dmc_wb_seq``
-     - prefetch queue, two writeback buffers, south command register,
-       writeback beat output (port register and two skid entries)
+     - prefetch queue, drain queue (one entry per frame), two writeback
+       buffers, south command register, writeback beat output (port register
+       and two skid entries)
    * - crossbar
      - ``dmc_crossbar``, ``dmc_bank_channel``
      - one channel per frame bank (column input registers, fill register,
@@ -177,7 +179,11 @@ opened still offers one. The ready victims sample the directory two cycles
 before use, so an activate one cycle behind the precharge that frees its only
 closed frame waits two cycles and presents its prefetch after 6. A victim
 whose drain started in those two cycles counts as clean. The bench measures
-4 cycles for a burst of misses and 6 for that case, in every frame bank.
+4 cycles for a burst of misses and 6 for that case, in every frame bank. The
+budget holds for every miss that finds a claimable closed frame, clean or
+dirty, whatever the drain engine and the writeback buffers are doing. The
+cases in which a miss still waits are given under `Arbitration, allocation
+and ordering`_.
 
 Fill to readable, 2 cycles against a limit of 4:
 
@@ -250,16 +256,42 @@ Arbitration, allocation and ordering
   precharge only clears the open flag, which lives in a register.
 - A reclaimed frame counts only the beats of its own prefetch. Beats of a
   superseded prefetch that is still outstanding are discarded.
-- When the only closed frame is dirty, the allocator claims it as soon as
-  the drain engine and a writeback buffer are free. Its drain starts in the
-  same cycle and its prefetch follows one cycle later. Fill beats for a
-  frame under drain wait until the drain has ended, so that the drain keeps
-  the bank cycles. This costs the fill port up to 64 cycles for such a
-  frame, but halved the worst activate-to-prefetch time under dirty
-  evictions.
-- Since a dirty frame is claimed only with its drain starting at once, its
-  old row is in a writeback buffer from the claim until the writeback
-  command leaves, and a prefetch of that row waits for it.
+- A miss whose victim is a dirty closed frame with its fill complete claims
+  it at once, whatever the drain engine and the writeback buffers are
+  doing. Its prefetch joins the prefetch queue in the same cycle as for a
+  clean victim, so it is presented after 4 cycles, at most 6. The frame
+  number and the old rank, bank and row join the drain queue in the
+  writeback sequencer, in claim order.
+- One drain engine runs one drain at a time into a free writeback buffer.
+  It serves the drain queue first, in claim order, and starts a background
+  drain of a closed dirty frame with its fill complete only while the queue
+  is empty. When a background drain and a dirty claim fall in the same
+  cycle, the background drain goes first. If both are of the same frame,
+  the claim queues no drain, because the running drain already takes the
+  old row.
+- The drain queue has one entry per frame, 24 at six frame banks, and it
+  never fills. A frame can have only one drain queued or running, because
+  a frame whose drain is queued takes no fill beat and so cannot be written,
+  and a frame written during its drain is not claimed until the drain ends.
+- A fill beat of a frame whose drain is queued waits. A fill beat of a frame
+  whose drain is running waits until the writeback buffer holds that beat of
+  the old row, so beat ``b`` may be written once the buffer holds beats 0 to
+  ``b``. The check is made at the head of the south skid buffer from
+  registered state. A held beat stops the skid buffer and ``mem_fill_ready``
+  falls. Fills are in order, so every later fill beat waits too, and a fill
+  can be delayed by every drain queued ahead of its own. Reads of its late
+  beats are then held. The cost at the fill port, and what board memory
+  must do meanwhile, are given under South port in the interface note.
+- A prefetch of a row waits while that row is in a writeback buffer that has
+  not sent its writeback command, or in the drain queue. The prefetch queue
+  stays in order, so the prefetches behind it wait as well. The old row of a
+  claimed frame therefore reaches board memory before any later prefetch of
+  it.
+- A closed frame is not claimable while a running drain holds it and it has
+  been written since the drain started, or while it is dirty and its fill
+  is not complete. These are the only closed frames that a miss cannot
+  take, and a miss waits only when every closed frame is of these kinds,
+  which needs every other frame open.
 - Prefetches take the south command port ahead of queued writebacks of other
   rows. A writeback command is sent only when its row is complete in its
   buffer, and its 64 beats follow at one per cycle.
@@ -276,8 +308,8 @@ Configuration, errors and reset
 Configuration packets set the geometry, the mapping order and the window.
 A change of geometry or mapping order is refused while any modeled bank is
 open. Otherwise it waits for every fill, drain and column command in flight,
-writes back every dirty frame under the old setting and empties the
-directory before it takes effect. A window change applies to later
+counting the drains in the drain queue, writes back every dirty frame under
+the old setting and empties the directory before it takes effect. A window change applies to later
 activates.
 
 Every open modeled bank needs its own frame, so at most ``4 * FRAME_BANKS``
