@@ -347,9 +347,26 @@ high, for every frame bank.
      - a ``RD`` waiting for it leaves its check (its response follows
        6 cycles later)
 
-The activate-to-prefetch figure holds for a miss that finds a clean closed
-frame, or a dirty one while the drain engine and a writeback buffer are free.
-Otherwise the prefetch waits until the drain of its frame can start.
+The activate-to-prefetch figure holds for every ``ACT`` that misses and finds
+a closed frame, clean or dirty, whatever the writebacks in the slice are
+doing. An ``ACT`` that finds a closed frame still waits in these cases only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - its prefetch is presented
+   * - ``ACT`` of a row whose writeback command has not yet been sent (the
+       row is in a writeback buffer, or its drain is queued)
+     - after that writeback command has been accepted
+   * - ``ACT`` whose prefetch is queued behind such a prefetch
+     - after the prefetches ahead of it, in order
+   * - every closed frame is dirty with its fill not complete, or is being
+       drained and has been written since the drain started (this needs
+       every other frame open)
+     - after one of them can be claimed, when its fill is complete or its
+       drain has ended
+
 An ``ACT`` that waits in the west skid buffer behind held column commands is
 covered in `Behind held column commands`_.
 
@@ -512,9 +529,26 @@ The slice needs the first beat at least two cycles after the command. It
 may lower ``mem_cmd_ready`` and ``mem_wdata_ready`` at any time, and may leave
 gaps between fill beats.
 
-A prefetch of a row whose writeback is still waiting in the slice is sent
-only after that writeback command. Prefetches may pass queued writebacks of
-other rows.
+A miss may claim a frame that still holds a dirty old row, either a dirty
+frame or one that is being drained. Its prefetch is queued at once, as for a
+clean frame. The old row of a dirty frame joins the drain queue and is
+drained into a writeback buffer after the drains queued ahead of it. The
+slice holds each fill beat of such a frame until that beat of the old row
+has been drained, with ``mem_fill_ready`` low meanwhile. Fills come back in order, so the fills
+behind it wait too. With ``mem_wdata_ready`` high, a fill waits up to about
+the time to drain one row (64 cycles, more while column accesses take the
+frame bank) for each drain queued ahead of its own.
+
+Board memory must keep accepting writeback commands and writeback beats while
+``mem_fill_ready`` is low. A held fill beat can wait for a writeback buffer,
+and a buffer is freed only when its beats have left on ``mem_wdata``, so
+board memory that holds writebacks back behind a fill deadlocks with the
+slice.
+
+A prefetch of a row whose writeback is still waiting in the slice, in a
+writeback buffer or in the drain queue, is sent only after that writeback
+command. Prefetches are sent in order, so the ones behind it wait too.
+Prefetches may pass queued writebacks of other rows.
 
 Reset
 -----
