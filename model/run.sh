@@ -51,7 +51,9 @@ verify() {
 NO_LIVENESS='s/^liveness /-- liveness /'
 
 # The message model must reach a drain queued behind a running drain with no
-# buffer free and the head fill waiting, or its checks prove nothing.
+# buffer free and the head fill waiting, or its checks prove nothing. It must
+# also do so when drains ahead wait for an empty queue, as in the RTL.
+QUEUE_FIRST='s/^    & ((frames\[f\]\.drain = IDLE & frames\[f\]\.state = CLOSED/    \& ((drain_count = 0 \& frames[f].drain = IDLE \& frames[f].state = CLOSED/'
 FULL_BUFFERS='$a invariant "no drain queued behind a running drain and two full buffers with the head fill waiting" !(drain_count > 0 \& !engine_free() \& (forall i: buffer_t do buffers[i].state != FREE end) \& inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)));'
 
 # EXPECTED ERRORS
@@ -72,6 +74,8 @@ check() {
     verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
     verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 4;/' || failed=1
     expect_error frames_reach "$ROOT/model/frames.m" "$NO_LIVENESS" "$FULL_BUFFERS" || failed=1
+    expect_error frames_reach_queue_first "$ROOT/model/frames.m" "$NO_LIVENESS" "$QUEUE_FIRST" \
+        "$FULL_BUFFERS" || failed=1
     verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
     verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
     return $failed
