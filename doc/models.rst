@@ -6,34 +6,32 @@ before the allocator, the sequencers and the crossbar are trusted. Both are
 run by ``make model`` with rumur on two threads, and every run must end with
 no error. The message model (``model/frames.m``) follows frames, drains,
 fills and the south port as atomic steps. The cycle model
-(``model/column.m``) follows the column pipeline one clock at a time. A
-second configuration of the message model checks the queued drains that a
-later RTL change will bring (`Queued drains`_). The RTL does not implement
-them yet.
+(``model/column.m``) follows the column pipeline one clock at a time. The
+message model follows the queued-drain rule of the RTL (`Queued drains`_).
 
 Message model
 -------------
 
 Each frame holds a directory tag, an open flag, a dirty flag, a fill count
-and a drain state (idle, waiting for a buffer, running). The states of the
-plan map onto these fields: invalid, clean closed, open, dirty closed,
-draining, and filling while the fill count is short of a full row. The
-model also contains the open-row table, two writeback buffers, the queue of
-prefetches that wait for the south command port, the fills in flight in
-prefetch order, the writeback commands sent with their beats still to come,
-and board memory.
+and a drain state (idle, queued, running). The states of the plan map onto
+these fields: invalid, clean closed, open, dirty closed, draining, and
+filling while the fill count is short of a full row. The model also
+contains the open-row table, two writeback buffers, the drain queue, the
+queue of prefetches that wait for the south command port, the fills in
+flight in prefetch order, the writeback commands sent with their beats
+still to come, and board memory.
 
 Normal operation is an activate that hits a closed frame or claims a
 victim, column reads and writes once their beat group is filled, a
-precharge, and drains that run ahead into a free buffer. Board memory
-answers a prefetch with the latest write to that row that has completed or
-was commanded before it. A configuration write of ``GEOMETRY`` or
+precharge, drains of claimed frames in claim order, and drains that run
+ahead into a free buffer. Board memory answers a prefetch with the latest
+write to that row that has completed or was commanded before it. A configuration write of ``GEOMETRY`` or
 ``MAPPING`` with every bank closed stops the west port, waits for the fills
 and drains, writes back every dirty frame and empties the directory.
 
 Every message is checked against the state that receives it. A fill for an
-invalid frame, for another row, out of beat order or ahead of its drain is
-an error, as is a writeback beat with no command.
+invalid frame, for another row, out of beat order or over a chunk that its
+drain has not read is an error, as is a writeback beat with no command.
 
 Cycle model
 -----------
@@ -54,63 +52,46 @@ window has passed. The window is thus free to hold a check in any cycle.
 Queued drains
 -------------
 
-Today a miss whose only closed frame is dirty claims it only when the drain
-engine and a writeback buffer are free, and otherwise waits in the decision
-stage. The bench runs ``dirty_victim_pair``, ``dirty_victim_three``,
-``dirty_victim_stall`` and ``dirty_victim_reopen`` show the cost on 102437d
-(``make bench-misses``, every frame open and written, 24 frames):
+A miss claims a dirty frame at once, and the drain of the old row is
+queued. The model takes these steps:
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - activates on dirty victims
-     - activate to prefetch, each ``ACT``
-   * - ``dirty_victim_pair``
-     - ``PRE``/``ACT`` of bank 0, then of bank 6, in four consecutive cycles
-     - 6, 71
-   * - ``dirty_victim_three``
-     - as above, and bank 1 16 cycles after the first
-     - 6, 71, 126
-   * - ``dirty_victim_stall``
-     - as ``dirty_victim_three``, ``mem_wdata_ready`` low for 300 cycles from
-       the first ``PRE``
-     - 6, 71, 346
-   * - ``dirty_victim_reopen``
-     - as ``dirty_victim_pair``, then bank 6 closed and its old row activated
-       again
-     - 6, 71 (the old row: 138, after its writeback)
-
-Every run fails only on the limit of 6 cycles. The reads and the board
-memory compare after the flush find the right data in each. Banks 0 and 6
-place their rows in B0, the farthest frame bank.
-
-The planned rule lets every claim go ahead. It is the configuration
-``QUEUED_DRAINS: 1`` of the message model, and changes these steps:
-
-- A dirty closed frame with its fill complete is claimed at once. Its drain
-  joins a queue of drains in claim order, and its prefetch joins the
-  prefetch queue at the claim.
-- One drain engine serves the queue in order. A closed dirty frame may be
-  drained ahead of the queue whenever the engine and a buffer are free, so
-  every order of the two is covered.
-- Fill chunk ``i`` of a frame waits until the frame's drain has read chunk
-  ``i`` of the old row. A queued drain holds every chunk. The fill port is
-  in order, so the wait holds every later fill too (``mem_fill_ready`` in
-  the RTL).
+- A dirty closed frame with its fill complete is claimed like a clean one.
+  Its old row joins the drain queue in claim order, and its prefetch joins
+  the prefetch queue at the claim.
+- One drain engine runs one drain at a time into a free buffer and serves
+  the queue in order. A closed dirty frame with its fill complete may be
+  drained ahead whenever the engine and a buffer are free. The RTL drains
+  ahead only while the queue is empty, so the model covers that order and
+  every other. A drain ahead and a claim of the same frame in one cycle
+  appear as the drain start and then the claim of a frame under drain,
+  which queues nothing, as in the RTL.
+- Fill chunk ``i`` of a frame waits until the frame's running drain has
+  read chunk ``i`` of the old row, and a queued drain holds every chunk.
+  The fill port is in order, so the wait holds every later fill too
+  (``mem_fill_ready`` in the RTL).
 - A frame whose drain is queued or running, and that has not been written
-  since, can be claimed after the clean frames, as a frame under drain can
-  today. The new claim drops the earlier prefetch and keeps the drain.
+  since, can be claimed. The new claim drops the earlier prefetch and
+  keeps the drain. A frame written during its drain, or dirty with its fill
+  not complete, is not claimed.
 - A prefetch of a row waits while the row is in a buffer that has not sent
-  its command or in a queued drain, as rule 5 below.
+  its command or in the drain queue, and the prefetch queue is served in
+  order.
+- A miss may take any claimable frame, clean or not. This covers the victim
+  order and the ready victims, which are sampled two cycles before use.
 
-The sizes are those of the default run (2 frames, 2 modeled banks of 2 rows,
-2 chunks, 2 buffers, 5 activates), which is the smallest at which two dirty
-claims, their fills and the third drain that finds both buffers taken all
-meet. Each frame also carries a flag per chunk that the old row still owes
-its drain, set at the claim or at the start of a drain ahead and cleared as
-the drain reads the chunk. It follows from the drain state, so it adds no
-state to the default run. The variant checks:
+Board memory takes writeback commands and beats whatever the fill port is
+doing. The rules that send a writeback command and accept a writeback beat
+have no condition on the fills, which is the requirement that the interface
+sets on board memory. A copy in which board memory takes no writeback beat
+while the head fill waits for a drain deadlocks (``fault_wdata_held``).
+
+The sizes (2 frames, 2 modeled banks of 2 rows, 2 chunks, 2 buffers, 5
+activates) are the smallest at which two dirty claims, their fills and a third drain that finds both buffers taken all
+meet. The drain queue holds one entry per frame, and the claim asserts that
+it has room. Each frame also carries a flag per chunk that the old row still
+owes its drain, set at the claim or at the start of a drain ahead and
+cleared as the drain reads the chunk. It follows from the drain state, so it
+adds no state. The model checks:
 
 - no fill chunk overwrites a chunk that the drain has not read (the flags,
   at the fill);
@@ -119,17 +100,28 @@ state to the default run. The variant checks:
   writeback beats);
 - a prefetch returns the latest data of its row, so the old row reaches its
   next frame only through its writeback (the prefetch command);
+- the drain queue never overflows (the claim);
 - no state is stuck, also with both buffers taken while a drain runs and
-  another waits (5 activates), and work in flight completes (liveness, 4
-  activates in ``make model`` and 5 in a run by hand).
+  another is queued, and work in flight completes (liveness, at 4
+  activates).
 
-A third run, ``frames_queued_reach``, adds the invariant that no drain is
-queued behind a running drain while no buffer is free and the fill at the
-head waits for its frame. It must fail, which shows that the checks above
-cover that state. In the recorded run its trace has 23 rules. The claim of
-frame 1 for a second row queues its drain, and frame 0 is then drained ahead
-twice, into both buffers, the second time after it was opened and written
-during the first drain. The fill of frame 1 holds the fill port meanwhile.
+Two runs must fail on the invariant that no drain is queued behind a
+running drain while no buffer is free and the fill at the head waits for
+its frame. They show that the checks above cover that state.
+``frames_reach`` runs the model as it is. In ``frames_reach_queue_first`` a
+drain ahead also waits for an empty queue, as in the RTL, and the state is
+still reached. In the recorded run its trace has 23 rules. Frame 1 is
+drained twice while the queue is empty, the second time after it was opened
+and written during the first drain. Frame 0, dirty with its fill complete,
+is then claimed for row 0 of bank 0, its drain is queued and its prefetch is
+sent, so its fill waits until a buffer is free::
+
+    Rule "drain start", f: frame_t_1, i: buffer_t_1 fired.
+    ...
+    Rule "drain start", f: frame_t_1, i: buffer_t_0 fired.
+    ...
+    Rule "activate miss", f: frame_t_0, b: bank_t_0, r: row_t_0 fired.
+    Rule "prefetch command" fired.
 
 Properties
 ----------
@@ -184,8 +176,7 @@ Frames, banks and rows are scalarsets, so symmetry reduction applies. The
 number of activates (message model) or west requests (cycle model) in one
 run is bounded, and the liveness property is checked in a second run of
 each model at a smaller bound, because rumur's liveness pass is slow on the
-full runs. The queued-drain variant has the sizes of ``frames`` and adds a
-queue of up to 2 drains.
+full runs.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +196,9 @@ queue of up to 2 drains.
    * - writeback buffers
      - 2
      - none (write-back at claim)
+   * - drain queue
+     - 2, one per frame
+     - none
    * - prefetches queued, in flight
      - 2, 2
      - 2 fills
@@ -225,47 +219,44 @@ queue of up to 2 drains.
      - time (2 threads)
    * - ``frames``
      - 5 activates
-     - 7,692,045
-     - 34,208,654
-     - 75 s
+     - 8,430,357
+     - 37,289,503
+     - 82 s
    * - ``frames_live`` (liveness)
-     - 3 activates
-     - 155,772
-     - 579,373
-     - 3 s
-   * - ``frames_queued``
-     - 5 activates
-     - 7,432,351
-     - 33,065,517
-     - 75 s
-   * - ``frames_queued_live`` (liveness)
      - 4 activates
-     - 1,380,577
-     - 5,861,087
-     - 33 s
-   * - ``frames_queued_reach`` (must fail)
+     - 1,533,310
+     - 6,449,155
+     - 35 s
+   * - ``frames_reach`` (must fail)
      - 5 activates
-     - 322,219 at the error
-     - 1,110,208
+     - 717,888 at the error
+     - 2,558,109
+     - 7 s
+   * - ``frames_reach_queue_first`` (must fail)
+     - 5 activates
+     - 242,187 at the error
+     - 812,003
      - 2 s
    * - ``column``
      - 6 requests
      - 1,825,823
      - 47,323,784
-     - 126 s
+     - 123 s
    * - ``column_live`` (liveness)
      - 4 requests
      - 90,726
      - 1,479,856
-     - 12 s
+     - 11 s
 
-The figures are those of one ``make model`` on the commit that adds the
-queued-drain variant, 6 min 11 s in all. The default runs reach the same
-state counts as before the variant was added. The state count of a failing
-run depends on how the two threads share the search. The liveness property
-of the variant also holds at the full bound of 5 activates (7,432,351
-states, 209 s), in a run by hand with ``MODEL_TIMEOUT=900``. That is too
-close to the limit below for ``make model``.
+The figures are those of one ``make model`` on 233de16, 4 min 54 s in all.
+The state count of a failing run depends on how the two threads share the
+search. Letting a miss take any claimable frame, in place of clean frames
+first, raised ``frames`` from 7,432,351 states (75 s) to the count above.
+The liveness property also holds at the full bound of 5 activates
+(8,430,357 states, 241 s), in a run by hand of ``model/frames.m`` as
+committed, with its liveness property and 5 activates, built as ``make
+model`` builds it. That is too close to the limit below for ``make model``,
+which keeps 4.
 
 Each run has a limit of 300 s, and a run that reaches it fails.
 
@@ -296,40 +287,43 @@ activate, a precharge behind a held command, a prefetch of a row still in
 or waiting for a writeback buffer) hold with the rules below, and each
 shows up as a failure when its rule is removed.
 
-The queued-drain variant found no error in the planned rule. It needs two
-things that the plan leaves unsaid, and each fails when it is left out:
+The model of queued drains found no error in the rule of the RTL. Before
+the RTL took that rule, the model showed two of its parts to be needed, and
+each fails when it is left out:
 
-- A prefetch must also wait while its row is held by a queued drain. Today
-  only a drain that waits for a buffer holds the row, and the RTL compares
-  the prefetch only with the buffers being filled or complete. In the
-  variant that leaves the old row of a claimed frame free to be fetched
-  from board memory before its writeback (``fault_queued_own_row``). The
-  bench run ``dirty_victim_reopen`` activates that row again at once.
-- A fill beat waits for the drain read of its own chunk, and for a queued
-  drain as a whole (``fault_queued_fill``).
+- A prefetch must also wait while its row is held by a queued drain, or the
+  old row of a claimed frame can be fetched from board memory before its
+  writeback (``fault_waiting_drain``).
+- A fill beat waits for the drain read of its own chunk
+  (``fault_fill_ahead``), and for a queued drain as a whole.
 
-With the wait for drain read ``i`` removed, the variant failed within 14
-rules. Row 0 of bank 0 is opened in frame 1, filled, written and closed, a
-new row of bank 0 claims frame 1 and queues its drain, the drain starts,
-and the first fill beat of the new row arrives before the drain has read
-chunk 0::
+With the wait for drain read ``i`` removed, the model fails within 15
+rules in ``make model-faults`` on 233de16. Frame 1 is claimed twice for rows of bank 0, so the first prefetch is
+dropped, and the second row is filled, written and closed. A third claim of
+frame 1 queues its drain, the drain starts, and the first fill beat of the
+new row arrives before the drain has read chunk 0::
 
-    Rule "activate miss", f: frame_t_1, b: bank_t_0, r: row_t_1 fired.
-    Rule "drain start", f: frame_t_1, i: buffer_t_0 fired.
+    Rule "activate miss", f: frame_t_1, b: bank_t_0, r: row_t_0 fired.
+    Rule "drain start", f: frame_t_1, i: buffer_t_1 fired.
     Rule "prefetch command" fired.
-    Rule "fill beat" fired. ...
+    Rule "fill beat" fired.
     Assertion failed: ...: fill overwrites a chunk that the drain has not read
 
-The run ``frames_queued_reach`` also shows that a drain ahead can pass a
-queued drain while the fill of the queued frame holds the fill port, so the
-RTL should serve queued drains first.
+An earlier reach run, with drains ahead free to pass the queue, showed that
+they could hold the buffers while the fill of a queued frame held the fill
+port. The RTL serves the queue first. ``frames_reach_queue_first`` shows
+that the state with both buffers taken and the head fill waiting is reached
+with that order as well, so the fills keep moving only because board memory
+takes writebacks while they wait (``fault_wdata_held``).
 
 Planted faults
 --------------
 
 ``make model-faults`` copies a model to ``build/model``, removes one rule
 with ``sed`` and expects rumur to report an error. A fault that is not
-found, or a copy that cannot be built, fails the target.
+found, or a copy that cannot be built, fails the target. On 233de16 every
+fault below was found, in 2 min 14 s in all, the slowest being
+``fault_skid_bypass`` (50 s).
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +337,7 @@ found, or a copy that cannot be built, fails the target.
      - prefetch passes a writeback of its row
      - ``model_own_row.case``
    * - ``fault_waiting_drain``
-     - a prefetch waits for a claimed frame that still has to drain its row
+     - a prefetch waits for a queued drain of its row
      - prefetch passes a writeback of its row
      - ``model_waiting_drain.case``
    * - ``fault_writeback_order``
@@ -366,19 +360,19 @@ found, or a copy that cannot be built, fails the target.
      - precharge waits for older column commands to its bank
      - column command reaches another row's frame
      - ``model_precharge_order.case``
-   * - ``fault_queued_fill``
-     - with queued drains, fill chunk ``i`` waits for drain read ``i``
+   * - ``fault_fill_ahead``
+     - fill chunk ``i`` waits for drain read ``i``
      - fill overwrites a chunk that the drain has not read
      - ``dirty_victim_pair`` run
-   * - ``fault_queued_own_row``
-     - with queued drains, a prefetch waits for a queued drain of its row
-     - prefetch passes a writeback of its row
-     - ``dirty_victim_reopen`` run
+   * - ``fault_wdata_held``
+     - board memory takes writeback beats while the head fill waits
+     - deadlock
+     - none
 
 A typical report line is::
 
-    fault_own_row: error, 48349 states, 146602 rules fired in 1s. (1 s)
-        Assertion failed: .../fault_own_row.m:434.9-84: prefetch passes a writeback of its row
+    fault_own_row: error, 7678 states, 19645 rules fired in 0s. (0 s)
+        Assertion failed: .../fault_own_row.m:471.9-84: prefetch passes a writeback of its row
 
 Rules settled by the models
 ---------------------------
@@ -396,15 +390,15 @@ them.
 #. A drain starts only when the frame's fill is complete. A dirty closed
    frame whose fill is not complete is not claimed, and an activate that
    finds only such frames waits.
-#. A closed frame whose drain is running is claimed as a dirty victim
-   (clean frames go first). Its prefetch is queued at once, and fill beat i
-   waits for drain beat i. A frame written since its drain started is not
-   claimed until that drain has ended.
-#. A claimed dirty frame keeps the old row's address until its drain
-   starts, and its prefetch joins the prefetch queue at that time. A
-   prefetch of a row waits while that row is in a writeback buffer that has
-   not sent its command, or is held by a claimed frame that has not started
-   its drain. Prefetches leave in queue order.
+#. A closed frame whose drain is queued or running, and that has not been
+   written since, may be claimed. Its prefetch is queued at once, and fill
+   beat ``i`` waits for drain beat ``i``. A frame written since its drain
+   started is not claimed until that drain has ended.
+#. A claimed dirty frame keeps the old row's address in the drain queue
+   until its drain starts, and its prefetch joins the prefetch queue at the
+   claim. A prefetch of a row waits while that row is in a writeback buffer
+   that has not sent its command, or in the drain queue. Prefetches leave
+   in queue order.
 #. In cycle 2 an activate drops a hit or victim on the frame that the
    activate one cycle ahead hit or claimed. With no other candidate it
    waits one cycle and compares again.
@@ -417,12 +411,9 @@ them.
    and then the south skid buffer. A read takes the matching beat, and a
    write replaces its data.
 #. A configuration flush ends when no prefetch is queued or running, no
-   drain is running or waiting, no frame is dirty and every writeback
+   drain is running or queued, no frame is dirty and every writeback
    buffer has sent its command. Writeback beats may still be in flight,
    because board memory orders the operations on one row.
-
-With queued drains, rules 4 and 5 change as `Queued drains`_ gives, and
-the other rules stay. The RTL follows the rules above until that change.
 
 What the models leave out
 -------------------------
@@ -442,10 +433,14 @@ What the models leave out
   grain.
 - More than one frame bank, more than two frames and runs longer than the
   bounds above. Fill beats are grouped in two in the message model.
-- The liveness property at the full bounds.
-- For queued drains, the depth of the drain queue and the order between
-  queued drains and drains ahead, which the RTL must choose. The model
-  holds a queued drain for every frame. Two exceptions to the 6-cycle
-  figure also remain in the variant, because a frame owes at most one drain
-  at a time. A dirty frame whose fill is not complete (rule 3), and a frame
-  written since its drain started, are still not claimed.
+- The liveness property at the full bounds in ``make model``. The message
+  model's was checked once by hand, as above.
+- The fill check of the RTL, made at the head of the south skid buffer from
+  registered state one cycle old. The model checks the rule on the present
+  state, so a check that lags the drain pointer wrongly is left to the
+  bench.
+- The shared south command port. Prefetch and writeback commands are
+  separate steps in the model, so a writeback command never waits behind a
+  prefetch command that board memory has not accepted.
+- The drain order of the RTL as such. The model lets a drain ahead pass the
+  queue, which covers the RTL's order and others.
