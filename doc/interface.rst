@@ -539,11 +539,13 @@ behind it wait too. With ``mem_wdata_ready`` high, a fill waits up to about
 the time to drain one row (64 cycles, more while column accesses take the
 frame bank) for each drain queued ahead of its own.
 
-Board memory must keep accepting writeback commands and writeback beats while
-``mem_fill_ready`` is low. A held fill beat can wait for a writeback buffer,
-and a buffer is freed only when its beats have left on ``mem_wdata``, so
+Board memory must keep accepting commands of both kinds and writeback beats
+while ``mem_fill_ready`` is low. A held fill beat can wait for a writeback
+buffer, and a buffer is freed only when its command and beats have left, so
 board memory that holds writebacks back behind a fill deadlocks with the
-slice.
+slice. A writeback command can wait in the command register behind a
+prefetch, so this holds for prefetch commands too. The slice never has more
+than 62 prefetches outstanding, which bounds what board memory must queue.
 
 A prefetch of a row whose writeback is still waiting in the slice, in a
 writeback buffer or in the drain queue, is sent only after that writeback
