@@ -17,7 +17,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Listed misses: runs that fail on the present RTL and stay out of the sign-off bench until fixed.
-BENCH_MISSES := act_behind_reads dirty_victim_pair dirty_victim_three dirty_victim_stall dirty_victim_reopen dirty_victim_burst dirty_victim_burst_stall dirty_victim_reclaim
+BENCH_MISSES := act_behind_reads dirty_victim_reclaim
 bench-misses:
 	DMC_TB_BUILD=build/tb_misses tb/run.sh $(BENCH_MISSES)
 
