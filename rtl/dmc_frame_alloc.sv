@@ -256,13 +256,21 @@ module dmc_frame_alloc
   logic [FRAME_BANKS-1:0] bank_quiet;
 
   // A frame written again during its own drain waits for that drain to end,
-  // so that it never has a running and a queued drain at once.
+  // so that it never has a running and a queued drain at once. The running
+  // drain is taken a cycle late, which only holds a frame back for longer.
+  logic [NF-1:0] drain_running;
   logic [NF-1:0] redirtied;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < NF; f++) begin
+      drain_running[f] <= drain_busy & (drain_busy_frame == FRAME_W'(f));
+    end
+  end
 
   always_comb begin
     for (int f = 0; f < NF; f++) begin
       clean[f] = ~dir_valid[f] | ~dir_dirty[f];
-      redirtied[f] = drain_busy & (drain_busy_frame == FRAME_W'(f)) & ~clean[f];
+      redirtied[f] = drain_running[f] & ~clean[f];
       eligible[f] = ~(dir_valid[f] & dir_open[f]) & (clean[f] | (dir_count[f] == 7'd64)) & ~redirtied[f];
     end
     for (int k = 0; k < FRAME_BANKS; k++) begin
@@ -662,8 +670,9 @@ module dmc_frame_alloc
     end
   end
 
-  // Background drains run only while no claimed frame waits for its drain.
-  assign background_drain = drain_ready & drain_candidate_found;
+  // Background drains run only while no claimed frame waits for its drain,
+  // and not beside an activate, which may claim the same frame.
+  assign background_drain = drain_ready & drain_candidate_found & ~(k2_valid & (k2_op == OP_ACT));
   assign drain_start = background_drain;
   assign drain_frame = drain_candidate;
   assign drain_key = dir_key[drain_candidate];

@@ -137,6 +137,8 @@ module dmc_wb_seq
   logic [DQ_PTR_W-1:0] dq_head;
   logic [DQ_PTR_W-1:0] dq_tail;
   logic                dq_push;
+  logic [FRAME_W-1:0]  dq_push_frame;
+  logic [KEY_W-1:0]    dq_push_key;
   logic                dq_pop;
   logic                engine_free;
   logic                drain_any;
@@ -147,9 +149,22 @@ module dmc_wb_seq
   assign engine_free = (buf_state[0] != BUF_FILLING) & (buf_state[1] != BUF_FILLING) & (buf_state[alloc_ptr] == BUF_FREE);
   assign drain_ready = engine_free & ~(|dq_valid);
 
-  // A claim in the cycle that a background drain of the same frame starts
-  // needs no drain of its own, since that drain takes the old row.
-  assign dq_push = drain_push & ~(drain_start & (drain_frame == drain_push_frame));
+  // A claim enters the queue a cycle later, which keeps the claim decision
+  // off the queue's write enables. The new row's first fill beat and a
+  // prefetch of the old row both come later still.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_push <= 1'b0;
+    end else begin
+      dq_push <= drain_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dq_push_frame <= drain_push_frame;
+    dq_push_key <= drain_push_key;
+  end
+
   assign dq_pop = engine_free & dq_valid[dq_head];
 
   assign drain_any = dq_pop | drain_start;
@@ -181,8 +196,8 @@ module dmc_wb_seq
   always_ff @(posedge clk) begin
     for (int i = 0; i < FRAMES; i++) begin
       if (dq_push & (dq_tail == DQ_PTR_W'(i))) begin
-        dq_frame[i] <= drain_push_frame;
-        dq_key[i] <= drain_push_key;
+        dq_frame[i] <= dq_push_frame;
+        dq_key[i] <= dq_push_key;
       end
     end
   end
@@ -196,7 +211,7 @@ module dmc_wb_seq
       drain_held <= '0;
     end else begin
       for (int f = 0; f < FRAMES; f++) begin
-        if (dq_push & (drain_push_frame == FRAME_W'(f))) begin
+        if (dq_push & (dq_push_frame == FRAME_W'(f))) begin
           drain_held[f] <= 1'b1;
         end else if (drain_go & go_queued & (drain_go_frame == FRAME_W'(f))) begin
           drain_held[f] <= 1'b0;
@@ -441,7 +456,7 @@ module dmc_wb_seq
   assign drain_busy = buf_state[fill_buf] == BUF_FILLING;
   assign drain_busy_beats = buf_beats[fill_buf];
 
-  assign busy = (|dq_valid) | pf_head_valid | cmd_valid
+  assign busy = dq_push | (|dq_valid) | pf_head_valid | cmd_valid
               | (buf_state[0] == BUF_FILLING) | (buf_state[0] == BUF_COMPLETE) | (buf_state[0] == BUF_QUEUED)
               | (buf_state[1] == BUF_FILLING) | (buf_state[1] == BUF_COMPLETE) | (buf_state[1] == BUF_QUEUED);
 
