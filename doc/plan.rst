@@ -261,14 +261,18 @@ Arbitration, allocation and ordering
   doing. Its prefetch joins the prefetch queue in the same cycle as for a
   clean victim, so it is presented after 4 cycles, at most 6. The frame
   number and the old rank, bank and row join the drain queue in the
-  writeback sequencer, in claim order.
+  writeback sequencer, in claim order, one cycle after the claim.
+- A frame closed by a precharge in the last two cycles is not yet among the
+  ready victims. A miss takes it, as the most recently used frame, when
+  neither ready victim can be taken, so a miss right behind the precharge
+  that frees its frame is not held by the victim pipeline.
 - One drain engine runs one drain at a time into a free writeback buffer.
   It serves the drain queue first, in claim order, and starts a background
   drain of a closed dirty frame with its fill complete only while the queue
-  is empty. When a background drain and a dirty claim fall in the same
-  cycle, the background drain goes first. If both are of the same frame,
-  the claim queues no drain, because the running drain already takes the
-  old row.
+  is empty and no activate is at the decision stage. A claim therefore
+  never meets a background drain of the same frame in one cycle. A claim
+  entered in the last cycle is not yet in the queue, so a background drain
+  can start ahead of it.
 - The drain queue has one entry per frame, 24 at six frame banks, and it
   never fills. A frame can have only one drain queued or running, because
   a frame whose drain is queued takes no fill beat and so cannot be written,
