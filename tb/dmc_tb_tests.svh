@@ -2539,8 +2539,9 @@
   // Bank X is closed at once, which leaves F clean and closed with its drain
   // still queued, and the ACT of another bank right behind must take F. The
   // superseded fill of X must not reach F, and the old row of X must still
-  // reach board memory.
-  task automatic test_dirty_victim_reclaim();
+  // reach board memory. The ACT comes gap cycles after the PRE: one in
+  // dirty_victim_reclaim, three in dirty_victim_reclaim_late.
+  task automatic test_dirty_victim_reclaim(int gap = 1);
     int claims [$];
     int first = VICTIM_BANKS[0];
     int x = VICTIM_BANKS[1];
@@ -2566,7 +2567,7 @@
     void'(pre(x, base + 2));
     claims.push_back(act(x, 600 + x, base + 3));
     void'(pre(x, base + 4));
-    claims.push_back(act(w, 700 + w, base + 5));
+    claims.push_back(act(w, 700 + w, base + 4 + longint'(gap)));
     wait_accepted(claims[2]);
     for (int beat = 0; beat < ROW_BEATS; beat++)
       void'(rd(w, beat, log_accept[claims[2]] + longint'(WINDOW_RESET)));
@@ -2741,6 +2742,8 @@
           test_dirty_victim_burst(names[i] == "dirty_victim_burst_stall");
         "dirty_victim_reclaim":
           test_dirty_victim_reclaim();
+        "dirty_victim_reclaim_late":
+          test_dirty_victim_reclaim(3);
         "dirty_victim_rewrite":
           test_dirty_victim_rewrite();
         default:

@@ -627,14 +627,15 @@ module ostuni_dmc_tb;
   // STIMULUS
   `include "dmc_tb_tests.svh"
 
-  localparam string DIRTY_VICTIM_RUNS [8] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
+  localparam string DIRTY_VICTIM_RUNS [9] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
                                                "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
-                                               "dirty_victim_reclaim", "dirty_victim_rewrite"};
+                                               "dirty_victim_reclaim", "dirty_victim_reclaim_late",
+                                               "dirty_victim_rewrite"};
 
   // dirty-victim runs that follow pipeline_edges, which keeps the sign-off bench at twelve runs
-  localparam string EDGE_VICTIM_RUNS [7] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
+  localparam string EDGE_VICTIM_RUNS [8] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
                                               "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
-                                              "dirty_victim_rewrite"};
+                                              "dirty_victim_reclaim_late", "dirty_victim_rewrite"};
 
   initial begin
     string victim_runs [$];
