@@ -481,9 +481,12 @@ module dmc_frame_alloc
   // A frame closed in the last two cycles is not yet among the ready victims.
   // It is taken, as the most recently used, only when neither ready victim
   // can be, so that a miss behind the precharge that frees its frame is not
-  // held for the victim pipeline.
+  // held for the victim pipeline. Its eligibility is taken at the precharge,
+  // and a frame opened since is left out as the ready victims are.
   logic               closed_valid [2];
   logic [FRAME_W-1:0] closed_frame [2];
+  logic               closed_eligible [2];
+  logic               closing_eligible;
   logic               closed_usable [2];
   logic               closed_dirty [2];
   logic [KEY_W-1:0]   closed_key [2];
@@ -498,11 +501,13 @@ module dmc_frame_alloc
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      closed_usable[c] = closed_valid[c] & eligible[closed_frame[c]] & pf_space;
+      closed_usable[c] = closed_valid[c] & closed_eligible[c] & ~(last_open_valid & (last_open_frame == closed_frame[c])) & pf_space;
       closed_dirty[c] = ~clean[closed_frame[c]];
       closed_key[c] = dir_key[closed_frame[c]];
     end
   end
+
+  assign closing_eligible = (clean[k2_pre_frame] | (dir_count[k2_pre_frame] == 7'd64)) & ~redirtied[k2_pre_frame];
 
   assign use_victim = victim_usable[0] | victim_usable[1] | closed_usable[0] | closed_usable[1];
   assign use_second = ~victim_usable[0];
@@ -741,6 +746,8 @@ module dmc_frame_alloc
     end
     closed_frame[0] <= k2_pre_frame;
     closed_frame[1] <= closed_frame[0];
+    closed_eligible[0] <= closing_eligible;
+    closed_eligible[1] <= closed_eligible[0];
     for (int f = 0; f < NF; f++) begin
       if (claim_valid & (victim == FRAME_W'(f))) begin
         dir_key[f] <= k2_key;
