@@ -2372,3 +2372,85 @@
     if (prefetch_cycles_of(reopen) < 0) tb_error("the old row activated again has no prefetch");
     flush_and_compare();
   endtask
+
+  // MISS STREAM
+  // Misses on rotating modeled banks, one every six cycles, with every
+  // command accepted. Fills come back at full rate, or with fill_gap set none
+  // come back for 2500 cycles. The interface bounds the prefetches
+  // outstanding at 62, and every miss here finds a clean closed frame.
+  localparam int STREAM_MISSES = 100;
+  localparam int STREAM_SPACING = 6;
+  localparam int STREAM_GAP = 2500;
+
+  task automatic test_miss_stream(bit fill_gap);
+    stall_window_t gap;
+    int acts [$];
+    int outstanding_at [int];
+    int most = 0;
+    longint most_edge = -1;
+    int worst = 0;
+    int late = 0;
+    longint base;
+    edge_limit = 30000;
+    start_run();
+    base = now() + 4;
+    if (fill_gap) begin
+      gap.first = base;
+      gap.last  = base + longint'(STREAM_GAP);
+      board.fill_gaps.push_back(gap);
+    end
+    for (int i = 0; i < STREAM_MISSES; i++) begin
+      acts.push_back(act(i % 16, 1000 + i, base + longint'(STREAM_SPACING * i)));
+      void'(pre(i % 16, base + longint'(STREAM_SPACING * i + 3)));
+    end
+
+    // prefetches outstanding at board memory
+    repeat (STREAM_GAP + 500) begin
+      step();
+      foreach (acts[i])
+        if (log_accept.exists(acts[i]) && !outstanding_at.exists(i)) outstanding_at[i] = board.fills.size();
+      if (board.fills.size() > most) begin
+        most = board.fills.size();
+        most_edge = now();
+      end
+    end
+    board.fill_gaps.delete();
+    wait_quiet();
+
+    foreach (acts[i]) begin
+      int cycles = prefetch_cycles_of(acts[i]);
+      if (cycles > ACT_PREFETCH_LIMIT) begin
+        late++;
+        if (late <= 3)
+          $display("%s: ACT %0d, bank %0d row %0d, accepted at edge %0d with %0d prefetches outstanding, prefetch after %0d cycles",
+                   test_name, i, i % 16, 1000 + i, log_accept[acts[i]], outstanding_at[i], cycles);
+      end
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE prefetches_outstanding %0d", most);
+    $display("FIGURE act_prefetch_cycles %0d", worst);
+    if (most > 62)
+      tb_error($sformatf("%0d prefetches outstanding at edge %0d, more than 62", most, most_edge));
+    if (late != 0)
+      tb_error($sformatf("%0d of %0d activates over the activate-to-prefetch limit of %0d (worst %0d)", late,
+                         acts.size(), ACT_PREFETCH_LIMIT, worst));
+  endtask
+
+  // ACT, PRE and ACT of one idle modeled bank on consecutive edges.
+  task automatic test_bank_reopen_burst();
+    int first;
+    int second;
+    longint base;
+    start_run();
+    base = now() + 4;
+    first = act(3, 700, base);
+    void'(pre(3, base + 1));
+    second = act(3, 701, base + 2);
+    wait_quiet();
+    $display("%s: ACT accepted at edge %0d, prefetch after %0d; ACT accepted at edge %0d, prefetch after %0d", test_name,
+             log_accept[first], prefetch_cycles_of(first), log_accept[second], prefetch_cycles_of(second));
+    $display("FIGURE act_prefetch_cycles %0d", prefetch_cycles_of(second));
+    if (prefetch_cycles_of(second) < 0 || prefetch_cycles_of(second) > ACT_PREFETCH_LIMIT)
+      tb_error($sformatf("second ACT: prefetch after %0d cycles, over the limit of %0d", prefetch_cycles_of(second),
+                         ACT_PREFETCH_LIMIT));
+  endtask

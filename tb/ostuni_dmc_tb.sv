@@ -639,6 +639,9 @@ module ostuni_dmc_tb;
       "dirty_victim_three": test_dirty_victims(3);
       "dirty_victim_stall": test_dirty_victims(3, 1);
       "dirty_victim_reopen": test_dirty_victim_reopen();
+      "miss_stream":       test_miss_stream(0);
+      "miss_stream_gap":   test_miss_stream(1);
+      "bank_reopen_burst": test_bank_reopen_burst();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
