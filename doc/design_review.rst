@@ -468,3 +468,98 @@ passed with any of the terms in F2, F4, F6 and F7 removed.
 We found no fault in either change. F3 is the only case in which the
 interface changed. It depends on board memory's round trip, which the
 interface gives as about 24 cycles.
+
+Queued drains
+-------------
+
+The queued-drain change of release 1.2 lets a miss claim a dirty closed
+frame at once, queues the old row's drain in claim order, and holds each
+fill beat at the head of the south skid buffer until the writeback buffer
+holds that beat of the old row. It was reviewed by a reviewer who had no
+part in it, from the requirements, the changed specification and interface,
+and the RTL diff. Cases were worked through the RTL by hand and, where a
+fault was suspected, run as new bench cases on the RTL at 4438100. The
+reviewer found no case that loses or corrupts data, lets a prefetch pass
+the writeback of its row, overflows the drain queue or deadlocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - Q1
+     - The interface gave at most 62 prefetches outstanding. A prefetch in
+       the south command register is not in the space count, so a stream of
+       misses reaches 63.
+     - low
+     - The interface now gives 63, the bound already found in F6. One of
+       the 64 queue entries stays spare.
+     - ``miss_stream``, ``miss_stream_gap``
+     - 63 outstanding, within the interface
+   * - Q2
+     - Misses faster than one row of fill beats returns, one every 6 cycles
+       on clean frames, fill the outstanding prefetches. Later misses wait
+       for the oldest fill (32 of 100 over 6 cycles, worst 505; 2,541 with
+       fills held for 2,500 cycles). The interface's list of waits did not
+       name this case.
+     - medium
+     - None in the RTL. Fill beats return at one per cycle, so sustained
+       misses above one per 64 cycles cannot all be prefetched within 6.
+       The interface lists the case.
+     - ``miss_stream``, ``miss_stream_gap``
+     - listed misses against the 6-cycle limit
+   * - Q3
+     - ``ACT``, ``PRE`` and ``ACT`` to one modeled bank on consecutive edges.
+       The ``PRE`` waits for the open-row table write of the first ``ACT``
+       and the second ``ACT`` queues behind it: 7 cycles. An ``ACT`` to
+       another bank in that window passes the ``PRE`` and is answered
+       ``NO_FRAME`` when the ``PRE`` frees the only closed frame.
+     - medium
+     - None in release 1.2; the decoder's wait for the table write is
+       unchanged since release 1.0. The interface lists the case.
+     - ``bank_reopen_burst``, ``dirty_victim_reclaim``
+     - listed misses (7 cycles; ``NO_FRAME``)
+   * - Q4
+     - The specification and the README still gave 6 cycles for an
+       activate one cycle behind the precharge that frees its frame, which
+       the recently closed frame path now claims at once.
+     - low
+     - Both now give 4.
+     - ``latency``, ``full_banks``
+     - 4 in every frame bank
+
+Cases worked through that held:
+
+- The held flag of a queued drain is set one cycle after the claim, long
+  before the new row's first fill beat, which follows a round trip of about
+  24 cycles. The hand-over from the flag to the buffer's beat count leaves no
+  gap, and the registered hold only holds a beat for longer.
+- A background drain covers its frame through the running drain's frame and
+  beat count from the cycle after it starts. A frame claimed again while its
+  drain is queued queues nothing, and its superseded beats wait and are then
+  dropped.
+- Writeback data equals the last write to the old row, because a write
+  marks its frame dirty before the precharge completes, and a frame written
+  during its drain is not claimable until the drain ends (``dirty_victim_*``,
+  ``drain_pressure``, ``south_order`` and ``random`` at seeds 1 to 17, each
+  with the board memory compare after the flush).
+- Board memory receives the writes of a row in order, and a prefetch waits
+  for a queued drain of its row as well as for a buffer (``south_order``,
+  ``dirty_victim_reopen``).
+- The drain queue cannot overflow, because a frame whose drain is queued
+  takes no fill beat and cannot be written.
+- With both buffers full and ``mem_wdata_ready`` low, drains wait only for
+  board memory (``dirty_victim_stall``, ``dirty_victim_burst_stall``).
+- Configuration changes wait for queued drains (``config``), and reset
+  clears the queue, the held flags and the buffers (``reset_alone``,
+  ``reset_traffic``, ``reset_first_cycle``).
+
+The review did not cover gate-level timing of the new paths, the
+four-state run or the protocol models. After the review, the recently
+closed frame's eligibility was registered at its precharge for timing
+(9c6af8e); the bench runs above pass on that RTL.

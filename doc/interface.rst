@@ -366,6 +366,16 @@ doing. An ``ACT`` that finds a closed frame still waits in these cases only:
        every other frame open)
      - after one of them can be claimed, when its fill is complete or its
        drain has ended
+   * - 63 prefetches are outstanding, because misses have come faster than
+       one row of fill beats can return (64 cycles a row) or fills are held
+     - after the fill of the oldest outstanding row has ended
+   * - ``ACT`` one or two cycles behind a ``PRE`` that directly follows an
+       ``ACT`` to the ``PRE``'s own modeled bank
+     - the ``PRE`` waits two cycles for the open-row table write of that
+       ``ACT``, so an ``ACT`` to the same bank behind it presents its
+       prefetch after 7 cycles, and an ``ACT`` to another bank passes the
+       ``PRE`` and may be answered ``NO_FRAME`` if the ``PRE`` frees the only
+       closed frame
 
 An ``ACT`` that waits in the west skid buffer behind held column commands is
 covered in `Behind held column commands`_.
@@ -545,7 +555,7 @@ buffer, and a buffer is freed only when its command and beats have left, so
 board memory that holds writebacks back behind a fill deadlocks with the
 slice. A writeback command can wait in the command register behind a
 prefetch, so this holds for prefetch commands too. The slice never has more
-than 62 prefetches outstanding, which bounds what board memory must queue.
+than 63 prefetches outstanding, which bounds what board memory must queue.
 
 A prefetch of a row whose writeback is still waiting in the slice, in a
 writeback buffer or in the drain queue, is sent only after that writeback

@@ -176,10 +176,12 @@ checks both ready victims against it, which closes the case where two
 activates one cycle apart end on one frame. The victim search keeps the best
 and second-best frame of each bank, so that a bank whose best frame was just
 opened still offers one. The ready victims sample the directory two cycles
-before use, so an activate one cycle behind the precharge that frees its only
-closed frame waits two cycles and presents its prefetch after 6. A victim
-whose drain started in those two cycles counts as clean. The bench measures
-4 cycles for a burst of misses and 6 for that case, in every frame bank. The
+before use. A frame closed in the last two cycles is therefore offered
+beside them, with its eligibility taken at the precharge, so an activate
+one cycle behind the precharge that frees its only closed frame still
+presents its prefetch after 4. A victim whose drain started in those two
+cycles counts as clean. The bench measures 4 cycles for a burst of misses
+and for that case, in every frame bank (``latency``). The
 budget holds for every miss that finds a claimable closed frame, clean or
 dirty, whatever the drain engine and the writeback buffers are doing. The
 cases in which a miss still waits are given under `Arbitration, allocation

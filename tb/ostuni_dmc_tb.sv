@@ -666,6 +666,9 @@ module ostuni_dmc_tb;
       "workload", "workload_dirty": test_workload((test_name == "workload_dirty") ? 2 : 1);
       "act_behind_reads":  test_latency(1);
       "dirty_victims":     ;
+      "miss_stream":       test_miss_stream(0);
+      "miss_stream_gap":   test_miss_stream(1);
+      "bank_reopen_burst": test_bank_reopen_burst();
       default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", test_name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
