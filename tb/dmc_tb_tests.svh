@@ -2718,6 +2718,9 @@
       figure("drain_wait_prefetch_cycles", cycles);
       if (drain_end >= 0) begin
         figure("drain_wait_after_writeback_cycles", prefetch_edge - drain_end);
+        if (prefetch_edge < drain_end)
+          tb_error($sformatf("prefetch at edge %0d, before the drain's writeback command at edge %0d", prefetch_edge,
+                             drain_end));
         if (prefetch_edge > drain_end + longint'(ACT_PREFETCH_LIMIT))
           tb_error($sformatf("prefetch at edge %0d, %0d cycles after the drain's writeback command, over %0d",
                              prefetch_edge, prefetch_edge - drain_end, ACT_PREFETCH_LIMIT));
