@@ -20,13 +20,22 @@ pass too. The hand-off views in `build/views` include a late and an early
 timing model for each corner, which are pessimistic at every port at SS
 and FF (doc/integration.rst).
 
+Release 1.2 changes the RTL: a miss on a dirty closed frame is claimed at
+once and its drain is queued, so every miss that finds a claimable closed
+frame presents its prefetch within 6 cycles (Releases, below). Its build,
+runs/16, is **not signed off**: the gate before detailed routing closed at
++1.1 ps against its 10 ps margin, the build was routed past it with
+`ROUTE_GATE=report`, and its sign-off run had not ended when this
+was written (runs/16_release_1_2.rst). The physical figures below are those
+of release 1.1 and its RTL; the bench figures are those of the present RTL.
+
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency`, runs/15 |
-| activate to prefetch | at most 6 cycles | 4 for a miss on a clean closed frame that does not wait behind held column commands (6 one cycle behind the precharge that frees the only closed frame, and for a dirty-only victim); 69 in the skid buffer behind reads held for their beats, a listed miss | bench `latency`, `full_banks`, runs/15; `make bench-misses` |
-| fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency`, runs/15 |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency` |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank, also one cycle behind the precharge that frees it; at most 6 in 24 misses on dirty frames in a row, with `mem_wdata_ready` low for 1000 cycles; over 6 in five listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
+| fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
 | fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
 | setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/15 |
@@ -40,33 +49,35 @@ and FF (doc/integration.rst).
 | line and branch coverage | at least 90% | 99.9% and 99.1% | runs/15 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/15 |
 
-Every figure of the table comes from the sign-off run of runs/15 (the build
-of commit 8074e83), and the SLVT share from the project's own checks on the
-same database. `make ci` passed in a clean clone with an empty HOME on
-8074e83 (12 min) and on a354224 (14 min), after which only the README
-changed. Figures that depend on the SRAM views are
-estimates, since the kit's SRAM views are typical only.
+The physical figures come from the sign-off run of runs/15 (the build of
+commit 8074e83, release 1.1), and the SLVT share from the project's own
+checks on the same database. The latency rows come from the bench on the
+present RTL (runs/16's commit and later), and the throughput, coverage and
+mutant rows are the same on both. `make ci` passed in a clean clone with an
+empty HOME on 7b374ef (17 min, with 4 sign-off jobs while a layout build
+shared the cores). Figures that depend on the SRAM views are estimates,
+since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
 B0, the westmost bank of the west group (Floorplan section of the
 specification), is the farthest from the response port on the east edge.
 Each cell gives the worst figure, then the mean and the number of samples.
-The run is the bench of runs/15.
+The run is the bench of 9c6af8e.
 
 | frame bank | read hit | activate to prefetch | fill to readable |
 |---|---|---|---|
 | limit | at most 10 | at most 6 | at most 4 |
-| **B0, farthest from the east port** | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
-| B1 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
-| B2 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
-| B3 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 7) |
-| B4 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
-| B5 | 8 (8.00, 60) | 6 (4.40, 5) | 2 (2.00, 8) |
+| **B0, farthest from the east port** | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 8) |
+| B1 | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 8) |
+| B2 | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 8) |
+| B3 | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 7) |
+| B4 | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 8) |
+| B5 | 8 (8.00, 60) | 4 (4.00, 5) | 2 (2.00, 8) |
 
-The 6 cycles of activate to prefetch come from the one miss per bank that
-follows the precharge freeing its frame by one cycle. The other four misses
-per bank take 4.
+Every miss takes 4 cycles to its prefetch, also the one per bank that
+follows the precharge freeing its frame by one cycle, which took 6 in
+release 1.1.
 
 A frame's bank cannot be seen at the ports. The run therefore places its
 misses after reset in the allocator's order, where a bank with no open frame
@@ -111,6 +122,8 @@ output and is compared with sign-off at every port, a functional netlist
 for simulation and timing beside the physical one for LVS, the limits
 behind held column commands in the interface, a bench run for design
 review finding C6, and an equivalence proof of the surviving mutant.
+Release 1.2's RTL, bench runs, protocol model, specification, interface and
+review are in; its layout is not closed (Open, below).
 
 Open:
 
@@ -122,21 +135,40 @@ Open:
 - The port registers behind the response unit's word gates sit +42.5 ps
   from the mean at FF on the tree's estimate (sign-off port skew 32.2 ps,
   limit 45.5).
-- The retry of the incremental ECO route after DRT-1231 has never been
-  needed, so it has not run.
+- The incremental ECO route stopped on DRT-1231 for the first time in
+  runs/16, and its retry had not ended when the record was written
+  (3,056 violations after four iterations), so whether the retry converges
+  is not known.
+- Release 1.2 (9c6af8e) is not signed off. Its gate closed at +1.1 ps
+  against the 10 ps margin, at the path from `mem_cmd_ready` into the south
+  command register, and the build was routed past it; the first route read
+  +4.4 ps of setup and -8.7 ps of hold before the ECO round
+  (runs/16_release_1_2.rst).
+- One mutant of the new logic survives the bench: the dirty term of the
+  re-dirtied frame check inverted for a single frame. `dirty_victim_rewrite`
+  checks that an activate on a frame written under its own drain waits for
+  the drain's writeback command, which catches the mutant on every frame
+  in a copy of the RTL, but it exercises one frame only.
 - An activate behind reads held for their beats waits past the 6-cycle
   limit. The interface now states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
   (`make bench-misses`, above).
-- The interface lets the activate-to-prefetch figure wait for the drain
-  engine when the closed frame found is dirty and the engine or both
-  writeback buffers are busy. The specification's limit of 6 cycles has no
-  such condition, and release 1.1 does not change it. Four bench runs on
-  dirty victims are listed misses (`make bench-misses`): two, three and
-  three with `mem_wdata_ready` held low take 71, 126 and 346 cycles to the
-  last prefetch, and a reopened victim 71 cycles. The protocol models check
-  a queued-drain rule that would remove the wait (doc/models.rst), which
-  the RTL does not implement yet.
+- Four more bench runs miss the 6-cycle limit and are listed misses
+  (`make bench-misses`), each stated in the interface's list of waits
+  (Timing at the ports): `bank_reopen_burst`, where an `ACT`, `PRE` and
+  `ACT` to one modeled bank on consecutive edges give 7 cycles because the
+  `PRE` waits for the first `ACT`'s open-row table write;
+  `dirty_victim_reclaim`, where an `ACT` to another bank one cycle behind
+  such a `PRE` passes it and is answered `NO_FRAME`; and `miss_stream` and
+  `miss_stream_gap`, where misses come faster than one row of fill beats
+  returns and wait for a free outstanding entry (worst 505 and 2,541
+  cycles). The first two come from the decoder's wait for the table write,
+  which release 1.2 does not change.
+- Two kinds of closed frame are still not claimable, so a miss waits for
+  them when every other frame is open: a frame written during its own
+  running drain, until that drain ends (`dirty_victim_rewrite`: 72 cycles,
+  4 after the drain's writeback command), and a dirty frame whose fill is
+  not complete.
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`. It ran
@@ -166,23 +198,30 @@ Open:
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - At six banks, a workload that dirties two rows per phase outruns the single
-  drain engine (866 columns and 850 fills per kcycle in that form); the
-  committed workload dirties one row per phase and reaches 1000 and 1000.
+  drain engine. The bench run `workload_dirty` (outside the sign-off bench)
+  reaches 1000 columns and 780 fill beats per kcycle, and the fill port
+  stalls for 1,392 cycles (215 per kcycle), the same on the RTL of
+  releases 1.1 and 1.2. An earlier form of that workload gave 866 and 850.
+  The committed workload dirties one row per phase and reaches 1000 and
+  1000.
 
 ## Releases
 
 | release | commit | build | `signoff run --release` | what it changed |
 |---|---|---|---|---|
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
+| 1.2 | 9c6af8e | runs/16, not ended | not run: the ECO route was still in its second attempt | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 
 A release is the commit that its build was made from. The commits after
-8074e83 add the equivalence proof of the surviving mutant (outside `make
-signoff`), four bench runs on dirty victims that are listed misses and not
-part of the sign-off bench, a queued-drain variant of the protocol model,
-and the record of runs/15. The integration notes regenerated from the
-build of runs/15 equal those committed in 8074e83. The tags `release-1.0` and `release-1.1` mark the two commits in the checkout
-where they were made; the table is the record.
+8074e83 and before 9c6af8e add the equivalence proof of the surviving
+mutant (outside `make signoff`), the queued-drain RTL and its bench runs,
+protocol model and documents. The commits after 9c6af8e change only the
+bench, the documents and the run records: the review's bench runs, a
+stricter check in `dirty_victim_rewrite`, and runs/16. The integration
+notes in doc/ are still those of runs/15 (release 1.1), since runs/16 made
+no views. The tags `release-1.0` and `release-1.1` mark two commits in the
+checkout where they were made; the table is the record.
 
 ## Building
 
