@@ -23,10 +23,24 @@ The build had not ended when this record was written. Detailed routing
 finished with no violation and +4.4 ps of setup at SS on the routed
 parasitics, and the ECO round's edits were made. Its incremental route
 stopped on DRT-1231 in its first attempt, the first time that this retry
-has been needed, and its second attempt was still converging (3,056
-violations in its fourth iteration at 03:34). So there is no final
-database, no sign-off run and no views for release 1.2 yet, and release
-1.2 is not signed off.
+has been needed, and its second attempt ended with 2,823 routing
+violations, which the flow reports and carries into the final database
+(FLW-0604). Timing on the final database meets setup and hold in the
+flow's own report, but the layout is not clean, so the sign-off run,
+which had not started when this was written, cannot pass routing or DRC.
+Release 1.2 is not signed off.
+
+::
+
+   [WARNING FLW-0624] ECO route, attempt 1, stopped on u_crossbar.g_bank\[4\].u_channel.out_data\[235\]$_DFF_P_/SE: 5 nets of u_crossbar.g_bank\[4\].u_channel.out_data\[235\]$_DFF_P_ cleared
+   [INFO FLW-0603] 2823 violations left by the router
+   [WARNING FLW-0604] the ECO left 2823 routing violations
+
+   MODE func, parasitics 6_final.spef
+   corner      setup       hold
+   ss            3.8        0.6
+   ff          194.2        2.7
+   tt          134.3        2.9
 
 Trials before this build
 ------------------------
@@ -96,9 +110,13 @@ Stages
    * - ECO route, incremental
      - attempt 1 stopped on DRT-1231 at
        ``u_crossbar.g_bank[4].u_channel.out_data[235]/SE`` after 24.8 min
-       (5,434 violations); 5 nets of that cell cleared; attempt 2 at 8,268,
-       3,182 and 3,056 violations after its first iterations, not ended
+       (5,434 violations); 5 nets of that cell cleared; attempt 2 ended
+       after 26.3 min with 2,823 violations (31.0 GB at peak)
      - 881 nets, no DRT-1231, 0 violations in 28.0 min
+   * - final, flow's own report on 6_final.spef
+     - setup +3.8 ps at SS (``u_fill.head_frame``); hold +0.6 (SS), +2.9
+       (TT), +2.7 ps (FF) in func; 2,823 routing violations in the layout
+     - setup +16.6 ps; hold +8.1 / +10.1 / +4.7 ps; clean
 
 The gate's endpoints timed again on the first route's parasitics:
 
@@ -157,6 +175,15 @@ Fill-port stall cycles are cycles with ``mem_fill_valid`` high and
      - 1,185 before, 6 after
      - 1,202 (331) before, 2,433 (595) after
      - 
+
+The next step is the routing of the ECO round. Its 2,935 nets are three
+times those of runs/14, mostly for 313 hold buffers against -8.7 ps at FF
+on the first route, and the retry after DRT-1231 cleared only the 5 nets of
+the stopped cell. The flow's last resort, clearing every net and routing
+again, was not reached, because the second attempt ended with violations
+rather than with DRT-1231. Either that resort should also follow a
+second attempt that leaves violations, or the hold repair should move
+ahead of detailed routing, where the gate read +2.3 ps at FF.
 
 The fill port now absorbs the wait that the activates took before: in the
 burst it stalls for about half the run, because each fill waits for the

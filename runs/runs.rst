@@ -133,10 +133,10 @@ Runs
      - 0 (router), drc, lvs and routing pass; router's check 0 confirmed
      - 9,527 (final)
    * - 16_release_1_2
-     - clean checkout of 9c6af8e (queued drains): gate closed at +1.1 ps, routed past it with ROUTE_GATE=report, ECO edits made; the ECO route's second attempt after DRT-1231 had not ended, so no sign-off run
-     - +4.4 (first route, SS)
-     - 
-     - -8.7 (first route, FF), before the ECO's hold buffers
+     - clean checkout of 9c6af8e (queued drains): gate closed at +1.1 ps, routed past it with ROUTE_GATE=report; the ECO route's retry after DRT-1231 left 2,823 violations; no sign-off run by the time of the record
+     - +3.8 (final, flow's report, SS)
      - 0
-     - 0 (router, first route)
+     - +0.6 (final, flow's report, SS)
+     - 0
+     - 0 (first route), 2,823 (ECO route)
      - not read

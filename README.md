@@ -25,8 +25,9 @@ once and its drain is queued, so every miss that finds a claimable closed
 frame presents its prefetch within 6 cycles (Releases, below). Its build,
 runs/16, is **not signed off**: the gate before detailed routing closed at
 +1.1 ps against its 10 ps margin, the build was routed past it with
-`ROUTE_GATE=report`, and its sign-off run had not ended when this
-was written (runs/16_release_1_2.rst). The physical figures below are those
+`ROUTE_GATE=report`, its ECO route left 2,823 routing violations, and its
+sign-off run had not started when this was written
+(runs/16_release_1_2.rst). The physical figures below are those
 of release 1.1 and its RTL; the bench figures are those of the present RTL.
 
 ## Targets and results
@@ -136,13 +137,15 @@ Open:
   from the mean at FF on the tree's estimate (sign-off port skew 32.2 ps,
   limit 45.5).
 - The incremental ECO route stopped on DRT-1231 for the first time in
-  runs/16, and its retry had not ended when the record was written
-  (3,056 violations after four iterations), so whether the retry converges
-  is not known.
+  runs/16. Its retry, which clears only the stopped cell's nets, ended with
+  2,823 routing violations, and the flow carries them into the final
+  database with a warning rather than routing every net again.
 - Release 1.2 (9c6af8e) is not signed off. Its gate closed at +1.1 ps
   against the 10 ps margin, at the path from `mem_cmd_ready` into the south
   command register, and the build was routed past it; the first route read
-  +4.4 ps of setup and -8.7 ps of hold before the ECO round
+  +4.4 ps of setup and -8.7 ps of hold before the ECO round, and the final
+  database meets setup (+3.8 ps) and hold (+0.6 ps) in the flow's report
+  but has the ECO route's 2,823 routing violations
   (runs/16_release_1_2.rst).
 - One mutant of the new logic survives the bench: the dirty term of the
   re-dirtied frame check inverted for a single frame. `dirty_victim_rewrite`
@@ -210,7 +213,7 @@ Open:
 | release | commit | build | `signoff run --release` | what it changed |
 |---|---|---|---|---|
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
-| 1.2 | 9c6af8e | runs/16, not ended | not run: the ECO route was still in its second attempt | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
+| 1.2 | 9c6af8e | runs/16, not ended | not run; the ECO route left 2,823 routing violations | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 
 A release is the commit that its build was made from. The commits after
