@@ -42,6 +42,9 @@ Release 1.2 is not signed off.
    ff          194.2        2.7
    tt          134.3        2.9
 
+.. image:: route_release_1_2.png
+   :alt: Final layout of runs/16, with the ECO route's violations left in it
+
 Trials before this build
 ------------------------
 
