@@ -22,7 +22,8 @@ and FF (doc/integration.rst).
 
 Release 1.2 changes the RTL: a miss on a dirty closed frame is claimed at
 once and its drain is queued, so every miss that finds a claimable closed
-frame presents its prefetch within 6 cycles (Releases, below). Its build,
+frame presents its prefetch within 6 cycles, apart from the listed misses
+under Open (Releases, below). Its build,
 runs/16, is **not signed off**: the gate before detailed routing closed at
 +1.1 ps against its 10 ps margin, the build was routed past it with
 `ROUTE_GATE=report`, its ECO route left 2,823 routing violations, and its
@@ -47,14 +48,14 @@ of release 1.1 and its RTL; the bench figures are those of the present RTL.
 | SLVT share | at most 32% of cells | 6.2% on the final database | runs/15 |
 | static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/15 |
 | power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/15 |
-| line and branch coverage | at least 90% | 99.9% and 99.1% | runs/15 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/15 |
+| line and branch coverage | at least 90% | 99.9% and 99.2% | `make ci` on 7b374ef |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make ci` on 7b374ef |
 
 The physical figures come from the sign-off run of runs/15 (the build of
 commit 8074e83, release 1.1), and the SLVT share from the project's own
 checks on the same database. The latency rows come from the bench on the
-present RTL (runs/16's commit and later), and the throughput, coverage and
-mutant rows are the same on both. `make ci` passed in a clean clone with an
+present RTL (runs/16's commit and later), and so do the coverage and mutant
+rows. The throughput rows are the same on both RTLs. `make ci` passed in a clean clone with an
 empty HOME on 7b374ef (17 min, with 4 sign-off jobs while a layout build
 shared the cores). Figures that depend on the SRAM views are estimates,
 since the kit's SRAM views are typical only.
