@@ -25,10 +25,29 @@ parasitics, and the ECO round's edits were made. Its incremental route
 stopped on DRT-1231 in its first attempt, the first time that this retry
 has been needed, and its second attempt ended with 2,823 routing
 violations, which the flow reports and carries into the final database
-(FLW-0604). Timing on the final database meets setup and hold in the
-flow's own report, but the layout is not clean, so the sign-off run,
-which had not started when this was written, cannot pass routing or DRC.
-Release 1.2 is not signed off.
+(FLW-0604). While make was writing the views, ``signoff run`` was started by hand on
+the final database (03:44 to 04:20, ``--out build/signoff/byhand -j 6``):
+
+::
+
+   FAIL  slack        34 of 36 items passed, 178 s
+           fail hold/func/TT: -0.000915 ns (at least 0), mem_fill_data[10] to u_fill.g_skid_data[0].word[10]$_DFF_P_/D; 1 of 31096 endpoints miss, by 0.000915 ns in all
+           fail hold/shift/TT: -0.000915 ns (at least 0), mem_fill_data[10] to u_fill.g_skid_data[0].word[10]$_DFF_P_/D; 1 of 31096 endpoints miss, by 0.000915 ns in all
+   PASS  drc          3 of 3 items passed, 1693 s
+           note: the deck ran on 118 of the die's 589 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 878 s
+   PASS  lvs          7 of 7 items passed, 205 s
+   FAIL  record       14 of 21 items passed, 0 s
+   SIGNOFF FAIL ostuni_dmc (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +3.8 ps at SS and power 108.5 mW (estimate). Hold misses by
+0.9 ps at TT on one fill-data input register. The record check compares
+with release 1.1's runs/signoff.csv, which this run did not renew (act to
+prefetch 4 against 6, 62,832 synthesized cells against 52,167, and four
+new bench figures). DRC and routing passed on this database, but DRC ran
+on a sample of 118 windows, so the router's 2,823 markers are not shown to
+be absent; the router's own checker was not run. Release 1.2 is not signed
+off, and the run was not repeated without the gate override.
 
 ::
 

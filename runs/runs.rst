@@ -133,10 +133,10 @@ Runs
      - 0 (router), drc, lvs and routing pass; router's check 0 confirmed
      - 9,527 (final)
    * - 16_release_1_2
-     - clean checkout of 9c6af8e (queued drains): gate closed at +1.1 ps, routed past it with ROUTE_GATE=report; the ECO route's retry after DRT-1231 left 2,823 violations; no sign-off run by the time of the record
-     - +3.8 (final, flow's report, SS)
+     - clean checkout of 9c6af8e (queued drains): gate closed at +1.1 ps, routed past it with ROUTE_GATE=report; the ECO route's retry after DRT-1231 left 2,823 violations; sign-off by hand: SIGNOFF FAIL (hold, record), 27 passed
+     - +3.8 (sign-off, SS)
      - 0
-     - +0.6 (final, flow's report, SS)
+     - -0.9 (sign-off, TT, 1 endpoint)
      - 0
-     - 0 (first route), 2,823 (ECO route)
-     - not read
+     - 0 (first route), 2,823 (ECO route); drc (118 windows), lvs and routing pass
+     - 10,731 (final)

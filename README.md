@@ -26,9 +26,10 @@ frame presents its prefetch within 6 cycles, apart from the listed misses
 under Open (Releases, below). Its build,
 runs/16, is **not signed off**: the gate before detailed routing closed at
 +1.1 ps against its 10 ps margin, the build was routed past it with
-`ROUTE_GATE=report`, its ECO route left 2,823 routing violations, and its
-sign-off run had not started when this was written
-(runs/16_release_1_2.rst). The physical figures below are those
+`ROUTE_GATE=report`, and its ECO route left 2,823 routing violations. A
+sign-off run started by hand on its final database gave SIGNOFF FAIL: hold
+misses by 0.9 ps at TT on one fill-data input register, the record differs
+from release 1.1's, and the other 27 checks pass (runs/16_release_1_2.rst). The physical figures below are those
 of release 1.1 and its RTL; the bench figures are those of the present RTL.
 
 ## Targets and results
@@ -214,7 +215,7 @@ Open:
 | release | commit | build | `signoff run --release` | what it changed |
 |---|---|---|---|---|
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
-| 1.2 | 9c6af8e | runs/16, not ended | not run; the ECO route left 2,823 routing violations | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
+| 1.2 | 9c6af8e | runs/16, routed past a closed gate | not run; `signoff run` by hand: SIGNOFF FAIL (hold -0.9 ps at TT, record), 27 checks pass | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 
 A release is the commit that its build was made from. The commits after
