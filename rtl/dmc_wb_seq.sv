@@ -249,14 +249,25 @@ module dmc_wb_seq
   logic               cmd_done;
   logic               load_pf;
   logic               load_wb;
+  logic               pf_ready;
+  logic               wb_ready;
+  logic               cmd_load;
+  logic [KEY_W-1:0]   cmd_key;
   logic [STRIDE_W-1:0] stride;
 
   assign stride = cfg_mapping ? 5'd1 : 5'd16;
   assign cmd_done = cmd_valid & mem_cmd_ready;
   assign cmd_free = ~cmd_valid | mem_cmd_ready;
+  // The choice between a prefetch and a writeback, and the next address,
+  // come from registered state alone; mem_cmd_ready arrives late in the
+  // cycle (Timing at the ports) and only gates the load.
+  assign pf_ready = pf_head_valid & ~pf_head_discard & ~same_row_block & queue_space;
+  assign wb_ready = buf_state[cmd_ptr] == BUF_COMPLETE;
+  assign cmd_load = cmd_free & (pf_ready | wb_ready);
+  assign cmd_key = pf_ready ? pf_head_key : buf_key[cmd_ptr];
   assign pf_pop = pf_head_valid & (pf_head_discard | (cmd_free & ~same_row_block & queue_space));
-  assign load_pf = pf_head_valid & ~pf_head_discard & cmd_free & ~same_row_block & queue_space;
-  assign load_wb = ~load_pf & cmd_free & (buf_state[cmd_ptr] == BUF_COMPLETE);
+  assign load_pf = cmd_free & pf_ready;
+  assign load_wb = cmd_free & ~pf_ready & wb_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,12 +288,13 @@ module dmc_wb_seq
   end
 
   always_ff @(posedge clk) begin
+    if (cmd_load) begin
+      cmd_addr <= row_address(cmd_key, cfg_row_bits, cfg_mapping);
+    end
     if (load_pf) begin
-      cmd_addr <= row_address(pf_head_key, cfg_row_bits, cfg_mapping);
       cmd_frame <= pf_head_frame;
       cmd_discard <= claim_valid & (claim_frame == pf_head_frame);
     end else if (load_wb) begin
-      cmd_addr <= row_address(buf_key[cmd_ptr], cfg_row_bits, cfg_mapping);
       cmd_buf <= cmd_ptr;
     end else if (claim_valid & (claim_frame == cmd_frame)) begin
       cmd_discard <= 1'b1;

@@ -10,8 +10,10 @@ file mkdir $report_dir
 # Only the nets that the edits touched are without wires. The incremental router can stop on the
 # pin of an untouched cell whose net a later iteration rips up (DRT-1231, no access point), since it
 # holds access points only for the pins of the nets it routes. That cell's nets lose their wires
-# too and the route starts again. Only when that does not converge is every signal net routed
-# again along the guides that the first route and the edits' global route left.
+# too and the route starts again. When that does not converge, or the incremental route ends with
+# violations, every signal net is routed again along the guides that the first route and the
+# edits' global route left. In runs/16 the second attempt ended with 2,823 violations, which
+# then reached the final database.
 proc clear_nets {nets} {
     set cleared 0
     foreach net $nets {
@@ -41,6 +43,7 @@ set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_A
 utl::info FLW 620 "[open_nets] nets to route, [expr {$attempts}] incremental attempts"
 set routed 0
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    file delete $report_dir/eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
         -verbose 1} message]
@@ -65,18 +68,31 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::warn FLW 624 "ECO route, attempt $attempt, stopped on $pin: [clear_nets $nets] nets of [$inst getName] cleared"
     mark_step "route attempt $attempt"
 }
+proc route_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set input [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $input]]
+    close $input
+    return $markers
+}
+
+if {$routed} {
+    set markers [route_markers $report_dir/eco_drc.rpt]
+    if {$markers > $route_max_violations} {
+        utl::warn FLW 626 "the incremental ECO route left $markers violations"
+        set routed 0
+    }
+}
 if {!$routed} {
     utl::warn FLW 625 "ECO route not done in $attempts incremental attempts: [clear_nets [$block getNets]] nets cleared and routed again"
+    file delete $report_dir/eco_drc.rpt
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 mark_step "route"
 
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set input [open $report_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $input]]
-    close $input
-}
+set markers [route_markers $report_dir/eco_drc.rpt]
 utl::info FLW 603 "$markers violations left by the router"
 
 # FILL

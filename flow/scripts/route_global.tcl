@@ -8,8 +8,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set ::clock_tree_built 1
-estimate_parasitics -placement
-read_flow_constraints $::env(SDC)
 set report_dir $::env(REPORT_DIR)
 
 # GLOBAL ROUTE
@@ -27,7 +25,14 @@ mark_step "global route"
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 
+# The port budgets refer to the register clock pin nearest the mean clock arrival, chosen when the
+# SDC is read, so the SDC is read on the global route's parasitics, as the gate reads it. On the
+# global route of runs/16, the pin chosen on the placement's estimates gives setup -8.4 ps and hold
+# +7.6 ps, the one chosen on the global route's +1.1 ps and +2.3 ps (mem_cmd_ready and the fill
+# data inputs); this session, reading on the placement's estimates, saw -15.7 ps and +12.0 ps, so
+# its repair left the fill-data inputs short of the hold margin that the gate reads.
 estimate_parasitics -global_routing
+read_flow_constraints $::env(SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
@@ -44,13 +49,18 @@ mark_step "incremental route"
 
 # Legalising the repair's cells and routing their nets again took setup from +2.6 ps to -32.7 ps in
 # runs/12 (the writeback SRAM address behind u_crossbar.drain_valid), so the gate closed. While
-# setup at SS is under the gate's margin or hold is negative, repair runs again on the new routes.
+# setup at SS is under the gate's margin, hold is negative or a pin breaks a slew or capacitance
+# limit, repair runs again on the new routes. The rounds' setup repair left 14 pins over the slew
+# limit in runs/16 (behind the drain lane select of bank 3), so each round repairs slew first.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -global_routing
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    utl::info FLW 404 [format "after the incremental route: setup %.1f ps, hold %.1f ps" $setup $hold]
-    if {$setup >= $route_gate_setup_margin && $hold >= 0} break
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    utl::info FLW 404 [format "after the incremental route: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+        $setup $hold $limits]
+    if {$setup >= $route_gate_setup_margin && $hold >= 0 && $limits == 0} break
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $route_setup_margin -sequence $setup_repair_moves
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
     global_route -start_incremental
