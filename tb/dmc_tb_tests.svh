@@ -2596,24 +2596,39 @@
   endtask
 
   // FRAME WRITTEN UNDER ITS OWN DRAIN
-  // Frame F of bank X, in the farthest frame bank, is closed dirty while two
-  // clean frames are closed, so its background drain starts and no throttle
-  // acts. Reads to the other frames of that bank then take every bank cycle,
-  // which holds the drain. X is opened again by a hit, written after its
-  // window and closed, and the two clean frames are reopened by hits, so F is
-  // the only closed frame. It stays unclaimable until the drain ends. The end
-  // of the drain is seen at the ports as its writeback command, which is sent
-  // once the row is complete in its buffer, so the wait is checked against
-  // that command.
-  localparam int CLEAN_SPARES [2] = '{1, 2};
+  // Each frame F in turn, with X the bank whose row it holds, is written and
+  // closed dirty while two clean frames of other frame banks are closed, so
+  // its background drain starts and no throttle acts. Reads to the other
+  // frames of its frame bank then take every bank cycle, which holds the
+  // drain. X is opened again by a hit, written after its window and closed,
+  // and the two clean frames are reopened by hits, so F is the only closed
+  // frame. It stays unclaimable until the drain ends. The end of the drain is
+  // seen at the ports as its writeback command, which is sent once the row is
+  // complete in its buffer, so the wait is checked against that command. The
+  // ACT behind claims F for another bank, and X then takes F back clean.
+  //
+  // The allocator builds the re-dirtied check separately for each frame, so
+  // every frame is taken in turn. Which frame holds which bank cannot be seen
+  // at the ports and rests on the allocator's order after reset.
   localparam int READS_AFTER_CLAIM = 32;
+  localparam int REWRITE_EDGES     = 2000;   // watchdog allowance per frame
 
-  task automatic test_dirty_victim_rewrite();
-    int stream [$];
-    int x = VICTIM_BANKS[1];
-    int y;
-    int x_row;
+  // frame of a bank after open_written_frames(1)
+  function automatic int spaced_frame(int bank, int banks);
+    if (bank < banks) return FRAMES_PER_BANK * bank;
+    return FRAMES_PER_BANK * miss_frame_bank(bank, banks) + 1 + (bank - banks) % (FRAMES_PER_BANK - 1);
+  endfunction
+
+  task automatic rewrite_under_drain(int frame, int x, int banks, ref longint worst_wait, ref longint worst_after);
+    string what = $sformatf("%s, frame %0d", test_name, frame);
+    int frame_bank = frame / FRAMES_PER_BANK;
+    int x_row = row_of_bank(x);
+    int y = (frames < 32) ? frames : x;
+    int y_row = 700 + frame;
+    int spares [2];
     int spare_rows [2];
+    int spare_count = 0;
+    int stream [$];
     int reopens [2];
     int writes [$];
     int precharge;
@@ -2622,33 +2637,30 @@
     int claim = -1;
     int reads_left = READS_AFTER_CLAIM;
     int stage = 0;
-    int banks;
-    int writebacks;
     int cycles;
     longint drain_end;
     longint prefetch_edge;
     longint start;
-    edge_limit = now() + 30000;
-    start_run();
-    open_written_frames(1);
-    banks = frames / FRAMES_PER_BANK;
-    y = (frames < 32) ? frames : x;
-    x_row = row_of_bank(x);
-    for (int bank = 0; bank < frames; bank++)
-      if (bank != x && miss_frame_bank(bank, banks) == miss_frame_bank(x, banks)) stream.push_back(bank);
 
-    // two clean closed frames
-    writebacks = int'(board.writeback_commands);
-    foreach (CLEAN_SPARES[i]) begin
-      spare_rows[i] = row_of_bank(CLEAN_SPARES[i]);
-      void'(pre(CLEAN_SPARES[i]));
+    // spares from slot 0 of two other frame banks, reads to the rest of this one
+    for (int bank = 0; bank < banks && spare_count < 2; bank++)
+      if (bank != frame_bank) begin
+        spares[spare_count] = bank;
+        spare_count++;
+      end
+    for (int bank = 0; bank < frames; bank++)
+      if (bank != x && miss_frame_bank(bank, banks) == frame_bank) stream.push_back(bank);
+
+    // F dirty, two clean closed frames
+    foreach (VICTIM_BEATS[k]) void'(wr(x, VICTIM_BEATS[k]));
+    foreach (spares[i]) begin
+      spare_rows[i] = row_of_bank(spares[i]);
+      void'(pre(spares[i]));
     end
-    while (board.writeback_commands < writebacks + 2) step();
     wait_quiet();
 
-    // reads to the bank of F around the sequence
+    // reads to the frame bank of F around the sequence
     start = now();
-    start_stall_count();
     while (stage < 5 || reads_left > 0) begin
       case (stage)
         0: if (now() >= start + 16) begin
@@ -2665,17 +2677,17 @@
           stage = 3;
         end
         3: if (log_present.exists(closing)) begin
-          foreach (CLEAN_SPARES[i]) reopens[i] = act(CLEAN_SPARES[i], spare_rows[i]);
+          foreach (spares[i]) reopens[i] = act(spares[i], spare_rows[i]);
           stage = 4;
         end
         4: if (log_present.exists(reopens[1]) && now() >= log_present[reopens[1]] + 4) begin
-          claim = act(y, 700 + y);
+          claim = act(y, y_row);
           stage = 5;
         end
         default: ;
       endcase
       if (now() > start + 3000) begin
-        tb_error($sformatf("%s: sequence stuck at step %0d", test_name, stage));
+        tb_error($sformatf("%s: sequence stuck at step %0d", what, stage));
         break;
       end
       if (req_queue.size() < 2 && (stage < 5 || reads_left > 0)) begin
@@ -2689,43 +2701,75 @@
     for (int beat = 0; beat < ROW_BEATS; beat++)
       void'(rd(y, beat, log_accept[claim] + longint'(WINDOW_RESET)));
     wait_quiet();
-    stall_count_on = 0;
-    check_board_row(x, x_row, test_name);
+    check_board_row(x, x_row, what);
 
-    // the row of X back through a frame
+    // the row of X back into F
     void'(pre(y));
     void'(act(x, x_row));
     foreach (VICTIM_BEATS[k]) void'(rd(x, VICTIM_BEATS[k], now() + longint'(WINDOW_RESET) + 8));
     wait_quiet();
 
     // wait against the end of the drain
-    expect_ok(hit, "ACT of the row under drain");
-    expect_ok(claim, "ACT on the frame written under its drain");
+    expect_ok(hit, $sformatf("%s: ACT of the row under drain", what));
+    expect_ok(claim, $sformatf("%s: ACT on the frame written under its drain", what));
     cycles = prefetch_cycles_of(claim);
     drain_end = writeback_presented(x, x_row, log_accept[precharge]);
-    $display("%s: bank %0d row %0d closed at edge %0d, opened again at %0d, written at %0d (response), closed at %0d",
-             test_name, x, x_row, log_accept[precharge], log_accept[hit], log_present[writes[0]],
-             log_present[closing]);
-    $display("%s: ACT bank %0d row %0d accepted at edge %0d, prefetch after %0d cycles, drain writeback presented at edge %0d",
-             test_name, y, 700 + y, log_accept[claim], cycles, drain_end);
-    if (drain_end < 0) tb_error("the drain of the closed frame sent no writeback command");
+    $display("%s: bank %0d row %0d closed at edge %0d, written at %0d, drain writeback at %0d; ACT bank %0d row %0d at %0d, prefetch after %0d cycles",
+             what, x, x_row, log_accept[precharge], log_present[writes[0]], drain_end, y, y_row, log_accept[claim],
+             cycles);
+    if (drain_end < 0) tb_error($sformatf("%s: the drain of the closed frame sent no writeback command", what));
     else if (drain_end <= log_present[writes[0]])
-      tb_error($sformatf("the drain ended at edge %0d, before the write answered at edge %0d", drain_end,
+      tb_error($sformatf("%s: the drain ended at edge %0d, before the write answered at edge %0d", what, drain_end,
                          log_present[writes[0]]));
-    if (cycles < 0) tb_error("the ACT on the frame written under its drain has no prefetch");
+    if (cycles < 0) tb_error($sformatf("%s: the ACT on the frame written under its drain has no prefetch", what));
     else begin
       prefetch_edge = log_accept[claim] + longint'(cycles);
-      figure("drain_wait_prefetch_cycles", cycles);
+      if (cycles > worst_wait) worst_wait = cycles;
       if (drain_end >= 0) begin
-        figure("drain_wait_after_writeback_cycles", prefetch_edge - drain_end);
+        if (prefetch_edge - drain_end > worst_after) worst_after = prefetch_edge - drain_end;
         if (prefetch_edge < drain_end)
-          tb_error($sformatf("prefetch at edge %0d, before the drain's writeback command at edge %0d", prefetch_edge,
-                             drain_end));
+          tb_error($sformatf("%s: prefetch at edge %0d, before the drain's writeback command at edge %0d", what,
+                             prefetch_edge, drain_end));
         if (prefetch_edge > drain_end + longint'(ACT_PREFETCH_LIMIT))
-          tb_error($sformatf("prefetch at edge %0d, %0d cycles after the drain's writeback command, over %0d",
-                             prefetch_edge, prefetch_edge - drain_end, ACT_PREFETCH_LIMIT));
+          tb_error($sformatf("%s: prefetch at edge %0d, %0d cycles after the drain's writeback command, over %0d",
+                             what, prefetch_edge, prefetch_edge - drain_end, ACT_PREFETCH_LIMIT));
       end
     end
+  endtask
+
+  task automatic test_dirty_victim_rewrite();
+    int bank_at [int];
+    int spare_rows [3];
+    int banks;
+    int writebacks;
+    longint worst_wait = 0;
+    longint worst_after = 0;
+    edge_limit = now() + 30000;
+    start_run();
+    open_written_frames(1);
+    banks = frames / FRAMES_PER_BANK;
+    edge_limit = now() + 10000 + longint'(REWRITE_EDGES * frames);
+    for (int bank = 0; bank < frames; bank++) bank_at[spaced_frame(bank, banks)] = bank;
+    if (bank_at.size() != frames) tb_error($sformatf("%s: %0d banks placed in %0d frames", test_name, frames, bank_at.size()));
+
+    // slot 0 of B0 to B2 drained once, since they serve as the clean spares
+    writebacks = int'(board.writeback_commands);
+    foreach (spare_rows[bank]) begin
+      spare_rows[bank] = row_of_bank(bank);
+      void'(pre(bank));
+    end
+    while (board.writeback_commands < writebacks + 3) step();
+    wait_quiet();
+    foreach (spare_rows[bank]) void'(act(bank, spare_rows[bank]));
+    wait_responses();
+
+    start_stall_count();
+    foreach (bank_at[frame]) rewrite_under_drain(frame, bank_at[frame], banks, worst_wait, worst_after);
+    stall_count_on = 0;
+    $display("%s: %0d frames, prefetch after at most %0d cycles, at most %0d after the drain's writeback command",
+             test_name, bank_at.size(), worst_wait, worst_after);
+    figure("drain_wait_prefetch_cycles", worst_wait);
+    figure("drain_wait_after_writeback_cycles", worst_after);
     fill_stall_figures(test_name);
     flush_and_compare();
   endtask
