@@ -445,7 +445,11 @@ driven from a register or used only by a skid buffer. So a west input leaves
 leaves 549 ps for clock-to-output and the port buffer. One exception is
 left: ``mem_cmd_ready`` still drives the prefetch queue's pop and the
 writeback buffers' states, because the interface lets a buffer's beats start
-only after its command has been accepted.
+only after its command has been accepted. Into the south command register it
+drives only the load: the choice between the prefetch at the queue's head and
+a complete writeback buffer, and the next address, come from registered
+state. In runs/16 the choice itself waited on ``mem_cmd_ready``, twelve cells
+behind the port, and that path closed the gate before detailed routing.
 
 Floorplan
 ---------

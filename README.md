@@ -149,11 +149,6 @@ Open:
   database meets setup (+3.8 ps) and hold (+0.6 ps) in the flow's report
   but has the ECO route's 2,823 routing violations
   (runs/16_release_1_2.rst).
-- One mutant of the new logic survives the bench: the dirty term of the
-  re-dirtied frame check inverted for a single frame. `dirty_victim_rewrite`
-  checks that an activate on a frame written under its own drain waits for
-  the drain's writeback command, which catches the mutant on every frame
-  in a copy of the RTL, but it exercises one frame only.
 - An activate behind reads held for their beats waits past the 6-cycle
   limit. The interface now states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
@@ -172,8 +167,10 @@ Open:
 - Two kinds of closed frame are still not claimable, so a miss waits for
   them when every other frame is open: a frame written during its own
   running drain, until that drain ends (`dirty_victim_rewrite`: 72 cycles,
-  4 after the drain's writeback command), and a dirty frame whose fill is
-  not complete.
+  4 after the drain's writeback command, in each of the 24 frames), and a
+  dirty frame whose fill is not complete. Which frame holds which bank
+  cannot be seen at the ports, so that run places its rows by the
+  allocator's order after reset.
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`. It ran
