@@ -20,6 +20,7 @@ $(eval $(call flow_stamp,timing,,$(BACKEND_COMMON) flow/scripts/timing.tcl flow/
 $(eval $(call flow_stamp,extract,,$(FLOW_COMMON) flow/scripts/extract.tcl))
 $(eval $(call flow_stamp,eco,$(ECO_EDITS),$(BACKEND_COMMON) flow/scripts/eco.tcl $(FLOW_SDC) $(ECO_EDITS)))
 $(eval $(call flow_stamp,eco_route,,$(BACKEND_COMMON) flow/scripts/eco_route.tcl flow/scripts/fill.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,eco_vt,,$(BACKEND_COMMON) flow/scripts/eco_vt.tcl $(FLOW_SDC)))
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl flow/scripts/port_timing.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_gate,,$(BACKEND_COMMON) flow/scripts/route_gate.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_drift,,$(BACKEND_COMMON) flow/scripts/route_drift.tcl $(FLOW_SDC)))
@@ -96,7 +97,7 @@ $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(BACKEND_REPORTS)/classes_grt.
 # A round of edits on the extracted routed database: ECO_EDITS, or setup and hold repair when it is
 # set empty. Its route lays every signal net again along the guides (see eco_route.tcl), so it
 # always runs.
-eco: $(FLOW_PNR)/5_3_eco.odb
+eco: $(FLOW_PNR)/5_4_eco_vt.odb
 $(FLOW_PNR)/5_route.spef: $(FLOW_PNR)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_run,extract,5_route_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
 
@@ -123,6 +124,26 @@ $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.
 	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
+# Setup left short by the ECO route is mended by threshold voltage swaps alone, which need no wire.
+$(FLOW_PNR)/5_3_eco.spef: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/extract.sha
+	$(call flow_run,extract,5_3_eco_extract,INPUT_DB=$< SPEF=$@.new) && mv $@.new $@
+
+ECO_VT = INPUT_DB=$(FLOW_PNR)/5_3_eco.odb SPEF=$(FLOW_PNR)/5_3_eco.spef SDC=$(FLOW_SDC) SWAPS=$(FLOW_PNR)/5_4_eco_vt.swaps
+$(FLOW_PNR)/5_4_eco_vt.swaps: $(FLOW_PNR)/5_3_eco.odb $(FLOW_PNR)/5_3_eco.spef $(FLOW_STAMPS)/eco_vt.sha
+	$(call flow_run,eco_vt,5_4_eco_vt_choose,$(ECO_VT) STEP=choose)
+
+$(FLOW_PNR)/5_4_eco_vt.odb: $(FLOW_PNR)/5_4_eco_vt.swaps
+	$(call flow_run,eco_vt,5_4_eco_vt,$(ECO_VT) STEP=apply OUTPUT_DB=$@)
+	grep 'FLW-063' $(FLOW_PNR)/logs/5_4_eco_vt.log
+
+# The swaps must stay within their footprints: the stage must refuse a cell sized up.
+.PHONY: eco-vt-fault
+eco-vt-fault: $(FLOW_PNR)/5_4_eco_vt.swaps
+	if FAULT=1 $(ECO_VT) STEP=apply OUTPUT_DB=$(FLOW_PNR)/eco_vt_fault.odb \
+		openroad -exit -no_init flow/scripts/eco_vt.tcl > $(FLOW_PNR)/logs/eco_vt_fault.log 2>&1; then \
+		echo "the threshold voltage ECO passed a cell sized up"; exit 1; fi
+	grep 'FLW-0631' $(FLOW_PNR)/logs/eco_vt_fault.log
+
 # The router's own checker over the final layout, for the markers that its count during the route
 # missed. It takes about half an hour, so it is not part of make signoff.
 .PHONY: route-check
@@ -135,7 +156,7 @@ route-check: $(FLOW_PNR)/6_final.odb
 # The DEF goes beside the GDS, since the layer file finds its LEFs relative to the DEF.
 final: $(FLOW_PNR)/6_final.gds $(BACKEND_REPORTS)/timing_final_func.rpt $(BACKEND_REPORTS)/timing_final_shift.rpt \
 	$(BACKEND_REPORTS)/clock_slew_final.rpt $(BACKEND_REPORTS)/final.png $(BACKEND_REPORTS)/classes_final.rpt
-$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_PNR)/6_final.odb: $(FLOW_PNR)/5_4_eco_vt.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_run,final,6_final,INPUT_DB=$< OUTPUT_DB=$@ DEF=$(FLOW_PNR)/6_final.def \
 		NETLIST=$(FLOW_PNR)/6_final.v SPEF=$(FLOW_PNR)/6_final.spef)
 
