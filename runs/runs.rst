@@ -140,3 +140,11 @@ Runs
      - 0
      - 0 (first route), 2,823 (ECO route); drc (118 windows), lvs and routing pass
      - 10,731 (final)
+   * - 17_release_1_2_clean
+     - clean checkout of 2b09c7a to the sign-off run: gate open at +13.2 ps, incremental ECO route clean on its second attempt; SIGNOFF FAIL on setup alone (-0.169 ps at SS, one endpoint), 27 passed; the threshold voltage ECO of c787765 tried on its ECO database
+     - -0.2 (sign-off, SS)
+     - -0.2
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass
+     - 10,845 (final)

@@ -23,14 +23,16 @@ and FF (doc/integration.rst).
 Release 1.2 changes the RTL: a miss on a dirty closed frame is claimed at
 once and its drain is queued, so every miss that finds a claimable closed
 frame presents its prefetch within 6 cycles, apart from the listed misses
-under Open (Releases, below). Its build,
-runs/16, is **not signed off**: the gate before detailed routing closed at
-+1.1 ps against its 10 ps margin, the build was routed past it with
-`ROUTE_GATE=report`, and its ECO route left 2,823 routing violations. A
-sign-off run started by hand on its final database gave SIGNOFF FAIL: hold
-misses by 0.9 ps at TT on one fill-data input register, the record differs
-from release 1.1's, and the other 27 checks pass (runs/16_release_1_2.rst). The physical figures below are those
-of release 1.1 and its RTL; the bench figures are those of the present RTL.
+under Open (Releases, below). It is **not signed off**. Its clean-checkout
+build of 2b09c7a, runs/17, passed the gate and routed clean, and its
+sign-off run passed every check but one: setup misses by 0.17 ps at SS on
+one endpoint, left by the ECO route (runs/17_release_1_2_clean.rst). A
+threshold voltage ECO after the ECO route (c787765) takes that endpoint to
++8.7 ps with one cell swapped, and a copy of the runs/17 build continued
+with it from its ECO database gave SIGNOFF PASS (28 checks pass). That
+trial is not a clean checkout, and a clean-checkout build with the stage
+has not been run. The physical figures below are those of release 1.1 and its RTL; the
+bench figures are those of the present RTL.
 
 ## Targets and results
 
@@ -49,16 +51,17 @@ of release 1.1 and its RTL; the bench figures are those of the present RTL.
 | SLVT share | at most 32% of cells | 6.2% on the final database | runs/15 |
 | static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/15 |
 | power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/15 |
-| line and branch coverage | at least 90% | 99.9% and 99.2% | `make ci` on 7b374ef |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make ci` on 7b374ef |
+| line and branch coverage | at least 90% | 99.9% and 99.2% | `make ci` on 6102635 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` on 6102635 |
 
 The physical figures come from the sign-off run of runs/15 (the build of
 commit 8074e83, release 1.1), and the SLVT share from the project's own
 checks on the same database. The latency rows come from the bench on the
-present RTL (runs/16's commit and later), and so do the coverage and mutant
-rows. The throughput rows are the same on both RTLs. `make ci` passed in a clean clone with an
-empty HOME on 7b374ef (17 min, with 4 sign-off jobs while a layout build
-shared the cores). Figures that depend on the SRAM views are estimates,
+present RTL (9c6af8e and later; 2b09c7a only rebuilds the south command
+register's load, proven equivalent), and so do the coverage and mutant
+rows. The throughput rows are the same on both RTLs. `make ci` passed in a
+clean clone with an empty HOME on 6102635 (18 min, with 4 sign-off jobs
+while a layout build shared the cores). Figures that depend on the SRAM views are estimates,
 since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
@@ -126,29 +129,32 @@ for simulation and timing beside the physical one for LVS, the limits
 behind held column commands in the interface, a bench run for design
 review finding C6, and an equivalence proof of the surviving mutant.
 Release 1.2's RTL, bench runs, protocol model, specification, interface and
-review are in; its layout is not closed (Open, below).
+review are in, and its layout closes the gate and routes clean (runs/17);
+setup misses by 0.17 ps at sign-off (Open, below).
 
 Open:
 
 - From global route to routing, the worst setup endpoint of the gate fell
-  by 23.7 ps in runs/15 (23.7 in runs/14, 18.2 in runs/13, 12.0 in
-  runs/12), more than the gate's margin of 10 ps. The first route read
-  -1.2 ps and the ECO round closed it. The margin stays at 10 ps in
-  release 1.1; runs/15 was not used to set it.
-- The port registers behind the response unit's word gates sit +42.5 ps
-  from the mean at FF on the tree's estimate (sign-off port skew 32.2 ps,
-  limit 45.5).
-- The incremental ECO route stopped on DRT-1231 for the first time in
-  runs/16. Its retry, which clears only the stopped cell's nets, ended with
-  2,823 routing violations, and the flow carries them into the final
-  database with a warning rather than routing every net again.
-- Release 1.2 (9c6af8e) is not signed off. Its gate closed at +1.1 ps
-  against the 10 ps margin, at the path from `mem_cmd_ready` into the south
-  command register, and the build was routed past it; the first route read
-  +4.4 ps of setup and -8.7 ps of hold before the ECO round, and the final
-  database meets setup (+3.8 ps) and hold (+0.6 ps) in the flow's report
-  but has the ECO route's 2,823 routing violations
-  (runs/16_release_1_2.rst).
+  by 25.3 ps in runs/17 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
+  18.2 in runs/13, 12.0 in runs/12), more than the gate's margin of 10 ps.
+  The first route of runs/17 read +0.3 ps, and the ECO round left -0.2 ps.
+  The margin stays at 10 ps.
+- Release 1.2 is not signed off. runs/17, the clean-checkout build of
+  2b09c7a, missed setup by 0.17 ps at SS on one endpoint
+  (`u_alloc.dir_dirty[9]` to `u_writeback.buf_key[1][13]`) after the ECO
+  route, and every other sign-off check passed. The threshold voltage ECO
+  stage of c787765 mends it on that build's database with one cell swapped
+  (+8.7 ps, hold unchanged; SIGNOFF PASS in a trial that continued the
+  build), but the release needs one more clean-checkout
+  build with it, then `signoff run --release`, the views and the
+  integration notes, and a renewed runs/signoff.csv.
+- The incremental ECO route stopped on DRT-1231 in runs/16 and runs/17. In
+  runs/17 its second attempt ended clean. When the attempts end with
+  violations, every signal net is now routed again, clock nets included;
+  tried on the runs/16 ECO database it ended with no violation but lost
+  hold on input registers (-2.0 ps at FF), which no stage after it mends.
+- The port registers sit -22.5 to +21.3 ps about their mean at FF on the
+  tree's estimate in runs/17 (sign-off port skew 27.9 ps, limit 45.5).
 - An activate behind reads held for their beats waits past the 6-cycle
   limit. The interface now states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
@@ -180,7 +186,8 @@ Open:
   models cover `func` only, and the comparison times sign-off on the flow's
   own extraction rather than on the sign-off command's.
 - route.tcl and eco_route.tcl both count the router's violation report, and
-  the timing stages open their sessions with the same few lines. A shared
+  the timing stages open their sessions with the same few lines (eco_vt.tcl
+  repeats eco.tcl's first 16). A shared
   procedure in common.tcl would change every stage's content stamp and
   rebuild the whole flow, so it waits for the next full rebuild. In
   cts.tcl, the feed for slow gates groups the gates with a copy of the
@@ -212,18 +219,20 @@ Open:
 | release | commit | build | `signoff run --release` | what it changed |
 |---|---|---|---|---|
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
-| 1.2 | 9c6af8e | runs/16, routed past a closed gate | not run; `signoff run` by hand: SIGNOFF FAIL (hold -0.9 ps at TT, record), 27 checks pass | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4 |
+| 1.2 (not signed off) | 2b09c7a | runs/17, clean checkout | not run: the recorded sign-off run failed setup by 0.17 ps at SS on one endpoint, 27 checks pass (runs/16, of 9c6af8e, was routed past a closed gate and failed hold) | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4; `mem_cmd_ready` gates only the load of the south command register |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 
 A release is the commit that its build was made from. The commits after
 8074e83 and before 9c6af8e add the equivalence proof of the surviving
 mutant (outside `make signoff`), the queued-drain RTL and its bench runs,
-protocol model and documents. The commits after 9c6af8e change only the
-bench, the documents and the run records: the review's bench runs, a
-stricter check in `dirty_victim_rewrite`, and runs/16. The integration
-notes in doc/ are still those of runs/15 (release 1.1), since runs/16 made
-no views. The tags `release-1.0` and `release-1.1` mark two commits in the
-checkout where they were made; the table is the record.
+protocol model and documents. 2b09c7a changes the south command register
+and the global and ECO routes (runs/17). The commits after it change the
+bench (`dirty_victim_rewrite` on every frame), add the threshold voltage
+ECO stage, and change the documents and run records. The integration notes
+in doc/ are still those of runs/15 (release 1.1), since no release 1.2
+build has passed sign-off to make its views from. The tags `release-1.0`
+and `release-1.1` mark two commits in the checkout where they were made;
+the table is the record.
 
 ## Building
 
@@ -239,6 +248,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make bench-misses` | the listed misses of the bench, which fail |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
 | `make route-check` | the router's checker over the final database (half an hour) |
+| `make eco-vt-fault` | the threshold voltage ECO on a cell sized up, which must fail |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proof` | the equivalence proof of the surviving mutant (13 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
