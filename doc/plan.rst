@@ -408,6 +408,14 @@ buffer and 70 ps at its pin, at TT). Its ``repair_design`` works to 80% of
 the slew limit, because the nets that it makes are timed on estimated
 wires, which come out shorter than the router lays them.
 
+The ECO route lays new wires around the round's buffers and moves the
+parasitics of their neighbours, which took the last 0.5 ps of setup from
+one endpoint in runs/17. A last stage therefore swaps cells on paths under
+5 ps of setup at SS to a faster threshold voltage. The three threshold
+voltages share each cell's footprint and pins, so no wire changes, and the
+stage checks that every cell kept its place and nets and every net its
+wires.
+
 Timing budgets
 --------------
 
