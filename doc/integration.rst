@@ -6,8 +6,8 @@ them, one for each board-memory channel. Each slice is a flat ASAP7 block
 clocked at 1.1 GHz, with its requests on the west edge, its responses on the
 east edge, board memory on the south edge and clock, reset and scan on the
 north edge. These notes give what the chip team needs to place, connect, time
-and test a slice. Every figure comes from the final database of runs/15, the
-build of release 1.1, which is signed off.
+and test a slice. Every figure comes from the final database of runs/18, the
+build of release 1.2, which is signed off.
 
 Views
 -----
@@ -69,8 +69,8 @@ takes its place there, and a view that does not read back stops make.
        flop left out
 
 The SRAM cells in the GDS are empty, because the kit has no layout for its
-SRAMs, so they stay abstract in the chip's GDS as well. In runs/15 the
-functional netlist holds 57,980 cells and the physical one 186,237.
+SRAMs, so they stay abstract in the chip's GDS as well. In runs/18 the
+functional netlist holds 68,490 cells and the physical one 201,598.
 
 Outline and pins
 ----------------
@@ -184,10 +184,10 @@ The arcs count from the clock at the ``clk`` pin and leave out the clock
 uncertainty, which the top applies. Setup is taken against the block's
 earliest capture clock and hold against its latest. Behind a
 ``BUFx2_ASAP7_75t_L``, the clock reaches the block's first buffer 5.4 to
-7.7 ps after the edge at SS. Each arc takes this arrival from the other end
+7.8 ps after the edge at SS. Each arc takes this arrival from the other end
 of its range (the early one for hold and the latest clock to output), so the
 model stays pessimistic whatever load the top times its clock driver with.
-This costs 2.2 ps at most.
+This costs at most the width of that range.
 
 - An input has a setup and a hold check for each data edge, taken with the
   ``BUFx2_ASAP7_75t_L`` drive that the port budgets assume. They do not
@@ -207,14 +207,14 @@ This costs 2.2 ps at most.
      - clock tree, min (ps)
      - clock tree, max (ps)
    * - SS
-     - 181.7
-     - 378.1
+     - 187.6
+     - 407.6
    * - TT
-     - 142.1
-     - 295.6
+     - 147.5
+     - 323.0
    * - FF
-     - 119.9
-     - 251.1
+     - 124.8
+     - 274.7
 
 Nine ports have no arcs in ``func``, and the read-back checks each of them
 against the netlist:
@@ -235,7 +235,7 @@ by 1.0. Each input gives its setup and hold for a rising and a falling data
 edge, and each output its latest and earliest clock to output for both
 edges, 4,708 figures at each corner. Every figure counts from the clock
 edge ahead of the ``clk`` driver, in both sessions. A model figure that is
-optimistic by more than 0.01 ps fails the views stage. In runs/15 the model
+optimistic by more than 0.01 ps fails the views stage. In runs/18 the model
 is pessimistic at every port, by the amounts in the table.
 
 .. include:: integration_timing.rst
@@ -254,14 +254,14 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan flop, whose output is QN,
 and the flops are stitched into 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both ends sit together on the north
-edge. In runs/15 chains 0, 2, 4, 6, 9, 11 and 13 have 851 flops and the
-other nine have 852, and 13,625 flops are stitched in all. The chains are
+edge. In runs/18 chains 0, 2, 5, 8, 10 and 13 have 901 flops and the
+other ten have 902, and 14,426 flops are stitched in all. The chains are
 stitched after the clock tree, by leaf and then by position.
 
 - The tester shifts at 100 MHz with ``scan_en`` high, so a full load takes
-  852 cycles (8.52 us).
+  902 cycles (9.02 us).
 - A chain with an odd number of flops inverts, so a bit shifted into
-  chains 0, 2, 4, 6, 9, 11 and 13 leaves at ``scan_out`` as its complement. The other
+  chains 0, 2, 5, 8, 10 and 13 leaves at ``scan_out`` as its complement. The other
   chains pass it as it is.
 - ``scan_en`` must be held low in ``func``. It is the test enable of the
   clock gates too, so a high ``scan_en`` opens every gate.
@@ -328,17 +328,17 @@ with it, since its straps move with the copy.
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs/15)
+   * - figure (runs/18)
      - value
    * - static drop on VDD
-     - 2.74% (19.1 mV), estimate
+     - 2.77% (19.4 mV), estimate
    * - static drop on VSS
-     - 2.26% (15.8 mV), estimate
+     - 2.29% (16.0 mV), estimate
    * - power at TT, at the workload's activity
-     - 105.8 mW, of which 78.1 mW in the SRAMs, estimate
+     - 110.0 mW, of which 78.1 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
-estimates. VDD has 0.26% (1.8 mV) left.
+estimates. VDD has 0.23% (1.6 mV) left.
 
 Layers and keep-outs
 --------------------

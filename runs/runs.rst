@@ -148,3 +148,11 @@ Runs
      - 0
      - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass
      - 10,845 (final)
+   * - 18_release_1_2
+     - clean checkout of ae3c206 to the sign-off run and the release run, with the lock: SIGNOFF PASS; the flow repeats runs/17 to the ECO route, and the threshold voltage ECO swaps one cell
+     - +8.7 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass; router's check 0 confirmed
+     - 10,845 (final)

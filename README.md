@@ -9,30 +9,25 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of runs/15, the same as that of runs/14: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_closure.png)
+![Final layout of runs/18, release 1.2: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_2_clean.png)
 
-The slice is **signed off** as release 1.1: runs/15 is one `make signoff`
-from a clean checkout of commit 8074e83, with no pull, override or stage
+The slice is **signed off** as release 1.2: runs/18 is one `make signoff`
+from a clean checkout of commit ae3c206, with no pull, override or stage
 run by hand, and its sign-off run and `signoff run --release` on the same
 build both give SIGNOFF PASS (29 checks pass in the release run, the lock
-and the record among them). The project's own checks
-pass too. The hand-off views in `build/views` include a late and an early
-timing model for each corner, which are pessimistic at every port at SS
-and FF (doc/integration.rst).
+and the record among them). The project's own checks pass too. The
+hand-off views in `build/views` include a late and an early timing model
+for each corner, which are pessimistic at every port at SS and FF
+(doc/integration.rst).
 
-Release 1.2 changes the RTL: a miss on a dirty closed frame is claimed at
-once and its drain is queued, so every miss that finds a claimable closed
-frame presents its prefetch within 6 cycles, apart from the listed misses
-under Open (Releases, below). It is **not signed off**. Its clean-checkout
-build of 2b09c7a, runs/17, passed the gate and routed clean, and its
-sign-off run passed every check but one: setup misses by 0.17 ps at SS on
-one endpoint, left by the ECO route (runs/17_release_1_2_clean.rst). A
-threshold voltage ECO after the ECO route (c787765) takes that endpoint to
-+8.7 ps with one cell swapped, and a copy of the runs/17 build continued
-with it from its ECO database gave SIGNOFF PASS (28 checks pass). That
-trial is not a clean checkout, and a clean-checkout build with the stage
-has not been run. The physical figures below are those of release 1.1 and its RTL; the
-bench figures are those of the present RTL.
+Release 1.2 changes the RTL of release 1.1 (runs/15): a miss on a dirty
+closed frame is claimed at once and its drain is queued, so every miss that
+finds a claimable closed frame presents its prefetch within 6 cycles, apart
+from the listed misses under Open (Releases, below). Its flow adds a
+threshold voltage ECO after the ECO route, which swapped one cell in
+runs/18 and took setup at SS from -0.2 to +8.7 ps. The physical figures
+below are those of runs/18; the bench figures are those of the present
+RTL, which is that of release 1.2.
 
 ## Targets and results
 
@@ -41,25 +36,25 @@ bench figures are those of the present RTL.
 | read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency` |
 | activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank, also one cycle behind the precharge that frees it; at most 6 in 24 misses on dirty frames in a row, with `mem_wdata_ready` low for 1000 cycles; over 6 in five listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
 | fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
-| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
-| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/15 |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | +16.6 ps (sign-off) | runs/15 |
-| hold at SS, TT and FF | slack at least 0 | +9.1 ps at SS, +10.9 ps at TT, +4.7 ps at FF, both modes (sign-off) | runs/15 |
-| clock-pin slew at TT | at most 60 ps | 35.5 ps (sign-off) | runs/15 |
-| port skew | at most 45.5 ps | 32.2 ps (sign-off) | runs/15 |
-| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 56.2% utilization at the end | runs/15 |
-| SLVT share | at most 32% of cells | 6.2% on the final database | runs/15 |
-| static IR drop | at most 3% per rail | 2.74% VDD, 19.1 mV; 2.26% VSS (sign-off, estimate) | runs/15 |
-| power at TT, workload | reported | 105.8 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/15 |
+| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/18 |
+| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/18 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +8.7 ps (sign-off) | runs/18 |
+| hold at SS, TT and FF | slack at least 0 | +10.0 ps at SS, +11.4 ps at TT, +6.5 ps at FF, both modes (sign-off) | runs/18 |
+| clock-pin slew at TT | at most 60 ps | 47.3 ps (sign-off) | runs/18 |
+| port skew | at most 45.5 ps | 27.9 ps (sign-off) | runs/18 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 58.7% utilization at the end | runs/18 |
+| SLVT share | at most 32% of cells | 4.6% on the final database | runs/18 |
+| static IR drop | at most 3% per rail | 2.77% VDD, 19.4 mV; 2.29% VSS (sign-off, estimate) | runs/18 |
+| power at TT, workload | reported | 110.0 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/18 |
 | line and branch coverage | at least 90% | 99.9% and 99.2% | `make ci` on 6102635 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` on 6102635 |
 
-The physical figures come from the sign-off run of runs/15 (the build of
-commit 8074e83, release 1.1), and the SLVT share from the project's own
-checks on the same database. The latency rows come from the bench on the
-present RTL (9c6af8e and later; 2b09c7a only rebuilds the south command
-register's load, proven equivalent), and so do the coverage and mutant
-rows. The throughput rows are the same on both RTLs. `make ci` passed in a
+The physical figures come from the sign-off run of runs/18 (the build of
+commit ae3c206, release 1.2), and the SLVT share from the project's own
+checks on the same database. The throughput rows come from the sign-off
+bench of that run. The latency rows come from the bench on the present RTL
+(9c6af8e and later; 2b09c7a only rebuilds the south command register's
+load, proven equivalent), and so do the coverage and mutant rows. `make ci` passed in a
 clean clone with an empty HOME on 6102635 (18 min, with 4 sign-off jobs
 while a layout build shared the cores). Figures that depend on the SRAM views are estimates,
 since the kit's SRAM views are typical only.
@@ -128,33 +123,28 @@ output and is compared with sign-off at every port, a functional netlist
 for simulation and timing beside the physical one for LVS, the limits
 behind held column commands in the interface, a bench run for design
 review finding C6, and an equivalence proof of the surviving mutant.
-Release 1.2's RTL, bench runs, protocol model, specification, interface and
-review are in, and its layout closes the gate and routes clean (runs/17);
-setup misses by 0.17 ps at sign-off (Open, below).
+Release 1.2 adds queued drains in the RTL with their bench runs, protocol
+model, specification, interface and review, a south command register
+loaded from registered state, global route timed on its own parasitics,
+and a threshold voltage ECO after the ECO route; its clean-checkout build
+(runs/18) gives SIGNOFF PASS in the sign-off run and the release run.
 
 Open:
 
 - From global route to routing, the worst setup endpoint of the gate fell
-  by 25.3 ps in runs/17 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
+  by 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
   18.2 in runs/13, 12.0 in runs/12), more than the gate's margin of 10 ps.
-  The first route of runs/17 read +0.3 ps, and the ECO round left -0.2 ps.
-  The margin stays at 10 ps.
-- Release 1.2 is not signed off. runs/17, the clean-checkout build of
-  2b09c7a, missed setup by 0.17 ps at SS on one endpoint
-  (`u_alloc.dir_dirty[9]` to `u_writeback.buf_key[1][13]`) after the ECO
-  route, and every other sign-off check passed. The threshold voltage ECO
-  stage of c787765 mends it on that build's database with one cell swapped
-  (+8.7 ps, hold unchanged; SIGNOFF PASS in a trial that continued the
-  build), but the release needs one more clean-checkout
-  build with it, then `signoff run --release`, the views and the
-  integration notes, and a renewed runs/signoff.csv.
-- The incremental ECO route stopped on DRT-1231 in runs/16 and runs/17. In
-  runs/17 its second attempt ended clean. When the attempts end with
+  The first route of runs/17 and runs/18 read +0.3 ps, and the ECO round
+  left -0.2 ps, which the threshold voltage ECO took to +8.7 ps with one
+  cell swapped in runs/18. The margin stays at 10 ps.
+- The incremental ECO route stopped on DRT-1231 in runs/16, runs/17 and
+  runs/18. In runs/17 and runs/18 its second attempt ended clean. When the attempts end with
   violations, every signal net is now routed again, clock nets included;
   tried on the runs/16 ECO database it ended with no violation but lost
   hold on input registers (-2.0 ps at FF), which no stage after it mends.
 - The port registers sit -22.5 to +21.3 ps about their mean at FF on the
-  tree's estimate in runs/17 (sign-off port skew 27.9 ps, limit 45.5).
+  tree's estimate in runs/17 and runs/18 (sign-off port skew 27.9 ps,
+  limit 45.5).
 - An activate behind reads held for their beats waits past the 6-cycle
   limit. The interface now states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
@@ -179,9 +169,10 @@ Open:
   allocator's order after reset.
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
-  database (about half an hour); it is not part of `make signoff`. It ran
-  on the final database of runs/14, whose DEF is the same as that of
-  runs/15: 675 markers in its tiles, none confirmed.
+  database (about half an hour); it is not part of `make signoff`, and
+  sign-off's DRC runs on sampled windows only (118 of 589 in runs/18). Its
+  script ran with 4 threads on a final database whose DEF is the same as
+  that of runs/18: 719 markers in its tiles, none confirmed (runs/18).
 - The timing model's input checks do not depend on the input slew, the
   models cover `func` only, and the comparison times sign-off on the flow's
   own extraction rather than on the sign-off command's.
@@ -219,20 +210,22 @@ Open:
 | release | commit | build | `signoff run --release` | what it changed |
 |---|---|---|---|---|
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
-| 1.2 (not signed off) | 2b09c7a | runs/17, clean checkout | not run: the recorded sign-off run failed setup by 0.17 ps at SS on one endpoint, 27 checks pass (runs/16, of 9c6af8e, was routed past a closed gate and failed hold) | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone; a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4; `mem_cmd_ready` gates only the load of the south command register |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
+| 1.2 | ae3c206 | runs/18, clean checkout | SIGNOFF PASS (29 checks pass) | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone. The reason: in release 1.1 a miss whose only closed frame was dirty waited until the drain engine was free, 71 cycles after its `ACT` when two dirty victims came on consecutive cycles and 126 with three, against the specification's limit of 6 (bench runs `dirty_victim_pair` and `dirty_victim_three` on the release 1.1 RTL, runs/16); the fill port pays instead (runs/16, Cost of the change). Also: a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4; `mem_cmd_ready` gates only the load of the south command register; global route timed on its own parasitics; a threshold voltage ECO after the ECO route |
 
 A release is the commit that its build was made from. The commits after
 8074e83 and before 9c6af8e add the equivalence proof of the surviving
 mutant (outside `make signoff`), the queued-drain RTL and its bench runs,
-protocol model and documents. 2b09c7a changes the south command register
-and the global and ECO routes (runs/17). The commits after it change the
-bench (`dirty_victim_rewrite` on every frame), add the threshold voltage
-ECO stage, and change the documents and run records. The integration notes
-in doc/ are still those of runs/15 (release 1.1), since no release 1.2
-build has passed sign-off to make its views from. The tags `release-1.0`
-and `release-1.1` mark two commits in the checkout where they were made;
-the table is the record.
+protocol model and documents. Two earlier builds of release 1.2's RTL did
+not sign off: runs/16 (9c6af8e) was routed past a closed gate and failed
+hold, and runs/17 (2b09c7a) failed setup by 0.17 ps at SS on one endpoint
+after the ECO route, with 27 checks passing. The commits from 2b09c7a to
+ae3c206 change the south command register, the global and ECO routes, the
+bench (`dirty_victim_rewrite` on every frame) and add the threshold voltage
+ECO stage. The commits after ae3c206 change only documents and run records.
+The integration notes in doc/ are those of runs/18 (release 1.2). The tags
+`release-1.0`, `release-1.1` and `release-1.2` mark three commits in the
+checkout where they were made; the table is the record.
 
 ## Building
 
