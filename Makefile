@@ -1,5 +1,6 @@
 SHELL := /bin/bash
-CONFIG := signoff/ostuni_dmc.toml
+LEVEL ?= ostuni_dmc
+CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci bench bench-misses mutants coverage early
@@ -44,5 +45,5 @@ ci:
 
 # FEED POINTS OF THE POWER GRID
 
-signoff/ostuni_dmc.bumps.toml: $(FLOW_PNR)/2_floorplan.odb flow/scripts/bumps.tcl
+signoff/$(LEVEL).bumps.toml: $(FLOW_PNR)/2_floorplan.odb flow/scripts/bumps.tcl
 	INPUT_DB=$< OUTPUT_TOML=$@ openroad -exit -no_init flow/scripts/bumps.tcl

@@ -15,7 +15,9 @@
     "rtl/dmc_rsp_format.sv",
     "rtl/ostuni_dmc.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

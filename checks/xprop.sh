@@ -16,7 +16,7 @@ if [ -n "$2" ]; then
 fi
 
 # Icarus only warns here that an always_comb is sensitive to a whole vector.
-iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb checks/xprop_tb.sv $files sim/fakeram*.v sim/ICGx1_ASAP7_75t_L.v \
+iverilog -g2012 -I rtl -o "$work/xprop.vvp" -s xprop_tb checks/xprop_tb.sv $files sim/fakeram*.v sim/ICGx1_ASAP7_75t_L.v \
     > "$work/build.log" 2>&1 || { grep -v 'sorry: constant selects' "$work/build.log" | tail -20; fail "iverilog failed"; }
 timeout 120 vvp -n "$work/xprop.vvp" > "$work/run.log" 2>&1
 status=$?

@@ -175,7 +175,7 @@ $(FLOW_PNR)/6_final.gds: $(FLOW_PNR)/6_final.odb $(FLOW_STAMPS)/gds.sha
 	mkdir -p $(KLAYOUT_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_PNR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ostuni_dmc -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(FLOW_PNR)/6_final.def -rd in_files="$(GDS_CELLS)" \
 		-rd seal_file= -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_PNR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_PNR)/logs/6_gds.log; exit 1; }
@@ -316,7 +316,8 @@ doc/integration_timing.rst: $(foreach corner,$(COMPARE_CORNERS),$(FLOW_VIEWS)/os
 # The project's own checks run on the final database whatever the verdict. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_PNR)/6_final.gds final views
+# The derivative's views follow at its closure.
+signoff: $(FLOW_PNR)/6_final.gds final $(if $(filter ostuni_dmc,$(LEVEL)),views)
 	status=0; signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW_PNR)/6_final.odb SCAN_DB=$(FLOW_PNR)/6_final.odb \
 		SCAN_NETLIST=build/checks/final/ostuni_dmc.v || status=1; \

@@ -1,9 +1,13 @@
-export DESIGN_NAME = ostuni_dmc
-export DESIGN_NICKNAME = ostuni_dmc
+# LEVEL and RTL_LIST come from flow.mk: the released slice or its eight-bank derivative.
+LEVEL ?= ostuni_dmc
+RTL_LIST ?= rtl/files.txt
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's/#.*//' $(PROJECT_ROOT)/rtl/files.txt))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's/#.*//' $(PROJECT_ROOT)/$(RTL_LIST)))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ostuni_dmc.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 

@@ -2,17 +2,31 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+# LEVEL=ostuni_dmc_b8 builds the eight-bank derivative in a folder of its own, with its settings
+# read after the shared ones.
+LEVEL ?= ostuni_dmc
+ifeq ($(LEVEL),ostuni_dmc)
 FLOW_BUILD := build/flow
+FLOW_RTL_LIST := rtl/files.txt
+FLOW_LEVEL_SETTINGS :=
+FLOW_LEVEL_ORFS :=
+else
+FLOW_BUILD := build/$(LEVEL)/flow
+FLOW_RTL_LIST := rtl/files_$(LEVEL:ostuni_dmc_%=%).txt
+FLOW_LEVEL_SETTINGS := flow/$(LEVEL).tcl
+FLOW_LEVEL_ORFS := LEVEL=$(LEVEL) RTL_LIST=$(FLOW_RTL_LIST)
+export FLOW_SETTINGS := $(CURDIR)/$(FLOW_LEVEL_SETTINGS)
+endif
 FLOW_PNR := $(FLOW_BUILD)/pnr
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_SYNTH := $(FLOW_BUILD)/results/asap7/ostuni_dmc/base
+FLOW_SYNTH := $(FLOW_BUILD)/results/asap7/$(LEVEL)/base
 FLOW_DONT_USE := $(shell sed -n 's/^set dont_use {\(.*\)}/\1/p' flow/settings.tcl)
-FLOW_ORFS_SETTINGS := NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+FLOW_ORFS_SETTINGS := NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_LEVEL_ORFS)
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) $(FLOW_ORFS_SETTINGS)
 FLOW_SDC := constraints/ostuni_dmc.func.sdc
-FLOW_RTL := rtl/files.txt $(shell sed -e 's/\#.*//' rtl/files.txt 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl
+FLOW_RTL := $(FLOW_RTL_LIST) $(shell sed -e 's/\#.*//' $(FLOW_RTL_LIST) 2>/dev/null) $(wildcard rtl/*.svh)
+FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl $(FLOW_LEVEL_SETTINGS)
 
 # STAMPS
 
@@ -47,14 +61,20 @@ classes_run = mkdir -p $(FLOW_PNR)/reports && $(call flow_run,path_classes,class
 
 synth: $(FLOW_SYNTH)/1_synth.odb
 $(FLOW_SYNTH)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
-	rm -rf $(FLOW_SYNTH) $(FLOW_BUILD)/logs/asap7/ostuni_dmc/base $(FLOW_BUILD)/reports/asap7/ostuni_dmc/base
+	rm -rf $(FLOW_SYNTH) $(FLOW_BUILD)/logs/asap7/$(LEVEL)/base $(FLOW_BUILD)/reports/asap7/$(LEVEL)/base
 	$(FLOW_ORFS) synth
 	cp $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_SYNTH)/1_synth.v
-	grep -A4 'cells$$' $(FLOW_BUILD)/reports/asap7/ostuni_dmc/base/synth_stat.txt | head -1
+	grep -A4 'cells$$' $(FLOW_BUILD)/reports/asap7/$(LEVEL)/base/synth_stat.txt | head -1
+
+# The layout follows the netlist's contents, so a synthesis that gives the same netlist again
+# reruns no layout stage.
+$(FLOW_STAMPS)/netlist.sha: $(FLOW_SYNTH)/1_synth.odb
+	@sha256sum < $(FLOW_SYNTH)/1_synth.v > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 floorplan: $(FLOW_PNR)/2_floorplan.odb
-$(FLOW_PNR)/2_floorplan.odb: $(FLOW_SYNTH)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
-	$(call flow_run,floorplan,2_floorplan,SYNTH_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@)
+$(FLOW_PNR)/2_floorplan.odb: $(FLOW_STAMPS)/netlist.sha $(FLOW_STAMPS)/floorplan.sha
+	$(call flow_run,floorplan,2_floorplan,SYNTH_DB=$(FLOW_SYNTH)/1_synth.odb SDC=$(FLOW_SDC) OUTPUT_DB=$@)
 
 global-place: $(FLOW_PNR)/3_1_global_place.odb
 $(FLOW_PNR)/3_1_global_place.odb: $(FLOW_PNR)/2_floorplan.odb $(FLOW_STAMPS)/global_place.sha

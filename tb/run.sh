@@ -34,7 +34,7 @@ bench_files=(tb/dmc_tb_pkg.sv tb/dmc_board_memory.sv tb/dmc_ref_model.sv tb/ostu
 # BUILD
 mkdir -p "$build_dir"
 verilator --binary --timing -j 4 -Wno-fatal \
-  --top-module ostuni_dmc_tb -Itb -Mdir "$build_dir/obj" -o ../ostuni_dmc_tb \
+  --top-module ostuni_dmc_tb -Itb -Irtl -Mdir "$build_dir/obj" -o ../ostuni_dmc_tb \
   "${sim_files[@]}" "${design_files[@]}" "${bench_files[@]}" > "$build_dir/build.log" 2>&1 || {
   tail -40 "$build_dir/build.log" >&2
   echo "run.sh: build failed, see $build_dir/build.log" >&2

@@ -1,0 +1,12 @@
+// Ostuni-DMC slice, the DRAM model cache of one board-memory channel, eight frame banks.
+module ostuni_dmc_b8
+  import dmc_pkg::*;
+#(
+  parameter int FRAME_BANKS = 8
+) (
+`include "dmc_slice_ports.svh"
+);
+
+`include "dmc_slice_body.svh"
+
+endmodule
