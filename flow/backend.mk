@@ -24,6 +24,11 @@ $(eval $(call flow_stamp,eco_vt,,$(BACKEND_COMMON) flow/scripts/eco_vt.tcl $(FLO
 $(eval $(call flow_stamp,views,,$(BACKEND_COMMON) flow/scripts/views.tcl flow/scripts/port_timing.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_gate,,$(BACKEND_COMMON) flow/scripts/route_gate.tcl $(BACKEND_SDC)))
 $(eval $(call flow_stamp,route_drift,,$(BACKEND_COMMON) flow/scripts/route_drift.tcl $(FLOW_SDC)))
+$(eval $(call flow_stamp,route_classes,,$(FLOW_COMMON) flow/scripts/route_classes.tcl))
+
+# Never two detailed routes at once: each takes about 30 GB of the machine's 48 GB, and the two
+# levels are built by make runs of their own.
+ROUTE_LOCK := flock build/route.lock
 
 # A timing report runs as $(call timing_run,database,mode,parasitics,name).
 timing_run = $(call flow_run,timing,timing_$(4)_$(2),INPUT_DB=$(1) SDC=constraints/ostuni_dmc.$(2).sdc MODE=$(2) \
@@ -86,10 +91,44 @@ $(BACKEND_REPORTS)/route_gate.rpt: $(FLOW_PNR)/5_1_grt.odb $(FLOW_STAMPS)/route_
 		echo "GATE CLOSED, routed anyway: ROUTE_GATE=$(ROUTE_GATE)" >> $@.new; fi
 	mv $@.new $@
 
+# The derivative's gate also holds each setup path class to a margin of its own, from its drift
+# report (route_drift_classes.rpt) once it has one.
+ifneq ($(LEVEL),ostuni_dmc)
+ROUTE_CLASS_GATE := $(BACKEND_REPORTS)/route_gate_classes.rpt
+ROUTE_CLASS_DRIFT := $(BACKEND_REPORTS)/route_drift_classes.rpt
+endif
+route_classes = FLOW_SETTINGS=$(CURDIR)/$(FLOW_LEVEL_SETTINGS) tclsh flow/scripts/route_classes.tcl
+
+$(BACKEND_REPORTS)/route_gate_classes.rpt: $(BACKEND_REPORTS)/classes_grt.rpt $(FLOW_STAMPS)/route_classes.sha
+	$(route_classes) gate $< > $@.new || { cat $@.new; exit 1; }
+	cat $@.new
+	grep -q '^GATE OPEN in classes$$' $@.new || grep -q '^GATE CLOSED in classes: ' $@.new \
+		|| { echo "route_gate_classes.rpt has no verdict"; exit 1; }
+	if grep -q 'GATE CLOSED' $@.new; then \
+		if [ "$(ROUTE_GATE)" = stop ]; then echo "detailed routing gated, see $@.new"; exit 1; fi; \
+		echo "GATE CLOSED, routed anyway: ROUTE_GATE=$(ROUTE_GATE)" >> $@.new; fi
+	mv $@.new $@
+
+$(BACKEND_REPORTS)/route_drift_classes.rpt: $(BACKEND_REPORTS)/classes_grt.rpt $(BACKEND_REPORTS)/classes_route.rpt \
+		$(FLOW_STAMPS)/route_classes.sha
+	$(route_classes) drift $^ > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# The class gate must refuse a report with a line it cannot read.
+.PHONY: route-classes-fault
+route-classes-fault:
+	mkdir -p build/faults
+	printf 'SETUP PATH CLASSES at ss, endpoints under 30 ps, parasitics: global_route\n1 endpoints in 1 classes\nstart end count worst\nu_decoder u_crossbar one 12.0\n' \
+		> build/faults/classes_unread.rpt
+	if FLOW_SETTINGS=$(CURDIR)/flow/ostuni_dmc_b8.tcl tclsh flow/scripts/route_classes.tcl gate build/faults/classes_unread.rpt \
+		> build/faults/classes_unread.log; then echo "the class gate passed an unread line"; exit 1; fi
+	grep 'FAIL route-classes: unread line' build/faults/classes_unread.log
+
 route: $(FLOW_PNR)/5_route.odb
 $(FLOW_PNR)/5_route.odb: $(FLOW_PNR)/5_1_grt.odb $(BACKEND_REPORTS)/classes_grt.rpt $(BACKEND_REPORTS)/route_gate.rpt \
-		$(FLOW_STAMPS)/route.sha
-	$(call flow_run,route,5_route,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
+		$(ROUTE_CLASS_GATE) $(FLOW_STAMPS)/route.sha
+	$(call flow_run,route,5_route,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS) $(ROUTE_LOCK))
 	grep 'FLW-04' $(FLOW_PNR)/logs/5_route.log
 
 # ECO
@@ -115,13 +154,14 @@ $(BACKEND_REPORTS)/clock_slew_route.rpt: $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)
 	$(call flow_run,clock_slew,clock_slew_route,INPUT_DB=$(FLOW_PNR)/5_route.odb SDC=$(FLOW_SDC) PARASITICS=$< REPORT=$@)
 
 $(FLOW_PNR)/5_3_eco_edits.odb: $(FLOW_PNR)/5_route.odb $(FLOW_PNR)/5_route.spef $(FLOW_STAMPS)/eco.sha \
-		$(BACKEND_REPORTS)/route_drift.rpt $(BACKEND_REPORTS)/classes_route.rpt $(BACKEND_REPORTS)/clock_slew_route.rpt
+		$(BACKEND_REPORTS)/route_drift.rpt $(BACKEND_REPORTS)/classes_route.rpt $(BACKEND_REPORTS)/clock_slew_route.rpt \
+		$(ROUTE_CLASS_DRIFT)
 	$(call flow_run,eco,5_3_eco_edits,INPUT_DB=$< SPEF=$(FLOW_PNR)/5_route.spef SDC=$(FLOW_SDC) OUTPUT_DB=$@ \
 		REPORT_DIR=$(BACKEND_REPORTS) EDITS=$(or $(ECO_EDITS),) CLOCK_SLEW_REPORT=$(BACKEND_REPORTS)/clock_slew_route.rpt)
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_edits.log
 
 $(FLOW_PNR)/5_3_eco.odb: $(FLOW_PNR)/5_3_eco_edits.odb $(FLOW_STAMPS)/eco_route.sha
-	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS))
+	$(call flow_run,eco_route,5_3_eco_route,INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT_DB=$@ REPORT_DIR=$(BACKEND_REPORTS) $(ROUTE_LOCK))
 	grep 'FLW-06' $(FLOW_PNR)/logs/5_3_eco_route.log
 
 # Setup left short by the ECO route is mended by threshold voltage swaps alone, which need no wire.
@@ -148,7 +188,7 @@ eco-vt-fault: $(FLOW_PNR)/5_4_eco_vt.swaps
 # missed. It takes about half an hour, so it is not part of make signoff.
 .PHONY: route-check
 route-check: $(FLOW_PNR)/6_final.odb
-	$(call flow_run,route_check,route_check,INPUT_DB=$< REPORT_DIR=$(BACKEND_REPORTS))
+	$(call flow_run,route_check,route_check,INPUT_DB=$< REPORT_DIR=$(BACKEND_REPORTS) $(ROUTE_LOCK))
 	grep 'FLW-041[23]' $(FLOW_PNR)/logs/route_check.log
 
 # FINAL DATABASE, NETLISTS AND PARASITICS

@@ -67,9 +67,9 @@ $(FLOW_SYNTH)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	grep -A4 'cells$$' $(FLOW_BUILD)/reports/asap7/$(LEVEL)/base/synth_stat.txt | head -1
 
 # The layout follows the netlist's contents, so a synthesis that gives the same netlist again
-# reruns no layout stage.
+# reruns no layout stage. Source-line attributes are left out, since they move with the RTL's text.
 $(FLOW_STAMPS)/netlist.sha: $(FLOW_SYNTH)/1_synth.odb
-	@sha256sum < $(FLOW_SYNTH)/1_synth.v > $@.new
+	@grep -v '^ *(\* src = "[^"]*" \*)$$' $(FLOW_SYNTH)/1_synth.v | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 floorplan: $(FLOW_PNR)/2_floorplan.odb

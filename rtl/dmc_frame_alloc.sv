@@ -2,7 +2,8 @@
 module dmc_frame_alloc
   import dmc_pkg::*;
 #(
-  parameter int FRAME_BANKS = 8
+  parameter int FRAME_BANKS = 8,
+  parameter bit BANK_STAGE  = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_pin,
@@ -677,10 +678,37 @@ module dmc_frame_alloc
 
   // Background drains run only while no claimed frame waits for its drain,
   // and not beside an activate, which may claim the same frame.
-  assign background_drain = drain_ready & drain_candidate_found & ~(k2_valid & (k2_op == OP_ACT));
+  if (BANK_STAGE) begin : g_drain_stage
+    // On the long die the search and the key it selects are registered, and the frame found is
+    // checked again when its drain starts, because a claim, an activate or a write may have
+    // changed it in between. A claim always opens the frame, so a key that changed never passes.
+    logic               search_found;
+    logic [FRAME_W-1:0] search_frame;
+    logic [KEY_W-1:0]   search_key;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        search_found <= 1'b0;
+      end else begin
+        search_found <= drain_candidate_found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      search_frame <= drain_candidate;
+      search_key <= dir_key[drain_candidate];
+    end
+
+    assign background_drain = drain_ready & search_found & drain_candidates[search_frame]
+                            & ~(k2_valid & (k2_op == OP_ACT));
+    assign drain_frame = search_frame;
+    assign drain_key = search_key;
+  end else begin : g_drain_search
+    assign background_drain = drain_ready & drain_candidate_found & ~(k2_valid & (k2_op == OP_ACT));
+    assign drain_frame = drain_candidate;
+    assign drain_key = dir_key[drain_candidate];
+  end
   assign drain_start = background_drain;
-  assign drain_frame = drain_candidate;
-  assign drain_key = dir_key[drain_candidate];
 
   // window timer of the activated bank
   logic [TIMER_W:0] window_left;

@@ -183,7 +183,8 @@
 
   // FRAME ALLOCATOR
   dmc_frame_alloc #(
-    .FRAME_BANKS (FRAME_BANKS)
+    .FRAME_BANKS (FRAME_BANKS),
+    .BANK_STAGE  (BANK_STAGE)
   ) u_alloc (
     .clk                (clk),
     .rst_pin            (rst_pin),
