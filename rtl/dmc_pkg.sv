@@ -2,25 +2,25 @@
 package dmc_pkg;
 
   // WIDTHS
-  localparam int DATA_W   = 256;
-  localparam int TAG_W    = 16;
-  localparam int ROW_W    = 18;
-  localparam int MBANK_W  = 5;                  // modeled bank {rank, bank}
-  localparam int KEY_W    = 1 + 4 + ROW_W;      // {rank, bank, row}
-  localparam int BEAT_W   = 6;
-  localparam int FRAME_W  = 5;
-  localparam int CNT_W    = 7;                  // fill count 0..64
-  localparam int AGE_W    = 5;
-  localparam int BADDR_W  = 29;
-  localparam int STRIDE_W = 5;
-  localparam int SLOT_W   = 4;                  // response slot
-  localparam int SLOTS    = 12;
-  localparam int WORDS    = 6;                  // read data words, one per read in flight
-  localparam int WORD_W   = 3;
-  localparam int IDX_W    = 5;                  // acceptance index
-  localparam int WAIT_W   = 11;                 // request age, saturating
-  localparam int TIMER_W  = 11;
-  localparam int TBL_W    = 46;
+  localparam int DATA_W     = 256;
+  localparam int TAG_W      = 16;
+  localparam int ROW_W      = 18;
+  localparam int MBANK_W    = 5;                // modeled bank {rank, bank}
+  localparam int KEY_W      = 1 + 4 + ROW_W;    // {rank, bank, row}
+  localparam int BEAT_W     = 6;
+  localparam int FRAME_W    = 5;
+  localparam int CNT_W      = 7;                // fill count 0..64
+  localparam int AGE_W      = 5;
+  localparam int BADDR_W    = 29;
+  localparam int STRIDE_W   = 5;
+  localparam int SLOT_W     = 4;                // response slot
+  localparam int SLOTS      = 12;
+  localparam int BASE_WORDS = 6;                // read data words without the bank stage
+  localparam int WORD_W     = 3;
+  localparam int IDX_W      = 5;                // acceptance index
+  localparam int WAIT_W     = 11;               // request age, saturating
+  localparam int TIMER_W    = 11;
+  localparam int TBL_W      = 46;
 
   // OPCODES
   localparam logic [3:0] OP_ACT  = 4'd1;

@@ -1,7 +1,7 @@
 // Response slots in acceptance order, read data words and the east output register.
 module dmc_rsp_format
   import dmc_pkg::*;
-(
+#(parameter int WORDS = BASE_WORDS) (
   input  logic              clk,
   input  logic              rst_pin,
   input  logic              scan_en,

@@ -111,6 +111,14 @@
   logic [DATA_W-1:0]    col_done_data;
   logic                 bank_fill_busy;
   logic                 crossbar_busy;
+  logic                 stage_issue;
+  logic                 stage_access;
+  logic                 stage_we;
+  logic [FRAME_W-1:0]   stage_frame;
+  logic [BEAT_W-1:0]    stage_beat;
+  logic [SLOT_W-1:0]    stage_slot;
+  logic [2:0]           stage_status;
+  logic [DATA_W-1:0]    stage_wdata;
 
   assign others_busy = decoder_busy | crossbar_busy | fill_seq_busy | bank_fill_busy | wb_busy;
   assign word_claim = col_access & ~col_we;
@@ -321,6 +329,60 @@
     .busy            (wb_busy)
   );
 
+  // BANK STAGE
+  // The column access is registered once more after its check, in front of
+  // every frame bank alike, so accesses still reach the banks in check order.
+  // The crossbar's response tokens start behind the stage and keep step.
+  // The crossbar's port map picks its column inputs by BANK_STAGE, because an
+  // alias of the check's outputs reorders the synthesis input and changes the
+  // six-bank netlist.
+  if (BANK_STAGE) begin : g_bank_stage
+    logic rst;
+    logic wdata_clk;
+
+    always_ff @(posedge clk) begin
+      rst <= rst_pin;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_issue <= 1'b0;
+      end else begin
+        stage_issue <= col_issue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_access <= col_access;
+      stage_we <= col_we;
+      stage_frame <= col_frame;
+      stage_beat <= col_beat;
+      stage_slot <= col_slot;
+      stage_status <= col_status;
+    end
+
+    dmc_clock_gate u_wdata_gate (
+      .clk       (clk),
+      .enable    (col_access & col_we),
+      .scan_en   (scan_en),
+      .gated_clk (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      stage_wdata <= col_wdata;
+    end
+  end else begin : g_no_bank_stage
+    // unused, tied off
+    assign stage_issue = 1'b0;
+    assign stage_access = 1'b0;
+    assign stage_we = 1'b0;
+    assign stage_frame = '0;
+    assign stage_beat = '0;
+    assign stage_slot = '0;
+    assign stage_status = '0;
+    assign stage_wdata = '0;
+  end
+
   // CROSSBAR
   dmc_crossbar #(
     .FRAME_BANKS (FRAME_BANKS)
@@ -328,14 +390,14 @@
     .clk           (clk),
     .rst_pin       (rst_pin),
     .scan_en       (scan_en),
-    .col_issue     (col_issue),
-    .col_access    (col_access),
-    .col_we        (col_we),
-    .col_frame     (col_frame),
-    .col_beat      (col_beat),
-    .col_slot      (col_slot),
-    .col_status    (col_status),
-    .col_wdata     (col_wdata),
+    .col_issue     (BANK_STAGE ? stage_issue : col_issue),
+    .col_access    (BANK_STAGE ? stage_access : col_access),
+    .col_we        (BANK_STAGE ? stage_we : col_we),
+    .col_frame     (BANK_STAGE ? stage_frame : col_frame),
+    .col_beat      (BANK_STAGE ? stage_beat : col_beat),
+    .col_slot      (BANK_STAGE ? stage_slot : col_slot),
+    .col_status    (BANK_STAGE ? stage_status : col_status),
+    .col_wdata     (BANK_STAGE ? stage_wdata : col_wdata),
     .fill_valid    (fill_valid),
     .fill_frame    (fill_frame),
     .fill_beat     (fill_beat),
@@ -361,7 +423,9 @@
   );
 
   // RESPONSE FORMATTER
-  dmc_rsp_format u_response (
+  dmc_rsp_format #(
+    .WORDS (BASE_WORDS + BANK_STAGE)
+  ) u_response (
     .clk        (clk),
     .rst_pin    (rst_pin),
     .scan_en    (scan_en),

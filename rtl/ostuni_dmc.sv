@@ -2,7 +2,8 @@
 module ostuni_dmc
   import dmc_pkg::*;
 #(
-  parameter int FRAME_BANKS = 6
+  parameter int FRAME_BANKS = 6,
+  parameter bit BANK_STAGE  = 1'b0
 ) (
 `include "dmc_slice_ports.svh"
 );
