@@ -15,6 +15,11 @@ transfer. The slice never waits for a ready before it raises a valid.
 Cycle counts start at the edge where a port transfers the request and end at
 the edge where the result is first presented (valid high after that edge).
 
+Two levels share these ports. ``ostuni_dmc`` has six frame banks.
+``ostuni_dmc_b8`` has eight, and a bank stage that registers every column
+access once more between its check and the frame banks. Where the two
+differ, both figures are given.
+
 Ports
 -----
 
@@ -334,7 +339,7 @@ high, for every frame bank.
      - from
      - to
    * - read hit
-     - 8, at most 10
+     - 8 (9 with the bank stage), at most 10
      - ``RD`` accepted
      - its response presented
    * - activate to prefetch
@@ -345,7 +350,7 @@ high, for every frame bank.
      - at most 4
      - fill beat accepted
      - a ``RD`` waiting for it leaves its check (its response follows
-       6 cycles later)
+       6 cycles later, 7 with the bank stage)
 
 The activate-to-prefetch figure holds for every ``ACT`` that misses and finds
 a closed frame, clean or dirty, whatever the writebacks in the slice are
@@ -385,11 +390,16 @@ bank's ``ACT``, whose beat has been accepted from board memory at least 4
 cycles earlier, and that is not behind a held column command or a
 configuration write.
 
+A read hit that directly follows an ``ACT`` to its own modeled bank answered
+with an error (``BANK_OPEN``, or ``BAD_COMMAND`` for its row) waits two cycles
+for that ``ACT``. Its response is then presented after 10 cycles, and after
+11 with the bank stage, one more than the limit.
+
 Column commands are served in acceptance order. A column command accepted
 fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its response
-is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``. A column
-command whose beat has not yet been accepted from board memory is held until
-it has. A held command holds every column command behind it, and each held
+is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``, or
+``WINDOW + 9`` with the bank stage. A column command whose beat has not yet
+been accepted from board memory is held until it has. A held command holds every column command behind it, and each held
 command adds one to ``HOLDS``. Activates and precharges to other modeled
 banks pass held column commands within the limits of `Behind held column
 commands`_. A ``CFGR`` of ``HOLDS`` is answered after every older column command
@@ -442,13 +452,13 @@ command is before its check, with the same effect on ``req_ready``.
 
 With the column queue full, ``req_ready`` is high again two cycles after the
 command at the check leaves it. It falls after one more request while the
-column command then at the head of the skid buffer still finds the queue
-full, so the port takes one request for each column command that leaves its
-check. A command leaves its check 6 cycles before its response is presented.
-A command held by the window leaves it ``WINDOW + 2`` cycles after the ``ACT``
-of its bank, so an ``ACT`` waiting behind it presents its prefetch
-``WINDOW + 7`` cycles after that ``ACT``. A command waiting for its beat leaves
-its check 2 cycles after the beat is accepted, and the waiting ``ACT``
+column command then at the head of the skid buffer still finds the queue full,
+so the port takes one request for each column command that leaves its check. A
+command leaves its check 6 cycles before its response is presented, 7 with the
+bank stage. A command held by the window leaves it ``WINDOW + 2`` cycles after
+the ``ACT`` of its bank, so an ``ACT`` waiting behind it presents its prefetch
+``WINDOW + 7`` cycles after that ``ACT``. A command waiting for its beat
+leaves its check 2 cycles after the beat is accepted, and the waiting ``ACT``
 presents its prefetch 7 cycles after the beat.
 
 Legal traffic reaches the column queue limit. Reads accepted within
@@ -470,8 +480,11 @@ port stands idle for about 31 cycles and the new row is readable that much
 later.
 
 The bench confirms these figures at RTL on commit be10d68, with ``WINDOW`` at
-112. ``act_behind_reads`` is a run of the bench, a listed miss that
-``make bench-misses`` runs. The other four cases ran in a copy of the bench
+112 and six frame banks. With the bank stage every response comes one cycle
+later, and so does a prefetch released by a response (the response slots
+case). The table has not been measured with the bank stage.
+``act_behind_reads`` is a run of the bench, a listed miss that ``make
+bench-misses`` runs. The other four cases ran in a copy of the bench
 with one added run, which is not part of the bench. Edges count from the
 ``ACT`` of the bank whose reads are held. In every case ``req_ready`` was low
 from the edge after the waiting ``ACT`` was accepted. It rose two cycles after
@@ -510,16 +523,17 @@ and four cycles after in the case with parked precharges.
 Frames and eviction
 -------------------
 
-The slice holds ``4 * FRAME_BANKS`` row frames. Each open modeled bank holds
-one frame, so at most ``4 * FRAME_BANKS`` modeled banks can be open at once,
-and an ``ACT`` beyond that is answered with ``NO_FRAME``. A closed row stays in
-its frame until the frame is reclaimed, and an ``ACT`` of it then reopens it
-with no prefetch. The frame reclaimed by a miss is chosen in this order of
-preference: a clean frame before a dirty one, a frame in a frame bank with no
-open frame and no fill in progress before others, and then the least recently
-used. While fewer than two clean closed frames remain and a drain is waiting
-for bank cycles that column accesses take, ``req_ready`` is low on alternate
-cycles. A closed frame counts as clean from the start of its drain.
+The slice holds ``4 * FRAME_BANKS`` row frames, 24 in ``ostuni_dmc`` and 32 in
+``ostuni_dmc_b8``. Each open modeled bank holds one frame, so at most ``4 *
+FRAME_BANKS`` modeled banks can be open at once, and an ``ACT`` beyond that is
+answered with ``NO_FRAME``. A closed row stays in its frame until the frame is
+reclaimed, and an ``ACT`` of it then reopens it with no prefetch. The frame
+reclaimed by a miss is chosen in this order of preference: a clean frame
+before a dirty one, a frame in a frame bank with no open frame and no fill in
+progress before others, and then the least recently used. While fewer than two
+clean closed frames remain and a drain is waiting for bank cycles that column
+accesses take, ``req_ready`` is low on alternate cycles. A closed frame counts
+as clean from the start of its drain.
 
 South port
 ----------

@@ -8,8 +8,10 @@ on-chip row frames of 2 KB, so that column accesses are served at a fixed
 latency while the modeled channel runs. The chip carries eight slices, one per
 board-memory channel.
 
-The slice is one flat ASAP7 block clocked at 1.1 GHz. It has six frame banks,
-16 SRAM macros and about 48,000 standard cells. What is seen at the ports and registers is
+The slice is one flat ASAP7 block clocked at 1.1 GHz. The released slice
+(``ostuni_dmc``) has six frame banks, 16 SRAM macros and about 48,000 standard
+cells, and a derivative with eight frame banks (``ostuni_dmc_b8``) is built
+from the same RTL. What is seen at the ports and registers is
 specified in the interface note, which the testbench is built from. This note
 covers the units, pipelines, memories, clocking, constraints and floorplan,
 and derives the main sizes and margins.
@@ -83,13 +85,15 @@ Units
      - ``dmc_crossbar``, ``dmc_bank_channel``
      - one channel per frame bank (column input registers, fill register,
        drain pointer, write select, output register), column read lane and
-       drain lane with their merge registers
+       drain lane with their merge registers; with ``BANK_STAGE``, the bank
+       stage in front of the channels (in the slice body)
    * - response formatter
      - ``dmc_rsp_format``
      - 12 ordering slots (tag, status, 16-bit value, read flag) taken at
        dispatch, so that both pipelines can finish out of order and the east
        port still answers in acceptance order; six 256-bit read data words
-       used in read order; the east output register with one skid entry
+       (seven with the bank stage) used in read order; the east output
+       register with one skid entry
 
 The number of frame banks is the parameter ``FRAME_BANKS``. Each frame bank is
 a pair of 256x128 macros written and read together as one 256-bit word, and
@@ -102,62 +106,125 @@ was six (the first-synthesis record in runs/ has the counts), so the slice
 holds 24 frames in 12 frame macros. At most 24 modeled banks can be open at
 once, and an activate beyond that is answered with ``NO_FRAME``.
 
-A read takes one of the six data words of the response formatter when it
-leaves its check, since the bank pipeline cannot stall, and frees it when its
+The two levels differ in two parameters of the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``FRAME_BANKS``
+     - ``BANK_STAGE``
+     - frames
+     - frame macros
+     - read data words
+     - read hit
+   * - ``ostuni_dmc``
+     - 6
+     - 0
+     - 24
+     - 12
+     - 6
+     - 8 cycles
+   * - ``ostuni_dmc_b8``
+     - 8
+     - 1
+     - 32
+     - 16
+     - 7
+     - 9 cycles
+
+The derivative's die is two frame banks longer. Its worst path, from the head
+of the decoder's write data queue to a bank channel of the east group, grows
+by about 58 um, which we estimate from the added wire to miss setup by 22 to
+28 ps after the first route. ``BANK_STAGE`` therefore registers every column
+access once more between its check and the bank channels, as given under
+`Bank stage`_. With ``BANK_STAGE`` at 0 none of that logic is built.
+
+A read takes one of the data words of the response formatter when it leaves
+its check, since the bank pipeline cannot stall, and frees it when its
 response leaves for the east register. The check stage holds a read while no
 word is free. A read holds its word from cycle 2 to cycle 7, so six words
 carry a read stream at full rate, and five gave 836 reads per kcycle in a
-trial. The decoder's write data queue also has six words, which is the
-number of column commands that can lie between acceptance and the check.
+trial. The bank stage holds every read's word one cycle longer, to cycle 8, so
+six words would carry about 857 reads per kcycle (six in seven cycles) against
+the target of 990 column accesses. A scratch testbench with one stream of
+reads to an open bank, outside the bench, gave 857 with six words and 1000
+with seven at eight frame banks on commit 2d03eb6. The formatter therefore has
+``BASE_WORDS + BANK_STAGE`` words, one more for each added stage. The
+decoder's write data queue has six words at both sizes, which is the number of
+column commands that can lie between acceptance and the check. The bank stage
+lies after the check, where the write data has already left the queue.
 
 Pipelines and latency
 ---------------------
 
 A cycle count starts at the edge where a port transfers the request and ends
 at the edge where the result is first presented. The budgets hold for the
-farthest frame bank with every output port ready. The figures below come
-from the bench's ``latency`` run on commit 067ffb7, which measures each of
-them in every frame bank and finds the same figures in all six.
+farthest frame bank with every output port ready. The six-bank figures below
+come from the bench's ``latency`` run on commit 067ffb7, which measures each
+of them in every frame bank and finds the same figures in all six. The
+figures with the bank stage are given under `Bank stage`_.
 
-Read hit, 8 cycles against a limit of 10:
+Read hit, 8 cycles at six frame banks and 9 with the bank stage, against a
+limit of 10:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
+     - with bank stage
      - stage
      - place
    * - 0
+     - 0
      - request registered in the west skid buffer
      - west
    * - 1
+     - 1
      - decode, column open-row table read
      - west
    * - 2
+     - 2
      - frame and word address, window and fill checks
      - west
+   * -
+     - 3
+     - address, control and write data registered in the bank stage
+     - between the decoder and the banks
    * - 3
+     - 4
      - address, control and write data registered at the bank
      - bank channel
    * - 4
+     - 5
      - SRAM read
      - bank
    * - 5
+     - 6
      - read data registered in the bank channel
      - bank channel
    * - 6
+     - 7
      - column read lane registered at the spine
      - spine
    * - 7
+     - 8
      - response assembled
      - east
    * - 8
+     - 9
      - east output register drives ``rsp_*``
      - east
 
-The two spare cycles are used when a column command follows an activate or
-precharge to its own modeled bank. The column command then waits until that
-command has written the open-row table, so that it never reads a stale entry.
+The spare cycles, two at six frame banks and one with the bank stage, are
+used when a column command follows an activate or precharge to its own
+modeled bank. The column command then waits until that command has written
+the open-row table, so that it never reads a stale entry. It waits two
+cycles behind an activate that changes nothing, such as one answered
+``BANK_OPEN``, so a read hit directly behind it takes 10 cycles at six frame
+banks and 11 with the bank stage, one more than the limit. An activate that
+opens the bank starts its window, and a read behind it is held for that
+window and is not a read hit.
 
 The decoder takes a response slot at dispatch. The slot's tag is registered at
 the decoder and again at the response unit before it is written, so the wire
@@ -204,7 +271,7 @@ Fill to readable, 2 cycles against a limit of 4:
    * - 2
      - frame memory write and fill count, and the check flag of a waiting
        command, which then leaves its check as a read hit does in its cycle 2
-       (its response follows at edge 8)
+       (its response follows at edge 8, or 9 with the bank stage)
      - bank channel, allocator, decoder
 
 A prefetch enters the fill sequencer's queue one cycle after board memory
@@ -229,6 +296,136 @@ to spare: 4 to the south port, 24 for board memory, 64 beats and the limit
 of 4 to readable. The sum holds for a miss that finds the fill port idle. The
 fill port carries one row every 64 cycles, so a miss within 64 cycles of the
 previous one waits for its fill, and reads of its late beats are held.
+
+Bank stage
+~~~~~~~~~~
+
+With ``BANK_STAGE`` set, every column command that leaves its check is
+registered once more before it reaches the crossbar. One stage serves all
+frame banks, which keeps the accesses of different banks in check order. A
+stage in the far banks alone would let an access to a near bank pass an
+older one to a far bank. The crossbar's response tokens start behind the
+stage, so every column response, ``BANK_CLOSED`` and ``BAD_COMMAND`` included,
+comes one cycle later. The command pipeline has no such stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - load
+   * - ``stage_issue``
+     - 1
+     - every cycle, reset by the stage's own reset register
+   * - ``stage_access``, ``stage_we``
+     - 1, 1
+     - every cycle
+   * - ``stage_frame``, ``stage_beat``
+     - 5, 6
+     - every cycle
+   * - ``stage_slot``, ``stage_status``
+     - 4, 3
+     - every cycle
+   * - ``stage_wdata``
+     - 256
+     - clock gated, on a column write that accesses its bank
+
+We went through every rule that counted on a column access reaching its bank
+in cycle 3, which is cycle 4 with the stage. Below, ``c`` is the cycle in which
+the access leaves its check.
+
+- Bank arbitration. A bank channel orders its column access, fill beat and
+  drain read from its own input registers, so the order holds whenever the
+  access arrives. A fill beat still loses a cycle only to a column access to
+  its own frame bank.
+- Fill to readable and the check flag. A command passes its beat check only
+  once the beat is in the frame memory, and the stage only moves its access
+  further behind that write. The check flag is set at edge 2 as before.
+- Drains against column writes in flight. A drain reads only a closed frame,
+  and a precharge waits until every older column command to its bank has
+  left its check. It enters the command pipeline in cycle ``c + 1`` at the
+  earliest and closes the frame at edge ``c + 4``. A drain of the frame then
+  starts in cycle ``c + 4`` at the earliest and reads its first beat at edge
+  ``c + 7``, while the write reached the frame memory at edge ``c + 3`` (``c
+  + 2`` without the stage). A write to a frame whose drain is running marks
+  it dirty at its check, so the frame is drained again whatever the running
+  drain read.
+- Reclaim and discard. A claim also needs a closed frame, so it is decided
+  in cycle ``c + 4`` at the earliest, after the access. The discard of the
+  fill register's beat and the new row's beats come later still.
+- Dirty marks and victim eligibility. A write marks its frame dirty at its
+  check, which the stage does not move, so the eligibility of a frame taken
+  at its precharge stays exact.
+- Read data words. A word is counted from the check to the response's
+  release, so the count covers the stage, and reads still reach the merge
+  register in check order. Only the time a read holds its word grows, which
+  the seventh word pays for.
+- Configuration changes. The stage has no busy flag. A change of geometry or
+  mapping is refused while any modeled bank is open, and the bank of an
+  access in the stage stays open until edge ``c + 4`` at least. From edge ``c
+  + 2`` the access is among the crossbar's tokens, which the change waits
+  for. A command in the stage without a bank access only carries its
+  response.
+- Request throttle. The drain's starved flag follows a column access one
+  cycle later, which shifts the throttle by a cycle.
+- Reset. The stage's reset register is loaded from the pin register at the
+  same edge as the crossbar's, so the stage is cleared with the bank
+  channels and tokens, and an access in it is abandoned with the rest of the
+  work in flight.
+
+The one rule that does not hold is the read hit directly behind an
+activate to its own modeled bank that changes nothing, which takes 11
+cycles with the stage, as given above. A scratch testbench outside the bench
+measured it on commit 2d03eb6: 10 cycles at six frame banks and 11 at eight
+with the stage, against 8 and 9 for a read hit on its own.
+
+The bench passes every run at both sizes on commit 2d03eb6. The six-bank
+figures are from ``bash tb/run.sh``. The eight-bank figures are from the same
+bench built with the top's defaults set to eight frame banks and
+``BANK_STAGE`` 1 in the working tree, a change that is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - six frame banks
+     - eight, bank stage
+   * - ``latency``
+     - ``read_hit_cycles``
+     - 8
+     - 9
+   * - ``latency``
+     - ``act_prefetch_cycles``
+     - 4
+     - 4
+   * - ``latency``
+     - ``fill_readable_cycles``
+     - 2
+     - 4
+   * - ``workload``
+     - ``column_per_kcycle``
+     - 1000
+     - 1000
+   * - ``workload``
+     - ``column_per_kcycle_overall``
+     - 965
+     - 965
+   * - ``workload``
+     - ``fill_per_kcycle``
+     - 1000
+     - 1000
+   * - ``pipeline_edges``
+     - ``act_prefetch_cycles``
+     - 6
+     - 6
+
+The bench takes fill to readable as the response edge less 6 cycles from
+the check, which is 7 with the stage, so its eight-bank figures are one
+cycle high. Corrected, seven of the eight frame banks give 2 cycles and one
+(B5) gives 3 for one of its eight reads. We have not traced that read. One
+possible cause is a column access to the filling bank, which now takes the
+bank's cycle one cycle later than before.
 
 Arbitration, allocation and ordering
 ------------------------------------
@@ -275,10 +472,11 @@ Arbitration, allocation and ordering
   never meets a background drain of the same frame in one cycle. A claim
   entered in the last cycle is not yet in the queue, so a background drain
   can start ahead of it.
-- The drain queue has one entry per frame, 24 at six frame banks, and it
-  never fills. A frame can have only one drain queued or running, because
-  a frame whose drain is queued takes no fill beat and so cannot be written,
-  and a frame written during its drain is not claimed until the drain ends.
+- The drain queue has one entry per frame, 24 at six frame banks and 32 at
+  eight, and it never fills. A frame can have only one drain queued or
+  running, because a frame whose drain is queued takes no fill beat and so
+  cannot be written, and a frame written during its drain is not claimed
+  until the drain ends.
 - A fill beat of a frame whose drain is queued waits. A fill beat of a frame
   whose drain is running waits until the writeback buffer holds that beat of
   the old row, so beat ``b`` may be written once the buffer holds beats 0 to
@@ -342,7 +540,7 @@ Memories
      - use
      - size (um)
    * - ``fakeram_256x128``
-     - 12
+     - 12, 16 at eight frame banks
      - ``dmc_frame_sram``
      - frame banks, two per bank
      - 16.72 x 84.0
