@@ -393,17 +393,18 @@ configuration write.
 A read hit that directly follows an ``ACT`` to its own modeled bank answered
 with an error (``BANK_OPEN``, or ``BAD_COMMAND`` for its row) waits two cycles
 for that ``ACT``. Its response is then presented after 10 cycles, and after
-11 with the bank stage, one more than the limit.
+11 with the bank stage, one more than the limit. Both figures come from a
+scratch testbench on commit 2d03eb6, which is not part of the bench.
 
 Column commands are served in acceptance order. A column command accepted
-fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its response
-is presented no earlier than ``WINDOW + 8`` cycles after that ``ACT``, or
-``WINDOW + 9`` with the bank stage. A column command whose beat has not yet
-been accepted from board memory is held until it has. A held command holds every column command behind it, and each held
-command adds one to ``HOLDS``. Activates and precharges to other modeled
-banks pass held column commands within the limits of `Behind held column
-commands`_. A ``CFGR`` of ``HOLDS`` is answered after every older column command
-has passed its check.
+fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its
+response is presented no earlier than ``WINDOW + 8`` cycles after that
+``ACT``, or ``WINDOW + 9`` with the bank stage. A column command whose beat
+has not yet been accepted from board memory is held until it has. A held
+command holds every column command behind it, and each held command adds one
+to ``HOLDS``. Activates and precharges to other modeled banks pass held column
+commands within the limits of `Behind held column commands`_. A ``CFGR`` of
+``HOLDS`` is answered after every older column command has passed its check.
 
 Because commands to different banks may take effect out of order, an ``ACT``
 can be answered with ``NO_FRAME`` while an older ``PRE`` that would free a
@@ -524,10 +525,10 @@ Frames and eviction
 -------------------
 
 The slice holds ``4 * FRAME_BANKS`` row frames, 24 in ``ostuni_dmc`` and 32 in
-``ostuni_dmc_b8``. Each open modeled bank holds one frame, so at most ``4 *
-FRAME_BANKS`` modeled banks can be open at once, and an ``ACT`` beyond that is
-answered with ``NO_FRAME``. A closed row stays in its frame until the frame is
-reclaimed, and an ``ACT`` of it then reopens it with no prefetch. The frame
+``ostuni_dmc_b8``. Each open modeled bank holds one frame, so at most
+``4 * FRAME_BANKS`` modeled banks can be open at once, and an ``ACT`` beyond
+that is answered with ``NO_FRAME``. A closed row stays in its frame until the
+frame is reclaimed, and an ``ACT`` of it then reopens it with no prefetch. The frame
 reclaimed by a miss is chosen in this order of preference: a clean frame
 before a dirty one, a frame in a frame bank with no open frame and no fill in
 progress before others, and then the least recently used. While fewer than two
