@@ -111,13 +111,16 @@ flow-congestion: $(FLOW_PNR)/3_place.odb
 	$(call flow_run,global_route,global_route,INPUT_DB=$< REPORT_DIR=$(FLOW_PNR)/reports)
 	sed -n '/Final congestion report/,/^Total/p' $(FLOW_PNR)/logs/global_route.log
 
-flow-check: $(FLOW_PNR)/3_place.odb
+# CI checks the derivative on its global placement (CHECK_PLACED), to stay within its time.
+CHECK_PLACED ?= $(FLOW_PNR)/3_place.odb
+
+flow-check: $(CHECK_PLACED)
 	$(call flow_run,check,check,INPUT_DB=$< SYNTH_DB=$(FLOW_SYNTH)/1_synth.odb)
 	tail -1 $(FLOW_PNR)/logs/check.log
 
 # The check must refuse a layout with one frame macro turned, and the stages' own checks an SDC
 # with an empty match, an unclocked flop, overlapping macros and an open supply pin.
-flow-check-fault: $(FLOW_PNR)/3_place.odb
+flow-check-fault: $(CHECK_PLACED)
 	$(call flow_run,turn_macro,turn_macro,INPUT_DB=$< OUTPUT_DB=$(FLOW_PNR)/turned.odb)
 	if INPUT_DB=$(FLOW_PNR)/turned.odb SYNTH_DB=$(FLOW_SYNTH)/1_synth.odb openroad -exit -no_init flow/scripts/check.tcl \
 		> $(FLOW_PNR)/logs/check_fault.log 2>&1; then \
