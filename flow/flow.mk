@@ -133,7 +133,9 @@ flow-check-fault: $(CHECK_PLACED)
 
 # CELL COUNT
 
-# Cells by unit at FRAME_BANKS of 8, 7 and 6, from hierarchical syntheses of their own.
+# Cells by unit at FRAME_BANKS of 8, 7 and 6, from hierarchical syntheses of their own, or of
+# the derivative as built.
+ifeq ($(LEVEL),ostuni_dmc)
 synth-count:
 	for banks in 8 7 6; do \
 		rm -rf $(FLOW_BUILD)/results/asap7/ostuni_dmc/count$$banks; \
@@ -141,5 +143,11 @@ synth-count:
 			"VERILOG_TOP_PARAMS=FRAME_BANKS $$banks" synth > $(FLOW_BUILD)/count$$banks.log 2>&1 || exit 1; \
 		python3 flow/scripts/unit_cells.py $$banks $(FLOW_BUILD)/reports/asap7/ostuni_dmc/count$$banks/synth_stat.txt; \
 	done
+else
+synth-count:
+	rm -rf $(FLOW_BUILD)/results/asap7/$(LEVEL)/count
+	$(FLOW_ORFS) FLOW_VARIANT=count SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth > $(FLOW_BUILD)/count.log 2>&1
+	python3 flow/scripts/unit_cells.py 8 $(FLOW_BUILD)/reports/asap7/$(LEVEL)/count/synth_stat.txt $(LEVEL)
+endif
 
 FORCE:

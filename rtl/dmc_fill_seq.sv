@@ -3,7 +3,8 @@ module dmc_fill_seq
   import dmc_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 64,
-  parameter int FRAMES      = 24
+  parameter int FRAMES      = 24,
+  parameter bit BANK_STAGE  = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_pin,
@@ -135,14 +136,32 @@ module dmc_fill_seq
   assign entry_index[0] = queue_head;
   assign entry_index[1] = queue_head + 1'b1;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      if (pf_valid & (queue_tail == entry_index[k])) begin
-        entry_frame[k] = pf_frame;
-        entry_discard[k] = pf_discard | (claim_valid & (claim_frame == pf_frame));
-      end else begin
-        entry_frame[k] = queue_frame[entry_index[k]];
-        entry_discard[k] = queue_discard[entry_index[k]] | claim_hit[entry_index[k]];
+  if (BANK_STAGE) begin : g_late_claim
+    // On the long die the claim arrives late, so it is compared with the entry once selected.
+    logic entry_held [2];
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        if (pf_valid & (queue_tail == entry_index[k])) begin
+          entry_frame[k] = pf_frame;
+          entry_held[k] = pf_discard;
+        end else begin
+          entry_frame[k] = queue_frame[entry_index[k]];
+          entry_held[k] = queue_discard[entry_index[k]];
+        end
+        entry_discard[k] = entry_held[k] | (claim_valid & (claim_frame == entry_frame[k]));
+      end
+    end
+  end else begin : g_claim_per_entry
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        if (pf_valid & (queue_tail == entry_index[k])) begin
+          entry_frame[k] = pf_frame;
+          entry_discard[k] = pf_discard | (claim_valid & (claim_frame == pf_frame));
+        end else begin
+          entry_frame[k] = queue_frame[entry_index[k]];
+          entry_discard[k] = queue_discard[entry_index[k]] | claim_hit[entry_index[k]];
+        end
       end
     end
   end

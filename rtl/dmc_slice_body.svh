@@ -258,7 +258,8 @@
 
   // FILL SEQUENCER
   dmc_fill_seq #(
-    .FRAMES (NF)
+    .FRAMES     (NF),
+    .BANK_STAGE (BANK_STAGE)
   ) u_fill (
     .clk             (clk),
     .rst_pin         (rst_pin),
