@@ -33,6 +33,7 @@ package dmc_tb_pkg;
   localparam int READ_HIT_LIMIT      = 10;
   localparam int ACT_PREFETCH_LIMIT  = 6;
   localparam int FILL_READABLE_LIMIT = 4;
+  localparam int CHECK_EDGE          = 2;   // a column command leaves its check two edges after acceptance
   localparam int FRAMES_PER_BANK     = 4;
   localparam int MAX_FRAME_BANKS     = 8;
   localparam int FAR_FRAME_BANK      = 0;   // westmost, farthest from the east port

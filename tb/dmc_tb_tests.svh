@@ -174,6 +174,7 @@
     int reads [$];
     int read_banks [$];
     int read_beats [$];
+    longint read_fills [$];
     int hits [$];
     int hit_banks [$];
     latency_stat_t read_hit [MAX_FRAME_BANKS];
@@ -185,6 +186,8 @@
     int count;
     int banks;
     int waited = 0;
+    int fastest_hit = -1;
+    longint after_check;
     int lag;
     longint start;
     longint reads_from;
@@ -225,17 +228,9 @@
     wait_responses();
     wait_fills();
     board.fill_gaps.delete();
-
     for (int i = 0; i < reads.size(); i++) begin
-      int bank = read_banks[i];
-      longint fill = model.fill_edge_of(bank, 18'(rows[bank]), 6'(read_beats[i]));
-      longint previous = (i == 0) ? -1 : log_present[reads[i - 1]];
-      if (fill < 0) begin
-        tb_error($sformatf("no fill seen for bank %0d beat %0d", bank, read_beats[i]));
-        continue;
-      end
-      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 && previous <= fill + 4)
-        add_sample(fill_readable[miss_frame_bank(bank, banks)], int'(log_present[reads[i]] - fill - 6));
+      read_fills.push_back(model.fill_edge_of(read_banks[i], 18'(rows[read_banks[i]]), 6'(read_beats[i])));
+      if (read_fills[i] < 0) tb_error($sformatf("no fill seen for bank %0d beat %0d", read_banks[i], read_beats[i]));
     end
 
     for (int miss = 0; miss < count; miss++) begin
@@ -297,7 +292,26 @@
       hit_banks.push_back(bank);
     end
     wait_responses();
-    foreach (hits[i]) add_sample(read_hit[miss_frame_bank(hit_banks[i], banks)], int'(latency_of(hits[i])));
+    foreach (hits[i]) begin
+      int cycles = int'(latency_of(hits[i]));
+      add_sample(read_hit[miss_frame_bank(hit_banks[i], banks)], cycles);
+      if (fastest_hit < 0 || cycles < fastest_hit) fastest_hit = cycles;
+    end
+
+    // fill to readable
+    // A read that waited for its beat leaves its check when the beat is
+    // readable, and its response then takes as long as that of the fastest
+    // hit after the check, so the bench follows the column path's depth.
+    after_check = longint'(fastest_hit - CHECK_EDGE);
+    for (int i = 0; i < reads.size(); i++) begin
+      int bank = read_banks[i];
+      longint fill = read_fills[i];
+      longint previous = (i == 0) ? -1 : log_present[reads[i - 1]];
+      if (fill < 0) continue;
+      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 &&
+          previous <= fill + after_check - 2)
+        add_sample(fill_readable[miss_frame_bank(bank, banks)], int'(log_present[reads[i]] - fill - after_check));
+    end
 
     // PER FRAME BANK
     for (int frame_bank = 0; frame_bank < banks; frame_bank++) begin
