@@ -337,6 +337,98 @@
     flush_and_compare();
   endtask
 
+  // READ STREAM
+  // Reads alone, offered one a cycle to rows that are open and filled, with the
+  // south port idle. A read takes a response word at its check, so with
+  // rsp_ready high a stream below one read a cycle, or a hit over its limit,
+  // means that the words ran out. The streams go over every
+  // frame bank, over the farthest frame bank alone and to one modeled bank,
+  // and a last one with rsp_ready at half checks data alone.
+  localparam int STREAM_READS = 1500;
+
+  task automatic read_stream_phase(string what, int banks [$], int reads, output int rate, output int worst);
+    int submits [$];
+    offer_cycles  = 0;
+    offer_columns = 0;
+    offer_on      = 1;
+    for (int i = 0; i < reads; i++) submits.push_back(rd(banks[random.below(banks.size())], random.below(64)));
+    wait_responses();
+    offer_on = 0;
+    rate  = (offer_cycles == 0) ? 0 : int'((offer_columns * 1000) / offer_cycles);
+    worst = 0;
+    foreach (submits[i]) begin
+      expect_ok(submits[i], what);
+      if (latency_of(submits[i]) > worst) worst = int'(latency_of(submits[i]));
+    end
+    $display("read_stream: %s, %0d reads over %0d banks, %0d columns per kcycle, read hit worst %0d cycles", what,
+             reads, banks.size(), rate, worst);
+  endtask
+
+  task automatic test_read_stream();
+    int every [$];
+    int far [$];
+    int single [$];
+    int banks;
+    int last;
+    int rate;
+    int worst;
+    int rate_least = 1000;
+    int worst_most = 0;
+    longint prefetches;
+    longint writebacks;
+    longint fills;
+    longint start;
+    edge_limit = now() + 30000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    banks = frames / FRAMES_PER_BANK;
+
+    // every frame open, spaced as in the latency run
+    start = now() + 2;
+    for (int bank = 0; bank < frames; bank++) begin
+      last = act(bank, 4000 + bank, start + longint'(MISS_SPACING * bank));
+      every.push_back(bank);
+      if (miss_frame_bank(bank, banks) == FAR_FRAME_BANK) far.push_back(bank);
+    end
+    single.push_back(far[0]);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    wait_south_idle();
+    prefetches = board.prefetch_commands;
+    writebacks = board.writeback_commands;
+    fills      = board.fill_beats;
+
+    // streams with the east port ready
+    read_stream_phase("every frame bank", every, STREAM_READS, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+    read_stream_phase($sformatf("frame bank %s alone", bank_label(FAR_FRAME_BANK)), far, STREAM_READS, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+    read_stream_phase($sformatf("modeled bank %0d alone", single[0]), single, STREAM_READS / 2, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+
+    // east port ready half the time
+    rsp_ready_chance = 50;
+    read_stream_phase("rsp_ready at half", every, STREAM_READS / 2, rate, worst);
+    rsp_ready_chance = 100;
+
+    if (board.prefetch_commands != prefetches || board.writeback_commands != writebacks || board.fill_beats != fills)
+      tb_error("read_stream: the south port moved during a stream of reads to resident rows");
+    $display("FIGURE read_stream_column_per_kcycle %0d", rate_least);
+    $display("FIGURE read_stream_hit_cycles %0d", worst_most);
+    if (rate_least < 990)
+      tb_error($sformatf("read_stream: reads ran at %0d per kcycle with the east port ready", rate_least));
+    if (worst_most > READ_HIT_LIMIT)
+      tb_error($sformatf("read_stream: a read hit took %0d cycles in a stream, over the limit of %0d", worst_most,
+                         READ_HIT_LIMIT));
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
   // ACTIVATES ONE CYCLE APART
   task automatic test_act_pairs();
     int count;
@@ -2222,11 +2314,11 @@
     return 1;
   endfunction
 
-  function automatic void fill_stall_figures(string prefix);
+  function automatic void fill_stall_figures(string what, string prefix = "");
     longint cycles = (stall_window == 0) ? 1 : stall_window;
-    $display("%s: fill port stalled in %0d of %0d cycles", prefix, stall_cycles, stall_window);
-    figure("fill_port_stall_cycles", stall_cycles);
-    figure("fill_port_stall_per_kcycle", (stall_cycles * 1000) / cycles);
+    $display("%s: fill port stalled in %0d of %0d cycles", what, stall_cycles, stall_window);
+    figure({prefix, "fill_port_stall_cycles"}, stall_cycles);
+    figure({prefix, "fill_port_stall_per_kcycle"}, (stall_cycles * 1000) / cycles);
   endfunction
 
   function automatic void start_stall_count();
@@ -2236,6 +2328,7 @@
   endfunction
 
   task automatic test_workload(int rows = 1);
+    string prefix = (rows > 1) ? "dirty_" : "";
     int phases = 40;
     int acts [int];
     longint phase_start;
@@ -2281,13 +2374,16 @@
     overall_on = 0;
     stall_count_on = 0;
 
-    $display("workload: %0d rows, %0d measured cycles, %0d cycles in all", phases * rows, window_cycles, overall_cycles);
-    if (window_cycles < 1000) tb_error("workload: fewer than 1000 measured cycles");
-    $display("FIGURE column_per_kcycle %0d", (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
-    $display("FIGURE fill_per_kcycle %0d", (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
-    $display("FIGURE column_per_kcycle_overall %0d", (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
-    $display("FIGURE fill_per_kcycle_overall %0d", (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
-    fill_stall_figures("workload");
+    // The dirty form's figures carry a prefix of their own, so that they are
+    // never taken for those of the workload.
+    $display("%s: %0d rows, %0d measured cycles, %0d cycles in all", test_name, phases * rows, window_cycles,
+             overall_cycles);
+    if (window_cycles < 1000) tb_error($sformatf("%s: fewer than 1000 measured cycles", test_name));
+    figure({prefix, "column_per_kcycle"}, (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    figure({prefix, "fill_per_kcycle"}, (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    figure({prefix, "column_per_kcycle_overall"}, (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    figure({prefix, "fill_per_kcycle_overall"}, (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    fill_stall_figures(test_name, prefix);
     flush_and_compare();
   endtask
 

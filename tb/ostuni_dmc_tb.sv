@@ -637,16 +637,18 @@ module ostuni_dmc_tb;
                                               "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
                                               "dirty_victim_reclaim_late", "dirty_victim_rewrite"};
 
-  initial begin
+  // A run may name several tests, separated by commas, which follow each other
+  // from a reset each.
+  task automatic run_test(string name);
     string victim_runs [$];
-    step(1);
     foreach (DIRTY_VICTIM_RUNS[i])
-      if (test_name == "dirty_victims" || test_name == DIRTY_VICTIM_RUNS[i]) victim_runs.push_back(DIRTY_VICTIM_RUNS[i]);
-    if (test_name == "pipeline_edges")
+      if (name == "dirty_victims" || name == DIRTY_VICTIM_RUNS[i]) victim_runs.push_back(DIRTY_VICTIM_RUNS[i]);
+    if (name == "pipeline_edges")
       foreach (EDGE_VICTIM_RUNS[i]) victim_runs.push_back(EDGE_VICTIM_RUNS[i]);
-    case (test_name)
+    case (name)
       "random":            test_random();
       "latency":           test_latency();
+      "read_stream":       test_read_stream();
       "act_pairs":         test_act_pairs();
       "fill_conflict":     test_fill_conflict();
       "south_order":       test_south_order();
@@ -663,15 +665,33 @@ module ostuni_dmc_tb;
       "claim_at_accept":   test_claim_at_accept();
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
-      "workload", "workload_dirty": test_workload((test_name == "workload_dirty") ? 2 : 1);
+      "workload", "workload_dirty": test_workload((name == "workload_dirty") ? 2 : 1);
       "act_behind_reads":  test_latency(1);
       "dirty_victims":     ;
       "miss_stream":       test_miss_stream(0);
       "miss_stream_gap":   test_miss_stream(1);
       "bank_reopen_burst": test_bank_reopen_burst();
-      default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", test_name));
+      default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
+  endtask
+
+  initial begin
+    string run_name;
+    string names [$];
+    int from = 0;
+    step(1);
+    run_name = test_name;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        names.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      run_test(names[i]);
+    end
+    test_name = run_name;
     finish_run();
   end
 
