@@ -18,9 +18,10 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Listed misses: runs that fail on the present RTL and stay out of the sign-off bench until fixed.
+# LEVEL=ostuni_dmc_b8 runs them on the eight-bank derivative.
 BENCH_MISSES := act_behind_reads dirty_victim_reclaim bank_reopen_burst miss_stream miss_stream_gap
 bench-misses:
-	DMC_TB_BUILD=build/tb_misses tb/run.sh $(BENCH_MISSES)
+	DMC_LEVEL=$(LEVEL) DMC_TB_BUILD=build/tb_misses$(LEVEL:ostuni_dmc%=%) tb/run.sh $(BENCH_MISSES)
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)

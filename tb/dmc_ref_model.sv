@@ -161,11 +161,13 @@ package dmc_ref_pkg;
       return board_pattern(address);
     endfunction
 
-    // precharges that may still wait behind column commands of their bank
-    function int pending_precharges(longint act_edge);
+    // Precharges of other banks that may still wait behind column commands of
+    // their bank. An ACT takes effect after the PRE of its own bank, so that
+    // one always frees a frame in time.
+    function int pending_precharges(longint act_edge, int act_bank);
       int count = 0;
       for (int bank = 0; bank < 32; bank++)
-        if (!bank_open[bank] && pre_block[bank] >= act_edge) count++;
+        if (bank != act_bank && !bank_open[bank] && pre_block[bank] >= act_edge) count++;
       return count;
     endfunction
 
@@ -232,7 +234,7 @@ package dmc_ref_pkg;
           else if (frames > 0 && open_count >= frames) allowed[ST_NO_FRAME] = 1;
           else begin
             allowed[ST_OK] = 1;
-            if (frames > 0 && open_count + pending_precharges(request.accept_edge) >= frames)
+            if (frames > 0 && open_count + pending_precharges(request.accept_edge, bank) >= frames)
               allowed[ST_NO_FRAME] = 1;
           end
         end

@@ -1284,6 +1284,64 @@
     flush_and_compare();
   endtask
 
+  // EVERY MODELED BANK OPEN
+  // With 32 frames, both ranks' 16 banks stay open together, each in a frame
+  // of its own. Every row is written and read, all are closed and opened
+  // again, and none may be fetched again, since no frame had to be reclaimed.
+  // NO_FRAME must not be answered at any point in the run.
+  task automatic keep_all_banks_open(ref int last);
+    int reopened [32];
+    int refused = 0;
+    longint prefetches;
+    wait_accepted(last);
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(wr(bank, (bank * 5) % 64, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(bank, 63));
+    end
+    for (int bank = 0; bank < 32; bank++) void'(rd(bank, (bank * 5) % 64));
+    wait_responses();
+    wait_fills();
+    wait_south_idle();
+
+    prefetches = board.prefetch_commands;
+    for (int bank = 0; bank < 32; bank++) void'(pre(bank));
+    for (int bank = 0; bank < 32; bank++) reopened[bank] = act(bank, 60 + bank);
+    last = reopened[31];
+    wait_accepted(last);
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(rd(bank, (bank * 5) % 64, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(bank, 0));
+    end
+    wait_responses();
+    foreach (reopened[bank]) begin
+      expect_ok(reopened[bank], $sformatf("ACT of bank %0d with every other bank open", bank));
+      if (prefetch_cycles_of(reopened[bank]) >= 0)
+        tb_error($sformatf("full_banks: bank %0d's row was fetched again, so a frame was reclaimed", bank));
+    end
+    if (board.prefetch_commands != prefetches)
+      tb_error($sformatf("full_banks: %0d prefetches with every row resident", board.prefetch_commands - prefetches));
+
+    // Each bank in turn is closed and opened again on the next edge while
+    // the other 31 stay open. The ACT must wait for its own PRE and find its
+    // frame, where a frame count taken before the PRE would find none.
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(pre(bank));
+      reopened[bank] = act(bank, 60 + bank);
+      void'(rd(bank, (bank * 5) % 64));
+      wait_responses();
+    end
+    wait_quiet();
+    foreach (reopened[bank]) begin
+      expect_ok(reopened[bank], $sformatf("ACT of bank %0d on the edge after its PRE", bank));
+      if (prefetch_cycles_of(reopened[bank]) >= 0)
+        tb_error($sformatf("full_banks: bank %0d's row was fetched again after its PRE and ACT", bank));
+    end
+    last = reopened[31];
+    foreach (log_status[submit]) if (log_status[submit] == ST_NO_FRAME) refused++;
+    if (refused != 0) tb_error($sformatf("full_banks: %0d activates answered NO_FRAME with 32 frames", refused));
+    $display("full_banks: all 32 modeled banks open, closed and opened again with no prefetch and no NO_FRAME");
+  endtask
+
   // FULL BANKS
   task automatic test_full_banks();
     int count;
@@ -1375,7 +1433,7 @@
     void'(rd(9, 7, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
 
-    // more banks than frames
+    // every frame open, and one bank more where the banks outnumber the frames
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 60 + bank);
@@ -1385,11 +1443,8 @@
       void'(pre(count));
       wait_responses();
       if (status_of(refused) != int'(ST_NO_FRAME)) tb_error("ACT beyond the frame count was not refused with NO_FRAME");
-    end else begin
-      void'(act(0, 99));
-      wait_responses();
-      $display("full_banks: with %0d frames every modeled bank can be open, so NO_FRAME cannot occur", count);
-    end
+    end else
+      keep_all_banks_open(last);
 
     // claim of a frame with a beat waiting behind its drain
     // Each frame in turn is the only closed one. The third row's late beats

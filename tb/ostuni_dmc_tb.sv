@@ -32,7 +32,12 @@ module ostuni_dmc_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+  // DESIGN UNDER TEST
+`ifdef DMC_B8
+  ostuni_dmc_b8 dut (
+`else
   ostuni_dmc dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .req_valid       (req_valid),
@@ -61,6 +66,11 @@ module ostuni_dmc_tb;
   );
 
   // BENCH STATE
+`ifdef DMC_B8
+  localparam int LEVEL_FRAMES = 32;
+`else
+  localparam int LEVEL_FRAMES = 24;
+`endif
   real    period_ns = 0.909;
   real    high_ns;
   real    low_ns;
@@ -571,6 +581,7 @@ module ostuni_dmc_tb;
       tb_error("FRAMES could not be read");
       finish_run();
     end
+    if (frames != LEVEL_FRAMES) tb_error($sformatf("FRAMES reads %0d, the level has %0d frames", frames, LEVEL_FRAMES));
     $display("run %s: %0d frames, period %0.3f ns", test_name, frames, period_ns);
   endtask
 
