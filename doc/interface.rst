@@ -212,7 +212,8 @@ Status codes
      - ``RD`` or ``WR`` to a modeled bank that is closed
    * - 4
      - ``NO_FRAME``
-     - ``ACT`` that finds no closed frame
+     - ``ACT`` that finds no closed frame, which needs fewer frames than
+       modeled banks
    * - 5
      - ``CONFIG_BUSY``
      - write of ``GEOMETRY`` or ``MAPPING`` while a modeled bank is open
@@ -396,8 +397,10 @@ commands`_. A ``CFGR`` of ``HOLDS`` is answered after every older column command
 has passed its check.
 
 Because commands to different banks may take effect out of order, an ``ACT``
-can be answered with ``NO_FRAME`` while an older ``PRE`` that would free a
-frame is still waiting behind a held column command to its own bank.
+can be answered with ``NO_FRAME`` while an older ``PRE`` to another bank that
+would free a frame is still waiting behind a held column command to its own
+bank. This needs fewer frames than modeled banks. An ``ACT`` always takes
+effect after an older ``PRE`` to its own bank.
 
 Throughput is one column access and one fill beat per cycle, when they are
 to different frame banks and the east and south ports are ready. The request
@@ -510,9 +513,27 @@ and four cycles after in the case with parked precharges.
 Frames and eviction
 -------------------
 
-The slice holds ``4 * FRAME_BANKS`` row frames. Each open modeled bank holds
-one frame, so at most ``4 * FRAME_BANKS`` modeled banks can be open at once,
-and an ``ACT`` beyond that is answered with ``NO_FRAME``. A closed row stays in
+The slice holds ``4 * FRAME_BANKS`` row frames, the value that ``FRAMES``
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - frame banks
+     - frames
+   * - ``ostuni_dmc``
+     - 6
+     - 24
+   * - ``ostuni_dmc_b8``
+     - 8
+     - 32
+
+Each open modeled bank holds one frame, so at most ``4 * FRAME_BANKS``
+modeled banks can be open at once, and an ``ACT`` beyond that is answered
+with ``NO_FRAME``. With 32 frames all 32 modeled banks of two ranks can be
+open together, each in a frame of its own, and ``NO_FRAME`` is never
+answered. A closed row stays in
 its frame until the frame is reclaimed, and an ``ACT`` of it then reopens it
 with no prefetch. The frame reclaimed by a miss is chosen in this order of
 preference: a clean frame before a dirty one, a frame in a frame bank with no
