@@ -348,6 +348,10 @@ high, for every frame bank.
      - a ``RD`` waiting for it leaves its check (its response follows
        6 cycles later)
 
+In ``ostuni_dmc_b8`` every frame bank's column path has one more register
+stage after the check, so a read hit takes 9 cycles there and a response
+follows its check 7 cycles later.
+
 The activate-to-prefetch figure holds for every ``ACT`` that misses and finds
 a closed frame, clean or dirty, whatever the writebacks in the slice are
 doing. An ``ACT`` that finds a closed frame still waits in these cases only:
