@@ -105,6 +105,44 @@ The RTL was frozen at commit 102a159. Each RTL change since names the report,
 review or failing test behind it: the slot tag, fill head and prefetch
 registers of runs/11 came from the path class report.
 
+### Eight-bank derivative
+
+The bench of `ostuni_dmc_b8` is built from design_b8.json, which selects the
+derivative with the bench define `DMC_B8` (`DMC_LEVEL=ostuni_dmc_b8
+tb/run.sh` runs it alone). Its twelve runs chain `latency` with
+`read_stream` and `config` with `reset`, and add `workload_dirty`. The
+derivative has `BANK_STAGE` on, so a read hit takes 9 cycles. These figures
+come from `signoff run signoff/ostuni_dmc_b8.toml --only
+lock,design,bench,coverage,mutants` on ba29fd5, which passed all five
+checks.
+
+| figure | six frame banks | eight frame banks |
+|---|---|---|
+| read hit, every frame bank | 8 | 9 |
+| activate to prefetch, every frame bank | 4 | 4 |
+| fill to readable, worst | 2 | 3 (one read in B5, 2 in the others) |
+| read stream, columns per kcycle | 1000 | 1000, with 9-cycle hits |
+| workload, columns and fill beats per kcycle | 1000, 1000 | 1000, 1000 |
+| `workload_dirty`, columns and fill beats per kcycle | 1000, 780 | 1000, 976 |
+| `workload_dirty`, fill-port stall cycles | 1,392 (215 per kcycle) | 115 (22 per kcycle) |
+
+The six-bank column comes from `signoff run signoff/ostuni_dmc.toml --only
+lock,design,bench` on the same commit, and from the runs `read_stream` and
+`workload_dirty` of `tb/run.sh`, which are not in that bench.
+
+With 32 frames every modeled bank can be open at once, so `full_banks`
+keeps all 32 open, closes and reopens them, and fails on any prefetch or
+`NO_FRAME`. The sign-off run above covers 99.7% of the derivative's lines
+and 99.0% of its branches, and the mutants check catches 30 of 30 and 17 of
+20 in control, among them one in the bank stage and one in the registered
+drain search. The allocator's `NO_FRAME` branch cannot be reached at 32
+frames, which leaves its two lines uncovered and its mutant (`any_closed`
+stuck at 1) surviving. The other control survivors are the decoder's third
+seen flag without its reset, which `make mutant-proof` proves equivalent,
+and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
+nothing because `dir_open` is set only together with `dir_valid` and is
+clear before the directory is emptied.
+
 ## Closed and open
 
 Closed: the specification, interface and design review; the RTL at six frame
@@ -159,7 +197,13 @@ Open:
   `miss_stream_gap`, where misses come faster than one row of fill beats
   returns and wait for a free outstanding entry (worst 505 and 2,541
   cycles). The first two come from the decoder's wait for the table write,
-  which release 1.2 does not change.
+  which release 1.2 does not change. At eight banks (`make bench-misses
+  LEVEL=ostuni_dmc_b8` on ba29fd5) the listed misses fail with 72 cycles in
+  `act_behind_reads`, 7 in `bank_reopen_burst` and `dirty_victim_reclaim`,
+  and 505 and 2,541 in the miss streams. With 32 frames every bank is open,
+  so the third `ACT` of `dirty_victim_reclaim` goes to the precharged bank
+  itself and waits 7 cycles, as in `bank_reopen_burst`, and the `NO_FRAME`
+  case cannot occur.
 - Two kinds of closed frame are still not claimable, so a miss waits for
   them when every other frame is open: a frame written during its own
   running drain, until that drain ends (`dirty_victim_rewrite`: 72 cycles,
@@ -203,7 +247,8 @@ Open:
   stalls for 1,392 cycles (215 per kcycle), the same on the RTL of
   releases 1.1 and 1.2. An earlier form of that workload gave 866 and 850.
   The committed workload dirties one row per phase and reaches 1000 and
-  1000.
+  1000. The run prints its figures as `dirty_column_per_kcycle` and so on,
+  and at eight banks it is part of the sign-off bench (above).
 
 ## Releases
 
@@ -237,8 +282,8 @@ needs Debian's `rumur`, which it installs when missing.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
-| `make bench` | the bench runs alone |
-| `make bench-misses` | the listed misses of the bench, which fail |
+| `make bench` | the bench runs alone; `LEVEL=ostuni_dmc_b8` for the eight-bank derivative |
+| `make bench-misses` | the listed misses of the bench, which fail; `LEVEL=ostuni_dmc_b8` for the derivative |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
 | `make route-check` | the router's checker over the final database (half an hour) |
 | `make eco-vt-fault` | the threshold voltage ECO on a cell sized up, which must fail |
