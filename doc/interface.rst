@@ -217,7 +217,8 @@ Status codes
      - ``RD`` or ``WR`` to a modeled bank that is closed
    * - 4
      - ``NO_FRAME``
-     - ``ACT`` that finds no closed frame
+     - ``ACT`` that finds no closed frame, which needs fewer frames than
+       modeled banks
    * - 5
      - ``CONFIG_BUSY``
      - write of ``GEOMETRY`` or ``MAPPING`` while a modeled bank is open
@@ -352,6 +353,10 @@ high, for every frame bank.
      - a ``RD`` waiting for it leaves its check (its response follows
        6 cycles later, 7 with the bank stage)
 
+In ``ostuni_dmc_b8`` every frame bank's column path has one more register
+stage after the check, so a read hit takes 9 cycles there and a response
+follows its check 7 cycles later.
+
 The activate-to-prefetch figure holds for every ``ACT`` that misses and finds
 a closed frame, clean or dirty, whatever the writebacks in the slice are
 doing. An ``ACT`` that finds a closed frame still waits in these cases only:
@@ -407,8 +412,10 @@ commands within the limits of `Behind held column commands`_. A ``CFGR`` of
 ``HOLDS`` is answered after every older column command has passed its check.
 
 Because commands to different banks may take effect out of order, an ``ACT``
-can be answered with ``NO_FRAME`` while an older ``PRE`` that would free a
-frame is still waiting behind a held column command to its own bank.
+can be answered with ``NO_FRAME`` while an older ``PRE`` to another bank that
+would free a frame is still waiting behind a held column command to its own
+bank. This needs fewer frames than modeled banks. An ``ACT`` always takes
+effect after an older ``PRE`` to its own bank.
 
 Throughput is one column access and one fill beat per cycle, when they are
 to different frame banks and the east and south ports are ready. The request
@@ -524,17 +531,34 @@ and four cycles after in the case with parked precharges.
 Frames and eviction
 -------------------
 
-The slice holds ``4 * FRAME_BANKS`` row frames, 24 in ``ostuni_dmc`` and 32 in
-``ostuni_dmc_b8``. Each open modeled bank holds one frame, so at most
-``4 * FRAME_BANKS`` modeled banks can be open at once, and an ``ACT`` beyond
-that is answered with ``NO_FRAME``. A closed row stays in its frame until the
-frame is reclaimed, and an ``ACT`` of it then reopens it with no prefetch. The frame
-reclaimed by a miss is chosen in this order of preference: a clean frame
-before a dirty one, a frame in a frame bank with no open frame and no fill in
-progress before others, and then the least recently used. While fewer than two
-clean closed frames remain and a drain is waiting for bank cycles that column
-accesses take, ``req_ready`` is low on alternate cycles. A closed frame counts
-as clean from the start of its drain.
+The slice holds ``4 * FRAME_BANKS`` row frames, the value that ``FRAMES``
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - frame banks
+     - frames
+   * - ``ostuni_dmc``
+     - 6
+     - 24
+   * - ``ostuni_dmc_b8``
+     - 8
+     - 32
+
+Each open modeled bank holds one frame, so at most ``4 * FRAME_BANKS``
+modeled banks can be open at once, and an ``ACT`` beyond that is answered
+with ``NO_FRAME``. With 32 frames all 32 modeled banks of two ranks can be
+open together, each in a frame of its own, and ``NO_FRAME`` is never
+answered. A closed row stays in
+its frame until the frame is reclaimed, and an ``ACT`` of it then reopens it
+with no prefetch. The frame reclaimed by a miss is chosen in this order of
+preference: a clean frame before a dirty one, a frame in a frame bank with no
+open frame and no fill in progress before others, and then the least recently
+used. While fewer than two clean closed frames remain and a drain is waiting
+for bank cycles that column accesses take, ``req_ready`` is low on alternate
+cycles. A closed frame counts as clean from the start of its drain.
 
 South port
 ----------

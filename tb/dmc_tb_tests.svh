@@ -174,6 +174,7 @@
     int reads [$];
     int read_banks [$];
     int read_beats [$];
+    longint read_fills [$];
     int hits [$];
     int hit_banks [$];
     latency_stat_t read_hit [MAX_FRAME_BANKS];
@@ -185,6 +186,8 @@
     int count;
     int banks;
     int waited = 0;
+    int fastest_hit = -1;
+    longint after_check;
     int lag;
     longint start;
     longint reads_from;
@@ -225,17 +228,9 @@
     wait_responses();
     wait_fills();
     board.fill_gaps.delete();
-
     for (int i = 0; i < reads.size(); i++) begin
-      int bank = read_banks[i];
-      longint fill = model.fill_edge_of(bank, 18'(rows[bank]), 6'(read_beats[i]));
-      longint previous = (i == 0) ? -1 : log_present[reads[i - 1]];
-      if (fill < 0) begin
-        tb_error($sformatf("no fill seen for bank %0d beat %0d", bank, read_beats[i]));
-        continue;
-      end
-      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 && previous <= fill + 4)
-        add_sample(fill_readable[miss_frame_bank(bank, banks)], int'(log_present[reads[i]] - fill - 6));
+      read_fills.push_back(model.fill_edge_of(read_banks[i], 18'(rows[read_banks[i]]), 6'(read_beats[i])));
+      if (read_fills[i] < 0) tb_error($sformatf("no fill seen for bank %0d beat %0d", read_banks[i], read_beats[i]));
     end
 
     for (int miss = 0; miss < count; miss++) begin
@@ -297,7 +292,26 @@
       hit_banks.push_back(bank);
     end
     wait_responses();
-    foreach (hits[i]) add_sample(read_hit[miss_frame_bank(hit_banks[i], banks)], int'(latency_of(hits[i])));
+    foreach (hits[i]) begin
+      int cycles = int'(latency_of(hits[i]));
+      add_sample(read_hit[miss_frame_bank(hit_banks[i], banks)], cycles);
+      if (fastest_hit < 0 || cycles < fastest_hit) fastest_hit = cycles;
+    end
+
+    // fill to readable
+    // A read that waited for its beat leaves its check when the beat is
+    // readable, and its response then takes as long as that of the fastest
+    // hit after the check, so the bench follows the column path's depth.
+    after_check = longint'(fastest_hit - CHECK_EDGE);
+    for (int i = 0; i < reads.size(); i++) begin
+      int bank = read_banks[i];
+      longint fill = read_fills[i];
+      longint previous = (i == 0) ? -1 : log_present[reads[i - 1]];
+      if (fill < 0) continue;
+      if (fill > log_accept[reads[i]] && fill >= log_accept[acts[bank]] + longint'(WINDOW_RESET) + 2 &&
+          previous <= fill + after_check - 2)
+        add_sample(fill_readable[miss_frame_bank(bank, banks)], int'(log_present[reads[i]] - fill - after_check));
+    end
 
     // PER FRAME BANK
     for (int frame_bank = 0; frame_bank < banks; frame_bank++) begin
@@ -320,6 +334,98 @@
     if (all_read_hit.count != 0) $display("FIGURE read_hit_cycles %0d", all_read_hit.worst);
     if (all_act_prefetch.count != 0) $display("FIGURE act_prefetch_cycles %0d", all_act_prefetch.worst);
     if (all_fill_readable.count != 0) $display("FIGURE fill_readable_cycles %0d", all_fill_readable.worst);
+    flush_and_compare();
+  endtask
+
+  // READ STREAM
+  // Reads alone, offered one a cycle to rows that are open and filled, with the
+  // south port idle. A read takes a response word at its check, so with
+  // rsp_ready high a stream below one read a cycle, or a hit over its limit,
+  // means that the words ran out. The streams go over every
+  // frame bank, over the farthest frame bank alone and to one modeled bank,
+  // and a last one with rsp_ready at half checks data alone.
+  localparam int STREAM_READS = 1500;
+
+  task automatic read_stream_phase(string what, int banks [$], int reads, output int rate, output int worst);
+    int submits [$];
+    offer_cycles  = 0;
+    offer_columns = 0;
+    offer_on      = 1;
+    for (int i = 0; i < reads; i++) submits.push_back(rd(banks[random.below(banks.size())], random.below(64)));
+    wait_responses();
+    offer_on = 0;
+    rate  = (offer_cycles == 0) ? 0 : int'((offer_columns * 1000) / offer_cycles);
+    worst = 0;
+    foreach (submits[i]) begin
+      expect_ok(submits[i], what);
+      if (latency_of(submits[i]) > worst) worst = int'(latency_of(submits[i]));
+    end
+    $display("read_stream: %s, %0d reads over %0d banks, %0d columns per kcycle, read hit worst %0d cycles", what,
+             reads, banks.size(), rate, worst);
+  endtask
+
+  task automatic test_read_stream();
+    int every [$];
+    int far [$];
+    int single [$];
+    int banks;
+    int last;
+    int rate;
+    int worst;
+    int rate_least = 1000;
+    int worst_most = 0;
+    longint prefetches;
+    longint writebacks;
+    longint fills;
+    longint start;
+    edge_limit = now() + 30000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    banks = frames / FRAMES_PER_BANK;
+
+    // every frame open, spaced as in the latency run
+    start = now() + 2;
+    for (int bank = 0; bank < frames; bank++) begin
+      last = act(bank, 4000 + bank, start + longint'(MISS_SPACING * bank));
+      every.push_back(bank);
+      if (miss_frame_bank(bank, banks) == FAR_FRAME_BANK) far.push_back(bank);
+    end
+    single.push_back(far[0]);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET));
+    wait_south_idle();
+    prefetches = board.prefetch_commands;
+    writebacks = board.writeback_commands;
+    fills      = board.fill_beats;
+
+    // streams with the east port ready
+    read_stream_phase("every frame bank", every, STREAM_READS, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+    read_stream_phase($sformatf("frame bank %s alone", bank_label(FAR_FRAME_BANK)), far, STREAM_READS, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+    read_stream_phase($sformatf("modeled bank %0d alone", single[0]), single, STREAM_READS / 2, rate, worst);
+    if (rate < rate_least) rate_least = rate;
+    if (worst > worst_most) worst_most = worst;
+
+    // east port ready half the time
+    rsp_ready_chance = 50;
+    read_stream_phase("rsp_ready at half", every, STREAM_READS / 2, rate, worst);
+    rsp_ready_chance = 100;
+
+    if (board.prefetch_commands != prefetches || board.writeback_commands != writebacks || board.fill_beats != fills)
+      tb_error("read_stream: the south port moved during a stream of reads to resident rows");
+    $display("FIGURE read_stream_column_per_kcycle %0d", rate_least);
+    $display("FIGURE read_stream_hit_cycles %0d", worst_most);
+    if (rate_least < 990)
+      tb_error($sformatf("read_stream: reads ran at %0d per kcycle with the east port ready", rate_least));
+    if (worst_most > READ_HIT_LIMIT)
+      tb_error($sformatf("read_stream: a read hit took %0d cycles in a stream, over the limit of %0d", worst_most,
+                         READ_HIT_LIMIT));
+    close_all_banks();
     flush_and_compare();
   endtask
 
@@ -1178,6 +1284,64 @@
     flush_and_compare();
   endtask
 
+  // EVERY MODELED BANK OPEN
+  // With 32 frames, both ranks' 16 banks stay open together, each in a frame
+  // of its own. Every row is written and read, all are closed and opened
+  // again, and none may be fetched again, since no frame had to be reclaimed.
+  // NO_FRAME must not be answered at any point in the run.
+  task automatic keep_all_banks_open(ref int last);
+    int reopened [32];
+    int refused = 0;
+    longint prefetches;
+    wait_accepted(last);
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(wr(bank, (bank * 5) % 64, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(bank, 63));
+    end
+    for (int bank = 0; bank < 32; bank++) void'(rd(bank, (bank * 5) % 64));
+    wait_responses();
+    wait_fills();
+    wait_south_idle();
+
+    prefetches = board.prefetch_commands;
+    for (int bank = 0; bank < 32; bank++) void'(pre(bank));
+    for (int bank = 0; bank < 32; bank++) reopened[bank] = act(bank, 60 + bank);
+    last = reopened[31];
+    wait_accepted(last);
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(rd(bank, (bank * 5) % 64, log_accept[last] + longint'(WINDOW_RESET)));
+      void'(rd(bank, 0));
+    end
+    wait_responses();
+    foreach (reopened[bank]) begin
+      expect_ok(reopened[bank], $sformatf("ACT of bank %0d with every other bank open", bank));
+      if (prefetch_cycles_of(reopened[bank]) >= 0)
+        tb_error($sformatf("full_banks: bank %0d's row was fetched again, so a frame was reclaimed", bank));
+    end
+    if (board.prefetch_commands != prefetches)
+      tb_error($sformatf("full_banks: %0d prefetches with every row resident", board.prefetch_commands - prefetches));
+
+    // Each bank in turn is closed and opened again on the next edge while
+    // the other 31 stay open. The ACT must wait for its own PRE and find its
+    // frame, where a frame count taken before the PRE would find none.
+    for (int bank = 0; bank < 32; bank++) begin
+      void'(pre(bank));
+      reopened[bank] = act(bank, 60 + bank);
+      void'(rd(bank, (bank * 5) % 64));
+      wait_responses();
+    end
+    wait_quiet();
+    foreach (reopened[bank]) begin
+      expect_ok(reopened[bank], $sformatf("ACT of bank %0d on the edge after its PRE", bank));
+      if (prefetch_cycles_of(reopened[bank]) >= 0)
+        tb_error($sformatf("full_banks: bank %0d's row was fetched again after its PRE and ACT", bank));
+    end
+    last = reopened[31];
+    foreach (log_status[submit]) if (log_status[submit] == ST_NO_FRAME) refused++;
+    if (refused != 0) tb_error($sformatf("full_banks: %0d activates answered NO_FRAME with 32 frames", refused));
+    $display("full_banks: all 32 modeled banks open, closed and opened again with no prefetch and no NO_FRAME");
+  endtask
+
   // FULL BANKS
   task automatic test_full_banks();
     int count;
@@ -1269,7 +1433,7 @@
     void'(rd(9, 7, log_accept[last] + longint'(WINDOW_RESET)));
     wait_responses();
 
-    // more banks than frames
+    // every frame open, and one bank more where the banks outnumber the frames
     close_all_banks();
     wait_quiet();
     for (int bank = 0; bank < count; bank++) last = act(bank, 60 + bank);
@@ -1279,11 +1443,8 @@
       void'(pre(count));
       wait_responses();
       if (status_of(refused) != int'(ST_NO_FRAME)) tb_error("ACT beyond the frame count was not refused with NO_FRAME");
-    end else begin
-      void'(act(0, 99));
-      wait_responses();
-      $display("full_banks: with %0d frames every modeled bank can be open, so NO_FRAME cannot occur", count);
-    end
+    end else
+      keep_all_banks_open(last);
 
     // claim of a frame with a beat waiting behind its drain
     // Each frame in turn is the only closed one. The third row's late beats
@@ -2208,11 +2369,11 @@
     return 1;
   endfunction
 
-  function automatic void fill_stall_figures(string prefix);
+  function automatic void fill_stall_figures(string what, string prefix = "");
     longint cycles = (stall_window == 0) ? 1 : stall_window;
-    $display("%s: fill port stalled in %0d of %0d cycles", prefix, stall_cycles, stall_window);
-    figure("fill_port_stall_cycles", stall_cycles);
-    figure("fill_port_stall_per_kcycle", (stall_cycles * 1000) / cycles);
+    $display("%s: fill port stalled in %0d of %0d cycles", what, stall_cycles, stall_window);
+    figure({prefix, "fill_port_stall_cycles"}, stall_cycles);
+    figure({prefix, "fill_port_stall_per_kcycle"}, (stall_cycles * 1000) / cycles);
   endfunction
 
   function automatic void start_stall_count();
@@ -2222,6 +2383,7 @@
   endfunction
 
   task automatic test_workload(int rows = 1);
+    string prefix = (rows > 1) ? "dirty_" : "";
     int phases = 40;
     int acts [int];
     longint phase_start;
@@ -2267,13 +2429,16 @@
     overall_on = 0;
     stall_count_on = 0;
 
-    $display("workload: %0d rows, %0d measured cycles, %0d cycles in all", phases * rows, window_cycles, overall_cycles);
-    if (window_cycles < 1000) tb_error("workload: fewer than 1000 measured cycles");
-    $display("FIGURE column_per_kcycle %0d", (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
-    $display("FIGURE fill_per_kcycle %0d", (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
-    $display("FIGURE column_per_kcycle_overall %0d", (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
-    $display("FIGURE fill_per_kcycle_overall %0d", (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
-    fill_stall_figures("workload");
+    // The dirty form's figures carry a prefix of their own, so that they are
+    // never taken for those of the workload.
+    $display("%s: %0d rows, %0d measured cycles, %0d cycles in all", test_name, phases * rows, window_cycles,
+             overall_cycles);
+    if (window_cycles < 1000) tb_error($sformatf("%s: fewer than 1000 measured cycles", test_name));
+    figure({prefix, "column_per_kcycle"}, (window_columns * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    figure({prefix, "fill_per_kcycle"}, (window_fills * 1000) / ((window_cycles == 0) ? 1 : window_cycles));
+    figure({prefix, "column_per_kcycle_overall"}, (overall_columns * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    figure({prefix, "fill_per_kcycle_overall"}, (overall_fills * 1000) / ((overall_cycles == 0) ? 1 : overall_cycles));
+    fill_stall_figures(test_name, prefix);
     flush_and_compare();
   endtask
 

@@ -32,7 +32,12 @@ module ostuni_dmc_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+  // DESIGN UNDER TEST
+`ifdef DMC_B8
+  ostuni_dmc_b8 dut (
+`else
   ostuni_dmc dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .req_valid       (req_valid),
@@ -61,6 +66,11 @@ module ostuni_dmc_tb;
   );
 
   // BENCH STATE
+`ifdef DMC_B8
+  localparam int LEVEL_FRAMES = 32;
+`else
+  localparam int LEVEL_FRAMES = 24;
+`endif
   real    period_ns = 0.909;
   real    high_ns;
   real    low_ns;
@@ -571,6 +581,7 @@ module ostuni_dmc_tb;
       tb_error("FRAMES could not be read");
       finish_run();
     end
+    if (frames != LEVEL_FRAMES) tb_error($sformatf("FRAMES reads %0d, the level has %0d frames", frames, LEVEL_FRAMES));
     $display("run %s: %0d frames, period %0.3f ns", test_name, frames, period_ns);
   endtask
 
@@ -637,16 +648,18 @@ module ostuni_dmc_tb;
                                               "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
                                               "dirty_victim_reclaim_late", "dirty_victim_rewrite"};
 
-  initial begin
+  // A run may name several tests, separated by commas, which follow each other
+  // from a reset each.
+  task automatic run_test(string name);
     string victim_runs [$];
-    step(1);
     foreach (DIRTY_VICTIM_RUNS[i])
-      if (test_name == "dirty_victims" || test_name == DIRTY_VICTIM_RUNS[i]) victim_runs.push_back(DIRTY_VICTIM_RUNS[i]);
-    if (test_name == "pipeline_edges")
+      if (name == "dirty_victims" || name == DIRTY_VICTIM_RUNS[i]) victim_runs.push_back(DIRTY_VICTIM_RUNS[i]);
+    if (name == "pipeline_edges")
       foreach (EDGE_VICTIM_RUNS[i]) victim_runs.push_back(EDGE_VICTIM_RUNS[i]);
-    case (test_name)
+    case (name)
       "random":            test_random();
       "latency":           test_latency();
+      "read_stream":       test_read_stream();
       "act_pairs":         test_act_pairs();
       "fill_conflict":     test_fill_conflict();
       "south_order":       test_south_order();
@@ -663,15 +676,33 @@ module ostuni_dmc_tb;
       "claim_at_accept":   test_claim_at_accept();
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
-      "workload", "workload_dirty": test_workload((test_name == "workload_dirty") ? 2 : 1);
+      "workload", "workload_dirty": test_workload((name == "workload_dirty") ? 2 : 1);
       "act_behind_reads":  test_latency(1);
       "dirty_victims":     ;
       "miss_stream":       test_miss_stream(0);
       "miss_stream_gap":   test_miss_stream(1);
       "bank_reopen_burst": test_bank_reopen_burst();
-      default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", test_name));
+      default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
+  endtask
+
+  initial begin
+    string run_name;
+    string names [$];
+    int from = 0;
+    step(1);
+    run_name = test_name;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        names.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      run_test(names[i]);
+    end
+    test_name = run_name;
     finish_run();
   end
 
