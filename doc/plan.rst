@@ -710,6 +710,38 @@ height is set by a frame bank and six banks leave the width short.
   (reaching the macros' M4 pins), M7 straps and an M8 and M9 mesh fed at the
   chip's bumps. Signals use M1 to M7 only.
 
+Eight-bank outline
+~~~~~~~~~~~~~~~~~~
+
+The derivative's outline was fixed after its first synthesis (commit
+75b27bc, before ``BANK_STAGE``), which the floorplan reads as 10,213 um2 of
+standard cells and 25,720 um2 of macros (16 frame macros, two tables and two
+writeback buffers). At 52% these need a core of 69,103 um2, and a 2:1 core of
+that area is 185.9 um high. The height is rounded to 186.84 um, the released
+core height plus five steps of 2.16 um, so that the north frame macros stand
+on rows with their pins on M4 tracks as before. The width follows from the
+area: 369.85 um, on the 0.054 um site grid. With the 2.16 um margin the die is
+374.166 x 191.16 um (71,526 um2, 1.96:1), and the core is 1.98:1. The frozen
+netlist with ``BANK_STAGE`` (commit eeb548e) starts at 52.3%.
+
+- The eight frame banks form two groups of four, each two facing pairs back
+  to back, around a 32 um spine. The pin order on every edge is that of the
+  six-bank slice, placed by the same rules: the south command pins west of the
+  first group, the fill pins between the groups and the write data pins east
+  of the second.
+- The bank columns are 10.84 um shorter than the core, so the middle band
+  between the south and north macros is 18.84 um high instead of 8 um. The
+  extra band takes the bank stage and the channels' registers.
+- The directory, the compare and the allocator stay in the west region. The
+  first placements put u_alloc to u_writeback at -50.7 ps and u_alloc to
+  u_fill at -93.4 ps, on paths from the victim and drain choice to registers
+  near the spine. Both were cut in the RTL behind ``BANK_STAGE`` (the drain
+  search is registered, and the fill sequencer compares a late claim with the
+  selected head entry), and the placement of commit eeb548e meets setup at
+  SS within 8.3 ps with ideal clocks.
+- The supply points are the derivative's own, written from its floorplan at
+  every second strap crossing of each rail as for the six-bank slice.
+
 Power grid and IR drop
 ----------------------
 
