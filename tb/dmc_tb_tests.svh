@@ -3047,3 +3047,166 @@
       tb_error($sformatf("second ACT: prefetch after %0d cycles, over the limit of %0d", prefetch_cycles_of(second),
                          ACT_PREFETCH_LIMIT));
   endtask
+
+  // READ HITS BEHIND ACTIVATES
+  // Reads of modeled bank 0, which is open, filled and past its window, so
+  // every one is a read hit. The activates in front of them go to other banks
+  // and succeed, on new rows or on rows whose frames are still resident.
+  localparam int BURST_ACTS = 4;      // most activates in front of a read
+  localparam int BURST_GAPS = 3;      // most idle edges between them and the read
+  localparam int ALTERNATE_PAIRS = 6;
+
+  function automatic int read_hit_of(int read, string what);
+    int cycles = int'(latency_of(read));
+    expect_ok(read, what);
+    $display("%s: %s, read hit %0d cycles", test_name, what, cycles);
+    if (cycles > READ_HIT_LIMIT)
+      tb_error($sformatf("%s: read hit took %0d cycles, over the limit of %0d", what, cycles, READ_HIT_LIMIT));
+    return cycles;
+  endfunction
+
+  task automatic close_banks_but(int keep);
+    wait_responses();
+    for (int bank = 0; bank < 32; bank++)
+      if (bank != keep && model.bank_open[bank]) void'(pre(bank));
+    wait_quiet();
+  endtask
+
+  task automatic open_read_bank(int bank, int row);
+    int opener = act(bank, row);
+    wait_quiet();
+    wait_until(log_accept[opener] + longint'(WINDOW_RESET) + 8);
+    expect_ok(opener, "ACT of the read's bank");
+  endtask
+
+  task automatic test_act_burst_read();
+    int worst_by_count [BURST_ACTS + 1];
+    int rows [32];
+    int reopen_worst = 0;
+    int alternate_worst = 0;
+    int worst = 0;
+    int row = 3000;
+    edge_limit = now() + 20000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_read_bank(0, 7);
+
+    // activates on new rows, then the read
+    for (int count = 0; count <= BURST_ACTS; count++) begin
+      worst_by_count[count] = 0;
+      for (int gap = 0; gap <= BURST_GAPS; gap++) begin
+        int acts [$];
+        int read;
+        int cycles;
+        longint start;
+        string what;
+        close_banks_but(0);
+        start = now() + 2;
+        for (int k = 0; k < count; k++) begin
+          rows[1 + k] = row++;
+          acts.push_back(act(1 + k, rows[1 + k], start + k));
+        end
+        read = rd(0, (count * 4 + gap) % 64, start + count + gap);
+        wait_responses();
+        foreach (acts[k]) expect_ok(acts[k], $sformatf("ACT of bank %0d", 1 + k));
+        if (count == 0) what = "read alone";
+        else what = $sformatf("%0d ACT on new rows, read at last ACT + %0d", count,
+                              log_accept[read] - log_accept[acts[count - 1]]);
+        cycles = read_hit_of(read, what);
+        if (cycles > worst_by_count[count]) worst_by_count[count] = cycles;
+      end
+    end
+
+    // activates that find their rows still resident
+    for (int count = 1; count <= BURST_ACTS - 1; count++) begin
+      int acts [$];
+      int read;
+      int cycles;
+      longint prefetches;
+      longint start;
+      close_banks_but(0);
+      prefetches = board.prefetch_commands;
+      start = now() + 2;
+      for (int k = 0; k < count; k++) acts.push_back(act(1 + k, rows[1 + k], start + k));
+      read = rd(0, 40 + count, start + count);
+      wait_quiet();
+      foreach (acts[k]) expect_ok(acts[k], $sformatf("ACT of bank %0d", 1 + k));
+      cycles = read_hit_of(read, $sformatf("%0d ACT on resident rows (%0d prefetches), read at last ACT + %0d",
+                                           count, board.prefetch_commands - prefetches,
+                                           log_accept[read] - log_accept[acts[count - 1]]));
+      if (cycles > reopen_worst) reopen_worst = cycles;
+    end
+
+    // activates and reads in turn
+    begin
+      int reads [$];
+      longint start;
+      close_banks_but(0);
+      start = now() + 2;
+      for (int k = 0; k < ALTERNATE_PAIRS; k++) begin
+        void'(act(1 + k, row++, start + 2 * k));
+        reads.push_back(rd(0, 50 + k, start + 2 * k + 1));
+      end
+      wait_responses();
+      foreach (reads[k]) begin
+        int cycles = read_hit_of(reads[k], $sformatf("ACT and read in turn, read %0d of %0d", k + 1, ALTERNATE_PAIRS));
+        if (cycles > alternate_worst) alternate_worst = cycles;
+      end
+    end
+
+    for (int count = 0; count <= BURST_ACTS; count++) begin
+      $display("FIGURE read_hit_cycles_acts_%0d %0d", count, worst_by_count[count]);
+      if (worst_by_count[count] > worst) worst = worst_by_count[count];
+    end
+    $display("FIGURE read_hit_cycles_resident_acts %0d", reopen_worst);
+    $display("FIGURE read_hit_cycles_alternate %0d", alternate_worst);
+    if (reopen_worst > worst) worst = reopen_worst;
+    if (alternate_worst > worst) worst = alternate_worst;
+    $display("FIGURE read_hit_cycles %0d", worst);
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
+  // READ HIT BEHIND AN ACTIVATE OF ITS OWN BANK
+  // The activate changes nothing: its bank is open (BANK_OPEN), on the same
+  // row or another, or its row lies beyond the geometry (BAD_COMMAND).
+  localparam int BAD_ROW = 1 << 17;   // past the 16 row bits after reset
+
+  task automatic test_bank_open_read();
+    int open_worst = 0;
+    int bad_worst = 0;
+    edge_limit = now() + 12000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_read_bank(0, 7);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int distance = 1; distance <= 3; distance++) begin
+        int probe;
+        int read;
+        int cycles;
+        int row = (kind == 0) ? 7 : (kind == 1) ? 9 : BAD_ROW;
+        bit [2:0] expected = (kind == 2) ? ST_BAD_COMMAND : ST_BANK_OPEN;
+        longint start;
+        wait_quiet();
+        start = now() + 2;
+        probe = act(0, row, start);
+        read = rd(0, kind * 8 + distance, start + distance);
+        wait_responses();
+        if (status_of(probe) != int'(expected))
+          tb_error($sformatf("ACT of open bank 0, row %0d: status %0d, expected %s", row, status_of(probe),
+                             status_name(expected)));
+        cycles = read_hit_of(read, $sformatf("ACT of bank 0 row %0d answered %s, read at ACT + %0d", row,
+                                             status_name(expected), log_accept[read] - log_accept[probe]));
+        if (kind == 2 && cycles > bad_worst) bad_worst = cycles;
+        if (kind != 2 && cycles > open_worst) open_worst = cycles;
+      end
+
+    $display("FIGURE read_hit_cycles_bank_open %0d", open_worst);
+    $display("FIGURE read_hit_cycles_bad_row %0d", bad_worst);
+    $display("FIGURE read_hit_cycles %0d", (open_worst > bad_worst) ? open_worst : bad_worst);
+    close_all_banks();
+    flush_and_compare();
+  endtask

@@ -682,6 +682,8 @@ module ostuni_dmc_tb;
       "miss_stream":       test_miss_stream(0);
       "miss_stream_gap":   test_miss_stream(1);
       "bank_reopen_burst": test_bank_reopen_burst();
+      "act_burst_read":    test_act_burst_read();
+      "bank_open_read":    test_bank_open_read();
       default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
