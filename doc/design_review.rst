@@ -563,3 +563,146 @@ The review did not cover gate-level timing of the new paths, the
 four-state run or the protocol models. After the review, the recently
 closed frame's eligibility was registered at its precharge for timing
 (9c6af8e); the bench runs above pass on that RTL.
+
+Eight-bank derivative
+---------------------
+
+The derivative ``ostuni_dmc_b8`` was planned with four findings from a
+reviewer who recomputed the released slice's budgets for eight frame banks
+(D1 to D4). Its pipeline changes were then reviewed by another reviewer who
+had no part in them. That review read the requirements, the changed sections
+of the specification and interface note and the RTL diff, worked cases cycle
+by cycle and ran the bench at both sizes with scratch runs of its own. Its
+findings are B1 to B4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - D1
+     - The released slice's worst routed path runs from the decoder's write
+       data head into a bank channel of the east group. Eight banks lengthen
+       it by about 58 um, an estimated -22 to -28 ps at the first route. A
+       stage in the far banks alone would reorder column accesses between
+       banks.
+     - serious
+     - ``BANK_STAGE`` (off at six banks) registers the column access once
+       after its check, in one stage in front of every frame bank, and the
+       response tokens start behind it. The read hit becomes 9 cycles.
+     - path classes at placement before and after the stage; bench
+       ``latency`` at eight banks
+     - u_decoder to u_crossbar was +8.5 ps at the first placement (75b27bc)
+       and has no endpoint under 30 ps once the stage is in (eeb548e), at
+       placement and after the clock tree. Read hit 9 cycles in every frame
+       bank.
+   * - D2
+     - With that stage a read holds its response data word one cycle
+       longer, and six words carry about 857 reads per kcycle.
+     - serious
+     - A seventh word by the same parameter.
+     - bench ``workload`` and ``read_stream`` at eight banks
+     - 1000 column accesses per kcycle in both
+   * - D3
+     - The worst setup endpoint fell 12 to 25 ps from global route to
+       routing in runs/12 to runs/18. One gate margin from that fall keeps
+       the gate shut, and one of 10 ps lets far-bank paths through short.
+     - serious
+     - The derivative's gate holds each setup path class to a margin of its
+       own (route_gate_classes.rpt): 10 ps on local classes and, on classes
+       that cross the die, the fall that its drift report by class
+       (route_drift_classes.rpt) measures.
+     - the derivative's class drift report and class gate, runs/19
+     - not reached: the derivative's global route did not converge in its
+       first pass (runs/19), so the class gate and the drift report have not
+       run, and the margins are still the released slice's falls
+   * - D4
+     - Detailed routing peaked at 29 to 31 GB at six banks, estimated at
+       35 GB at eight. Two detailed routes at once would exceed the
+       machine's 48 GB.
+     - serious
+     - Every detailed route, ECO route and router's check takes one lock
+       (``flock build/route.lock``), so the two levels, built by make runs of
+       their own, never route at once. CI runs the levels side by side with
+       half the sign-off jobs each and places no route.
+     - peak memory of each routing stage, runs/19
+     - the lock is in place; the derivative's global route peaked at 1.3
+       GB, and no detailed route of it ran (runs/19)
+   * - B1
+     - Every activate that succeeds writes the open-row table in the next
+       cycle, which blocks the table read of every column command, whatever
+       its bank. A read of an open, filled bank right behind activates to
+       other banks takes 9 to 11 cycles at six banks and 10 to 12 at eight
+       (two back-to-back activates with the read one cycle behind them: 10
+       and 11; three with the read right behind: 11 and 12).
+     - serious
+     - Not fixed. Proposed: hold the activates' table writes in a two-entry
+       write buffer with a bypass on the column read, and write the macro in
+       cycles with no column read.
+     - bench ``act_burst_read`` (listed miss at both sizes)
+     - listed miss: fails at both sizes, worst 11 cycles at six banks
+       (``make bench-misses`` on 2332fd1)
+   * - B2
+     - Nothing committed ran the eight-bank configuration: the bench's dut
+       was the six-bank top, the derivative's design file was missing, and
+       the eight-bank figures came from an uncommitted edit. The bench's
+       fill-to-readable offset of 6 cycles read one cycle high with the
+       stage.
+     - serious
+     - ``design_b8.json`` with the bench define ``DMC_B8``, which makes
+       ostuni_dmc_b8 the dut. ``make ci`` runs the function checks of both
+       levels. The offset is taken from the fastest read hit.
+     - ``make ci``; bench at both sizes
+     - pass: ``make ci`` runs lock, design, bench, coverage and mutants for
+       both levels (18 min on f608edc); fill to
+       readable 2 in every frame bank at six banks and 2 to 3 at eight
+   * - B3
+     - A read right behind an activate to its own open bank (answered
+       ``BANK_OPEN``) waits two cycles for the table: 10 cycles at six banks,
+       11 at eight.
+     - minor
+     - Not fixed. The column check could skip an activate whose error is
+       known in the decision stage.
+     - bench ``bank_open_read`` (listed miss at both sizes)
+     - 10 cycles at six banks, where the run passes; a listed miss at eight
+   * - B4
+     - At eight banks one read in frame bank 5 is readable 3 cycles after
+       its fill beat (2 elsewhere, limit 4), with no traced cause.
+     - minor
+     - Trace the read.
+     - bench ``latency`` at eight banks
+     - within the limit (3 cycles, bank 25, beat 63, in B5); the cause is
+       not traced
+
+Cases worked through that held, at both sizes:
+
+- A column check passes only once its beat is in the frame memory, so the
+  stage only moves the bank access later. A precharge waits until older
+  column commands pass their check, closes the frame at the fourth edge after
+  the check at the earliest, and a claim, discard or drain of that frame comes
+  later, while the write lands at the third edge.
+- A write during a drain marks its frame dirty at its check, and that mark
+  wins over the drain's clear. Reads and writes to one frame keep check order
+  through the single stage.
+- A configuration change cannot meet an access to an open bank in the stage,
+  because the bank closes at the fourth edge at the earliest. A
+  ``BANK_CLOSED`` answer in the stage is answered in order.
+- The stage's reset register loads at the same edge as the crossbar's, so an
+  access in the stage at reset is dropped with the banks' inputs and tokens.
+- With seven words, reads run at 1000 per kcycle at full rate, 967 with
+  stalls of 1 to 12 cycles, and 528 with ``rsp_ready`` high half the time,
+  with no data error.
+- The registered drain search is checked again against the directory when
+  its drain starts. A claim opens its frame at the edge that changes its key,
+  so a stale key never passes, and a second drain of one frame is stopped by
+  the dirty bit and the engine's state.
+- At six banks the RTL builds none of the new logic, and the synthesized
+  netlist is that of release 1.2 apart from one source-line attribute.
+
+The review did not run an equivalence proof of the six-bank netlist (the
+comparison above is by file contents), gate-level or four-state simulation.

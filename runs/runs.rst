@@ -156,3 +156,11 @@ Runs
      - 0
      - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass; router's check 0 confirmed
      - 10,845 (final)
+   * - 19_b8_first_pass
+     - eight-bank derivative ``ostuni_dmc_b8`` (eeb548e): four placements on its 2:1 outline, the last within 8.3 ps at SS; clock tree; global route did not converge (7,379 overflow after 3 iterations, west of the spine); no detailed route or sign-off
+     - -8.3 (placement, SS); -21.5 (clock tree)
+     - -74.5 (placement); -263.4 (clock tree)
+     - +4.4 (clock tree, FF)
+     - 7,379 (3 iterations, trial session)
+     - not run
+     - 10,412 (synthesis)

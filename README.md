@@ -29,11 +29,20 @@ runs/18 and took setup at SS from -0.2 to +8.7 ps. The physical figures
 below are those of runs/18; the bench figures are those of the present
 RTL, which is that of release 1.2.
 
+The eight-bank derivative `ostuni_dmc_b8` is **not signed off**. It is the
+same RTL with `FRAME_BANKS` 8 (32 frames, one for every modeled bank of two
+ranks, and 20 SRAM macros) and `BANK_STAGE` on, a top of its own with the
+ports of `ostuni_dmc`, and a 2:1 outline of its own. Its bench, coverage
+and mutants pass, and its placement meets setup at SS within 8.3 ps with
+ideal clocks, but its first routing pass did not finish (runs/19, and
+Eight-bank derivative below). The six-bank netlist is unchanged by the
+derivative's RTL, so release 1.2 stands as built.
+
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command | bench `latency` |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command; over 10 behind three activates in a row (listed miss `act_burst_read`, Open) | bench `latency`; `make bench-misses` |
 | activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank, also one cycle behind the precharge that frees it; at most 6 in 24 misses on dirty frames in a row, with `mem_wdata_ready` low for 1000 cycles; over 6 in five listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
 | fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/18 |
@@ -143,6 +152,31 @@ and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
 nothing because `dir_open` is set only together with `dir_valid` and is
 clear before the directory is emptied.
 
+The derivative's layout so far (runs/19, the working build of eeb548e):
+
+| item | limit or plan | result | run |
+|---|---|---|---|
+| outline | about 2:1 at 52% | die 374.166 x 191.16 um, 71,526 um2 (goal at most 71,530), core 1.98:1 | flow/ostuni_dmc_b8.tcl, runs/19 |
+| cells after synthesis | at most 96,000 | 74,035 (72,702 at the first synthesis) | runs/19 |
+| starting utilization | 52% | 52.3% of the core | runs/19 |
+| setup at SS after placement, ideal clock | within about 5% of 909 ps | -8.3 ps (TNS -74.5 ps) | runs/19 |
+| setup and hold after the clock tree | | -21.5 ps at SS, +4.4 ps at FF | runs/19 |
+| clock-pin slew at TT after the tree | at most 60 ps | 32.8 ps | runs/19 |
+| global route | no overflow | not converged in 66 iterations and stopped; 7,379 overflow after 3 iterations, west of the spine | runs/19 |
+| detailed route, GDS, sign-off | | not run | |
+
+The placement needed two RTL changes besides the bank stage, both behind
+`BANK_STAGE` so that the six-bank netlist is unchanged: the allocator's
+background drain search is registered, and the fill sequencer compares a
+late claim with the head entry once selected. The global route overflows
+because the west group's bank output registers were placed at the spine,
+far from their macros (runs/19).
+
+CI checks the derivative through global placement only, to keep `make ci`
+under 20 minutes: its early sign-off run and the floorplan checks take the
+global placement database. Its detailed placement, clock tree and routing
+run outside CI.
+
 ## Closed and open
 
 Closed: the specification, interface and design review; the RTL at six frame
@@ -169,6 +203,25 @@ and a threshold voltage ECO after the ECO route; its clean-checkout build
 
 Open:
 
+- The eight-bank derivative has not been routed. Its global route
+  overflows west of the spine, where the west group's bank output registers
+  were placed at the spine and their read data crosses the group (runs/19).
+  Detailed routing, the ECO round, GDS, the sign-off run, its failures in
+  signoff/pending, the class gate and drift report (design review D3), the
+  routing memory (D4) and the drop map of its own supply points are still to
+  come. Its hand-off views are not built.
+- A read hit behind activates to other banks waits for their open-row table
+  writes: two back-to-back activates with the read one cycle behind give 10
+  cycles at six banks and 11 at eight, three give 11 and 12, against the
+  limit of 10 (design review B1). A read right behind an activate to its own
+  open bank, answered `BANK_OPEN`, takes 10 and 11 cycles (B3). Both runs
+  (`act_burst_read`, `bank_open_read`) are listed misses of `make
+  bench-misses`; `bank_open_read` passes at six banks. The six-bank case
+  of B1 also stands against release 1.2.
+- Both levels' flow sessions write the same run-time copies of the SRAM
+  libraries under build/flow/lib. Two sessions that start together, as in
+  `make ci`, could read a copy while the other rewrites it; such a read
+  fails the stage, and it has not been seen.
 - From global route to routing, the worst setup endpoint of the gate fell
   by 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
   18.2 in runs/13, 12.0 in runs/12), more than the gate's margin of 10 ps.
@@ -281,7 +334,7 @@ needs Debian's `rumur`, which it installs when missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants checks, synthesis through detailed placement, the early sign-off run on the placed database and the floorplan checks |
+| `make ci` | the test command, both levels side by side: for each, lock, design, bench, coverage and mutants checks, the early sign-off run and the floorplan checks; the released level through detailed placement, the derivative through global placement |
 | `make bench` | the bench runs alone; `LEVEL=ostuni_dmc_b8` for the eight-bank derivative |
 | `make bench-misses` | the listed misses of the bench, which fail; `LEVEL=ostuni_dmc_b8` for the derivative |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
@@ -290,8 +343,12 @@ needs Debian's `rumur`, which it installs when missing.
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proof` | the equivalence proof of the surviving mutant (13 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
-| `make synth-count` | cells by unit at 6, 7 and 8 frame banks |
+| `make synth-count` | cells by unit at 6, 7 and 8 frame banks; with `LEVEL=ostuni_dmc_b8`, of the derivative as built |
 
+`LEVEL=ostuni_dmc_b8` takes any flow target to the eight-bank derivative, in
+`build/ostuni_dmc_b8`, with its settings in flow/ostuni_dmc_b8.tcl and its
+sign-off configuration in signoff/ostuni_dmc_b8.toml. Detailed routes, ECO
+routes and the router's check take one lock, so no two run at once.
 `build/` holds every generated file. `make` rebuilds each stage when the
 contents of its inputs change.
 
@@ -299,7 +356,7 @@ contents of its inputs change.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the slice, one module per file |
+| `rtl/` | the slice, one module per file; the two tops share their ports and body (`dmc_slice_*.svh`) |
 | `sim/` | behavioural models of the SRAM macros and the clock gate |
 | `tb/`, `tests/cases/` | reference model, self-checking bench and directed cases |
 | `model/` | Murphi models of the frame protocol and the column pipeline |
