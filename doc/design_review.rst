@@ -676,8 +676,10 @@ findings are B1 to B4.
      - minor
      - Trace the read.
      - bench ``latency`` at eight banks
-     - within the limit (3 cycles, bank 25, beat 63, in B5); the cause is
-       not traced
+     - within the limit (3 cycles, bank 25, beat 63, in B5). Traced: the
+       read of beat 58 took the bank's cycle in which beat 61 was to be
+       written, columns having priority over fills, and the slip reached
+       beat 63 because the run's fill had no gap to absorb it
 
 Cases worked through that held, at both sizes:
 

@@ -398,8 +398,14 @@ configuration write.
 A read hit that directly follows an ``ACT`` to its own modeled bank answered
 with an error (``BANK_OPEN``, or ``BAD_COMMAND`` for its row) waits two cycles
 for that ``ACT``. Its response is then presented after 10 cycles, and after
-11 with the bank stage, one more than the limit. Both figures come from a
-scratch testbench on commit 2d03eb6, which is not part of the bench.
+11 with the bank stage, one more than the limit. Both figures come from the
+bench run ``bank_open_read`` (a listed miss) on commit 2332fd1.
+
+Every ``ACT`` that succeeds writes the open-row table in the cycle after its
+decision, and that write holds the table read of a column command to any
+bank. A read hit accepted two edges after a pair of activates in a row is
+presented after 10 cycles (11 with the bank stage), and one accepted one edge
+after three activates after 11 (12), against the limit of 10 (bench run ``act_burst_read``, a listed miss, on 2332fd1).
 
 Column commands are served in acceptance order. A column command accepted
 fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its

@@ -218,7 +218,10 @@ limit of 10:
 
 The spare cycles, two at six frame banks and one with the bank stage, are
 used when a column command follows an activate or precharge to its own
-modeled bank. The column command then waits until that command has written
+modeled bank. The table write of an activate to any other bank also holds a
+column command's table read, so one behind two or three activates in a row
+can exceed the limit (interface note, bench run ``act_burst_read``, a listed
+miss). The column command then waits until that command has written
 the open-row table, so that it never reads a stale entry. It waits two
 cycles behind an activate that changes nothing, such as one answered
 ``BANK_OPEN``, so a read hit directly behind it takes 10 cycles at six frame

@@ -55,8 +55,8 @@ derivative's RTL, so release 1.2 stands as built.
 | SLVT share | at most 32% of cells | 4.6% on the final database | runs/18 |
 | static IR drop | at most 3% per rail | 2.77% VDD, 19.4 mV; 2.29% VSS (sign-off, estimate) | runs/18 |
 | power at TT, workload | reported | 110.0 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/18 |
-| line and branch coverage | at least 90% | 99.9% and 99.2% | `make ci` on 6102635 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make ci` on 6102635 |
+| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.7% and 99.0%) | `make ci` on 28b73b9 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 17 of 20) | `make ci` on 28b73b9 |
 
 The physical figures come from the sign-off run of runs/18 (the build of
 commit ae3c206, release 1.2), and the SLVT share from the project's own
@@ -64,8 +64,8 @@ checks on the same database. The throughput rows come from the sign-off
 bench of that run. The latency rows come from the bench on the present RTL
 (9c6af8e and later; 2b09c7a only rebuilds the south command register's
 load, proven equivalent), and so do the coverage and mutant rows. `make ci` passed in a
-clean clone with an empty HOME on 6102635 (18 min, with 4 sign-off jobs
-while a layout build shared the cores). Figures that depend on the SRAM views are estimates,
+clean clone with an empty HOME on 28b73b9 (15.8 min for both levels side
+by side, 4 sign-off jobs each). Figures that depend on the SRAM views are estimates,
 since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
