@@ -58,6 +58,7 @@ ci-released:
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fault
+	$(MAKE) port-modes port-modes-fault
 	$(MAKE) check-xprop check-xprop-fault
 
 ci-derivative:

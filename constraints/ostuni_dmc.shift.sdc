@@ -7,8 +7,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# The tester shifts with scan_en high, so the chains run from SI to QN and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+# The tester shifts with scan_en high and lowers it for capture. It is left free here, so that
+# its paths to every SE pin and clock gate are timed at the shift clock with the north budget.
 
 # DRIVERS, LOADS AND DERATES
 

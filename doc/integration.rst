@@ -265,6 +265,9 @@ stitched after the clock tree, by leaf and then by position.
   chains pass it as it is.
 - ``scan_en`` must be held low in ``func``. It is the test enable of the
   clock gates too, so a high ``scan_en`` opens every gate.
+- ``scan_en`` is timed in ``shift``, for setup and hold at SS and FF, with
+  the input budget of that mode (4 ns, and 0 ps at least). It must change
+  only while the clock runs at the shift rate.
 - Capture runs at speed in ``func``.
 
 The scan view lists each chain as a header line (``chain``, ``scan_in``,
@@ -300,12 +303,13 @@ pins on M9 in the LEF, 14 vertical straps each, 1.6 um wide at a pitch of
      - mesh under the bumps, M9 as the supply pins
      - 1.6 at 21.6
 
-The block sits directly under the chip's bumps, with no chip-level grid
-between them, so the top connects its bumps straight to the block's M9
-straps. For the IR analysis we assumed a staggered array in which each
-rail's bumps are 43.2 um apart, two strap pitches of M8 and M9. Each bump
-feeds its rail on M9 where its own M8 and M9 straps cross, which gives 28 VDD
-and 35 VSS feed points:
+The block sits directly under the chip's bumps, and the top lands its bumps
+on the block's M9 straps. The IR analysis assumes a staggered array in which
+each rail's bumps are 43.2 um apart, two strap pitches of M8 and M9, centred
+on the crossings of the rail's own M8 and M9 straps below. Each bump has a
+16 um pad that lands on its own rail's M9 strap along the strap, so the
+analysis feeds the strap at points 2 um apart over the 16 um, clipped to the
+strap's ends:
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +324,12 @@ and 35 VSS feed points:
      - 25.76 + 43.2 k, k = 0 to 6
      - 4.16 + 43.2 j, j = 0 to 4
 
-The drop limit is 3% of the supply on each rail (21 mV at 0.7 V), and the
-block takes all of it. The top must feed every point above from its bumps
-with no drop of its own. A copy placed mirrored must have its bumps mirrored
-with it, since its straps move with the copy.
+The drop limit is 3% of the supply on each rail (21 mV at 0.7 V) from the
+bumps to the cells. The block's share is 2.5% (17.5 mV) and the chip's 0.5%
+(3.5 mV). The chip's share covers each bump's pad, its vias to the M9 strap
+and any redistribution between them, about 0.6 ohm for each VDD bump at 5.6
+mA. A copy placed mirrored must have its bumps mirrored with it, since its
+straps move with the copy.
 
 .. list-table::
    :header-rows: 1

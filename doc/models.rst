@@ -383,9 +383,10 @@ them.
 #. Writeback commands are sent in the order in which the drains into their
    buffers ended.
 #. A clean closed frame may be claimed while its own prefetch is still
-   queued or running. That prefetch keeps its place in the queues and is
-   sent, and its beats are accepted from board memory and dropped. Only the
-   new prefetch advances the fill count. A dropped prefetch does not wait
+   queued or running. If that prefetch is still in the prefetch queue, it
+   is dropped there and never sent. If it is already in the south command
+   register, it is sent, and its beats are accepted from board memory and
+   dropped. Only the new prefetch advances the fill count. A dropped prefetch does not wait
    for any writeback.
 #. A drain starts only when the frame's fill is complete. A dirty closed
    frame whose fill is not complete is not claimed, and an activate that
@@ -413,7 +414,8 @@ them.
 #. A configuration flush ends when no prefetch is queued or running, no
    drain is running or queued, no frame is dirty and every writeback
    buffer has sent its command. Writeback beats may still be in flight,
-   because board memory orders the operations on one row.
+   because board memory completes the operations on each beat address in
+   command order.
 
 What the models leave out
 -------------------------

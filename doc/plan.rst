@@ -571,6 +571,12 @@ Clocks, modes and test
 ``shift`` the tester drives the same port at 100 MHz with ``scan_en`` high, so
 there is no clock mux. Capture runs at speed in ``func``.
 
+``func`` holds ``scan_en`` low. ``shift`` leaves it free, so its buffer tree to
+every SE pin and clock gate is timed there for setup and hold at SS and FF,
+with the 4 ns input budget of the shift mode and 0 ps at least outside the
+block. The tester must change ``scan_en`` only in a shift cycle, with the
+clock at 100 MHz.
+
 Scan is full. Every flip-flop becomes a scan flip-flop (SDFH, whose output is
 QN, so chains invert) and is stitched into 16 chains by placement. The scan
 ports stand in the RTL, with ``scan_out`` tied low there, and sit on the north
@@ -602,7 +608,7 @@ one cycle, while the paths from them had over 400 ps of slack after the
 clock tree.
 
 The same round buffers every register clock pin whose slew is over the
-60 ps limit at SS, with a ``BUFx4`` beside the register: the tree can
+60 ps limit at TT, with a ``BUFx4`` beside the register: the tree can
 leave a register on a net of its upper levels, far from that net's buffer,
 and the pin then sees the net's wire (the reset flop had 17 ps at the
 buffer and 70 ps at its pin, at TT). Its ``repair_design`` works to 80% of
@@ -774,17 +780,25 @@ Power grid and IR drop
      - 1.6 at 21.6
 
 The drop limit is 3% of the supply on each rail, 21 mV at the typical
-corner's 0.7 V. The block is flat and sits directly under the chip's bumps,
-with no chip-level grid between them, so it takes the whole limit. The
-specification sets the SRAMs' power at 2.0 mW for each frame macro and 1.0
-mW for each other macro, 28 mW in all.
+corner's 0.7 V, from the chip's bumps to the cells, and the chip's drop adds
+to the slice's. The slice sits directly under the chip's bumps. The chip's
+part of the path is each bump's pad, the vias from the pad to the slice's M9
+straps and any redistribution that the top needs to land its bumps on them.
+Each VDD bump carries about 5.6 mA (110 mW at 0.7 V over 28 bumps). We give
+the chip 0.5% (3.5 mV), which allows that path 0.6 ohm for each bump, and
+the slice 2.5% (17.5 mV). The sign-off holds the slice to its share with a
+goal on the drop. The specification sets the SRAMs' power at 2.0 mW for each
+frame macro and 1.0 mW for each other macro, 28 mW in all.
 
 The chip's bump plan is outside this block. We assume a staggered array in
 which each rail's bumps are 43.2 um apart (two strap pitches of M8 and M9),
-and feed each rail at the crossing of its own M8 and M9 straps under each
-bump. That gives 28 VDD and 35 VSS feed points over the 305.9 x 180.4 um die.
-``flow/scripts/bumps.tcl`` derives them from the floorplan's straps and
-writes the sign-off's ``[power]`` sources.
+centred on the crossings of the rail's own M8 and M9 straps, with pads 16 um
+long. The other rail's M9 strap passes 3.2 um away, so a pad lands on its own
+rail's strap only, over the pad's length. Each bump therefore feeds its M9
+strap at points 2 um apart over 16 um, clipped to the strap's ends. That
+gives 28 VDD and 35 VSS bumps, with 252 and 266 feed points, over the
+305.9 x 180.4 um die. ``flow/scripts/bumps.tcl`` derives them from the
+floorplan's straps and writes the sign-off's ``[power]`` sources.
 
 The sign-off's power run puts about 4.1 mW on each table SRAM at the
 workload's activity, against 105.9 mW for the whole slice. A table SRAM is

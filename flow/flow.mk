@@ -131,6 +131,25 @@ flow-check-fault: $(CHECK_PLACED)
 	$(call flow_run,check_faults,check_faults,INPUT_DB=$< SDC=$(FLOW_SDC) WORK_DIR=$(FLOW_PNR)/faults)
 	grep 'FLW-0222' $(FLOW_PNR)/logs/check_faults.log
 
+# Every input port that drives a load must be timed for setup and hold in one of the sign-off
+# modes. The check must refuse a shift mode that holds scan_en high.
+PORT_MODES := func constraints/ostuni_dmc.func.sdc shift constraints/ostuni_dmc.shift.sdc
+.PHONY: port-modes port-modes-fault
+port-modes: $(CHECK_PLACED)
+	mkdir -p $(FLOW_PNR)/ports
+	$(call flow_run,port_modes,port_modes,INPUT_DB=$< WORK_DIR=$(FLOW_PNR)/ports PORT_MODES="$(PORT_MODES)")
+	tail -1 $(FLOW_PNR)/logs/port_modes.log
+
+port-modes-fault: $(CHECK_PLACED)
+	mkdir -p $(FLOW_PNR)/ports_fault
+	printf 'source constraints/ostuni_dmc.shift.sdc\nset_case_analysis 1 [get_ports scan_en]\n' \
+		> $(FLOW_PNR)/ports_fault/held_scan_en.sdc
+	if INPUT_DB=$< WORK_DIR=$(FLOW_PNR)/ports_fault \
+		PORT_MODES="func constraints/ostuni_dmc.func.sdc shift $(FLOW_PNR)/ports_fault/held_scan_en.sdc" \
+		openroad -exit -no_init flow/scripts/port_modes.tcl > $(FLOW_PNR)/logs/port_modes_fault.log 2>&1; then \
+		echo "port timing passed a shift mode with scan_en held"; exit 1; fi
+	grep 'FLW-0234.*scan_en' $(FLOW_PNR)/logs/port_modes_fault.log
+
 # CELL COUNT
 
 # Cells by unit at FRAME_BANKS of 8, 7 and 6, from hierarchical syntheses of their own, or of

@@ -42,3 +42,8 @@ reason = "the stride is 16 beats in rcb order and 1 beat in brc order, so its mi
 what = "unread_input"
 names = ["req_cmd[16]", "req_cmd[17]", "req_cmd[41]", "req_cmd[42]", "req_cmd[43]"]
 reason = "reserved bits of the command word, ignored in every command format"
+
+# The slice's share of the drop limit; the chip takes the rest.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5

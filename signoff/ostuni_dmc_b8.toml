@@ -48,3 +48,8 @@ reason = "reserved bits of the command word, ignored in every command format"
 [[goal]]
 figure = "die_area_um2"
 max = 71530
+
+# The slice's share of the drop limit; the chip takes the rest.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
