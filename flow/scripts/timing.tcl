@@ -18,10 +18,7 @@ if {$parasitics eq "placement"} {
 }
 read_constraints $::env(SDC)
 
-# Shift holds scan_en high, which leaves the functional paths and outputs unconstrained.
-if {$::env(MODE) eq "func"} {
-    check_constraints
-}
+check_constraints
 
 proc worst_slack {corner side} {
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
