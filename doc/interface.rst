@@ -162,7 +162,7 @@ Command word
      - 256-bit beat within the 2 KB row (one BL16 burst)
 
 A configuration command uses bits 35:32 as ``register`` and bits 15:0 as
-``value`` in place of the fields above.
+``value`` in place of the fields above, and its other bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,8 @@ Configuration registers
      - ``HOLDS``
      - read
      - 0
-     - bits 15:0: column commands held so far, saturating at 65535
+     - bits 15:0: column commands held so far (see `Timing at the ports`_),
+       saturating at 65535
    * - 4
      - ``FRAMES``
      - read
@@ -357,6 +358,11 @@ In ``ostuni_dmc_b8`` every frame bank's column path has one more register
 stage after the check, so a read hit takes 9 cycles there and a response
 follows its check 7 cycles later.
 
+The fill-to-readable figure holds for a beat accepted while its frame bank
+takes no column access and no earlier beat is held for a drain. A column
+access to the filling frame bank takes the bank first, and a beat held for a
+drain holds the beats behind it.
+
 The activate-to-prefetch figure holds for every ``ACT`` that misses and finds
 a closed frame, clean or dirty, whatever the writebacks in the slice are
 doing. An ``ACT`` that finds a closed frame still waits in these cases only:
@@ -376,7 +382,7 @@ doing. An ``ACT`` that finds a closed frame still waits in these cases only:
        every other frame open)
      - after one of them can be claimed, when its fill is complete or its
        drain has ended
-   * - 63 prefetches are outstanding, because misses have come faster than
+   * - 62 prefetches are outstanding, because misses have come faster than
        one row of fill beats can return (64 cycles a row) or fills are held
      - after the fill of the oldest outstanding row has ended
    * - ``ACT`` one or two cycles behind a ``PRE`` that directly follows an
@@ -412,8 +418,10 @@ fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its
 response is presented no earlier than ``WINDOW + 8`` cycles after that
 ``ACT``, or ``WINDOW + 9`` with the bank stage. A column command whose beat
 has not yet been accepted from board memory is held until it has. A held
-command holds every column command behind it, and each held command adds one
-to ``HOLDS``. Activates and precharges to other modeled banks pass held column
+command holds every column command behind it. ``HOLDS`` counts each ``RD``
+or ``WR`` to an open bank that was accepted fewer than ``WINDOW`` cycles after
+its bank's ``ACT``, or whose beat has not been accepted when it first reaches
+its check. A command that only waits behind another is not counted. Activates and precharges to other modeled banks pass held column
 commands within the limits of `Behind held column commands`_. A ``CFGR`` of
 ``HOLDS`` is answered after every older column command has passed its check.
 
@@ -576,13 +584,13 @@ by the row's 64 beats on ``mem_wdata`` in beat order, presented after the
 command has been accepted. Writebacks' beats follow in the order of their
 commands.
 
-Board memory completes the operations on one row in command order, so a
-prefetch of a row that follows its writeback command returns the written
+Board memory completes the operations on each beat address in command order,
+so a prefetch of a row that follows its writeback command returns the written
 data. It returns the first beat of a prefetch about 24 cycles after the
-command, and one beat a cycle after that while ``mem_fill_ready`` is high.
-The slice needs the first beat at least two cycles after the command. It
-may lower ``mem_cmd_ready`` and ``mem_wdata_ready`` at any time, and may leave
-gaps between fill beats.
+command, and one beat a cycle after that while ``mem_fill_ready`` is high. The
+slice needs the first beat at least two cycles after the command. It may lower
+``mem_cmd_ready`` and ``mem_wdata_ready`` at any time, and may leave gaps
+between fill beats.
 
 A miss may claim a frame that still holds a dirty old row, either a dirty
 frame or one that is being drained. Its prefetch is queued at once, as for a
@@ -600,7 +608,7 @@ buffer, and a buffer is freed only when its command and beats have left, so
 board memory that holds writebacks back behind a fill deadlocks with the
 slice. A writeback command can wait in the command register behind a
 prefetch, so this holds for prefetch commands too. The slice never has more
-than 63 prefetches outstanding, which bounds what board memory must queue.
+than 62 prefetches outstanding, which bounds what board memory must queue.
 
 A prefetch of a row whose writeback is still waiting in the slice, in a
 writeback buffer or in the drain queue, is sent only after that writeback
@@ -629,7 +637,8 @@ which it is sampled low.
   registers hold their reset values.
 
 Let ``E`` be the first edge at which ``rst_n`` is sampled high after a reset.
-The slice accepts requests and fill beats from edge ``E + 2`` on.
+The slice accepts requests and fill beats from edge ``E + 2`` on. A reset of a
+single edge (``rst_n`` low at ``R`` alone) is a full reset.
 
 Test mode
 ---------
