@@ -3210,3 +3210,115 @@
     close_all_banks();
     flush_and_compare();
   endtask
+
+  // DRAIN PACE
+  // A new row every 64 requests, on modeled banks 0 to 31 in turn. Phase k
+  // starts with the ACT of row k + 2 and the PRE of row k - 1, and its other
+  // requests are columns to row k, one in eight a write. Every row is dirtied,
+  // so the drains must keep pace with the fill port. Every cycle from the
+  // first request of phase 0 to the last fill beat is counted.
+  //
+  // With rows set to 2, each phase also reopens a resident row, which hits,
+  // and writes it two phases later, so two rows are dirtied per phase. That
+  // outruns the drain engine, and the run only checks that the fill rate
+  // settles.
+  localparam int PACE_PHASES = 300;
+  localparam int PACE_DIRTY_PHASES = 160;
+  localparam int PACE_REOPEN = 6;           // a reopened row takes its columns this many phases after its first
+  localparam int PACE_FLOOR = 990;
+  localparam int PACE_SETTLE_PERCENT = 95;  // last quarter against the third
+
+  function automatic int pace_bank(int row);
+    return row % 32;
+  endfunction
+
+  task automatic test_drain_pace(int rows = 1);
+    string prefix = (rows > 1) ? "pace_dirty_" : "pace_";
+    int phases = (rows > 1) ? PACE_DIRTY_PHASES : PACE_PHASES;
+    int last_act;
+    int first_request = -1;
+    longint start;
+    longint finish;
+    longint fill_edges [$];
+    longint req_low = 0;
+    longint span;
+    longint quarter_fills [4] = '{0, 0, 0, 0};
+    int rate [4];
+    int overall;
+    edge_limit = now() + 200000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+
+    // rows 0 and 1 open before phase 0
+    void'(act(pace_bank(0), 4000));
+    last_act = act(pace_bank(1), 4001);
+    wait_accepted(last_act);
+    wait_until(log_accept[last_act] + longint'(WINDOW_RESET) + 4);
+    while (model.fill_beats_of(pace_bank(0)) != ROW_BEATS) step();
+
+    for (int phase = 0; phase < phases; phase++) begin
+      int columns = 64;
+      bit reopened = rows > 1 && phase >= PACE_REOPEN;
+      int submit;
+      if (phase + 2 < phases) begin
+        submit = act(pace_bank(phase + 2), 4000 + phase + 2);
+        if (first_request < 0) first_request = submit;
+        columns--;
+      end
+      if (rows > 1 && phase + 2 >= PACE_REOPEN && phase + 2 < phases) begin
+        void'(act(pace_bank(phase + 2 - PACE_REOPEN), 4000 + phase + 2 - PACE_REOPEN));
+        columns--;
+      end
+      if (phase >= 1) begin
+        void'(pre(pace_bank(phase - 1)));
+        columns--;
+      end
+      if (rows > 1 && phase - 1 >= PACE_REOPEN) begin
+        void'(pre(pace_bank(phase - 1 - PACE_REOPEN)));
+        columns--;
+      end
+      for (int i = 0; i < columns; i++) begin
+        int member = reopened ? i % 2 : 0;
+        int bank = pace_bank((member == 1) ? phase - PACE_REOPEN : phase);
+        if ((i / rows) % 8 == 0) void'(wr(bank, random.below(64)));
+        else void'(rd(bank, random.below(64)));
+      end
+    end
+
+    wait_accepted(first_request);
+    start = log_accept[first_request];
+    start_stall_count();
+    while (req_queue.size() != 0 || presenting_valid || outstanding.size() != 0) begin
+      step();
+      if (mem_fill_valid && mem_fill_ready) fill_edges.push_back(now());
+      if (req_valid && !req_ready) req_low++;
+    end
+    stall_count_on = 0;
+
+    // four quarters of the run by time
+    finish = fill_edges[$];
+    span = finish - start;
+    foreach (fill_edges[i]) begin
+      int quarter = int'(((fill_edges[i] - start) * 4) / ((span <= 0) ? 1 : span));
+      quarter_fills[(quarter > 3) ? 3 : quarter]++;
+    end
+    for (int quarter = 0; quarter < 4; quarter++)
+      rate[quarter] = int'((quarter_fills[quarter] * 4000) / ((span <= 0) ? 1 : span));
+    overall = int'((longint'(fill_edges.size()) * 1000) / ((span <= 0) ? 1 : span));
+    $display("%s: %0d phases, %0d dirty rows a phase, %0d fill beats in %0d cycles, by quarter %0d %0d %0d %0d per kcycle",
+             test_name, phases, rows, fill_edges.size(), span, rate[0], rate[1], rate[2], rate[3]);
+    $display("%s: req_ready low in %0d cycles with a request offered", test_name, req_low);
+    figure({prefix, "fill_per_kcycle"}, overall);
+    for (int quarter = 0; quarter < 4; quarter++)
+      figure({prefix, $sformatf("fill_per_kcycle_q%0d", quarter + 1)}, rate[quarter]);
+    figure({prefix, "req_ready_low_cycles"}, req_low);
+    fill_stall_figures(test_name, prefix);
+    if (rows == 1 && overall < PACE_FLOOR)
+      tb_error($sformatf("%s: %0d fill beats per kcycle with one dirty row a phase, below %0d", test_name, overall,
+                         PACE_FLOOR));
+    if (rows > 1 && rate[3] * 100 < rate[2] * PACE_SETTLE_PERCENT)
+      tb_error($sformatf("%s: fill rate still falling, %0d per kcycle in the last quarter after %0d in the third",
+                         test_name, rate[3], rate[2]));
+    flush_and_compare();
+  endtask

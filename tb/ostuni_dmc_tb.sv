@@ -677,6 +677,7 @@ module ostuni_dmc_tb;
       "pipeline_edges":    test_pipeline_edges();
       "cases":             test_cases();
       "workload", "workload_dirty": test_workload((name == "workload_dirty") ? 2 : 1);
+      "drain_pace", "drain_pace_dirty": test_drain_pace((name == "drain_pace_dirty") ? 2 : 1);
       "act_behind_reads":  test_latency(1);
       "dirty_victims":     ;
       "miss_stream":       test_miss_stream(0);
@@ -687,6 +688,10 @@ module ostuni_dmc_tb;
       default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
+    if (name == "workload") begin
+      test_drain_pace(1);
+      test_drain_pace(2);
+    end
   endtask
 
   initial begin
