@@ -596,9 +596,9 @@ frame bank) for each drain queued ahead of its own.
 
 Board memory must keep accepting commands of both kinds and writeback beats
 while ``mem_fill_ready`` is low. A held fill beat can wait for a writeback
-buffer, and a buffer is freed only when its command and beats have left, so
-board memory that holds writebacks back behind a fill deadlocks with the
-slice. A writeback command can wait in the command register behind a
+buffer, and a buffer takes a new row only as its old row's command and beats
+leave, so board memory that holds writebacks back behind a fill deadlocks
+with the slice. A writeback command can wait in the command register behind a
 prefetch, so this holds for prefetch commands too. The slice never has more
 than 63 prefetches outstanding, which bounds what board memory must queue.
 

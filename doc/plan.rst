@@ -78,15 +78,16 @@ Units
        outstanding prefetches with discard marks, beat routing
    * - writeback sequencer
      - ``dmc_wb_seq``
-     - prefetch queue, drain queue (one entry per frame), two writeback
-       buffers, south command register, writeback beat output (port register
-       and two skid entries)
+     - prefetch queue, drain queue (one entry per frame), two row slots over
+       the two writeback buffers, south command register, writeback beat
+       output (port register and two skid entries)
    * - crossbar
      - ``dmc_crossbar``, ``dmc_bank_channel``
      - one channel per frame bank (column input registers, fill register,
-       drain pointer, write select, output register), column read lane and
-       drain lane with their merge registers; with ``BANK_STAGE``, the bank
-       stage in front of the channels (in the slice body)
+       drain pointer and armed drain, write select, output register), column
+       read lane and drain lane with their merge registers; with
+       ``BANK_STAGE``, the bank stage in front of the channels (in the slice
+       body)
    * - response formatter
      - ``dmc_rsp_format``
      - 12 ordering slots (tag, status, 16-bit value, read flag) taken at
@@ -468,29 +469,43 @@ Arbitration, allocation and ordering
   ready victims. A miss takes it, as the most recently used frame, when
   neither ready victim can be taken, so a miss right behind the precharge
   that frees its frame is not held by the victim pipeline.
-- One drain engine runs one drain at a time into a free writeback buffer.
-  It serves the drain queue first, in claim order, and starts a background
-  drain of a closed dirty frame with its fill complete only while the queue
-  is empty and no activate is at the decision stage. A claim therefore
-  never meets a background drain of the same frame in one cycle. A claim
-  entered in the last cycle is not yet in the queue, so a background drain
-  can start ahead of it.
+- One drain engine reads one row at a time over the drain lane into one of
+  two row slots. The two writeback buffers hold the even and the odd beats
+  of both slots, so a row is drained into one slot while the other slot's
+  row is read out, and the two share a buffer's port only when their beats
+  fall on the same buffer, which costs the readout a cycle. The next drain
+  starts while the one before is still taking beats. It waits in its bank
+  and takes the drain lane in the cycle after the last read of the drain
+  before, so the lane carries one row every 64 cycles when no bank access
+  takes the draining bank.
+- A slot takes a new row once its writeback command has been accepted and
+  the old row's reads lead by 8 beats. A new beat may only overwrite an old
+  beat that has been read, so the banks hold their drain reads while the
+  lead is under 5 beats, which covers the four beats in flight and the
+  pause register in each bank channel.
+- The drain engine serves the drain queue first, in claim order, and starts
+  a background drain of a closed dirty frame with its fill complete only
+  while the queue is empty and no activate is at the decision stage. A
+  claim therefore never meets a background drain of the same frame in one
+  cycle. A claim entered in the last cycle is not yet in the queue, so a
+  background drain can start ahead of it.
 - The drain queue has one entry per frame, 24 at six frame banks and 32 at
-  eight, and it never fills. A frame can have only one drain queued or
-  running, because a frame whose drain is queued takes no fill beat and so
-  cannot be written, and a frame written during its drain is not claimed
-  until the drain ends.
-- A fill beat of a frame whose drain is queued waits. A fill beat of a frame
-  whose drain is running waits until the writeback buffer holds that beat of
-  the old row, so beat ``b`` may be written once the buffer holds beats 0 to
-  ``b``. The check is made at the head of the south skid buffer from
-  registered state. A held beat stops the skid buffer and ``mem_fill_ready``
-  falls. Fills are in order, so every later fill beat waits too, and a fill
+  eight, and it never fills. A frame can have only one drain queued,
+  because a frame whose drain is queued takes no fill beat and so cannot be
+  written. A frame written while its drain takes beats is not claimed until
+  the drain ends. One written while its drain still waits for the lane can
+  be claimed, and its old row is then drained again from the queue.
+- A fill beat of a frame whose drain is queued, or waits for the lane,
+  waits. A fill beat of a frame whose drain is taking beats waits until the
+  slot holds that beat of the old row, so beat ``b`` may be written once
+  the slot holds beats 0 to ``b``. The check is made at the head of the
+  south skid buffer from registered state. A held beat stops the skid
+  buffer and ``mem_fill_ready`` falls. Fills are in order, so every later fill beat waits too, and a fill
   can be delayed by every drain queued ahead of its own. Reads of its late
   beats are then held. The cost at the fill port, and what board memory
   must do meanwhile, are given under South port in the interface note.
-- A prefetch of a row waits while that row is in a writeback buffer that has
-  not sent its writeback command, or in the drain queue. The prefetch queue
+- A prefetch of a row waits while that row is in a row slot that has not
+  sent its writeback command, or in the drain queue. The prefetch queue
   stays in order, so the prefetches behind it wait as well. The old row of a
   claimed frame therefore reaches board memory before any later prefetch of
   it.
@@ -555,7 +570,7 @@ Memories
    * - ``fakeram7_64x256``
      - 2
      - ``dmc_wb_sram``
-     - writeback buffers, one row each
+     - writeback buffers, even and odd beats of two row slots
      - 33.25 x 46.8
 
 The kit's views of these macros are typical only (access 218 ps, setup and

@@ -24,9 +24,12 @@ module dmc_bank_channel
   input  logic              claim_hit,
   input  logic [1:0]        claim_slot,
 
-  // drain start
+  // drain start, the drain lane and the buffer's pause
   input  logic              drain_go,
   input  logic [1:0]        drain_slot_in,
+  input  logic              lane_free_in,
+  input  logic              drain_pause_in,
+  output logic              drain_next,
 
   output logic              fill_write,
   output logic [1:0]        fill_write_slot,
@@ -83,7 +86,9 @@ module dmc_bank_channel
 
   // drain state
   logic              drain_active;
+  logic              drain_armed;
   logic [1:0]        drain_slot;
+  logic [1:0]        armed_slot;
   logic [BEAT_W-1:0] drain_ptr;
 
   // The fill sequencer sends a beat of a frame under drain only once the
@@ -127,32 +132,55 @@ module dmc_bank_channel
   end
 
   // DRAIN
+  // A drain is armed by drain_go and takes the drain lane in the cycle after
+  // the lane's last read of the drain before it, which may be in this bank.
+  // Lane and pause come from registers of this channel, loaded from the
+  // crossbar and the writeback sequencer a cycle earlier.
+  logic lane_free;
+  logic drain_pause;
+  logic drain_on;
   logic drain_read;
+  logic drain_last;
 
-  assign drain_read = drain_active & ~col_valid & ~fill_write;
+  assign drain_on = drain_active | (drain_armed & lane_free);
+  assign drain_read = drain_on & ~drain_pause & ~col_valid & ~fill_write;
+  assign drain_last = drain_read & (drain_ptr == 6'd63);
+  assign drain_next = drain_on & ~drain_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_active <= 1'b0;
+      drain_armed <= 1'b0;
       drain_ptr <= '0;
       drain_starved <= 1'b0;
+      lane_free <= 1'b1;
+      drain_pause <= 1'b0;
     end else begin
+      lane_free <= lane_free_in;
+      drain_pause <= drain_pause_in;
       drain_starved <= drain_active & col_valid;
+      drain_active <= drain_next;
       if (drain_go) begin
-        drain_active <= 1'b1;
-        drain_ptr <= '0;
-      end else if (drain_read) begin
+        drain_armed <= 1'b1;
+      end else if (lane_free) begin
+        drain_armed <= 1'b0;
+      end
+      // every drain reads 64 beats, so the pointer is back at 0 for the next
+      if (drain_read) begin
         drain_ptr <= drain_ptr + 1'b1;
-        if (drain_ptr == 6'd63) begin
-          drain_active <= 1'b0;
-        end
       end
     end
   end
 
+  // A drain armed behind one in this bank keeps its slot aside until then.
   always_ff @(posedge clk) begin
     if (drain_go) begin
+      armed_slot <= drain_slot_in;
+    end
+    if (drain_go & ~drain_next) begin
       drain_slot <= drain_slot_in;
+    end else if (drain_last) begin
+      drain_slot <= armed_slot;
     end
   end
 

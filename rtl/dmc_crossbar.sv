@@ -31,6 +31,7 @@ module dmc_crossbar
 
   input  logic                     drain_go,
   input  logic [FRAME_W-1:0]       drain_frame,
+  input  logic                     drain_pause,
 
   // readout merge register, column lane
   output logic                     rsp_valid,
@@ -66,6 +67,12 @@ module dmc_crossbar
   logic [FRAME_BANKS-1:0][DATA_W-1:0] bank_drain_lane;
   logic [FRAME_BANKS-1:0][BEAT_W-1:0] bank_drain_beat;
   logic [FRAME_BANKS-1:0]        bank_drain_sel;
+  logic [FRAME_BANKS-1:0]        bank_drain_next;
+  logic                          lane_free;
+
+  // No bank holds the drain lane in the next cycle. Each channel registers it
+  // before use, so the wire across the spine ends at a flop.
+  assign lane_free = ~(|bank_drain_next);
 
   for (genvar k = 0; k < FRAME_BANKS; k++) begin : g_bank
     dmc_bank_channel u_channel (
@@ -86,6 +93,9 @@ module dmc_crossbar
       .claim_slot      (claim_frame[1:0]),
       .drain_go        (drain_go & (drain_frame[4:2] == 3'(k))),
       .drain_slot_in   (drain_frame[1:0]),
+      .lane_free_in    (lane_free),
+      .drain_pause_in  (drain_pause),
+      .drain_next      (bank_drain_next[k]),
       .fill_write      (bank_fill_write[k]),
       .fill_write_slot (bank_fill_slot[k]),
       .fill_busy       (bank_fill_busy[k]),

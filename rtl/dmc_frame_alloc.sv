@@ -668,7 +668,7 @@ module dmc_frame_alloc
     drain_candidate_found = 1'b0;
     drain_candidate = '0;
     for (int f = NF - 1; f >= 0; f--) begin
-      drain_candidates[f] = dir_valid[f] & dir_dirty[f] & ~dir_open[f] & (dir_count[f] == 7'd64);
+      drain_candidates[f] = dir_valid[f] & dir_dirty[f] & ~dir_open[f] & (dir_count[f] == 7'd64) & ~drain_running[f];
       if (drain_candidates[f]) begin
         drain_candidate_found = 1'b1;
         drain_candidate = FRAME_W'(f);
@@ -677,7 +677,10 @@ module dmc_frame_alloc
   end
 
   // Background drains run only while no claimed frame waits for its drain,
-  // and not beside an activate, which may claim the same frame.
+  // and not beside an activate, which may claim the same frame. A frame
+  // written during its own drain waits for that drain to end, since the
+  // engine can start the next drain while one still takes beats. The term
+  // comes from a register, at the head of the path to the sequencer.
   if (BANK_STAGE) begin : g_drain_stage
     // On the long die the search and the key it selects are registered, and the frame found is
     // checked again when its drain starts, because a claim, an activate or a write may have

@@ -97,6 +97,8 @@
   logic                 fill_seq_busy;
   logic                 drain_go;
   logic [FRAME_W-1:0]   drain_go_frame;
+  logic                 drain_pause;
+  logic [FRAME_W-1:0]   drain_busy_frame;
   logic [NF-1:0]        drain_held;
   logic                 drain_busy;
   logic [6:0]           drain_busy_beats;
@@ -247,7 +249,7 @@
     .drain_key          (drain_key),
     .drain_ready        (drain_ready),
     .drain_busy         (drain_busy),
-    .drain_busy_frame   (drain_go_frame),
+    .drain_busy_frame   (drain_busy_frame),
     .others_busy        (others_busy),
     .k_done             (k_done),
     .k_done_slot        (k_done_slot),
@@ -275,7 +277,7 @@
     .claim_frame     (claim_frame),
     .drain_held      (drain_held),
     .drain_busy      (drain_busy),
-    .drain_busy_frame (drain_go_frame),
+    .drain_busy_frame (drain_busy_frame),
     .drain_busy_beats (drain_busy_beats),
     .fill_valid      (fill_valid),
     .fill_frame      (fill_frame),
@@ -322,8 +324,10 @@
     .drain_ready     (drain_ready),
     .drain_go        (drain_go),
     .drain_go_frame  (drain_go_frame),
+    .drain_pause     (drain_pause),
     .drain_held      (drain_held),
     .drain_busy      (drain_busy),
+    .drain_busy_frame (drain_busy_frame),
     .drain_busy_beats (drain_busy_beats),
     .drain_valid     (drain_valid),
     .drain_beat      (drain_beat),
@@ -410,6 +414,7 @@
     .claim_frame   (claim_frame),
     .drain_go      (drain_go),
     .drain_frame   (drain_go_frame),
+    .drain_pause   (drain_pause),
     .rsp_valid     (col_done),
     .rsp_slot      (col_done_slot),
     .rsp_read      (col_done_read),

@@ -46,8 +46,10 @@ module dmc_wb_seq
   output logic                drain_ready,
   output logic                drain_go,
   output logic [FRAME_W-1:0]  drain_go_frame,
+  output logic                drain_pause,
   output logic [FRAMES-1:0]   drain_held,
   output logic                drain_busy,
+  output logic [FRAME_W-1:0]  drain_busy_frame,
   output logic [6:0]          drain_busy_beats,
 
   input  logic                drain_valid,
@@ -60,11 +62,17 @@ module dmc_wb_seq
   localparam int PF_PTR_W = $clog2(PF_DEPTH);
   localparam int DQ_PTR_W = $clog2(FRAMES);
 
-  localparam logic [2:0] BUF_FREE     = 3'd0;
-  localparam logic [2:0] BUF_FILLING  = 3'd1;
-  localparam logic [2:0] BUF_COMPLETE = 3'd2;
-  localparam logic [2:0] BUF_QUEUED   = 3'd3;
-  localparam logic [2:0] BUF_SENT     = 3'd4;
+  localparam logic [1:0] BUF_FREE     = 2'd0;
+  localparam logic [1:0] BUF_FILLING  = 2'd1;
+  localparam logic [1:0] BUF_COMPLETE = 2'd2;
+  localparam logic [1:0] BUF_QUEUED   = 2'd3;
+
+  // A drain into a row slot whose old row is still leaving starts only once
+  // that row's reads lead by this many beats, and the banks pause their drain
+  // reads when the lead falls to PAUSE_LEAD. Both cover the four drain beats
+  // between a bank read and the buffer write, and the pause register.
+  localparam int START_LEAD = 8;
+  localparam int PAUSE_LEAD = 5;
 
   logic rst;
 
@@ -119,13 +127,21 @@ module dmc_wb_seq
     end
   end
 
-  // WRITEBACK BUFFER STATE
-  logic [2:0]       buf_state [2];
-  logic [KEY_W-1:0] buf_key [2];
-  logic [6:0]       buf_beats [2];
-  logic             alloc_ptr;                // next buffer to drain into
-  logic             fill_buf;                 // buffer being drained into
-  logic             cmd_ptr;                  // next buffer to send a command for
+  // ROW SLOTS
+  // The two buffer macros hold two row slots, even beats in the first macro
+  // and odd beats in the second, so a row can be drained into one slot while
+  // the other row leaves for board memory without the two meeting on a macro
+  // port for more than a cycle. A slot takes its next row once its writeback
+  // command has been accepted, while the old row's beats are still being read
+  // out ahead of the new ones.
+  logic [1:0]         buf_state [2];
+  logic [KEY_W-1:0]   buf_key [2];
+  logic [FRAME_W-1:0] buf_frame [2];
+  logic [6:0]         buf_beats [2];
+  logic [1:0]         unread;                 // row sent, beats still to read
+  logic               alloc_ptr;              // next slot to drain into
+  logic               fill_buf;               // slot taking drain beats
+  logic               cmd_ptr;                // next slot to send a command for
 
   // DRAIN QUEUE
   // Claimed dirty frames wait here for the drain engine in claim order. A
@@ -144,9 +160,16 @@ module dmc_wb_seq
   logic                drain_any;
   logic [FRAME_W-1:0]  drain_any_frame;
   logic [KEY_W-1:0]    drain_any_key;
-  logic                go_queued;
+  logic                read_buf;              // slot being read
+  logic [5:0]          read_ptr;
+  logic                slot_lead;
 
-  assign engine_free = (buf_state[0] != BUF_FILLING) & (buf_state[1] != BUF_FILLING) & (buf_state[alloc_ptr] == BUF_FREE);
+  // Two drains can be under way, one taking beats and the next waiting in its
+  // bank for the drain lane, so the lane carries one row after another with
+  // no gap. engine_free starts the allocator-to-sequencer drain path, so the
+  // slot's lead is taken from registers alone.
+  assign slot_lead = ~unread[alloc_ptr] | ((read_buf == alloc_ptr) & (read_ptr >= 6'(START_LEAD)));
+  assign engine_free = (buf_state[alloc_ptr] == BUF_FREE) & slot_lead;
   assign drain_ready = engine_free & ~(|dq_valid);
 
   // A claim enters the queue a cycle later, which keeps the claim decision
@@ -203,20 +226,52 @@ module dmc_wb_seq
   end
 
   // HELD FRAMES
-  // Fill beats of a frame wait while its drain is queued. The flag clears
-  // once the drain has begun in its bank, when the buffer's beat count
-  // takes over.
+  // Fill beats of a frame wait while its drain is queued, and while it waits
+  // behind the drain taking beats. The hold ends when the drain takes its
+  // first beat slot, and the slot's beat count takes over. The two causes
+  // are kept apart, because a frame written while its drain waits can be
+  // claimed and queued again before that drain begins. Both flags change at
+  // drain_go, from registers, which keeps them off the allocator's drain
+  // path. No fill beat of a background drain's frame can be due that soon.
+  logic [FRAMES-1:0] queue_held;
+  logic [FRAMES-1:0] wait_held;
+  logic [FRAMES-1:0] queue_held_next;
+  logic [FRAMES-1:0] wait_held_next;
+  logic              go_queued;
+  logic              go_waits;                // behind the drain taking beats
+  logic              slot_done;               // last beat of the drain taking beats
+  logic              next_begins;
+
+  assign slot_done = drain_valid & (buf_state[fill_buf] == BUF_FILLING) & (buf_beats[fill_buf] == 7'd63);
+  assign next_begins = slot_done & (buf_state[~fill_buf] == BUF_FILLING);
+
+  always_comb begin
+    for (int f = 0; f < FRAMES; f++) begin
+      queue_held_next[f] = queue_held[f];
+      wait_held_next[f] = wait_held[f];
+      if (drain_go & go_waits & (drain_go_frame == FRAME_W'(f))) begin
+        wait_held_next[f] = 1'b1;
+      end
+      if (next_begins & (buf_frame[~fill_buf] == FRAME_W'(f))) begin
+        wait_held_next[f] = 1'b0;
+      end
+      if (dq_push & (dq_push_frame == FRAME_W'(f))) begin
+        queue_held_next[f] = 1'b1;
+      end else if (drain_go & go_queued & (drain_go_frame == FRAME_W'(f))) begin
+        queue_held_next[f] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      queue_held <= '0;
+      wait_held <= '0;
       drain_held <= '0;
     end else begin
-      for (int f = 0; f < FRAMES; f++) begin
-        if (dq_push & (dq_push_frame == FRAME_W'(f))) begin
-          drain_held[f] <= 1'b1;
-        end else if (drain_go & go_queued & (drain_go_frame == FRAME_W'(f))) begin
-          drain_held[f] <= 1'b0;
-        end
-      end
+      queue_held <= queue_held_next;
+      wait_held <= wait_held_next;
+      drain_held <= queue_held_next | wait_held_next;
     end
   end
 
@@ -312,16 +367,18 @@ module dmc_wb_seq
 
   // BEAT SENDER
   // Reads stop while the output entries and the read in flight fill all
-  // three entries, so read_issue never sees mem_wdata_ready.
-  logic       read_buf;                     // buffer being read
-  logic [5:0] read_ptr;
+  // three entries, so read_issue never sees mem_wdata_ready. A drain beat
+  // written to the same macro takes its port first.
   logic       read_issue;
   logic       read_inflight;
   logic [1:0] out_count;
   logic       out_pop;
+  logic       write_macro;
 
   assign out_pop = (out_count != 2'd0) & mem_wdata_ready;
-  assign read_issue = (buf_state[read_buf] == BUF_SENT) & (3'(out_count) + 3'(read_inflight) < 3'd3);
+  assign write_macro = drain_beat[0];
+  assign read_issue = unread[read_buf] & (3'(out_count) + 3'(read_inflight) < 3'd3)
+                    & ~(drain_valid & (write_macro == read_ptr[0]));
 
   // BUFFER MEMORIES
   logic [DATA_W-1:0] buf_rdata [2];
@@ -331,9 +388,9 @@ module dmc_wb_seq
     logic       ram_read;
     logic [5:0] ram_addr;
 
-    assign ram_write = drain_valid & (fill_buf == 1'(b)) & (buf_state[b] == BUF_FILLING);
-    assign ram_read = read_issue & (read_buf == 1'(b));
-    assign ram_addr = ram_write ? drain_beat : read_ptr;
+    assign ram_write = drain_valid & (write_macro == 1'(b)) & (buf_state[fill_buf] == BUF_FILLING);
+    assign ram_read = read_issue & (read_ptr[0] == 1'(b));
+    assign ram_addr = ram_write ? {fill_buf, drain_beat[5:1]} : {read_buf, read_ptr[5:1]};
 
     dmc_wb_sram u_sram (
       .clk   (clk),
@@ -369,7 +426,22 @@ module dmc_wb_seq
   end
 
   always_ff @(posedge clk) begin
-    read_from <= read_buf;
+    read_from <= read_ptr[0];
+  end
+
+  // DRAIN PAUSE
+  // A slot's new row may overwrite a beat only once the old row's beat has
+  // been read. The banks hold their drain reads while either filling slot
+  // runs short of that lead, and take the pause a cycle later from a
+  // register of their own.
+  always_comb begin
+    drain_pause = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if ((buf_state[b] == BUF_FILLING) & unread[b]
+          & ((read_buf != 1'(b)) | (7'(read_ptr) < buf_beats[b] + 7'(PAUSE_LEAD)))) begin
+        drain_pause = 1'b1;
+      end
+    end
   end
 
   // OUTPUT ENTRIES
@@ -416,11 +488,16 @@ module dmc_wb_seq
   assign mem_wdata_valid = (out_count != 2'd0) & ~rst;
   assign mem_wdata_data = out_head;
 
-  // BUFFER LIFE CYCLE
+  // SLOT LIFE CYCLE
+  // Slots are drained, sent and read in turn. A slot is free again once its
+  // writeback command has been accepted, and its row is then marked unread
+  // until the last beat has been read, since the beats still to leave wait in
+  // the output entries and no longer need the memory.
   always_ff @(posedge clk) begin
     if (rst) begin
       buf_state[0] <= BUF_FREE;
       buf_state[1] <= BUF_FREE;
+      unread <= '0;
       alloc_ptr <= 1'b0;
       fill_buf <= 1'b0;
       cmd_ptr <= 1'b0;
@@ -429,7 +506,9 @@ module dmc_wb_seq
       drain_go <= drain_any;
       if (drain_any) begin
         alloc_ptr <= ~alloc_ptr;
-        fill_buf <= alloc_ptr;
+      end
+      if (slot_done) begin
+        fill_buf <= ~fill_buf;
       end
       if (load_wb) begin
         cmd_ptr <= ~cmd_ptr;
@@ -446,11 +525,12 @@ module dmc_wb_seq
         end else if (load_wb & (cmd_ptr == 1'(b))) begin
           buf_state[b] <= BUF_QUEUED;
         end else if (cmd_done & cmd_write & (cmd_buf == 1'(b))) begin
-          buf_state[b] <= BUF_SENT;
-        end else if (read_issue & (read_buf == 1'(b)) & (read_ptr == 6'd63)) begin
-          // Freed at its last read, because the beats still to leave wait in
-          // the output entries and no longer need the memory.
           buf_state[b] <= BUF_FREE;
+        end
+        if (cmd_done & cmd_write & (cmd_buf == 1'(b))) begin
+          unread[b] <= 1'b1;
+        end else if (read_issue & (read_buf == 1'(b)) & (read_ptr == 6'd63)) begin
+          unread[b] <= 1'b0;
         end
       end
     end
@@ -459,17 +539,19 @@ module dmc_wb_seq
   always_ff @(posedge clk) begin
     if (drain_any) begin
       buf_key[alloc_ptr] <= drain_any_key;
+      buf_frame[alloc_ptr] <= drain_any_frame;
       drain_go_frame <= drain_any_frame;
       go_queued <= dq_pop;
+      go_waits <= (buf_state[fill_buf] == BUF_FILLING) & ~slot_done;
     end
   end
 
-  // running drain, for the fill hold and the victim choice
+  // drain taking beats, for the fill hold and the victim choice
   assign drain_busy = buf_state[fill_buf] == BUF_FILLING;
+  assign drain_busy_frame = buf_frame[fill_buf];
   assign drain_busy_beats = buf_beats[fill_buf];
 
   assign busy = dq_push | (|dq_valid) | pf_head_valid | cmd_valid
-              | (buf_state[0] == BUF_FILLING) | (buf_state[0] == BUF_COMPLETE) | (buf_state[0] == BUF_QUEUED)
-              | (buf_state[1] == BUF_FILLING) | (buf_state[1] == BUF_COMPLETE) | (buf_state[1] == BUF_QUEUED);
+              | (buf_state[0] != BUF_FREE) | (buf_state[1] != BUF_FREE);
 
 endmodule

@@ -1,4 +1,4 @@
-// Writeback buffer holding one row of 64 beats.
+// Writeback buffer macro, the even or odd beats of two rows.
 module dmc_wb_sram (
   input  logic         clk,
   input  logic         ce,

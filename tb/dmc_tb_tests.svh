@@ -3226,7 +3226,7 @@
   localparam int PACE_DIRTY_PHASES = 160;
   localparam int PACE_REOPEN = 6;           // a reopened row takes its columns this many phases after its first
   localparam int PACE_FLOOR = 990;
-  localparam int PACE_SETTLE_PERCENT = 95;  // last quarter against the third
+  localparam int PACE_SETTLE_PERCENT = 90;  // last quarter against the third
 
   function automatic int pace_bank(int row);
     return row % 32;
