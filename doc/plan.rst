@@ -492,16 +492,18 @@ Arbitration, allocation and ordering
 - The drain queue has one entry per frame, 24 at six frame banks and 32 at
   eight, and it never fills. A frame can have only one drain queued,
   because a frame whose drain is queued takes no fill beat and so cannot be
-  written. A frame written while its drain takes beats is not claimed until
-  the drain ends. One written while its drain still waits for the lane can
-  be claimed, and its old row is then drained again from the queue.
+  written. A frame written while its drain takes beats is neither claimed
+  nor drained again until the drain ends. One written while its drain still
+  waits for the lane can be claimed, and its old row is then drained again
+  from the queue.
 - A fill beat of a frame whose drain is queued, or waits for the lane,
   waits. A fill beat of a frame whose drain is taking beats waits until the
   slot holds that beat of the old row, so beat ``b`` may be written once
   the slot holds beats 0 to ``b``. The check is made at the head of the
   south skid buffer from registered state. A held beat stops the skid
-  buffer and ``mem_fill_ready`` falls. Fills are in order, so every later fill beat waits too, and a fill
-  can be delayed by every drain queued ahead of its own. Reads of its late
+  buffer and ``mem_fill_ready`` falls. Fills are in order, so every later
+  fill beat waits too, and a fill can be delayed by every drain queued ahead
+  of its own. Reads of its late
   beats are then held. The cost at the fill port, and what board memory
   must do meanwhile, are given under South port in the interface note.
 - A prefetch of a row waits while that row is in a row slot that has not
