@@ -2169,6 +2169,9 @@
     test_prefetch_entry();
     test_fill_queue_head();
     test_claim_at_accept();
+    test_act_behind_pre();
+    test_act_wait_limits();
+    test_read_behind_bank_ops();
   endtask
 
   // DIRECTED CASES
@@ -3208,5 +3211,300 @@
     $display("FIGURE read_hit_cycles_bad_row %0d", bad_worst);
     $display("FIGURE read_hit_cycles %0d", (open_worst > bad_worst) ? open_worst : bad_worst);
     close_all_banks();
+    flush_and_compare();
+  endtask
+
+  // ACTIVATES AND READS BEHIND PRECHARGES AND PARKED COMMANDS
+  // Each pattern is offered on consecutive edges with every port ready, and
+  // the bench checks that it was accepted that way before it checks the
+  // outcome.
+  function automatic void expect_edges(int first, int last, int edges, string what);
+    if (log_accept[last] - log_accept[first] != longint'(edges))
+      tb_error($sformatf("%s: accepted %0d edges apart, not %0d", what, log_accept[last] - log_accept[first], edges));
+  endfunction
+
+  function automatic void expect_claim(int opener, string what);
+    int cycles = prefetch_cycles_of(opener);
+    $display("%s: %s, %s, prefetch after %0d cycles", test_name, what,
+             (status_of(opener) < 0) ? "no response" : status_name(3'(status_of(opener))), cycles);
+    if (status_of(opener) != int'(ST_OK))
+      tb_error($sformatf("%s: ACT answered %0d, not OK", what, status_of(opener)));
+    else if (cycles < 0 || cycles > ACT_PREFETCH_LIMIT)
+      tb_error($sformatf("%s: prefetch after %0d cycles, limit %0d", what, cycles, ACT_PREFETCH_LIMIT));
+  endfunction
+
+  task automatic open_banks_ready(int first, int count, int row);
+    int last = -1;
+    for (int bank = first; bank < first + count; bank++) last = act(bank, row + bank);
+    wait_responses();
+    wait_fills();
+    wait_until(log_accept[last] + longint'(WINDOW_RESET) + 8);
+    wait_quiet();
+  endtask
+
+  // Every frame but one holds an open bank, opened long ago, and the ACT
+  // behind a PRE must take the frame that the PRE frees. Each pattern starts
+  // from a reset with banks 0 up open, 31 of them with eight frame banks, so
+  // that bank 31 is always closed.
+  task automatic fill_frames(output int banks);
+    edge_limit = now() + 5000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    banks = (frames < 32) ? frames : 31;
+    open_banks_ready(0, banks, 1500);
+  endtask
+
+  task automatic test_act_behind_pre();
+    int columns [6] = '{1, 6, 11, 16, 21, 3};
+    int reopens [2] = '{8, 13};
+    int misses [3] = '{4, 9, 14};
+    int banks;
+
+    // column command, PRE of its bank and ACT
+    foreach (columns[k]) begin
+      int x = columns[k];
+      int column;
+      int opener;
+      longint base;
+      fill_frames(banks);
+      base = now() + 4;
+      column = (k % 2 == 0) ? rd(x, k * 9, base) : wr(x, k * 9, base);
+      void'(pre(x, base + 1));
+      opener = act(31, 1700 + k, base + 2);
+      wait_quiet();
+      expect_edges(column, opener, 2, "column command, PRE and ACT");
+      expect_ok(column, "column command of the closing bank");
+      expect_claim(opener, $sformatf("%s bank %0d, PRE, ACT bank 31", (k % 2 == 0) ? "RD" : "WR", x));
+      flush_and_compare();
+    end
+
+    // ACT that reopens a resident row, its PRE and ACT
+    foreach (reopens[k]) begin
+      int x = reopens[k];
+      int reopen;
+      int opener;
+      longint base;
+      fill_frames(banks);
+      void'(pre(x));
+      wait_quiet();
+      base = now() + 4;
+      reopen = act(x, 1500 + x, base);
+      void'(pre(x, base + 1));
+      opener = act(31, 1710 + k, base + 2);
+      wait_quiet();
+      expect_edges(reopen, opener, 2, "reopening ACT, PRE and ACT");
+      expect_ok(reopen, "reopening ACT");
+      expect_claim(opener, $sformatf("ACT bank %0d reopened, PRE, ACT bank 31", x));
+      flush_and_compare();
+    end
+
+    // three misses take the closed frames, then a PRE of a bank opened long ago
+    begin
+      int claims [$];
+      int opener;
+      longint base;
+      fill_frames(banks);
+      foreach (misses[k]) void'(pre(misses[k]));
+      wait_quiet();
+      base = now() + 4;
+      foreach (misses[k]) claims.push_back(act(misses[k], 1720 + k, base + k));
+      void'(pre(19, base + 3));
+      opener = act(31, 1730, base + 4);
+      wait_quiet();
+      expect_edges(claims[0], opener, 4, "three misses, PRE and ACT");
+      foreach (claims[k]) expect_claim(claims[k], $sformatf("miss %0d of 3, bank %0d", k + 1, misses[k]));
+      expect_claim(opener, "three misses, PRE bank 19, ACT bank 31");
+      flush_and_compare();
+    end
+  endtask
+
+  // An ACT of another bank behind a PRE that waits for its own bank's ACT,
+  // with a configuration read, an unknown opcode, another ACT or a held write
+  // in between, must still present its prefetch within the limit.
+  task automatic test_act_wait_limits();
+    bit [3:0] unknown [3] = '{4'd0, 4'd5, 4'd13};
+    int resident = 2500;
+    int row = 2600;
+    edge_limit = now() + 20000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_banks_ready(0, 1, resident);
+    void'(pre(0));
+    wait_quiet();
+
+    // reopen, PRE, configuration read or unknown opcode, ACT of bank 20
+    for (int variant = 0; variant < 2; variant++) begin
+      int reopen;
+      int opener;
+      longint base = now() + 4;
+      reopen = act(0, resident, base);
+      void'(pre(0, base + 1));
+      if (variant == 0) void'(cfgr(REG_WINDOW, base + 2));
+      else void'(push(make_command(4'd5, 3, 0, 0), base + 2));
+      opener = act(20, row++, base + 3);
+      wait_quiet();
+      expect_edges(reopen, opener, 3, "reopen, PRE, other request and ACT");
+      expect_claim(opener, $sformatf("ACT 0, PRE 0, %s, ACT bank 20", (variant == 0) ? "CFGR" : "opcode 5"));
+      void'(pre(20));
+      wait_quiet();
+    end
+
+    // reopen, miss of bank 7, PRE, ACT of a new row of bank 0
+    begin
+      int reopen;
+      int opener;
+      longint base = now() + 4;
+      reopen = act(0, resident, base);
+      void'(act(7, row++, base + 1));
+      void'(pre(0, base + 2));
+      resident = row++;
+      opener = act(0, resident, base + 3);
+      wait_quiet();
+      expect_edges(reopen, opener, 3, "reopen, miss, PRE and ACT");
+      expect_claim(opener, "ACT 0, ACT 7, PRE 0, ACT 0 on a new row");
+      void'(pre(0));
+      void'(pre(7));
+      wait_quiet();
+    end
+
+    // reopen, write held by the window, PRE, unknown opcode, ACT of bank 20
+    foreach (unknown[k]) begin
+      int reopen;
+      int opener;
+      longint base = now() + 4;
+      reopen = act(0, resident, base);
+      void'(wr(0, 3, base + 1));
+      void'(pre(0, base + 2));
+      void'(push(make_command(unknown[k], 3, 0, 0), base + 3));
+      opener = act(20, row++, base + 4);
+      wait_quiet();
+      expect_edges(reopen, opener, 4, "reopen, held write, PRE, unknown opcode and ACT");
+      expect_claim(opener, $sformatf("ACT 0, held WR 0, PRE 0, opcode %0d, ACT bank 20", unknown[k]));
+      void'(pre(20));
+      wait_quiet();
+    end
+    flush_and_compare();
+  endtask
+
+  // Read hits behind an ACT of an open bank (BANK_OPEN) and behind a column
+  // command to a bank that a PRE has just closed. A read right behind an ACT
+  // of its own bank answered with an error has the listed figure of
+  // bank_open_read, one cycle over the limit with the bank stage, and the
+  // reads that follow it in the column pipeline carry the same cycle.
+  task automatic test_read_behind_bank_ops();
+    int listed = READ_HIT_LIMIT + ((frames < 32) ? 0 : 1);
+    int worst = 0;
+    edge_limit = now() + 20000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_banks_ready(0, 8, 3500);
+
+    // column command, refused ACT and read of bank 0
+    for (int kind = 0; kind < 2; kind++) begin
+      int column;
+      int probe;
+      int read;
+      longint base;
+      wait_quiet();
+      base = now() + 4;
+      column = (kind == 0) ? wr(0, 7, base) : rd(0, 7, base);
+      probe = act(0, 3600, base + 1);
+      read = rd(0, 8, base + 2);
+      wait_responses();
+      expect_edges(column, read, 2, "column command, refused ACT and read");
+      if (status_of(probe) != int'(ST_BANK_OPEN)) tb_error("ACT of open bank 0 not answered BANK_OPEN");
+      $display("%s: %s 0, ACT 0 refused, RD 0: read hit %0d cycles", test_name, (kind == 0) ? "WR" : "RD",
+               latency_of(read));
+      if (latency_of(read) > listed)
+        tb_error($sformatf("read behind a refused ACT of its bank took %0d cycles, listed %0d", latency_of(read), listed));
+    end
+
+    // a stream of read hits with refused ACT and read pairs of bank 0
+    begin
+      int reads [$];
+      int own [$];
+      longint base;
+      wait_quiet();
+      base = now() + 4;
+      for (int k = 0; k < 7; k++) reads.push_back(rd(1 + k, k, base + k));
+      for (int k = 0; k < 5; k++) begin
+        void'(act(0, 3600 + k, base + 7 + 2 * k));
+        own.push_back(rd(0, 20 + k, base + 8 + 2 * k));
+      end
+      for (int k = 0; k < 7; k++) reads.push_back(rd(1 + k, 30 + k, base + 17 + k));
+      wait_responses();
+      expect_edges(reads[0], reads[13], 23, "read stream with refused ACT pairs");
+      foreach (own[k]) if (latency_of(own[k]) > worst) worst = int'(latency_of(own[k]));
+      foreach (reads[k]) if (latency_of(reads[k]) > worst) worst = int'(latency_of(reads[k]));
+      $display("%s: read stream with five refused ACT and read pairs of bank 0, worst read hit %0d cycles", test_name,
+               worst);
+      if (worst > listed)
+        tb_error($sformatf("read stream with refused ACT pairs: read hit %0d cycles, listed %0d", worst, listed));
+    end
+
+    // PRE of bank 0, column command to the closed bank, read hit of bank 1
+    for (int kind = 0; kind < 2; kind++) begin
+      int closer;
+      int column;
+      int read;
+      longint base;
+      wait_quiet();
+      base = now() + 4;
+      closer = pre(0, base);
+      column = (kind == 0) ? rd(0, 9, base + 1) : wr(0, 9, base + 1);
+      read = rd(1, 10, base + 2);
+      wait_responses();
+      expect_edges(closer, read, 2, "PRE, column command and read");
+      if (status_of(column) != int'(ST_BANK_CLOSED)) tb_error("column command after the PRE not answered BANK_CLOSED");
+      $display("%s: PRE 0, %s 0 closed, RD 1: read hit %0d cycles", test_name, (kind == 0) ? "RD" : "WR",
+               latency_of(read));
+      if (latency_of(read) > READ_HIT_LIMIT)
+        tb_error($sformatf("read hit behind a column command to a closed bank took %0d cycles", latency_of(read)));
+      open_banks_ready(0, 1, 3500);
+    end
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
+  // Column commands of bank 0 fill the column queue behind a read held by the
+  // window, with a PRE and an ACT of bank 0 parked between them. An ACT of
+  // bank 20 offered before the held read leaves its check must be accepted
+  // two cycles after it leaves and present its prefetch within the limit.
+  task automatic test_act_behind_parked();
+    int resident = 2500;
+    int held;
+    int opener;
+    longint base;
+    longint leave;
+    edge_limit = now() + 5000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_banks_ready(0, 1, resident);
+    void'(pre(0));
+    wait_quiet();
+
+    base = now() + 4;
+    void'(act(0, resident, base));
+    held = rd(0, 1, base + 1);
+    void'(pre(0, base + 2));
+    void'(rd(0, 2, base + 4));
+    void'(act(0, resident, base + 16));
+    void'(rd(0, 3, base + 17));
+    void'(rd(0, 4, base + 18));
+    void'(rd(0, 5, base + 20));
+    opener = act(20, 2700, base + 113);
+    wait_quiet();
+    leave = log_present[held] - 6 - ((frames < 32) ? 0 : 1);
+    $display("%s: held read leaves its check at edge %0d, ACT of bank 20 accepted at %0d, prefetch after %0d", test_name,
+             leave - base, log_accept[opener] - base, prefetch_cycles_of(opener));
+    figure("act_accept_after_check", log_accept[opener] - leave);
+    figure("act_prefetch_cycles", prefetch_cycles_of(opener));
+    if (log_accept[opener] > leave + 2)
+      tb_error($sformatf("ACT accepted %0d cycles after the held read left its check, not 2", log_accept[opener] - leave));
+    expect_claim(opener, "ACT of bank 20 behind the full column queue");
     flush_and_compare();
   endtask

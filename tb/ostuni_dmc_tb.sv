@@ -684,6 +684,10 @@ module ostuni_dmc_tb;
       "bank_reopen_burst": test_bank_reopen_burst();
       "act_burst_read":    test_act_burst_read();
       "bank_open_read":    test_bank_open_read();
+      "act_behind_pre":    test_act_behind_pre();
+      "act_wait_limits":   test_act_wait_limits();
+      "read_behind_bank_ops": test_read_behind_bank_ops();
+      "act_behind_parked": test_act_behind_parked();
       default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
