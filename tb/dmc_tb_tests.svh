@@ -3394,10 +3394,11 @@
   // bank_open_read, one cycle over the limit with the bank stage, and the
   // reads that follow it in the column pipeline carry the same cycle.
   task automatic test_read_behind_bank_ops();
-    int listed = READ_HIT_LIMIT + ((frames < 32) ? 0 : 1);
+    int listed;
     int worst = 0;
     edge_limit = now() + 20000;
     start_run();
+    listed = READ_HIT_LIMIT + ((frames < 32) ? 0 : 1);
     set_ready_chances(100);
     board.fill_gap_chance = 0;
     open_banks_ready(0, 8, 3500);
