@@ -379,13 +379,6 @@ doing. An ``ACT`` that finds a closed frame still waits in these cases only:
    * - 63 prefetches are outstanding, because misses have come faster than
        one row of fill beats can return (64 cycles a row) or fills are held
      - after the fill of the oldest outstanding row has ended
-   * - ``ACT`` one or two cycles behind a ``PRE`` that directly follows an
-       ``ACT`` to the ``PRE``'s own modeled bank
-     - the ``PRE`` waits two cycles for the open-row table write of that
-       ``ACT``, so an ``ACT`` to the same bank behind it presents its
-       prefetch after 7 cycles, and an ``ACT`` to another bank passes the
-       ``PRE`` and may be answered ``NO_FRAME`` if the ``PRE`` frees the only
-       closed frame
 
 An ``ACT`` that waits in the west skid buffer behind held column commands is
 covered in `Behind held column commands`_.
@@ -395,11 +388,11 @@ bank's ``ACT``, whose beat has been accepted from board memory at least 4
 cycles earlier, and that is not behind a held column command or a
 configuration write.
 
-A read hit that directly follows an ``ACT`` to its own modeled bank answered
-with an error (``BANK_OPEN``, or ``BAD_COMMAND`` for its row) waits two cycles
-for that ``ACT``. Its response is then presented after 10 cycles, and after
-11 with the bank stage, one more than the limit. Both figures come from the
-bench run ``bank_open_read`` (a listed miss) on commit 2332fd1.
+An ``ACT`` to an open modeled bank is refused (``BANK_OPEN``, or
+``BAD_COMMAND`` for its row) without holding the commands behind it, so a
+read hit that directly follows it takes the usual 8 cycles, 9 with the bank
+stage. The same holds for a read hit behind a column command to a bank that
+an older ``PRE`` closes.
 
 Every ``ACT`` that succeeds writes the open-row table in the cycle after its
 decision, and that write holds the table read of a column command to any
@@ -420,8 +413,10 @@ commands within the limits of `Behind held column commands`_. A ``CFGR`` of
 Because commands to different banks may take effect out of order, an ``ACT``
 can be answered with ``NO_FRAME`` while an older ``PRE`` to another bank that
 would free a frame is still waiting behind a held column command to its own
-bank. This needs fewer frames than modeled banks. An ``ACT`` always takes
-effect after an older ``PRE`` to its own bank.
+bank. This needs fewer frames than modeled banks. In every other case an
+``ACT`` that needs the frame freed by an older ``PRE`` takes effect after
+that ``PRE``, and an ``ACT`` always takes effect after an older ``PRE`` to its
+own bank.
 
 Throughput is one column access and one fill beat per cycle, when they are
 to different frame banks and the east and south ports are ready. The request
@@ -460,7 +455,7 @@ although it is to another modeled bank.
        leaves it when two precharges are parked
 
 Activates and precharges between the column commands take no place in the
-column queue. A configuration command waits at the head of the skid buffer
+column queue. A configuration write waits at the head of the skid buffer
 while a command is parked, and a ``CFGR`` of ``HOLDS`` while any column
 command is before its check, with the same effect on ``req_ready``.
 

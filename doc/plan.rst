@@ -217,17 +217,19 @@ limit of 10:
      - east
 
 The spare cycles, two at six frame banks and one with the bank stage, are
-used when a column command follows an activate or precharge to its own
-modeled bank. The table write of an activate to any other bank also holds a
-column command's table read, so one behind two or three activates in a row
-can exceed the limit (interface note, bench run ``act_burst_read``, a listed
-miss). The column command then waits until that command has written
-the open-row table, so that it never reads a stale entry. It waits two
-cycles behind an activate that changes nothing, such as one answered
-``BANK_OPEN``, so a read hit directly behind it takes 10 cycles at six frame
-banks and 11 with the bank stage, one more than the limit. An activate that
-opens the bank starts its window, and a read behind it is held for that
-window and is not a read hit.
+used when a column command follows an activate to its own modeled bank. The
+column command then waits until that activate has written the open-row
+table, so that it never reads a stale entry. The table write of an activate
+to any other bank also holds a column command's table read, so one behind
+two or three activates in a row can exceed the limit (interface note, bench
+run ``act_burst_read``, a listed miss). An activate that opens the bank
+starts its window, and a read behind it is held for that window and is not a
+read hit. Two cases take no spare cycle. The decoder recognises an
+activate of an open bank with no precharge of that bank in flight, which is
+refused and changes nothing, so no command waits for it. A column command
+whose latest older activate or precharge of its bank is a precharge finds
+the bank closed, so it reads no table entry and waits for no activate or
+precharge.
 
 The decoder takes a response slot at dispatch. The slot's tag is registered at
 the decoder and again at the response unit before it is written, so the wire
@@ -376,12 +378,6 @@ the access leaves its check.
   channels and tokens, and an access in it is abandoned with the rest of the
   work in flight.
 
-The one rule that does not hold is the read hit directly behind an
-activate to its own modeled bank that changes nothing, which takes 11
-cycles with the stage, as given above. A scratch testbench outside the bench
-measured it on commit 2d03eb6: 10 cycles at six frame banks and 11 at eight
-with the stage, against 8 and 9 for a read hit on its own.
-
 The bench passes every run at both sizes on commit 2d03eb6. The six-bank
 figures are from ``bash tb/run.sh``. The eight-bank figures are from the same
 bench built with the top's defaults set to eight frame banks and
@@ -456,6 +452,19 @@ Arbitration, allocation and ordering
   waits in a two-entry parking buffer, and commands to other banks pass it.
   The open-row tables are written by every activate that opens a bank. A
   precharge only clears the open flag, which lives in a register.
+- A precharge reads its frame from the command table as it enters the
+  command pipeline, once every older activate of its bank has decided. Its
+  read goes ahead of an activate's table write, which waits in a pending
+  register meanwhile, and a read of a bank whose write is pending or under
+  way takes the frame from that write. A precharge therefore waits for a
+  table write only when two are due at once.
+- An activate decides two cycles after it enters the command pipeline, and
+  up to three activates ahead of it can open frames in that time. While
+  fewer than four frames are closed, an activate therefore does not pass a
+  parked precharge, which may free the only frame it can take. It passes one
+  that waits behind a column command held at its check, or bound to be held
+  because the precharge's bank is in its window, and may then be answered
+  ``NO_FRAME``. With 32 frames this never applies.
 - A reclaimed frame counts only the beats of its own prefetch. Beats of a
   superseded prefetch that is still outstanding are discarded.
 - A miss whose victim is a dirty closed frame with its fill complete claims

@@ -27,14 +27,18 @@ module dmc_cmd_decoder
   output logic [15:0]                k_value,
   output logic [SLOT_W-1:0]          k_slot,
   output logic [WAIT_W-1:0]          k_age,
+  output logic                       k_inert,
   output logic                       pre_candidate,
   output logic [MBANK_W-1:0]         pre_candidate_bank,
   input  logic                       k1_ready,
   input  logic                       table_busy,
+  input  logic                       cmd_table_busy,
   input  logic                       k1_bank_valid,
   input  logic [MBANK_W-1:0]         k1_mbank,
   input  logic                       k2_bank_valid,
   input  logic [MBANK_W-1:0]         k2_mbank,
+  input  logic                       k1_pre,
+  input  logic                       k2_pre,
   input  logic                       cfg_done,
 
   // configuration writes from the command pipeline
@@ -276,6 +280,7 @@ module dmc_cmd_decoder
   logic [SLOT_W-1:0]  cq_slot [2];
   logic [IDX_W-1:0]   cq_idx [2];
   logic               cq_rank_bad [2];
+  logic               cq_closed [2];
   logic               cq_head;
   logic               cq_tail;
   logic [1:0]         cq_count;
@@ -290,6 +295,7 @@ module dmc_cmd_decoder
   logic [SLOT_W-1:0]  c1_slot;
   logic [IDX_W-1:0]   c1_idx;
   logic               c1_rank_bad;
+  logic               c1_closed;
   logic               c1_late;
   logic               c1_fresh;
   logic [FRAME_W-1:0] c1_frame_hold;
@@ -311,6 +317,9 @@ module dmc_cmd_decoder
   logic               c2_window_ok;
   logic               c2_fill_ok;
   logic               c2_pass;
+
+  logic [TIMER_W-1:0] window_left [32];
+  logic [31:0]        window_near;
 
   // AGE ORDER
   // Acceptance indices in flight span fewer than half the index range.
@@ -376,6 +385,12 @@ module dmc_cmd_decoder
     return ~table_busy & ~(k1_bank_valid & (k1_mbank == mbank)) & ~(k2_bank_valid & (k2_mbank == mbank));
   endfunction
 
+  // A precharge reads its frame from the command table as it enters the
+  // command pipeline, after every older activate of its bank has decided.
+  function automatic logic pre_table_ready(input logic [MBANK_W-1:0] mbank);
+    return ~cmd_table_busy & ~(k1_bank_valid & (k1_mbank == mbank)) & ~(k2_bank_valid & (k2_mbank == mbank));
+  endfunction
+
   function automatic logic park_blocks(input logic [MBANK_W-1:0] mbank, input logic [IDX_W-1:0] idx);
     logic blocks;
     blocks = 1'b0;
@@ -387,18 +402,66 @@ module dmc_cmd_decoder
     return blocks;
   endfunction
 
+  // FRAME SHORTAGE
+  // An activate decides two cycles after it enters the command pipeline, and
+  // up to three activates ahead of it can open frames between the count
+  // below and its decision.
+  localparam int FRAMES = 4 * FRAME_BANKS;
+
+  logic [5:0] open_banks;
+  logic       frames_short;
+
+  always_comb begin
+    open_banks = '0;
+    for (int b = 0; b < 32; b++) begin
+      open_banks = open_banks + 6'(bank_open[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frames_short <= 1'b0;
+    end else begin
+      frames_short <= (FRAMES < 32) && (open_banks > 6'(FRAMES - 4));
+    end
+  end
+
+  logic check_holding;                          // command held at the check last cycle
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_holding <= 1'b0;
+    end else begin
+      check_holding <= c2_valid & ~c2_rank_bad & c2_open & ~(c2_window_ok & c2_fill_ok);
+    end
+  end
+
   // parked entry ready to enter the command pipeline
+  logic [1:0] park_col_wait;
+  logic [1:0] park_pre_first;
   logic [1:0] park_ready;
   logic       park_pick;
   logic       park_go;
 
+  // While frames run short an activate never passes a parked precharge, which
+  // may free the only frame it can take. It passes one that waits behind a
+  // column command held at its check, or bound to be held there because the
+  // precharge's bank is still in its window.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      park_ready[p] = park_valid[p] & ~col_pending_before(park_mbank[p], park_idx[p]);
+      park_col_wait[p] = col_pending_before(park_mbank[p], park_idx[p]);
+      park_pre_first[p] = frames_short & park_valid[p] & (park_op[p] == OP_PRE)
+                        & ~(park_col_wait[p] & (check_holding | ~window_near[park_mbank[p]]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      park_ready[p] = park_valid[p] & ~park_col_wait[p];
       if (park_valid[1-p] & (park_mbank[1-p] == park_mbank[p]) & (park_first == 1'(1-p))) begin
         park_ready[p] = 1'b0;
       end
-      if ((park_op[p] == OP_PRE) & ~table_ready(park_mbank[p])) begin
+      if ((park_op[p] == OP_PRE) & ~pre_table_ready(park_mbank[p])) begin
+        park_ready[p] = 1'b0;
+      end
+      if ((park_op[p] == OP_ACT) & park_pre_first[1-p] & (park_first == 1'(1-p))) begin
         park_ready[p] = 1'b0;
       end
     end
@@ -406,6 +469,16 @@ module dmc_cmd_decoder
 
   assign park_pick = park_ready[park_first] ? park_first : ~park_first;
   assign park_go = |park_ready;
+
+  // BANKS CLOSED BY A PRECHARGE
+  // A column command dispatched after a precharge of its bank, with no
+  // activate of that bank between them, finds the bank closed whenever the
+  // precharge takes effect. It reads no table entry and waits for no
+  // activate or precharge.
+  logic [31:0] closed_by_pre;
+  logic        head_closed;
+
+  assign head_closed = closed_by_pre[head_mbank];
 
   // DISPATCH
   logic [SLOT_W:0]   rob_count;
@@ -431,20 +504,38 @@ module dmc_cmd_decoder
   // re-evaluates an assign only when the arguments change, not when the
   // pipeline state read inside the function does.
   always_comb begin
-    head_candidate = head_open & head_is_col & ~cq_candidate & ~park_blocks(head_mbank, head_idx);
+    head_candidate = head_open & head_is_col & ~cq_candidate & (head_closed | ~park_blocks(head_mbank, head_idx));
   end
 
+  // An activate of an open bank with no precharge of that bank in flight is
+  // refused and changes nothing, so it waits for no column command and needs
+  // no frame. These terms lie on the dispatch path.
+  logic head_inert;
+  logic head_order;
+
+  always_comb begin
+    head_inert = (head_op == OP_ACT) & bank_open[head_mbank] & ~(k1_pre & (k1_mbank == head_mbank))
+               & ~(k2_pre & (k2_mbank == head_mbank));
+    for (int p = 0; p < 2; p++) begin
+      if (park_valid[p] & (park_op[p] == OP_PRE) & (park_mbank[p] == head_mbank)) begin
+        head_inert = 1'b0;
+      end
+    end
+    head_order = ~col_pending_head & ~park_blocks(head_mbank, head_idx) & ~((head_op == OP_ACT) & |park_pre_first);
+  end
+
+  // Only a configuration write needs order with the parked commands.
   always_comb begin
     head_direct = 1'b0;
     head_park = 1'b0;
     if (head_open & ~head_is_col) begin
       if (head_is_bank_op) begin
-        if (~col_pending_head & ~park_blocks(head_mbank, head_idx) & ~park_go & k1_ready & ~(head_is_pre & ~table_ready(head_mbank))) begin
+        if ((head_inert | head_order) & ~park_go & k1_ready & ~(head_is_pre & ~pre_table_ready(head_mbank))) begin
           head_direct = 1'b1;
         end else begin
           head_park = ~park_full;
         end
-      end else if (~park_any & k1_ready & ~(head_is_holds_read & ~col_pipe_empty)) begin
+      end else if (~((head_op == OP_CFGW) ? park_any : park_go) & k1_ready & ~(head_is_holds_read & ~col_pipe_empty)) begin
         head_direct = 1'b1;
       end
     end
@@ -455,9 +546,9 @@ module dmc_cmd_decoder
   logic cq_head_blocked;
 
   always_comb begin
-    cq_head_blocked = park_blocks(cq_mbank[cq_head], cq_idx[cq_head]);
-    cq_pop = cq_candidate & c1_free & table_ready(cq_mbank[cq_head]) & ~cq_head_blocked;
-    col_bypass = head_candidate & c1_free & table_ready(head_mbank);
+    cq_head_blocked = ~cq_closed[cq_head] & (park_blocks(cq_mbank[cq_head], cq_idx[cq_head]) | ~table_ready(cq_mbank[cq_head]));
+    cq_pop = cq_candidate & c1_free & ~cq_head_blocked;
+    col_bypass = head_candidate & c1_free & (head_closed | table_ready(head_mbank));
   end
 
   assign cq_push = head_open & head_is_col & ~col_bypass & ((cq_count != 2'd2) | cq_pop);
@@ -495,6 +586,14 @@ module dmc_cmd_decoder
       end else if (cfg_done) begin
         barrier <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_by_pre <= '0;
+    end else if (k_dispatch & head_is_bank_op) begin
+      closed_by_pre[head_mbank] <= head_is_pre;
     end
   end
 
@@ -550,6 +649,7 @@ module dmc_cmd_decoder
   assign k_value = skid_value[skid_head];
   assign k_slot = park_go ? park_slot[park_pick] : dispatch_slot;
   assign k_age = park_go ? park_age[park_pick] : skid_age[skid_head];
+  assign k_inert = ~park_go & head_inert;
   assign pre_candidate = park_go ? (park_op[park_pick] == OP_PRE) : (head_valid & head_is_pre);
   assign pre_candidate_bank = park_go ? park_mbank[park_pick] : head_mbank;
 
@@ -596,6 +696,7 @@ module dmc_cmd_decoder
         cq_slot[i] <= dispatch_slot;
         cq_idx[i] <= head_idx;
         cq_rank_bad[i] <= head_rank_bad;
+        cq_closed[i] <= head_closed;
       end
     end
   end
@@ -623,6 +724,7 @@ module dmc_cmd_decoder
       c1_slot <= cq_slot[cq_head];
       c1_idx <= cq_idx[cq_head];
       c1_rank_bad <= cq_rank_bad[cq_head];
+      c1_closed <= cq_closed[cq_head];
       c1_late <= 1'b1;
     end else if (col_bypass) begin
       c1_we <= head_op == OP_WR;
@@ -631,6 +733,7 @@ module dmc_cmd_decoder
       c1_slot <= dispatch_slot;
       c1_idx <= head_idx;
       c1_rank_bad <= head_rank_bad;
+      c1_closed <= head_closed;
       c1_late <= ~head_fresh;
     end
     if (c1_fresh) begin
@@ -642,9 +745,6 @@ module dmc_cmd_decoder
   assign c1_advance = c1_valid & (~c2_valid | c2_pass);
 
   // WINDOW TIMERS
-  logic [TIMER_W-1:0] window_left [32];
-  logic [31:0]        window_near;
-
   always_ff @(posedge clk) begin
     for (int b = 0; b < 32; b++) begin
       if (rst) begin
@@ -702,7 +802,7 @@ module dmc_cmd_decoder
       c2_rank_bad <= c1_rank_bad;
       c2_late <= c1_late | ~c1_fresh;
       c2_frame <= c1_frame;
-      c2_open <= bank_open[c1_mbank];
+      c2_open <= bank_open[c1_mbank] & ~c1_closed;
     end
     c2_window_ok <= window_near[check_mbank];
     c2_fill_ok <= beat_ready(check_frame, check_beat);

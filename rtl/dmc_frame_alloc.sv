@@ -18,14 +18,18 @@ module dmc_frame_alloc
   input  logic [15:0]                k_value,
   input  logic [SLOT_W-1:0]          k_slot,
   input  logic [WAIT_W-1:0]          k_age,
+  input  logic                       k_inert,
   input  logic                       pre_candidate,
   input  logic [MBANK_W-1:0]         pre_candidate_bank,
   output logic                       k1_ready,
   output logic                       table_busy,
+  output logic                       cmd_table_busy,
   output logic                       k1_bank_valid,
   output logic [MBANK_W-1:0]         k1_mbank,
   output logic                       k2_bank_valid,
   output logic [MBANK_W-1:0]         k2_mbank,
+  output logic                       k1_pre,
+  output logic                       k2_pre,
   output logic                       cfg_done,
 
   // configuration
@@ -117,6 +121,7 @@ module dmc_frame_alloc
   logic [SLOT_W-1:0]   k1_slot;
   logic [WAIT_W-1:0]   k1_age;
   logic                k1_fresh;
+  logic                k1_inert;
   logic [FRAME_W-1:0]  k1_table_hold;
   logic [KEY_W-1:0]    k1_key;
   logic [NF-1:0]       k1_hit_vec;
@@ -146,6 +151,7 @@ module dmc_frame_alloc
   logic [15:0]         k2_value;
   logic [SLOT_W-1:0]   k2_slot;
   logic [WAIT_W-1:0]   k2_age;
+  logic                k2_inert;
   logic                k2_hit_q;
   logic [FRAME_W-1:0]  k2_hit_frame;
   logic [FRAME_W-1:0]  k2_pre_frame;
@@ -178,6 +184,7 @@ module dmc_frame_alloc
       k1_reg <= k_reg;
       k1_value <= k_value;
       k1_slot <= k_slot;
+      k1_inert <= k_inert;
       k1_age <= (k_age == '1) ? k_age : k_age + 1'b1;
     end else if (k1_age != '1) begin
       k1_age <= k1_age + 1'b1;
@@ -190,10 +197,11 @@ module dmc_frame_alloc
   logic [TBL_W-1:0] cmd_table_rdata;
   logic [TBL_W-1:0] col_table_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [FRAME_W-1:0] cmd_frame;
 
   always_ff @(posedge clk) begin
     if (k1_fresh) begin
-      k1_table_hold <= cmd_table_rdata[FRAME_W-1:0];
+      k1_table_hold <= cmd_frame;
     end
   end
 
@@ -216,10 +224,11 @@ module dmc_frame_alloc
       k2_reg <= k1_reg;
       k2_value <= k1_value;
       k2_slot <= k1_slot;
+      k2_inert <= k1_inert;
       k2_age <= (k1_age == '1) ? k1_age : k1_age + 1'b1;
       k2_hit_q <= k1_hit;
       k2_hit_frame <= k1_hit_frame;
-      k2_pre_frame <= k1_fresh ? cmd_table_rdata[FRAME_W-1:0] : k1_table_hold;
+      k2_pre_frame <= k1_fresh ? cmd_frame : k1_table_hold;
     end else begin
       k2_hit_q <= k2_hit;
       if (k2_age != '1) begin
@@ -233,10 +242,14 @@ module dmc_frame_alloc
 
   assign k1_is_bank_op = (k1_op == OP_ACT) | (k1_op == OP_PRE);
   assign k2_is_bank_op = (k2_op == OP_ACT) | (k2_op == OP_PRE);
-  assign k1_bank_valid = k1_valid & k1_is_bank_op;
+  // An activate that the decoder found refused in advance changes no table
+  // entry, so no command of its bank waits for it.
+  assign k1_bank_valid = k1_valid & k1_is_bank_op & ~k1_inert;
   assign k1_mbank = {k1_rank, k1_bank};
-  assign k2_bank_valid = k2_valid & k2_is_bank_op;
+  assign k2_bank_valid = k2_valid & k2_is_bank_op & ~k2_inert;
   assign k2_mbank = {k2_rank, k2_bank};
+  assign k1_pre = k1_valid & (k1_op == OP_PRE);
+  assign k2_pre = k2_valid & (k2_op == OP_PRE);
 
   // READY VICTIMS
   // Two victims in different frame banks are kept ready. They are chosen from
@@ -834,12 +847,53 @@ module dmc_frame_alloc
 
   assign table_busy = table_write;
 
+  // The read of a precharge entering the command pipeline goes ahead of a
+  // table write, which waits in the pending register, so a precharge behind
+  // a burst of activates is not held for their writes. The read takes the
+  // frame of a pending or colliding write to its own bank.
+  logic               cmd_read;
+  logic               cmd_write;
+  logic               pending_write;
+  logic [MBANK_W-1:0] pending_bank;
+  logic [FRAME_W-1:0] pending_frame;
+  logic               write_hit;
+  logic               pending_hit;
+  logic               forward_valid;
+  logic [FRAME_W-1:0] forward_frame;
+
+  assign cmd_table_busy = pending_write & table_write;
+  assign cmd_read = pre_candidate & ~cmd_table_busy;
+  assign cmd_write = (pending_write | table_write) & ~cmd_read;
+  assign write_hit = table_write & (table_write_bank == pre_candidate_bank);
+  assign pending_hit = pending_write & (pending_bank == pre_candidate_bank);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= table_write ? (pending_write | cmd_read) : (pending_write & cmd_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write & (pending_write | cmd_read)) begin
+      pending_bank <= table_write_bank;
+      pending_frame <= table_write_frame;
+    end
+    forward_valid <= write_hit | pending_hit;
+    forward_frame <= write_hit ? table_write_frame : pending_frame;
+  end
+
+  assign cmd_frame = forward_valid ? forward_frame : cmd_table_rdata[FRAME_W-1:0];
+
+  // pre_candidate arrives late from the decoder's parking choice, which is
+  // on the dispatch path, and selects the port's address as well as before.
   dmc_table_sram u_cmd_table (
     .clk   (clk),
-    .ce    (table_write | pre_candidate),
-    .we    (table_write),
-    .addr  (table_write ? table_write_bank : pre_candidate_bank),
-    .wdata ({(TBL_W-FRAME_W)'(0), table_write_frame}),
+    .ce    (cmd_read | cmd_write),
+    .we    (cmd_write),
+    .addr  (cmd_write ? (pending_write ? pending_bank : table_write_bank) : pre_candidate_bank),
+    .wdata ({(TBL_W-FRAME_W)'(0), pending_write ? pending_frame : table_write_frame}),
     .rdata (cmd_table_rdata)
   );
 

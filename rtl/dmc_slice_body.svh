@@ -25,6 +25,10 @@
   logic [MBANK_W-1:0]   pre_candidate_bank;
   logic                 k1_ready;
   logic                 table_busy;
+  logic                 cmd_table_busy;
+  logic                 k_inert;
+  logic                 k1_pre;
+  logic                 k2_pre;
   logic                 k1_bank_valid;
   logic [MBANK_W-1:0]   k1_mbank;
   logic                 k2_bank_valid;
@@ -143,14 +147,18 @@
     .k_value            (k_value),
     .k_slot             (k_slot),
     .k_age              (k_age),
+    .k_inert            (k_inert),
     .pre_candidate      (pre_candidate),
     .pre_candidate_bank (pre_candidate_bank),
     .k1_ready           (k1_ready),
     .table_busy         (table_busy),
+    .cmd_table_busy     (cmd_table_busy),
     .k1_bank_valid      (k1_bank_valid),
     .k1_mbank           (k1_mbank),
     .k2_bank_valid      (k2_bank_valid),
     .k2_mbank           (k2_mbank),
+    .k1_pre             (k1_pre),
+    .k2_pre             (k2_pre),
     .cfg_done           (cfg_done),
     .cfg_we             (cfg_we),
     .cfg_reg            (cfg_reg),
@@ -205,14 +213,18 @@
     .k_value            (k_value),
     .k_slot             (k_slot),
     .k_age              (k_age),
+    .k_inert            (k_inert),
     .pre_candidate      (pre_candidate),
     .pre_candidate_bank (pre_candidate_bank),
     .k1_ready           (k1_ready),
     .table_busy         (table_busy),
+    .cmd_table_busy     (cmd_table_busy),
     .k1_bank_valid      (k1_bank_valid),
     .k1_mbank           (k1_mbank),
     .k2_bank_valid      (k2_bank_valid),
     .k2_mbank           (k2_mbank),
+    .k1_pre             (k1_pre),
+    .k2_pre             (k2_pre),
     .cfg_done           (cfg_done),
     .cfg_two_ranks      (cfg_two_ranks),
     .cfg_row_bits       (cfg_row_bits),
