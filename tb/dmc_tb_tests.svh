@@ -3210,3 +3210,108 @@
     close_all_banks();
     flush_and_compare();
   endtask
+
+  // EXACT LEAST-RECENTLY-USED REPLACEMENT
+  // Every frame holds a clean row of its own, and the slice is quiet between
+  // uses, so a miss must take the frame of the row whose precharge came
+  // first. The bench keeps that order and predicts whether each ACT fetches.
+  // Each round leaves two rows closed for 32 precharges or more. The second
+  // round pairs the row that the first one kept with the miss that took the
+  // other row's frame, so a victim choice that ties the two by frame number
+  // fails one of the rounds.
+  localparam int LRU_ROW = 4000;
+  localparam int LRU_ROUNDS = 2;
+  localparam int LRU_OTHER_USES = 32;
+
+  int lru_order [$];      // resident rows by row_key, closed longest ago first
+  int lru_acts [$];
+  int lru_keys [$];
+  bit lru_misses [$];
+
+  function automatic int lru_bank(int key);
+    return key >> 18;
+  endfunction
+
+  function automatic int lru_row(int key);
+    return key & 32'h3ffff;
+  endfunction
+
+  // ACT and PRE of one row, with the prediction of its fetch
+  task automatic lru_use(int key);
+    int found [$] = lru_order.find_first_index(item) with (item == key);
+    lru_keys.push_back(key);
+    lru_misses.push_back(found.size() == 0);
+    lru_acts.push_back(act(lru_bank(key), lru_row(key)));
+    void'(pre(lru_bank(key)));
+    if (found.size() == 0) begin
+      void'(lru_order.pop_front());
+      wait_quiet();
+    end else begin
+      lru_order.delete(found[0]);
+      wait_responses();
+    end
+    lru_order.push_back(key);
+  endtask
+
+  task automatic test_lru_order();
+    int older;
+    int newer;
+    int wrong = 0;
+    edge_limit = now() + 20000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    lru_order.delete();
+    lru_acts.delete();
+    lru_keys.delete();
+    lru_misses.delete();
+
+    // one row in every frame, closed in bank order
+    for (int bank = 0; bank < frames; bank++) begin
+      lru_keys.push_back(row_key(bank, 18'(LRU_ROW + bank)));
+      lru_misses.push_back(1);
+      lru_acts.push_back(act(bank, LRU_ROW + bank));
+    end
+    wait_responses();
+    wait_fills();
+    for (int bank = 0; bank < frames; bank++) void'(pre(bank));
+    wait_quiet();
+    foreach (lru_keys[i]) lru_order.push_back(lru_keys[i]);
+
+    // two rows left behind, then a miss
+    older = lru_order[0];
+    newer = lru_order[1];
+    for (int round = 0; round < LRU_ROUNDS; round++) begin
+      int miss = row_key(lru_bank(older), 18'(LRU_ROW + 64 + round));
+      lru_use(older);
+      lru_use(newer);
+      repeat (LRU_OTHER_USES) begin
+        int others [$] = lru_order.find_first with (item != older && item != newer);
+        lru_use(others[0]);
+      end
+      lru_use(miss);
+      older = newer;
+      newer = miss;
+    end
+
+    // every resident row once more
+    for (int i = 0; i < frames; i++) lru_use(lru_order[0]);
+    wait_quiet();
+
+    foreach (lru_acts[i]) begin
+      bit fetched = prefetch_cycles_of(lru_acts[i]) >= 0;
+      string what = $sformatf("ACT %0d of bank %0d row %0d", i, lru_bank(lru_keys[i]), lru_row(lru_keys[i]));
+      expect_ok(lru_acts[i], what);
+      if (fetched && !lru_misses[i]) begin
+        wrong++;
+        tb_error($sformatf("%s at edge %0d fetched a row that is not the least recently used", what,
+                           log_accept[lru_acts[i]]));
+      end else if (!fetched && lru_misses[i]) begin
+        wrong++;
+        tb_error($sformatf("%s at edge %0d did not fetch its row, which should not be resident", what,
+                           log_accept[lru_acts[i]]));
+      end
+    end
+    $display("%s: %0d ACT over %0d frames, %0d as least-recently-used replacement predicts", test_name,
+             lru_acts.size(), frames, lru_acts.size() - wrong);
+  endtask

@@ -660,7 +660,11 @@ module ostuni_dmc_tb;
       "random":            test_random();
       "latency":           test_latency();
       "read_stream":       test_read_stream();
-      "act_pairs":         test_act_pairs();
+      "act_pairs": begin
+        test_act_pairs();
+        test_lru_order();
+      end
+      "lru_order":         test_lru_order();
       "fill_conflict":     test_fill_conflict();
       "south_order":       test_south_order();
       "drain_pressure":    test_drain_pressure();
