@@ -562,9 +562,9 @@ its frame until the frame is reclaimed, and an ``ACT`` of it then reopens it
 with no prefetch. The frame reclaimed by a miss is chosen in this order of
 preference: a clean frame before a dirty one, a frame in a frame bank with no
 open frame and no fill in progress before others, and then the least recently
-used. While fewer than two clean closed frames remain and a drain is waiting
-for bank cycles that column accesses take, ``req_ready`` is low on alternate
-cycles. A closed frame counts as clean from the start of its drain.
+used, in the order of the precharges that closed the frames. While fewer than
+two clean closed frames remain and a drain is waiting for bank cycles that
+column accesses take, ``req_ready`` is low on alternate cycles. A closed frame counts as clean from the start of its drain.
 
 South port
 ----------

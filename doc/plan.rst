@@ -69,9 +69,9 @@ Units
    * - frame allocator
      - ``dmc_frame_alloc``
      - command pipeline (compare and decision stages), 32-entry directory
-       (valid, key, open, dirty, fill count, age), open flags of the 32
-       modeled banks, ready victims, background drain choice, both open-row
-       tables
+       (valid, key, open, dirty, fill count, recency rank), open flags of
+       the 32 modeled banks, ready victims, background drain choice, both
+       open-row tables
    * - fill sequencer
      - ``dmc_fill_seq``
      - south skid buffer with the drain check of its head beat, queue of 64
@@ -439,9 +439,11 @@ Arbitration, allocation and ordering
 - One column access and one fill beat per cycle are sustained when they go to
   different frame banks. The victim of a miss is the least recently used
   clean closed frame, taken first from banks with no open frame and no fill
-  in progress. When every bank holds an open frame, column accesses to the
-  filling bank delay its fill. At the shortest window the fill absorbs 16 of
-  them before a read of a late beat is held.
+  in progress. A precharge gives its frame recency rank 0 and moves every
+  frame below the old rank up by one, so the ranks stay a permutation and
+  the order is exact over all frames. When every bank holds an open frame,
+  column accesses to the filling bank delay its fill. At the shortest window
+  the fill absorbs 16 of them before a read of a late beat is held.
 - The column pipeline is served in order. It holds a read or write until its
   bank's window has passed and its beat has been written to the frame
   memory, and a held command holds the ones behind it. There is room for

@@ -83,7 +83,7 @@ module dmc_frame_alloc
 );
 
   localparam int NF = 4 * FRAME_BANKS;
-  localparam int KEYSORT_W = 3 + AGE_W;
+  localparam int KEYSORT_W = 3 + RANK_W;
 
   logic rst;
 
@@ -97,7 +97,7 @@ module dmc_frame_alloc
   logic [NF-1:0]            dir_dirty;
   logic [KEY_W-1:0]         dir_key [NF];
   logic [CNT_W-1:0]         dir_count [NF];
-  logic [AGE_W-1:0]         dir_age [NF];
+  logic [RANK_W-1:0]        dir_rank [NF];    // 0 for the frame closed last
   logic [31:0]              open_flag;
 
   assign bank_open = open_flag;
@@ -291,11 +291,12 @@ module dmc_frame_alloc
   logic [KEYSORT_W-1:0] bank_next_sort [FRAME_BANKS];
   logic [1:0]           bank_next_slot [FRAME_BANKS];
 
-  // An age is set when its frame closes and a claim leaves it as it was, so
-  // open and empty frames are given the oldest age before the compare.
+  // Open and empty frames are given the greatest rank before the compare, so
+  // that empty frames are taken in frame order. An empty frame always ranks
+  // above every closed row, so the forced rank never hides a row's order.
   always_comb begin
     for (int f = 0; f < NF; f++) begin
-      frame_sort[f] = {eligible[f], clean[f], bank_quiet[f/4], dir_age[f] | {AGE_W{~dir_valid[f] | dir_open[f]}}};
+      frame_sort[f] = {eligible[f], clean[f], bank_quiet[f/4], dir_rank[f] | {RANK_W{~dir_valid[f] | dir_open[f]}}};
     end
   end
 
@@ -783,11 +784,26 @@ module dmc_frame_alloc
       end else if (fill_inc[f]) begin
         dir_count[f] <= dir_count[f] + 1'b1;
       end
-      if (k2_done & pre_close) begin
+    end
+  end
+
+  // RECENCY RANKS
+  // The ranks stay a permutation of the frames. A closing frame takes rank 0
+  // and every frame below its old rank moves up by one, open and empty frames
+  // included.
+  logic [RANK_W-1:0] closing_rank;
+
+  assign closing_rank = dir_rank[k2_pre_frame];
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < NF; f++) begin
+      if (rst) begin
+        dir_rank[f] <= RANK_W'(NF - 1 - f);
+      end else if (k2_done & pre_close) begin
         if (k2_pre_frame == FRAME_W'(f)) begin
-          dir_age[f] <= '0;
-        end else if (~dir_open[f] & (dir_age[f] != '1)) begin
-          dir_age[f] <= dir_age[f] + 1'b1;
+          dir_rank[f] <= '0;
+        end else if (dir_rank[f] < closing_rank) begin
+          dir_rank[f] <= dir_rank[f] + 1'b1;
         end
       end
     end

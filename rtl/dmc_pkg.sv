@@ -10,7 +10,7 @@ package dmc_pkg;
   localparam int BEAT_W     = 6;
   localparam int FRAME_W    = 5;
   localparam int CNT_W      = 7;                // fill count 0..64
-  localparam int AGE_W      = 5;
+  localparam int RANK_W     = 5;                // recency rank of a frame
   localparam int BADDR_W    = 29;
   localparam int STRIDE_W   = 5;
   localparam int SLOT_W     = 4;                // response slot
