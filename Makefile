@@ -18,10 +18,8 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Listed misses: runs that fail on the present RTL and stay out of the sign-off bench until fixed.
-# LEVEL=ostuni_dmc_b8 runs them on the eight-bank derivative. bank_open_read fails only there,
-# since the six-bank read hit behind its own bank's ACT takes exactly the limit of 10 cycles.
-BENCH_MISSES := act_behind_reads dirty_victim_reclaim bank_reopen_burst miss_stream miss_stream_gap \
-                act_burst_read bank_open_read act_behind_parked
+# LEVEL=ostuni_dmc_b8 runs them on the eight-bank derivative.
+BENCH_MISSES := act_behind_reads miss_stream miss_stream_gap act_burst_read act_behind_parked
 bench-misses:
 	DMC_LEVEL=$(LEVEL) DMC_TB_BUILD=build/tb_misses$(LEVEL:ostuni_dmc%=%) tb/run.sh $(BENCH_MISSES)
 

@@ -2172,6 +2172,8 @@
     test_act_behind_pre();
     test_act_wait_limits();
     test_read_behind_bank_ops();
+    test_bank_reopen_burst();
+    test_bank_open_read();
   endtask
 
   // DIRECTED CASES

@@ -644,9 +644,10 @@ module ostuni_dmc_tb;
                                                "dirty_victim_rewrite"};
 
   // dirty-victim runs that follow pipeline_edges, which keeps the sign-off bench at twelve runs
-  localparam string EDGE_VICTIM_RUNS [8] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
+  localparam string EDGE_VICTIM_RUNS [9] = '{"dirty_victim_pair", "dirty_victim_three", "dirty_victim_stall",
                                               "dirty_victim_reopen", "dirty_victim_burst", "dirty_victim_burst_stall",
-                                              "dirty_victim_reclaim_late", "dirty_victim_rewrite"};
+                                              "dirty_victim_reclaim", "dirty_victim_reclaim_late",
+                                              "dirty_victim_rewrite"};
 
   // A run may name several tests, separated by commas, which follow each other
   // from a reset each.
