@@ -404,7 +404,11 @@ Every ``ACT`` that succeeds writes the open-row table in the cycle after its
 decision, and that write holds the table read of a column command to any
 bank. A read hit accepted two edges after a pair of activates in a row is
 presented after 10 cycles (11 with the bank stage), and one accepted one edge
-after three activates after 11 (12), against the limit of 10 (bench run ``act_burst_read``, a listed miss, on 2332fd1).
+after three or more activates after 11 (12), against the limit of 10. A read
+hit accepted three edges after a single activate takes 9 (10). In an unbroken
+stream of requests the wait carries to the column commands behind, within
+the same figures. The bench run ``act_burst_read``, a listed miss, measures
+these figures, and they were read on commit d9db726.
 
 Column commands are served in acceptance order. A column command accepted
 fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its
@@ -496,17 +500,18 @@ no later than without the wait. If that beat is the last one due, the fill
 port stands idle for about 31 cycles and the new row is readable that much
 later.
 
-The bench confirms these figures at RTL on commit be10d68, with ``WINDOW`` at
+The bench confirms these figures at RTL on commit d9db726, with ``WINDOW`` at
 112 and six frame banks. With the bank stage every response comes one cycle
 later, and so does a prefetch released by a response (the response slots
-case). The table has not been measured with the bank stage.
+case). The other prefetches come at the same edges, as measured on the same
+commit.
 ``act_behind_reads`` is a run of the bench, a listed miss that ``make
 bench-misses`` runs. The other four cases ran in a copy of the bench
 with one added run, which is not part of the bench. Edges count from the
 ``ACT`` of the bank whose reads are held. In every case ``req_ready`` was low
 from the edge after the waiting ``ACT`` was accepted. It rose two cycles after
-the read at the check left it (after its response, for the response slots),
-and four cycles after in the case with parked precharges.
+the read at the check left it (two cycles after its response, for the
+response slots), and four cycles after in the case with parked precharges.
 
 .. list-table::
    :header-rows: 1
