@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# MACHINE
+
+# The derivative is built beside the six-bank slice on a shared machine.
+set threads 4
+
 # FLOORPLAN
 
 # Fixed at the derivative's RTL freeze: 52% of the first synthesis's 35,933 um2 of cells and
