@@ -20,6 +20,7 @@ mark_step "netlist clean-up"
 
 # GLOBAL PLACEMENT
 
+if {[llength [info procs placement_constraints]]} { placement_constraints }
 global_placement -timing_driven -density $place_density -initial_place_max_iter 5
 estimate_parasitics -placement
 mark_step "global placement"
