@@ -89,14 +89,12 @@ proc placement_constraints {} {
         }
     }
 
-    set placed 0
+    # data pins and their registers; a register found from more than one pin (a select) stays free
+    set macros {}
+    set uses {}
     foreach macro [$block getInsts] {
         if {[[$macro getMaster] getName] ne $frame_master} continue
-        set box [$macro getBBox]
-
-        # data pins and their registers; a register found from more than one pin (a select) stays free
         set pins {}
-        set uses {}
         foreach iterm [$macro getITerms] {
             if {![regexp {^(rd_out|wd_in)} [[$iterm getMTerm] getName]]} continue
             set pin [$iterm getBBox]
@@ -107,6 +105,13 @@ proc placement_constraints {} {
             }
             lappend pins [list [expr {([$pin yMin] + [$pin yMax]) / 2}] $registers]
         }
+        lappend macros [list $macro $pin_x $pins]
+    }
+
+    set placed 0
+    foreach entry $macros {
+        lassign $entry macro pin_x pins
+        set box [$macro getBBox]
         set east [expr {$pin_x - [$box xMin] > [$box xMax] - $pin_x}]
 
         # rows of the channel on the pin side
@@ -140,7 +145,8 @@ proc placement_constraints {} {
             set last $index
             lassign [lindex $rows $index] row_y row
             set row_box [$row getBBox]
-            foreach inst [lsort -dictionary $registers] {
+            set named [lsort -dictionary -index 0 [lmap inst $registers {list [$inst getName] $inst}]]
+            foreach inst [lmap pair $named {lindex $pair 1}] {
                 set width [[$inst getMaster] getWidth]
                 set x [expr {$east ? [$row_box xMin] : [$row_box xMax] - $width}]
                 set moved 1
