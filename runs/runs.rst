@@ -164,3 +164,11 @@ Runs
      - 7,379 (3 iterations, trial session)
      - not run
      - 10,412 (synthesis)
+   * - 20_b8_congestion
+     - derivative with each bank's data registers fixed beside their macro pins (c29fa6e): clock tree; global route trials only, none converged
+     - -44.4 (placement, SS); -56.8 (clock tree)
+     - -1,265.9 (placement); -16,461.8 (clock tree)
+     - +2.8 (clock tree, FF)
+     - 1,161 (clock tree, 10 + 10 iterations, trial session); 1,501 on its global placement against 5,505 before
+     - not run
+     - 12,358 (placement)
