@@ -42,7 +42,7 @@ for old, new in edits:
 open(target, "w").write("\n".join(lines))
 EOF
 
-frame_banks=$(sed -n 's/^ *parameter int FRAME_BANKS = \([0-9][0-9]*\)$/\1/p' rtl/ostuni_dmc.sv)
+frame_banks=$(sed -n 's/^ *parameter int FRAME_BANKS *= *\([0-9][0-9]*\),\{0,1\}$/\1/p' rtl/ostuni_dmc.sv)
 [ -n "$frame_banks" ] || fail "FRAME_BANKS of the top was not found"
 
 # MITER

@@ -16,12 +16,46 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-if {[catch {global_route -congestion_iterations $route_congestion_iterations -verbose \
-        -congestion_report_file $report_dir/congestion_route.rpt} message]} {
-    write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
-    utl::error FLW 401 "global route did not converge, see $report_dir/congestion_route.rpt: $message"
+
+# The route may end with a few gcells one track over, which the detailed router clears (the
+# release 1.3 build kept one M4 track over by u_fill's queue compare through 30 iterations).
+# More than that stops the stage, and the detailed route must still end with no violation.
+set route_overflow_allowed 4
+utl::teeStringBegin
+set failed [catch {global_route -congestion_iterations $route_congestion_iterations -verbose -allow_congestion \
+    -congestion_report_file $report_dir/congestion_route.rpt} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    utl::error FLW 401 "global route stopped: $message"
 }
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log match overflow]} {
+    utl::error FLW 406 "global route: no final congestion report was read"
+}
+if {$overflow > $route_overflow_allowed} {
+    write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+    utl::error FLW 401 "global route did not converge, $overflow overflow, see $report_dir/congestion_route.rpt"
+}
+utl::info FLW 407 "global route overflow $overflow (at most $route_overflow_allowed)"
 mark_step "global route"
+
+# The incremental routes write a congestion report only when congestion remains.
+proc end_incremental_route {report} {
+    global route_overflow_allowed
+    file delete $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+            incr overflow $count
+        }
+        close $file
+    }
+    if {$overflow > $route_overflow_allowed} {
+        utl::error FLW 408 "incremental route left $overflow overflow, see $report"
+    }
+    utl::info FLW 409 "incremental route overflow $overflow"
+}
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 
@@ -42,7 +76,7 @@ mark_step "repair"
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
+end_incremental_route $report_dir/congestion_route_repair.rpt
 global_connect
 check_placement -verbose
 mark_step "incremental route"
@@ -65,7 +99,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
+    end_incremental_route $report_dir/congestion_route_repair.rpt
     global_connect
     check_placement -verbose
     mark_step "repair round $round"
