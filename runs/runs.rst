@@ -172,3 +172,11 @@ Runs
      - 1,161 (clock tree, 10 + 10 iterations, trial session); 1,501 on its global placement against 5,505 before
      - not run
      - 12,358 (placement)
+   * - 21_release_1_3_first_pass
+     - release 1.3 RTL (dc9f5f9, a8bccd8): global route with 1 overflow accepted, its repair running; a trial of the release 1.2 RTL with the new constraints routed clean
+     - 0.0 (placement, SS); +5.1 (clock tree); -147.0 (global route, before repair)
+     - 
+     - +8.0 (clock tree); -47.0 (global route, before repair)
+     - 1 (M4, one gcell, after 30 iterations)
+     - not run
+     - 10,835 (clock tree, 68,841 cells)
