@@ -3349,7 +3349,7 @@
 
   task automatic open_banks_ready(int first, int count, int row);
     int last = -1;
-    for (int bank = first; bank < first + count; bank++) last = act(bank, row + bank);
+    for (int bank = first; bank < first + count; bank++) last = act(bank % 32, row + bank % 32);
     wait_responses();
     wait_fills();
     wait_until(log_accept[last] + longint'(WINDOW_RESET) + 8);
@@ -3358,15 +3358,15 @@
 
   // Every frame but one holds an open bank, opened long ago, and the ACT
   // behind a PRE must take the frame that the PRE frees. Each pattern starts
-  // from a reset with banks 0 up open, 31 of them with eight frame banks, so
-  // that bank 31 is always closed.
-  task automatic fill_frames(output int banks);
+  // from a reset with banks first up open, wrapping past 31, and 31 of them
+  // with eight frame banks, so that bank first - 1 is always closed.
+  task automatic fill_frames(output int banks, input int first = 0);
     edge_limit = now() + 5000;
     start_run();
     set_ready_chances(100);
     board.fill_gap_chance = 0;
     banks = (frames < 32) ? frames : 31;
-    open_banks_ready(0, banks, 1500);
+    open_banks_ready(first, banks, 1500);
   endtask
 
   task automatic test_act_behind_pre();
@@ -3390,6 +3390,24 @@
       expect_edges(column, opener, 2, "column command, PRE and ACT");
       expect_ok(column, "column command of the closing bank");
       expect_claim(opener, $sformatf("%s bank %0d, PRE, ACT bank 31", (k % 2 == 0) ? "RD" : "WR", x));
+      flush_and_compare();
+    end
+
+    // The decoder sums its count of open banks in bank order, so the read,
+    // PRE and ACT are repeated with the open banks starting at 4.
+    begin
+      int column;
+      int claim;
+      longint base;
+      fill_frames(banks, 4);
+      base = now() + 4;
+      column = rd(14, 4, base);
+      void'(pre(14, base + 1));
+      claim = act(3, 1760, base + 2);
+      wait_quiet();
+      expect_edges(column, claim, 2, "read, PRE and ACT");
+      expect_ok(column, "read of the closing bank");
+      expect_claim(claim, "banks 4 up open, RD 14, PRE, ACT bank 3");
       flush_and_compare();
     end
 
