@@ -2174,6 +2174,7 @@
     test_read_behind_bank_ops();
     test_bank_reopen_burst();
     test_bank_open_read();
+    test_drain_handover();
   endtask
 
   // DIRECTED CASES
@@ -3639,6 +3640,66 @@
     if (log_accept[opener] > leave + 2)
       tb_error($sformatf("ACT accepted %0d cycles after the held read left its check, not 2", log_accept[opener] - leave));
     expect_claim(opener, "ACT of bank 20 behind the full column queue");
+    flush_and_compare();
+  endtask
+
+  // DRAIN STARTED AS ANOTHER ENDS
+  // Every frame is open and written. In each round bank X is closed, and bank
+  // W one cycle later than in the round before, so that in one round the
+  // background drain of W's frame starts in the cycle in which the drain of
+  // X's frame takes its last beat. On release 1.3 that is the round with the
+  // PREs 68 cycles apart, at both levels. X then takes its row back and a new
+  // row of W claims W's frame, which is clean by then, so nothing may hold
+  // its fill.
+  localparam int HANDOVER_FIRST = 64;       // PRE of W after the PRE of X, first round
+  localparam int HANDOVER_ROUNDS = 8;
+  localparam int HANDOVER_DEADLINE = 200;   // ACT of W to its last fill beat
+
+  function automatic bit fill_pending(int act_submit);
+    return prefetch_cycles_of(act_submit) < 0 || board.fills.size() != 0 || board.fill_valid;
+  endfunction
+
+  task automatic test_drain_handover();
+    int x = 0;
+    int w = 1;
+    int x_row;
+    edge_limit = now() + 15000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_written_frames();
+    x_row = row_of_bank(x);
+
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      int claim;
+      longint base = now() + 4;
+      longint deadline;
+      void'(pre(x, base));
+      void'(pre(w, base + longint'(HANDOVER_FIRST + round)));
+      wait_quiet();
+
+      // X back into its own frame, W's new row into the frame just drained
+      void'(act(x, x_row));
+      claim = act(w, 1800 + round);
+      wait_accepted(claim);
+      start_stall_count();
+      deadline = log_accept[claim] + longint'(HANDOVER_DEADLINE);
+      while (fill_pending(claim) && now() < deadline) step();
+      stall_count_on = 0;
+      if (stall_cycles != 0 || fill_pending(claim))
+        tb_error($sformatf("%s: round %0d, fill of bank %0d row %0d on a clean frame stalled %0d cycles, %s at ACT + %0d",
+                           test_name, round, w, 1800 + round, stall_cycles,
+                           fill_pending(claim) ? "not done" : "done", now() - log_accept[claim]));
+      if (fill_pending(claim)) finish_run();
+      foreach (VICTIM_BEATS[k]) begin
+        void'(wr(x, VICTIM_BEATS[k], log_accept[claim] + longint'(WINDOW_RESET)));
+        void'(wr(w, VICTIM_BEATS[k]));
+      end
+      wait_responses();
+    end
+
+    $display("%s: %0d rounds, PRE of bank %0d %0d to %0d cycles after bank %0d", test_name,
+             HANDOVER_ROUNDS, w, HANDOVER_FIRST, HANDOVER_FIRST + HANDOVER_ROUNDS - 1, x);
     flush_and_compare();
   endtask
 
