@@ -645,8 +645,8 @@ findings are B1 to B4.
        write buffer with a bypass on the column read, and write the macro in
        cycles with no column read.
      - bench ``act_burst_read`` (listed miss at both sizes)
-     - listed miss: fails at both sizes, worst 11 cycles at six banks
-       (``make bench-misses`` on 2332fd1)
+     - listed miss: fails at both sizes, worst 11 cycles at six banks and
+       12 at eight (``make bench-misses`` on a8bccd8)
    * - B2
      - Nothing committed ran the eight-bank configuration: the bench's dut
        was the six-bank top, the derivative's design file was missing, and
@@ -666,10 +666,10 @@ findings are B1 to B4.
        ``BANK_OPEN``) waits two cycles for the table: 10 cycles at six banks,
        11 at eight.
      - minor
-     - Not fixed. The column check could skip an activate whose error is
-       known in the decision stage.
-     - bench ``bank_open_read`` (listed miss at both sizes)
-     - 10 cycles at six banks, where the run passes; a listed miss at eight
+     - An ``ACT`` to an open bank with no ``PRE`` of that bank in flight is
+       refused without holding the commands behind it.
+     - bench ``bank_open_read``, in ``pipeline_edges``
+     - pass: 8 cycles at six banks and 9 at eight (a8bccd8)
    * - B4
      - At eight banks one read in frame bank 5 is readable 3 cycles after
        its fill beat (2 elsewhere, limit 4), with no traced cause.

@@ -20,60 +20,75 @@ hand-off views in `build/views` include a late and an early timing model
 for each corner, which are pessimistic at every port at SS and FF
 (doc/integration.rst).
 
-Release 1.2 changes the RTL of release 1.1 (runs/15): a miss on a dirty
-closed frame is claimed at once and its drain is queued, so every miss that
-finds a claimable closed frame presents its prefetch within 6 cycles, apart
-from the listed misses under Open (Releases, below). Its flow adds a
-threshold voltage ECO after the ECO route, which swapped one cell in
-runs/18 and took setup at SS from -0.2 to +8.7 ps. The physical figures
-below are those of runs/18; the bench figures are those of the present
-RTL, which is that of release 1.2.
+The present RTL and constraints are those of release 1.3, which is **not
+yet laid out to sign-off**. Against release 1.2 they change:
+
+- the decoder's ordering: no `ACT` passes a waiting `PRE` that frees the
+  frame it needs, a `PRE`'s table read goes ahead of an activate's table
+  write, a refused `ACT` and a column command to a precharged bank wait for
+  nothing, and a `CFGR` or an unknown opcode waits only for a parked
+  command that is ready to go;
+- the drain engine: the next drain starts while the one before still takes
+  beats, and the two writeback SRAMs hold two row slots, so the drains keep
+  pace with one dirty row every 64 cycles;
+- replacement: an exact recency rank per frame in place of a saturating age;
+- the `shift` mode, which times `scan_en` instead of holding it high;
+- the drop limit, shared as 2.5% for the slice and 0.5% for the chip, with
+  each bump fed over its pad.
+
+The release 1.3 layout reached global route (runs/21). Its RTL measures in
+the bench as the tables below give. The physical figures below are those of
+release 1.2 (runs/18), except the drop, which is also given for a routed
+trial with the release 1.3 supply points.
 
 The eight-bank derivative `ostuni_dmc_b8` is **not signed off**. It is the
 same RTL with `FRAME_BANKS` 8 (32 frames, one for every modeled bank of two
 ranks, and 20 SRAM macros) and `BANK_STAGE` on, a top of its own with the
 ports of `ostuni_dmc`, and a 2:1 outline of its own. Its bench, coverage
-and mutants pass, and its placement meets setup at SS within 8.3 ps with
-ideal clocks, but its first routing pass did not finish (runs/19, and
-Eight-bank derivative below). The six-bank netlist is unchanged by the
-derivative's RTL, so release 1.2 stands as built.
+and mutants pass. On the release 1.2 RTL its placement met setup at SS
+within 8.3 ps with ideal clocks, but its global route did not converge
+(runs/19, runs/20, and Eight-bank derivative below). The derivative's own
+RTL changes sit behind `BANK_STAGE` and leave the six-bank netlist as it
+is.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command; over 10 behind three activates in a row (listed miss `act_burst_read`, Open) | bench `latency`; `make bench-misses` |
-| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank, also one cycle behind the precharge that frees it; at most 6 in 24 misses on dirty frames in a row, with `mem_wdata_ready` low for 1000 cycles; over 6 in five listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
+| read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command, also right behind a refused `ACT` or behind a column command to a bank that an older `PRE` closes; 11 behind three or more activates in a row (listed miss `act_burst_read`, Open) | bench `latency`, `pipeline_edges`; `make bench-misses` |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank; at most 6 behind a precharge that frees its frame, behind a `CFGR` or an unknown opcode, and in 24 misses on dirty frames in a row with `mem_wdata_ready` low for 1000 cycles; over 6 in four listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
 | fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
-| column accesses per kcycle | at least 990 | 1000 | bench `workload`, runs/18 |
-| fill beats per kcycle | at least 990 | 1000 | bench `workload`, runs/18 |
+| column accesses per kcycle | at least 990 | 1000 in the cycles in which a column command and a fill beat are both offered; 965 over the whole run, whose `ACT` and `PRE` take 2 of every 64 request slots, so that the stream carries at most 968.75 | bench `workload` |
+| fill beats per kcycle | at least 990 | 1000 in the same cycles; 1000 over every cycle of 300 rows, a new row every 64 cycles with every row dirtied (`drain_pace`) | bench `workload` |
+| replacement | least recently used | exact over every frame, in the order of the precharges that closed the frames | bench `act_pairs` (`lru_order`) |
 | setup at SS, 5% OCV, 27 ps | slack at least 0 | +8.7 ps (sign-off) | runs/18 |
 | hold at SS, TT and FF | slack at least 0 | +10.0 ps at SS, +11.4 ps at TT, +6.5 ps at FF, both modes (sign-off) | runs/18 |
 | clock-pin slew at TT | at most 60 ps | 47.3 ps (sign-off) | runs/18 |
 | port skew | at most 45.5 ps | 27.9 ps (sign-off) | runs/18 |
 | die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 58.7% utilization at the end | runs/18 |
 | SLVT share | at most 32% of cells | 4.6% on the final database | runs/18 |
-| static IR drop | at most 3% per rail | 2.77% VDD, 19.4 mV; 2.29% VSS (sign-off, estimate) | runs/18 |
+| static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.77% VDD, 19.4 mV; 2.29% VSS, with one feed point at each bump (sign-off, estimate); 2.69% VDD and 2.18% VSS with each bump fed over its 16 um pad, on a routed trial before its ECO round: over the slice's share (signoff/pending, Open) | runs/18, runs/21 |
 | power at TT, workload | reported | 110.0 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/18 |
-| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.7% and 99.0%) | `make ci` on 28b73b9 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 17 of 20) | `make ci` on 28b73b9 |
+| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.6% and 98.9%) | `make ci` on 84ea42c |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (eight banks: 30 of 30, 17 of 20) | `make ci` on 84ea42c |
 
 The physical figures come from the sign-off run of runs/18 (the build of
 commit ae3c206, release 1.2), and the SLVT share from the project's own
-checks on the same database. The throughput rows come from the sign-off
-bench of that run. The latency rows come from the bench on the present RTL
-(9c6af8e and later; 2b09c7a only rebuilds the south command register's
-load, proven equivalent), and so do the coverage and mutant rows. `make ci` passed in a
-clean clone with an empty HOME on 28b73b9 (15.8 min for both levels side
-by side, 4 sign-off jobs each). Figures that depend on the SRAM views are estimates,
-since the kit's SRAM views are typical only.
+checks on the same database; they are not yet renewed for the release 1.3
+RTL. The latency, throughput, replacement, coverage and mutant rows come
+from the sign-off bench of `make ci` on the present RTL (84ea42c; the
+commits after it add bench checks only). `make ci` passed in a clean clone
+with an empty HOME on 84ea42c and on a8bccd8 (34 and 35 min for both
+levels side by side, 4 sign-off jobs each, on a machine shared with a layout
+build). Figures that depend on the SRAM views are estimates, since the kit's
+SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
 B0, the westmost bank of the west group (Floorplan section of the
 specification), is the farthest from the response port on the east edge.
 Each cell gives the worst figure, then the mean and the number of samples.
-The run is the bench of 9c6af8e.
+The run is the bench of 84ea42c.
 
 | frame bank | read hit | activate to prefetch | fill to readable |
 |---|---|---|---|
@@ -106,9 +121,9 @@ limit and the two others, 12 response slots and two parking entries, under
 Timing at the ports. The bench run `act_behind_reads` (the `latency` run
 with each row's reads behind the activates of later rows) measures 69 cycles
 to the prefetch, 7 cycles after the beat that releases the read at the
-check, as the interface gives. The RTL is unchanged, so the run stays a
-listed miss against the limit of 6. `make bench-misses` runs it and fails
-(69 on be10d68), and the sign-off bench leaves it out.
+check, as the interface gives. The run stays a listed miss against the
+limit of 6. `make bench-misses` runs it and fails (69 on a8bccd8), and the
+sign-off bench leaves it out.
 
 The RTL was frozen at commit 102a159. Each RTL change since names the report,
 review or failing test behind it: the slot tag, fill head and prefetch
@@ -121,9 +136,8 @@ derivative with the bench define `DMC_B8` (`DMC_LEVEL=ostuni_dmc_b8
 tb/run.sh` runs it alone). Its twelve runs chain `latency` with
 `read_stream` and `config` with `reset`, and add `workload_dirty`. The
 derivative has `BANK_STAGE` on, so a read hit takes 9 cycles. These figures
-come from `signoff run signoff/ostuni_dmc_b8.toml --only
-lock,design,bench,coverage,mutants` on ba29fd5, which passed all five
-checks.
+come from the sign-off bench of `make ci` on 84ea42c, which passed the lock,
+design, bench, coverage and mutants checks at both levels.
 
 | figure | six frame banks | eight frame banks |
 |---|---|---|
@@ -132,12 +146,14 @@ checks.
 | fill to readable, worst | 2 | 3 (one read in B5, 2 in the others) |
 | read stream, columns per kcycle | 1000 | 1000, with 9-cycle hits |
 | workload, columns and fill beats per kcycle | 1000, 1000 | 1000, 1000 |
-| `workload_dirty`, columns and fill beats per kcycle | 1000, 780 | 1000, 976 |
-| `workload_dirty`, fill-port stall cycles | 1,392 (215 per kcycle) | 115 (22 per kcycle) |
+| `workload_dirty`, columns and fill beats per kcycle | 981, 763 | 1000, 976 |
+| `workload_dirty`, fill-port stall cycles | 1,529 (231 per kcycle) | 115 (22 per kcycle) |
+| `drain_pace`, fill beats per kcycle over every cycle | 1000 | 1000 |
+| `drain_pace_dirty`, fill beats per kcycle, whole run and last quarter | 529, 481 | 574, 467 |
 
-The six-bank column comes from `signoff run signoff/ostuni_dmc.toml --only
-lock,design,bench` on the same commit, and from the runs `read_stream` and
-`workload_dirty` of `tb/run.sh`, which are not in that bench.
+The six-bank column comes from the same `make ci`, and from the runs
+`read_stream` and `workload_dirty` of `tb/run.sh` on a8bccd8, which are not
+in that bench.
 
 With 32 frames every modeled bank can be open at once, so `full_banks`
 keeps all 32 open, closes and reopens them, and fails on any prefetch or
@@ -152,25 +168,32 @@ and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
 nothing because `dir_open` is set only together with `dir_valid` and is
 clear before the directory is emptied.
 
-The derivative's layout so far (runs/19, the working build of eeb548e):
+The derivative's layout so far, on the RTL of release 1.2 (runs/19, the
+working build of eeb548e, and runs/20, which fixes every bank's data
+registers beside their macro pins before global placement):
 
 | item | limit or plan | result | run |
 |---|---|---|---|
 | outline | about 2:1 at 52% | die 374.166 x 191.16 um, 71,526 um2 (goal at most 71,530), core 1.98:1 | flow/ostuni_dmc_b8.tcl, runs/19 |
 | cells after synthesis | at most 96,000 | 74,035 (72,702 at the first synthesis) | runs/19 |
 | starting utilization | 52% | 52.3% of the core | runs/19 |
-| setup at SS after placement, ideal clock | within about 5% of 909 ps | -8.3 ps (TNS -74.5 ps) | runs/19 |
-| setup and hold after the clock tree | | -21.5 ps at SS, +4.4 ps at FF | runs/19 |
-| clock-pin slew at TT after the tree | at most 60 ps | 32.8 ps | runs/19 |
-| global route | no overflow | not converged in 66 iterations and stopped; 7,379 overflow after 3 iterations, west of the spine | runs/19 |
+| setup at SS after placement, ideal clock | within about 5% of 909 ps | -8.3 ps (TNS -74.5 ps); -44.4 ps with the registers fixed | runs/19, runs/20 |
+| setup and hold after the clock tree | | -21.5 ps at SS, +4.4 ps at FF; -56.8 ps and +2.8 ps with the registers fixed | runs/19, runs/20 |
+| clock-pin slew at TT after the tree | at most 60 ps | 32.8 ps; 49.1 ps with the registers fixed | runs/19, runs/20 |
+| global route | no overflow | not converged in 66 iterations and stopped; 7,379 overflow after 3 iterations, west of the spine; 1,161 after 20 trial iterations with the registers fixed, all horizontal at x 140 to 180 um | runs/19, runs/20 |
 | detailed route, GDS, sign-off | | not run | |
 
 The placement needed two RTL changes besides the bank stage, both behind
 `BANK_STAGE` so that the six-bank netlist is unchanged: the allocator's
 background drain search is registered, and the fill sequencer compares a
-late claim with the head entry once selected. The global route overflows
+late claim with the head entry once selected. The global route overflowed
 because the west group's bank output registers were placed at the spine,
-far from their macros (runs/19).
+far from their macros (runs/19). Fixed beside their pins, they leave a
+quarter of the overflow (runs/20), which follows from the netlist:
+synthesis merges the banks' read lanes in pairs that join a west bank with
+an east one, so all 1,024 west read bits cross bank 3's column, where only
+M6 runs over the macros. Merging each group's lanes before the spine is the
+RTL change that runs/20 points to; it is not made.
 
 CI checks the derivative through global placement only, to keep `make ci`
 under 20 minutes: its early sign-off run and the floorplan checks take the
@@ -200,24 +223,41 @@ model, specification, interface and review, a south command register
 loaded from registered state, global route timed on its own parasitics,
 and a threshold voltage ECO after the ECO route; its clean-checkout build
 (runs/18) gives SIGNOFF PASS in the sign-off run and the release run.
+Release 1.3's RTL, in the bench at both levels, answers every `ACT` behind a
+precharge that frees its frame with `OK` (`act_behind_pre`), keeps the
+activate and read hit limits behind precharges, parked commands and refused
+activates (`act_wait_limits`, `read_behind_bank_ops`, `bank_reopen_burst`,
+`bank_open_read`, `dirty_victim_reclaim`), fills 1000 beats per kcycle with
+one dirty row a phase (`drain_pace`) and replaces exactly least recently
+used (`lru_order`); each of these failed on the release 1.2 RTL at one
+level at least. The
+`shift` mode times `scan_en`, which `make port-modes` checks for every
+input port.
 
 Open:
 
-- The eight-bank derivative has not been routed. Its global route
-  overflows west of the spine, where the west group's bank output registers
-  were placed at the spine and their read data crosses the group (runs/19).
-  Detailed routing, the ECO round, GDS, the sign-off run, its failures in
-  signoff/pending, the class gate and drift report (design review D3), the
-  routing memory (D4) and the drop map of its own supply points are still to
-  come. Its hand-off views are not built.
+- The release 1.3 RTL and constraints have no signed-off layout. Their
+  build reached global route, which was accepted with one M4 track over in
+  one gcell after its first attempt stopped there, and read -147.0 ps of
+  setup before repair (runs/21). Detailed routing, the ECO round, GDS,
+  views, the sign-off run and the integration notes' figures are still to
+  come, and `make signoff` has not been run to the end on this RTL.
+- The slice misses its 2.5% share of the drop limit: 2.69% on VDD at the
+  column table SRAM in the routed trial of runs/21, listed in
+  signoff/pending. Stronger M6 or M7 straps over the table SRAMs is the
+  candidate mend, and it needs a new floorplan.
+- The eight-bank derivative has not been routed. With every bank's data
+  registers fixed beside their pins its global route still overflows west
+  of the spine (runs/20), because its read lanes are merged across the
+  spine in the netlist. Detailed routing, the ECO round, GDS, the sign-off
+  run, its failures in signoff/pending, the class gate and drift report
+  (design review D3), the routing memory (D4) and its drop against the
+  slice's share are still to come. Its hand-off views are not built.
 - A read hit behind activates to other banks waits for their open-row table
-  writes: two back-to-back activates with the read one cycle behind give 10
-  cycles at six banks and 11 at eight, three give 11 and 12, against the
-  limit of 10 (design review B1). A read right behind an activate to its own
-  open bank, answered `BANK_OPEN`, takes 10 and 11 cycles (B3). Both runs
-  (`act_burst_read`, `bank_open_read`) are listed misses of `make
-  bench-misses`; `bank_open_read` passes at six banks. The six-bank case
-  of B1 also stands against release 1.2.
+  writes: two back-to-back activates with the read two edges behind give 10
+  cycles at six banks and 11 at eight, three or more with the read one edge
+  behind give 11 and 12, against the limit of 10 (design review B1, listed
+  miss `act_burst_read`).
 - Both levels' flow sessions write the same run-time copies of the SRAM
   libraries under build/flow/lib. Two sessions that start together, as in
   `make ci`, could read a copy while the other rewrites it; such a read
@@ -237,26 +277,27 @@ Open:
   tree's estimate in runs/17 and runs/18 (sign-off port skew 27.9 ps,
   limit 45.5).
 - An activate behind reads held for their beats waits past the 6-cycle
-  limit. The interface now states when this happens (Timing at the ports,
+  limit. The interface states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
   (`make bench-misses`, above).
-- Four more bench runs miss the 6-cycle limit and are listed misses
-  (`make bench-misses`), each stated in the interface's list of waits
-  (Timing at the ports): `bank_reopen_burst`, where an `ACT`, `PRE` and
-  `ACT` to one modeled bank on consecutive edges give 7 cycles because the
-  `PRE` waits for the first `ACT`'s open-row table write;
-  `dirty_victim_reclaim`, where an `ACT` to another bank one cycle behind
-  such a `PRE` passes it and is answered `NO_FRAME`; and `miss_stream` and
-  `miss_stream_gap`, where misses come faster than one row of fill beats
-  returns and wait for a free outstanding entry (worst 505 and 2,541
-  cycles). The first two come from the decoder's wait for the table write,
-  which release 1.2 does not change. At eight banks (`make bench-misses
-  LEVEL=ostuni_dmc_b8` on ba29fd5) the listed misses fail with 72 cycles in
-  `act_behind_reads`, 7 in `bank_reopen_burst` and `dirty_victim_reclaim`,
-  and 505 and 2,541 in the miss streams. With 32 frames every bank is open,
-  so the third `ACT` of `dirty_victim_reclaim` goes to the precharged bank
-  itself and waits 7 cycles, as in `bank_reopen_burst`, and the `NO_FRAME`
-  case cannot occur.
+- Three more bench runs miss the 6-cycle limit and are listed misses
+  (`make bench-misses` on a8bccd8). In `miss_stream` and `miss_stream_gap`
+  misses come faster than one row of fill beats returns and wait for a free
+  outstanding entry (worst 506 and 2,541 cycles). In `act_behind_parked` a
+  parked `PRE` and `ACT` of bank 0 wait behind a read held by the window,
+  with reads of bank 0 queued behind them, and an `ACT` of bank 20 offered
+  just before the read leaves its check presents its prefetch 12 cycles
+  after it is accepted, 11 after the read leaves, where the interface gives
+  5. The reads queued behind the parked `ACT` wait for the `PRE` and then
+  for that `ACT`'s decision and table write, so the column queue frees later
+  than the interface states. At eight banks (`make bench-misses
+  LEVEL=ostuni_dmc_b8` on a8bccd8) they give 72 cycles in
+  `act_behind_reads`, 506 and 2,541 in the miss streams and 12 in
+  `act_behind_parked`.
+- While three or fewer frames are closed (21 or more of the 24 banks
+  open), an `ACT` waits behind a parked `PRE` even when it would hit a
+  resident row or be refused. Its prefetch then comes after at most 6
+  cycles in the bench runs, and the case cannot occur at eight banks.
 - Two kinds of closed frame are still not claimable, so a miss waits for
   them when every other frame is open: a frame written during its own
   running drain, until that drain ends (`dirty_victim_rewrite`: 72 cycles,
@@ -283,10 +324,10 @@ Open:
   the signed-off tree, so it waits too.
 - The RTL comparison proves all but four compare points; four of the
   decoder's `park_op` bits rest on 20,000 random cycles.
-- One mutant survives the bench: the decoder's third seen flag without
-  its reset. `make mutant-proof` proves it equivalent to the design by a
-  sequential equivalence check of the decoder alone (Yosys miter, ABC
-  `dprove` and PDR, 13 minutes): every output of the decoder is equal in
+- The decoder's third seen flag without its reset survives the bench.
+  `make mutant-proof` proves it equivalent to the design by a sequential
+  equivalence check of the decoder alone (Yosys miter, ABC `dprove` and
+  PDR, 21 minutes on a8bccd8, the release 1.3 decoder): every output of the decoder is equal in
   every cycle for any inputs, from an all-zero start with the reset asserted
   in the first cycle and free afterwards. A power-up state with arbitrary
   contents is not covered, and the sign-off still counts the mutant as a
@@ -294,14 +335,26 @@ Open:
   and assumptions.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
-- At six banks, a workload that dirties two rows per phase outruns the single
-  drain engine. The bench run `workload_dirty` (outside the sign-off bench)
-  reaches 1000 columns and 780 fill beats per kcycle, and the fill port
-  stalls for 1,392 cycles (215 per kcycle), the same on the RTL of
-  releases 1.1 and 1.2. An earlier form of that workload gave 866 and 850.
-  The committed workload dirties one row per phase and reaches 1000 and
-  1000. The run prints its figures as `dirty_column_per_kcycle` and so on,
-  and at eight banks it is part of the sign-off bench (above).
+- A workload that dirties two rows per phase, a new row every 64 cycles,
+  outruns the drain engine, whose two row slots carry one row every 64
+  cycles. In `drain_pace_dirty` (part of the `workload` run) the fill rate
+  settles at what the drains sustain: 529 fill beats per kcycle over 160
+  rows at six banks, 481 in the last quarter after 475 in the third (574
+  and 467 at eight banks), and the run fails if the last quarter falls
+  under 90% of the third. The 40-row `workload_dirty` (outside the six-bank
+  sign-off bench) gives 981 columns and 763 fill beats per kcycle in its
+  measured cycles at six banks, and 1000 and 976 at eight. With one dirty
+  row per phase the drains keep pace: `drain_pace` counts 1000 fill beats
+  per kcycle over every cycle of 300 rows at both levels.
+- The Murphi protocol models describe one drain at a time into a free
+  writeback buffer. The release 1.3 drain engine starts the next drain
+  while the one before still takes beats and holds two row slots striped
+  over the two buffer SRAMs. The models have not been brought up to date,
+  so they no longer check that part of the RTL.
+- Two new mutants survive the bench: at six banks bit 2 of the decoder's
+  open-bank count stuck at 0 (`open_banks`), and at both levels the
+  writeback sequencer's `drain_any` inverted in its `go_waits` condition
+  (`make ci` on 84ea42c). Both still pass the mutant check's thresholds.
 
 ## Releases
 
@@ -320,8 +373,12 @@ hold, and runs/17 (2b09c7a) failed setup by 0.17 ps at SS on one endpoint
 after the ECO route, with 27 checks passing. The commits from 2b09c7a to
 ae3c206 change the south command register, the global and ECO routes, the
 bench (`dirty_victim_rewrite` on every frame) and add the threshold voltage
-ECO stage. The commits after ae3c206 change only documents and run records.
-The integration notes in doc/ are those of runs/18 (release 1.2). The tags
+ECO stage. The commits after ae3c206 change documents and run records, add
+the eight-bank derivative, and carry the release 1.3 RTL, constraints,
+supply points and flow changes, whose layout is not yet signed off
+(runs/21). The integration notes in doc/ are those of runs/18 (release 1.2),
+apart from the `scan_en` timing in `shift` and the drop shares, which are
+those of release 1.3. The tags
 `release-1.0`, `release-1.1` and `release-1.2` mark three commits in the
 checkout where they were made; the table is the record.
 
@@ -334,10 +391,11 @@ needs Debian's `rumur`, which it installs when missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: for each, lock, design, bench, coverage and mutants checks, the early sign-off run and the floorplan checks; the released level through detailed placement, the derivative through global placement |
+| `make ci` | the test command, both levels side by side: for each, lock, design, bench, coverage and mutants checks, the early sign-off run and the floorplan checks; the released level through detailed placement with the port-mode check, the derivative through global placement |
 | `make bench` | the bench runs alone; `LEVEL=ostuni_dmc_b8` for the eight-bank derivative |
 | `make bench-misses` | the listed misses of the bench, which fail; `LEVEL=ostuni_dmc_b8` for the derivative |
 | `make place` | synthesis, floorplan, scan swap, placement and the timing report |
+| `make port-modes` | every loaded input port must start a setup and a hold path in one of the sign-off modes (in CI, with `make port-modes-fault`, which must fail on a `shift` mode that holds `scan_en`) |
 | `make route-check` | the router's checker over the final database (half an hour) |
 | `make eco-vt-fault` | the threshold voltage ECO on a cell sized up, which must fail |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
