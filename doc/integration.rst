@@ -344,7 +344,9 @@ straps move with the copy.
      - 110.0 mW, of which 78.1 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
-estimates. VDD has 0.23% (1.6 mV) left.
+estimates. They were taken with one feed point at each bump. With each bump
+fed over its pad, a routed trial of runs/21 dropped 2.69% on VDD and 2.18%
+on VSS, so VDD is 0.19% over the block's share.
 
 Layers and keep-outs
 --------------------
