@@ -70,7 +70,7 @@ is.
 | static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.77% VDD, 19.4 mV; 2.29% VSS, with one feed point at each bump (sign-off, estimate); 2.69% VDD and 2.18% VSS with each bump fed over its 16 um pad, on a routed trial before its ECO round: over the slice's share (signoff/pending, Open) | runs/18, runs/21 |
 | power at TT, workload | reported | 110.0 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/18 |
 | line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.6% and 98.9%) | `make ci` on 84ea42c |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (eight banks: 30 of 30, 17 of 20) | `make ci` on 84ea42c |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 18 of 20) | `make ci` on 6478b20 |
 
 The physical figures come from the sign-off run of runs/18 (the build of
 commit ae3c206, release 1.2), and the SLVT share from the project's own
@@ -351,10 +351,15 @@ Open:
   while the one before still takes beats and holds two row slots striped
   over the two buffer SRAMs. The models have not been brought up to date,
   so they no longer check that part of the RTL.
-- Two new mutants survive the bench: at six banks bit 2 of the decoder's
-  open-bank count stuck at 0 (`open_banks`), and at both levels the
-  writeback sequencer's `drain_any` inverted in its `go_waits` condition
-  (`make ci` on 84ea42c). Both still pass the mutant check's thresholds.
+- The reference model accepts `NO_FRAME` for an `ACT` whenever an older
+  `PRE`'s column command was answered after the `ACT` was accepted, even
+  when that command was not held. Two mutants of the release 1.3 RTL (the
+  decoder's open-bank count and the writeback sequencer's `drain_any`)
+  survived the bench on 84ea42c for that reason, and directed checks in
+  `pipeline_edges` (`act_behind_pre`, `drain_handover`) now catch them
+  (`make ci` on 6478b20). `drain_handover` depends on two drains meeting
+  at a 68-cycle spacing, which its sweep of 64 to 71 cycles covers on this
+  RTL.
 
 ## Releases
 
