@@ -78,9 +78,9 @@ checks on the same database; they are not yet renewed for the release 1.3
 RTL. The latency, throughput, replacement, coverage and mutant rows come
 from the sign-off bench of `make ci` on the present RTL (84ea42c; the
 commits after it add bench checks only). `make ci` passed in a clean clone
-with an empty HOME on 84ea42c and on a8bccd8 (34 and 35 min for both
-levels side by side, 4 sign-off jobs each, on a machine shared with a layout
-build). Figures that depend on the SRAM views are estimates, since the kit's
+with an empty HOME on 84ea42c, a8bccd8 and 6478b20 (34, 35 and 37 min for
+both levels side by side, 4 sign-off jobs each, on a machine shared with a
+layout build). Figures that depend on the SRAM views are estimates, since the kit's
 SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
