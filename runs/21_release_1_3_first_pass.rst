@@ -88,9 +88,23 @@ bound.
 The accepted route came after 30 congestion iterations, 982,669 um of wire
 (915,735 um in the trial, which converged at once), and read setup -147.0 ps
 and hold -47.0 ps at SS on its parasitics before repair (-92.6 and -13.1 ps
-in the trial). Its repair ran for over an hour, far longer than the trial's
-14 minutes. The build had not reached detailed routing when this record was
-written.
+in the trial). Its slew repair took 95 minutes (the trial's whole repair took
+14), for 792 long wires, 220 slew and 6 capacitance misses:
+
+::
+
+   [INFO RSZ-0034] Found 220 slew violations.
+   [INFO RSZ-0037] Found 792 long wires.
+   [INFO RSZ-0038] Inserted 1182 buffers in 826 nets.
+   [INFO RSZ-0094] Found 1469 endpoints with setup violations.
+          0* | ... | -165.678 |   -11098.8 |   -32128.2 |   1469 | u_writeback.buf_key\[1\]\[19\]$_DFFE_PP_/D
+
+Setup repair then started from -165.7 ps on 1,469 endpoints, the worst in the
+allocator-to-writeback class that the clock tree had left at +6.0 ps. The
+route's 30 iterations had detoured nets around the one crowded gcell, and the
+repair was not converging at this pace, so the build was stopped there. The
+next pass should remove the overflow at its cause, in the floorplan, rather
+than route around it.
 
 .. image:: cts_release_1_3.png
    :alt: Release 1.3 after the clock tree: frame banks in two groups around the spine, writeback buffers in the south-east

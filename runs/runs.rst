@@ -173,7 +173,7 @@ Runs
      - not run
      - 12,358 (placement)
    * - 21_release_1_3_first_pass
-     - release 1.3 RTL (dc9f5f9, a8bccd8): global route with 1 overflow accepted, its repair running; a trial of the release 1.2 RTL with the new constraints routed clean
+     - release 1.3 RTL (dc9f5f9, a8bccd8): global route with 1 overflow accepted; stopped in its setup repair at -165.7 ps; a trial of the release 1.2 RTL with the new constraints routed clean
      - 0.0 (placement, SS); +5.1 (clock tree); -147.0 (global route, before repair)
      - 
      - +8.0 (clock tree); -47.0 (global route, before repair)

@@ -238,8 +238,10 @@ Open:
 
 - The release 1.3 RTL and constraints have no signed-off layout. Their
   build reached global route, which was accepted with one M4 track over in
-  one gcell after its first attempt stopped there, and read -147.0 ps of
-  setup before repair (runs/21). Detailed routing, the ECO round, GDS,
+  one gcell after its first attempt stopped there. The route's detours
+  left -165.7 ps of setup after slew repair, and the build was stopped in
+  setup repair (runs/21). The crowded gap between a bank column's macros
+  is to be mended in the floorplan before the next pass. Detailed routing, the ECO round, GDS,
   views, the sign-off run and the integration notes' figures are still to
   come, and `make signoff` has not been run to the end on this RTL.
 - The slice misses its 2.5% share of the drop limit: 2.69% on VDD at the
