@@ -37,7 +37,13 @@ set hold_max_buffer_percent 30
 
 # GLOBAL ROUTE
 
-set route_adjustment {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
+# Over the bank columns only M6 runs east to west, and the release 1.3 netlist's response and drain
+# buses cross the east column there. On the runs/21 clock-tree database the stock M5 to M7 adjustments
+# (0.15, 0.15, 0.1) left 5,955 overflow before the congestion iterations, all horizontal over the
+# macro columns, and the 30 iterations' detours read -147 ps of setup before repair. With 0.1, 0.05
+# and 0.05 there the route ended with no overflow in 143 s and read -59.1 ps (runs/22). M5 and M7
+# carry 1% to 10% of their tracks, and M2 to M4, where the cells' pins are, keep their margins.
+set route_adjustment {M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.05 M7 0.05}
 set route_congestion_iterations 30
 set route_max_overflow 0              ;# GCell overflow allowed after the last iteration
 set route_repair_rounds 4             ;# repairs after the first, while the incremental route leaves the gate closed

@@ -24,7 +24,7 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 1.0}
-set m8_strap {1.6 1.6 21.6 2.0}
+set m8_strap {1.6 1.6 10.8 2.0}         ;# twice M9's density: 18.0 to 13.9 mV at the table SRAMs in a grid trial (runs/22)
 set m9_strap {1.6 1.6 21.6 2.0}
 set table_m5_strap {0.12 0.072 0.54 0.300}
 set m8_rc {8.4e-3 8.9e-3}               ;# ohm per square on M8 and M9

@@ -43,8 +43,11 @@ proc strap_extent {net layer} {
 }
 
 # BUMPS
-# The bumps of each rail stand on every second strap crossing of that rail,
-# about 43 um apart, and the two rails are staggered by one strap. Each bump's
+# The bumps of each rail stand on every second M9 strap of that rail, 43.2 um
+# apart, and in rows at the same pitch on its M8 straps; the two rails are
+# staggered by half that pitch. M8 may carry more straps than bump rows (it has
+# four straps a rail per bump pitch since release 1.3), and the rows are then
+# every n-th of them, so the bump array does not follow the M8 pitch. Each bump's
 # pad lands on its rail's M9 strap over the pad's length, so it feeds the strap
 # at points 2 um apart over that length, clipped to the strap's ends.
 set pad_length 16.0
@@ -56,11 +59,17 @@ foreach {name first} {VDD 0 VSS 1} {
     set net [$block findNet $name]
     set columns [strap_centres $net M9 x]
     set rows [strap_centres $net M8 y]
+    set bump_pitch [expr {2 * ([lindex $columns 1] - [lindex $columns 0])}]
+    set row_step [expr {round($bump_pitch / ([lindex $rows 1] - [lindex $rows 0]))}]
+    if {$row_step < 2 || $row_step % 2} {
+        utl::error FLW 302 [format "the M8 straps of %s (%.2f um apart) give no bump rows at the %.2f um bump pitch" \
+            $name [expr {[lindex $rows 1] - [lindex $rows 0]}] $bump_pitch]
+    }
     lassign [strap_extent $net M9] bottom top
     set points {}
     set bumps 0
     for {set i $first} {$i < [llength $columns]} {incr i 2} {
-        for {set j [expr {1 - $first}]} {$j < [llength $rows]} {incr j 2} {
+        for {set j [expr {(1 - $first) * $row_step / 2}]} {$j < [llength $rows]} {incr j $row_step} {
             incr bumps
             set x [lindex $columns $i]
             set centre [lindex $rows $j]
