@@ -463,8 +463,8 @@ although it is to another modeled bank.
    * - parking
      - two parked activates or precharges, each behind an older column
        command to its own modeled bank
-     - after the parked commands, 7 cycles after the command at the check
-       leaves it when two precharges are parked
+     - after any parked ``ACT`` that is ready to leave, and while fewer than
+       four frames are closed after the parked precharges too
 
 Activates and precharges between the column commands take no place in the
 column queue. A configuration write waits at the head of the skid buffer

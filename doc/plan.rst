@@ -449,10 +449,13 @@ Arbitration, allocation and ordering
   in the skid buffer, even an activate to another bank, and ``req_ready`` is
   low until two cycles after the held command leaves its check.
 - Commands to one modeled bank take effect in acceptance order. A column
-  command enters the table read stage only when no older activate or
-  precharge to its bank is in the command pipeline or parked. An activate or
-  precharge with an older column command to its bank still before the check
-  waits in a two-entry parking buffer, and commands to other banks pass it.
+  command reads its table entry only when no older activate or precharge to
+  its bank is in the command pipeline or parked, and waits for that in the
+  table read stage. An activate or precharge with an older column command to
+  its bank still before the check waits in a two-entry parking buffer, and
+  commands to other banks pass it. An activate at the head of the skid buffer
+  goes ahead of a parked precharge even when the precharge is ready to leave,
+  but waits for a parked activate that is.
   The open-row tables are written by every activate that opens a bank. A
   precharge only clears the open flag, which lives in a register.
 - A precharge reads its frame from the command table as it enters the

@@ -298,6 +298,10 @@ module dmc_cmd_decoder
   logic               c1_closed;
   logic               c1_late;
   logic               c1_fresh;
+  logic               c1_live;                  // valid with its table entry read
+  logic               c1_stale;                 // valid, table read still to come
+  logic               c1_blocked;
+  logic               c1_reread;
   logic [FRAME_W-1:0] c1_frame_hold;
   logic [FRAME_W-1:0] c1_frame;
   logic               c1_advance;
@@ -524,13 +528,29 @@ module dmc_cmd_decoder
     head_order = ~col_pending_head & ~park_blocks(head_mbank, head_idx) & ~((head_op == OP_ACT) & |park_pre_first);
   end
 
+  // An activate at the head that may pass the parked commands goes ahead of
+  // a parked precharge that has become ready, so an activate queued behind a
+  // held read is not also held behind the precharges released with it. A
+  // ready parked activate keeps its turn.
+  logic head_first;
+  logic park_sel;
+
+  always_comb begin
+    head_first = head_open & (head_op == OP_ACT) & (head_inert | head_order);
+    for (int p = 0; p < 2; p++) begin
+      if (park_ready[p] & (park_op[p] == OP_ACT)) begin
+        head_first = 1'b0;
+      end
+    end
+  end
+
   // Only a configuration write needs order with the parked commands.
   always_comb begin
     head_direct = 1'b0;
     head_park = 1'b0;
     if (head_open & ~head_is_col) begin
       if (head_is_bank_op) begin
-        if ((head_inert | head_order) & ~park_go & k1_ready & ~(head_is_pre & ~pre_table_ready(head_mbank))) begin
+        if ((head_inert | head_order) & ~park_sel & k1_ready & ~(head_is_pre & ~pre_table_ready(head_mbank))) begin
           head_direct = 1'b1;
         end else begin
           head_park = ~park_full;
@@ -543,13 +563,21 @@ module dmc_cmd_decoder
 
   assign k_dispatch = head_direct | head_park;
 
+  // The queue head enters the table read stage even while an older activate
+  // or precharge to its bank is parked or in the command pipeline, and reads
+  // its table entry there once they have passed. Otherwise a chain of parked
+  // commands behind a held read keeps the queue full after the read leaves
+  // its check.
   logic cq_head_blocked;
 
   always_comb begin
     cq_head_blocked = ~cq_closed[cq_head] & (park_blocks(cq_mbank[cq_head], cq_idx[cq_head]) | ~table_ready(cq_mbank[cq_head]));
-    cq_pop = cq_candidate & c1_free & ~cq_head_blocked;
+    c1_blocked = park_blocks(c1_mbank, c1_idx) | ~table_ready(c1_mbank);
+    cq_pop = cq_candidate & c1_free;
     col_bypass = head_candidate & c1_free & (head_closed | table_ready(head_mbank));
   end
+
+  assign c1_reread = c1_stale & ~c1_blocked;
 
   assign cq_push = head_open & head_is_col & ~col_bypass & ((cq_count != 2'd2) | cq_pop);
   assign col_dispatch = col_bypass | cq_push;
@@ -600,7 +628,10 @@ module dmc_cmd_decoder
   logic park_enter;
   logic park_slot_free;
 
-  assign park_enter = park_go & k1_ready;
+  // park_sel is as late as head_direct, and selects the command pipeline's
+  // inputs, which end in its first stage's registers.
+  assign park_sel = park_go & ~head_first;
+  assign park_enter = park_sel & k1_ready;
   assign park_slot_free = park_valid[0] ? 1'b1 : 1'b0;
 
   always_ff @(posedge clk) begin
@@ -641,21 +672,25 @@ module dmc_cmd_decoder
   end
 
   assign k_enter = park_enter | head_direct;
-  assign k_op = park_go ? park_op[park_pick] : head_op;
-  assign k_rank = park_go ? park_rank[park_pick] : head_rank;
-  assign k_bank = park_go ? park_bank[park_pick] : head_bank;
-  assign k_row = park_go ? park_row[park_pick] : skid_row[skid_head];
+  assign k_op = park_sel ? park_op[park_pick] : head_op;
+  assign k_rank = park_sel ? park_rank[park_pick] : head_rank;
+  assign k_bank = park_sel ? park_bank[park_pick] : head_bank;
+  assign k_row = park_sel ? park_row[park_pick] : skid_row[skid_head];
   assign k_reg = skid_reg[skid_head];
   assign k_value = skid_value[skid_head];
-  assign k_slot = park_go ? park_slot[park_pick] : dispatch_slot;
-  assign k_age = park_go ? park_age[park_pick] : skid_age[skid_head];
-  assign k_inert = ~park_go & head_inert;
+  assign k_slot = park_sel ? park_slot[park_pick] : dispatch_slot;
+  assign k_age = park_sel ? park_age[park_pick] : skid_age[skid_head];
+  assign k_inert = ~park_sel & head_inert;
+
+  // A parked precharge passed by the head reads the command table for nothing
+  // and reads it again when it enters. This keeps the table address off the
+  // later selection.
   assign pre_candidate = park_go ? (park_op[park_pick] == OP_PRE) : (head_valid & head_is_pre);
   assign pre_candidate_bank = park_go ? park_mbank[park_pick] : head_mbank;
 
   // table read of the next column command, repeated until it enters
-  assign col_table_read = cq_candidate | head_candidate;
-  assign col_table_bank = cq_candidate ? cq_mbank[cq_head] : head_mbank;
+  assign col_table_read = c1_stale ? c1_reread : (cq_candidate | head_candidate);
+  assign col_table_bank = c1_stale ? c1_mbank : (cq_candidate ? cq_mbank[cq_head] : head_mbank);
 
   // column queue
   logic head_rank_bad;
@@ -705,14 +740,22 @@ module dmc_cmd_decoder
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid <= 1'b0;
+      c1_live <= 1'b0;
+      c1_stale <= 1'b0;
       c1_fresh <= 1'b0;
     end else begin
       if (c1_enter) begin
         c1_valid <= 1'b1;
+        c1_live <= col_bypass | ~cq_head_blocked;
+        c1_stale <= cq_pop & cq_head_blocked;
       end else if (c1_advance) begin
         c1_valid <= 1'b0;
+        c1_live <= 1'b0;
+      end else if (c1_reread) begin
+        c1_live <= 1'b1;
+        c1_stale <= 1'b0;
       end
-      c1_fresh <= c1_enter;
+      c1_fresh <= (c1_enter & (col_bypass | ~cq_head_blocked)) | c1_reread;
     end
   end
 
@@ -742,7 +785,7 @@ module dmc_cmd_decoder
   end
 
   assign c1_frame = c1_fresh ? col_table_frame : c1_frame_hold;
-  assign c1_advance = c1_valid & (~c2_valid | c2_pass);
+  assign c1_advance = c1_live & (~c2_valid | c2_pass);
 
   // WINDOW TIMERS
   always_ff @(posedge clk) begin
