@@ -4,7 +4,7 @@ const
   BANKS: 2;           -- modeled banks
   ROWS: 2;            -- rows per modeled bank
   CHUNKS: 2;          -- beat groups of a row
-  BUFFERS: 2;         -- writeback buffers
+  SLOTS: 2;           -- row slots of the writeback buffers
   VMAX: 1;            -- last version a column write may make
   FOREIGN: VMAX + 1;  -- data of a row that is not watched
   PENDING: 2;         -- prefetches waiting for the south command port
@@ -17,8 +17,8 @@ type
   row_t: scalarset(ROWS);
   chunk_t: 0..CHUNKS-1;
   count_t: 0..CHUNKS;
-  buffer_t: scalarset(BUFFERS);
-  slot_t: 0..BUFFERS-1;
+  slot_t: scalarset(SLOTS);
+  place_t: 0..SLOTS-1;
 
   addr_t: record
     bank: bank_t;
@@ -31,27 +31,41 @@ type
   versions_t: array [chunk_t] of version_t;
 
   frame_state_t: enum { INVALID, CLOSED, OPEN };
-  drain_state_t: enum { IDLE, WAITING, RUNNING };
 
   frame_rec_t: record
     state: frame_state_t;
     tag: addr_t;
     dirty: boolean;
     filled: count_t;               -- accepted fill chunks
-    drain: drain_state_t;
-    drain_addr: addr_t;            -- row being drained, kept after a claim
-    drained: count_t;
-    drain_buffer: buffer_t;
     data: row_data_t;
-    owed: array [chunk_t] of boolean;  -- chunks of the old row not yet drained
+    owed: array [chunk_t] of 0..2; -- drains of this frame still to read the chunk
   end;
 
-  buffer_state_t: enum { FREE, FILLING, FULL, SENT };
-  buffer_rec_t: record
-    state: buffer_state_t;
+  -- a claimed dirty frame waiting for the drain engine
+  claim_t: record
+    frame: frame_t;
+    addr: addr_t;                  -- old row, the key of its writeback command
+  end;
+
+  -- a drain that holds a row slot
+  drain_t: record
+    frame: frame_t;
     addr: addr_t;
-    data: row_data_t;
-    written: count_t;              -- beats accepted by board memory
+    slot: slot_t;
+    drained: count_t;              -- chunks written to the slot
+  end;
+
+  slot_state_t: enum { FREE, FILLING, FULL };
+  slot_rec_t: record
+    state: slot_state_t;
+    addr: addr_t;                  -- row drained into the slot
+    data: row_data_t;              -- old row's chunks until they are read out
+  end;
+
+  -- a writeback command accepted by board memory, its beats read out in order
+  sent_t: record
+    slot: slot_t;
+    addr: addr_t;
   end;
 
   prefetch_t: record
@@ -72,18 +86,23 @@ var
   frames: array [frame_t] of frame_rec_t;
   bank_open: array [bank_t] of boolean;
   bank_frame: array [bank_t] of frame_t;
-  buffers: array [buffer_t] of buffer_rec_t;
 
   pending: array [0..PENDING-1] of prefetch_t;
   pending_count: 0..PENDING;
   inflight: array [0..INFLIGHT-1] of fill_t;
   inflight_count: 0..INFLIGHT;
-  full: array [slot_t] of buffer_t;           -- complete buffers in the order their drains ended
-  full_count: 0..BUFFERS;
-  wqueue: array [slot_t] of buffer_t;         -- writeback commands sent, beats follow in order
-  wqueue_count: 0..BUFFERS;
-  drains: array [0..FRAMES-1] of frame_t;     -- claimed frames waiting for the drain engine
+
+  drains: array [0..FRAMES-1] of claim_t;     -- drain queue in claim order
   drain_count: 0..FRAMES;
+  engine: array [place_t] of drain_t;         -- drains in flight, the first takes beats
+  engine_count: 0..SLOTS;
+  slots: array [slot_t] of slot_rec_t;
+  alloc: slot_t;                              -- next slot to drain into
+  full: array [place_t] of sent_t;            -- complete slots in the order their drains ended
+  full_count: 0..SLOTS;
+  wqueue: array [place_t] of sent_t;          -- writeback commands sent, beats follow in order
+  wqueue_count: 0..SLOTS;
+  read: chunk_t;                              -- chunks of the head command read out
 
   watched: addr_t;                            -- the one row whose versions are kept
   memory: versions_t;
@@ -114,46 +133,94 @@ begin
   return exists f: frame_t do hits(f, b, r) end;
 end;
 
--- Victim classes: 1 clean, 2 drain queued or running and not written
--- since, 3 dirty with its fill complete, 0 not claimable. A miss may take
--- any claimable frame, which covers the victim order and ready victims
--- sampled two cycles early.
+-- DRAIN ENGINE
+function queued(f: frame_t): boolean;
+begin
+  return exists k: 0..FRAMES-1 do k < drain_count & drains[k].frame = f end;
+end;
+
+-- the drain taking beats
+function taking(f: frame_t): boolean;
+begin
+  return engine_count > 0 & engine[0].frame = f;
+end;
+
+-- a drain holding its slot behind the one taking beats
+function waiting(f: frame_t): boolean;
+begin
+  return engine_count = SLOTS & engine[SLOTS-1].frame = f;
+end;
+
+function unread(s: slot_t): boolean;
+begin
+  return exists k: place_t do k < wqueue_count & wqueue[k].slot = s end;
+end;
+
+-- chunk c of the row that slot s sends has not been read out
+function unread_chunk(s: slot_t; c: chunk_t): boolean;
+begin
+  return exists k: place_t do
+           k < wqueue_count & wqueue[k].slot = s & (k > 0 | read <= c)
+         end;
+end;
+
+-- The next slot takes a drain once its row has been sent and that row has
+-- been read out or is the one being read.
+function slot_ready(): boolean;
+begin
+  return slots[alloc].state = FREE
+       & (!unread(alloc) | (wqueue_count > 0 & wqueue[0].slot = alloc));
+end;
+
+-- Fill chunk k of a frame waits while the frame's drain is queued, while it
+-- holds a slot behind the drain taking beats, and until the drain taking
+-- beats has written chunk k.
+function fill_held(f: frame_t; k: chunk_t): boolean;
+begin
+  return queued(f)
+       | waiting(f)
+       | (taking(f) & engine[0].drained <= k);
+end;
+
+function head_fill_held(): boolean;
+begin
+  return inflight_count > 0 & !inflight[0].discard
+       & fill_held(inflight[0].frame, inflight[0].next);
+end;
+
+-- Victim classes: 1 clean, 2 clean with a drain queued or in flight, 3
+-- dirty with its fill complete and no drain taking beats, 0 not claimable.
+-- A miss may take any claimable frame, which covers the victim order and
+-- ready victims sampled two cycles early.
 function victim_class(f: frame_t): 0..3;
 begin
   alias fr: frames[f] do
     if fr.state = OPEN then
       return 0;
     end;
-    if fr.drain = WAITING then
-      if fr.dirty then return 0; else return 2; end;
-    end;
     if fr.state = INVALID then
       return 1;
     end;
-    if fr.drain = RUNNING then
-      if fr.dirty then return 0; else return 2; end;
-    end;
     if !fr.dirty then
+      if queued(f) | (exists k: place_t do k < engine_count & engine[k].frame = f end) then
+        return 2;
+      end;
       return 1;
     end;
-    if fr.filled = CHUNKS then
-      return 3;
+    if taking(f) | fr.filled < CHUNKS then
+      return 0;
     end;
-    return 0;
+    return 3;
   end;
 end;
 
 -- SOUTH ORDERING
--- A prefetch of a row waits while that row sits in a writeback buffer that
--- has not sent its command, or in the drain queue.
+-- A prefetch of a row waits while that row sits in a slot that has not sent
+-- its command, or in the drain queue.
 function row_waits(a: addr_t): boolean;
 begin
-  return (exists i: buffer_t do
-            buffers[i].state != FREE & buffers[i].state != SENT & buffers[i].addr = a
-          end)
-       | (exists f: frame_t do
-            frames[f].drain = WAITING & frames[f].drain_addr = a
-          end);
+  return (exists s: slot_t do slots[s].state != FREE & slots[s].addr = a end)
+       | (exists k: 0..FRAMES-1 do k < drain_count & drains[k].addr = a end);
 end;
 
 procedure push_prefetch(f: frame_t; a: addr_t);
@@ -189,38 +256,48 @@ begin
   end;
 end;
 
-procedure start_drain(f: frame_t; i: buffer_t);
-begin
-  alias fr: frames[f] do
-    fr.drain := RUNNING;
-    fr.drained := 0;
-    fr.drain_buffer := i;
-    buffers[i].state := FILLING;
-    buffers[i].addr := fr.drain_addr;
-    buffers[i].written := 0;
-  end;
-end;
-
-function engine_free(): boolean;
-begin
-  return forall f: frame_t do frames[f].drain != RUNNING end;
-end;
-
 procedure owe_row(f: frame_t);
 begin
   for c: chunk_t do
-    frames[f].owed[c] := true;
+    frames[f].owed[c] := frames[f].owed[c] + 1;
   end;
+end;
+
+procedure start_drain(f: frame_t; a: addr_t);
+var next: slot_t;
+begin
+  assert engine_count < SLOTS "more than two drains in flight";
+  alias d: engine[engine_count] do
+    d.frame := f;
+    d.addr := a;
+    d.slot := alloc;
+    d.drained := 0;
+  end;
+  engine_count := engine_count + 1;
+  slots[alloc].state := FILLING;
+  slots[alloc].addr := a;
+  for s: slot_t do
+    if s != alloc then
+      next := s;
+    end;
+  end;
+  alloc := next;
+end;
+
+procedure push_full(s: slot_t; a: addr_t);
+begin
+  full[full_count].slot := s;
+  full[full_count].addr := a;
+  full_count := full_count + 1;
 end;
 
 -- IDLE
 function idle(): boolean;
 begin
   return pending_count = 0 & inflight_count = 0 & wqueue_count = 0 & !flushing
-       & (forall i: buffer_t do buffers[i].state = FREE end)
-       & (forall f: frame_t do
-            frames[f].drain = IDLE & !(frames[f].state = CLOSED & frames[f].dirty)
-          end);
+       & drain_count = 0 & engine_count = 0
+       & (forall s: slot_t do slots[s].state = FREE end)
+       & (forall f: frame_t do !(frames[f].state = CLOSED & frames[f].dirty) end);
 end;
 
 -- Versions are kept for one row only, chosen at the start. Rows are
@@ -231,29 +308,32 @@ begin
   for f: frame_t do
     undefine frames[f];
     frames[f].state := INVALID;
-    frames[f].drain := IDLE;
     for c: chunk_t do
-      frames[f].owed[c] := false;
+      frames[f].owed[c] := 0;
     end;
   end;
   for b: bank_t do
     bank_open[b] := false;
     undefine bank_frame[b];
   end;
-  for i: buffer_t do
-    undefine buffers[i];
-    buffers[i].state := FREE;
-  end;
   undefine pending;
   pending_count := 0;
   undefine inflight;
   inflight_count := 0;
+  undefine drains;
+  drain_count := 0;
+  undefine engine;
+  engine_count := 0;
+  for s: slot_t do
+    undefine slots[s];
+    slots[s].state := FREE;
+    alloc := s;
+  end;
   undefine full;
   full_count := 0;
   undefine wqueue;
   wqueue_count := 0;
-  undefine drains;
-  drain_count := 0;
+  read := 0;
   watched.bank := wb;
   watched.row := wr;
   for c: chunk_t do
@@ -295,12 +375,11 @@ ruleset b: bank_t; r: row_t do
       discard_fills(f);
       alias fr: frames[f] do
         if class = 3 then
-          fr.drain := WAITING;
-          fr.drain_addr := frames[f].tag;
-          owe_row(f);
           assert drain_count < FRAMES "drain queue overflow";
-          drains[drain_count] := f;
+          drains[drain_count].frame := f;
+          drains[drain_count].addr := frames[f].tag;
           drain_count := drain_count + 1;
+          owe_row(f);
         end;
         fr.state := OPEN;
         fr.tag.bank := b;
@@ -368,78 +447,86 @@ end;
 
 rule "configuration takes effect"
   flushing & pending_count = 0 & inflight_count = 0
-  & (forall i: buffer_t do buffers[i].state = FREE | buffers[i].state = SENT end)
-  & (forall f: frame_t do
-       frames[f].drain = IDLE & (frames[f].state = INVALID | !frames[f].dirty)
-     end)
+  & drain_count = 0 & engine_count = 0
+  & (forall s: slot_t do slots[s].state = FREE end)
+  & (forall f: frame_t do frames[f].state = INVALID | !frames[f].dirty end)
 ==>
 begin
   for f: frame_t do
     assert frames[f].state != OPEN "frame open during a flush";
     undefine frames[f];
     frames[f].state := INVALID;
-    frames[f].drain := IDLE;
     for c: chunk_t do
-      frames[f].owed[c] := false;
+      frames[f].owed[c] := 0;
     end;
   end;
   flushing := false;
 end;
 
 -- DRAINS
--- One engine serves the claimed frames in claim order. The RTL drains a
--- closed dirty frame ahead only while the queue is empty, and the model lets
--- it go ahead at any time, so every order of the two is covered.
-ruleset f: frame_t; i: buffer_t do
-  rule "drain start"
-    buffers[i].state = FREE & engine_free()
-    & ((frames[f].drain = IDLE & frames[f].state = CLOSED & frames[f].dirty
-        & frames[f].filled = CHUNKS)
-       | (frames[f].drain = WAITING & drain_count > 0 & drains[0] = f))
-  ==>
-  begin
-    alias fr: frames[f] do
-      if fr.drain = WAITING then
-        for k: 0..FRAMES-2 do
-          if k + 1 < drain_count then
-            drains[k] := drains[k + 1];
-          end;
-        end;
-        undefine drains[drain_count - 1];
-        drain_count := drain_count - 1;
-      else
-        fr.drain_addr := frames[f].tag;
-        fr.dirty := false;
-        owe_row(f);
-      end;
-      start_drain(f, i);
+-- The engine takes the drain queue in claim order. The RTL drains a closed
+-- dirty frame ahead only while the queue is empty, and the model lets it go
+-- ahead at any time, so every order of the two is covered.
+rule "drain start"
+  drain_count > 0 & slot_ready()
+==>
+begin
+  start_drain(drains[0].frame, drains[0].addr);
+  for k: 0..FRAMES-2 do
+    if k + 1 < drain_count then
+      drains[k] := drains[k + 1];
     end;
   end;
+  undefine drains[drain_count - 1];
+  drain_count := drain_count - 1;
 end;
 
 ruleset f: frame_t do
-  rule "drain beat"
-    frames[f].drain = RUNNING
+  rule "drain ahead"
+    slot_ready()
+    & frames[f].state = CLOSED & frames[f].dirty & frames[f].filled = CHUNKS
+    & !taking(f)
   ==>
   begin
-    alias fr: frames[f] do
-      alias buf: buffers[fr.drain_buffer] do
-        assert buf.state = FILLING "drain into a buffer that is not filling";
-        assert fr.data[fr.drained] = current(fr.drain_addr, fr.drained) "drain reads other than the last write to its row";
-        buf.data[fr.drained] := fr.data[fr.drained];
-        fr.owed[fr.drained] := false;
-        fr.drained := fr.drained + 1;
-        if fr.drained = CHUNKS then
-          buf.state := FULL;
-          full[full_count] := fr.drain_buffer;
-          full_count := full_count + 1;
-          fr.drain := IDLE;
-          undefine fr.drain_addr;
-          undefine fr.drained;
-          undefine fr.drain_buffer;
+    frames[f].dirty := false;
+    owe_row(f);
+    start_drain(f, frames[f].tag);
+  end;
+end;
+
+-- A chunk goes into the slot once the slot's old row has read that chunk out.
+rule "drain beat"
+  engine_count > 0
+  & !unread_chunk(engine[0].slot, engine[0].drained)
+==>
+var c: chunk_t;
+begin
+  alias d: engine[0] do
+    alias fr: frames[d.frame] do
+      alias s: slots[d.slot] do
+        c := d.drained;
+        assert s.state = FILLING "drain into a slot that is not filling";
+        assert !unread_chunk(d.slot, c) "drain overwrites a chunk that has not been read out";
+        assert fr.data[c] = current(d.addr, c) "drain reads other than the last write to its row";
+        assert fr.owed[c] > 0 "drain reads a chunk that no drain owes";
+        s.data[c] := fr.data[c];
+        fr.owed[c] := fr.owed[c] - 1;
+        d.drained := c + 1;
+        if d.drained = CHUNKS then
+          s.state := FULL;
+          push_full(d.slot, d.addr);
         end;
       end;
     end;
+  end;
+  if engine[0].drained = CHUNKS then
+    for k: 0..SLOTS-2 do
+      if k + 1 < engine_count then
+        engine[k] := engine[k + 1];
+      end;
+    end;
+    undefine engine[engine_count - 1];
+    engine_count := engine_count - 1;
   end;
 end;
 
@@ -462,9 +549,13 @@ begin
       for c: chunk_t do
         fill.data[c] := stored(a, c);
       end;
-      for k: slot_t do
-        if k < wqueue_count & buffers[wqueue[k]].addr = a then
-          fill.data := buffers[wqueue[k]].data;
+      for k: place_t do
+        if k < wqueue_count & wqueue[k].addr = a then
+          for c: chunk_t do
+            if k > 0 | read <= c then
+              fill.data[c] := slots[wqueue[k].slot].data[c];
+            end;
+          end;
         end;
       end;
       for c: chunk_t do
@@ -485,10 +576,7 @@ end;
 
 rule "fill beat"
   inflight_count > 0
-  & (inflight[0].discard
-     | (!(frames[inflight[0].frame].drain = RUNNING
-          & frames[inflight[0].frame].drained <= inflight[0].next)
-        & frames[inflight[0].frame].drain != WAITING))
+  & (inflight[0].discard | !fill_held(inflight[0].frame, inflight[0].next))
 ==>
 var k: chunk_t;
 begin
@@ -498,7 +586,7 @@ begin
       assert fr.state != INVALID "fill for an invalid frame";
       assert frames[inflight[0].frame].tag = inflight[0].addr "fill for another row";
       assert fr.filled = k "fill beat out of order";
-      assert !fr.owed[k] "fill overwrites a chunk that the drain has not read";
+      assert fr.owed[k] = 0 "fill overwrites a chunk that a drain has not read";
       fr.data[k] := inflight[0].data[k];
       fr.filled := k + 1;
     end;
@@ -516,19 +604,25 @@ begin
   end;
 end;
 
--- Two buffers can hold the same row, drained twice from one frame, so the
--- commands leave in the order the drains ended.
+-- Two slots can hold the same row, drained twice from one frame, so the
+-- commands leave in the order the drains ended. The slot is free again once
+-- board memory has its command, with the beats still to be read out.
 rule "writeback command"
   full_count > 0
 ==>
-var i: buffer_t;
+var s: slot_t;
 begin
-  i := full[0];
-  assert buffers[i].state = FULL "writeback command for a buffer that is not full";
-  buffers[i].state := SENT;
-  wqueue[wqueue_count] := i;
+  s := full[0].slot;
+  assert slots[s].state = FULL "writeback command for a slot that is not full";
+  assert slots[s].addr = full[0].addr "writeback command carries another row than its drain";
+  for c: chunk_t do
+    assert (slots[s].addr = watched) = (slots[s].data[c] != FOREIGN) "writeback command carries another row's data";
+  end;
+  slots[s].state := FREE;
+  undefine slots[s].addr;
+  wqueue[wqueue_count] := full[0];
   wqueue_count := wqueue_count + 1;
-  for j: slot_t do
+  for j: place_t do
     if j + 1 < full_count then
       full[j] := full[j + 1];
     end;
@@ -543,28 +637,27 @@ rule "writeback beat"
 var a: addr_t;
 var k: chunk_t;
 begin
-  alias buf: buffers[wqueue[0]] do
-    assert buf.state = SENT "writeback beat without a command";
-    a := buf.addr;
-    k := buf.written;
-    assert (a = watched) = (buf.data[k] != FOREIGN) "writeback holds another row";
+  alias word: slots[wqueue[0].slot].data[read] do
+    a := wqueue[0].addr;
+    k := read;
+    assert (a = watched) = (word != FOREIGN) "writeback holds another row";
     if a = watched then
-      assert buf.data[k] >= memory[k] "board memory receives an older write";
-      memory[k] := buf.data[k];
+      assert word >= memory[k] "board memory receives an older write";
+      memory[k] := word;
     end;
-    if k = CHUNKS-1 then
-      undefine buf;
-      buf.state := FREE;
-      for j: slot_t do
-        if j + 1 < wqueue_count then
-          wqueue[j] := wqueue[j + 1];
-        end;
+    undefine word;
+  end;
+  if k = CHUNKS-1 then
+    for j: place_t do
+      if j + 1 < wqueue_count then
+        wqueue[j] := wqueue[j + 1];
       end;
-      undefine wqueue[wqueue_count - 1];
-      wqueue_count := wqueue_count - 1;
-    else
-      buf.written := k + 1;
     end;
+    undefine wqueue[wqueue_count - 1];
+    wqueue_count := wqueue_count - 1;
+    read := 0;
+  else
+    read := k + 1;
   end;
 end;
 
@@ -588,11 +681,65 @@ invariant "no row in two frames"
 
 invariant "clean closed frames hold the latest data"
   forall f: frame_t do
-    (frames[f].state = CLOSED & !frames[f].dirty & frames[f].drain = IDLE
-     & frames[f].filled = CHUNKS)
+    (frames[f].state = CLOSED & !frames[f].dirty & frames[f].filled = CHUNKS)
       -> forall c: chunk_t do
            frames[f].data[c] = current(frames[f].tag, c)
          end
   end;
+
+-- Each slot belongs to exactly one drain from the drain's start until board
+-- memory has the slot's command.
+invariant "a row slot holds one drain's row at a time"
+  forall s: slot_t do
+    (slots[s].state = FREE
+       -> !(exists k: place_t do k < engine_count & engine[k].slot = s end)
+        & !(exists k: place_t do k < full_count & full[k].slot = s end))
+    & (slots[s].state = FILLING
+       -> (exists k: place_t do k < engine_count & engine[k].slot = s end)
+        & !(exists k: place_t do k < full_count & full[k].slot = s end))
+    & (slots[s].state = FULL
+       -> !(exists k: place_t do k < engine_count & engine[k].slot = s end)
+        & (exists k: place_t do k < full_count & full[k].slot = s end))
+  end
+  & forall j: place_t do forall k: place_t do
+      (j < k & k < engine_count) -> engine[j].slot != engine[k].slot
+    end end;
+
+-- Every chunk of the watched row's latest data is in board memory, in a
+-- writeback still to be read out, in a slot, in a frame that holds the row,
+-- in a frame whose drain of the row has not read the chunk, or in a fill.
+function chunk_kept(c: chunk_t): boolean;
+begin
+  return memory[c] = latest[c]
+       | (exists k: place_t do
+            k < wqueue_count & wqueue[k].addr = watched & (k > 0 | read <= c)
+            & slots[wqueue[k].slot].data[c] = latest[c]
+          end)
+       | (exists k: place_t do
+            k < engine_count & engine[k].addr = watched & engine[k].drained > c
+            & slots[engine[k].slot].data[c] = latest[c]
+          end)
+       | (exists k: place_t do
+            k < full_count & full[k].addr = watched & slots[full[k].slot].data[c] = latest[c]
+          end)
+       | (exists f: frame_t do
+            frames[f].state != INVALID & frames[f].tag = watched & frames[f].filled > c
+            & frames[f].data[c] = latest[c]
+          end)
+       | (exists k: place_t do
+            k < engine_count & engine[k].addr = watched & engine[k].drained <= c
+            & frames[engine[k].frame].data[c] = latest[c]
+          end)
+       | (exists k: 0..FRAMES-1 do
+            k < drain_count & drains[k].addr = watched & frames[drains[k].frame].data[c] = latest[c]
+          end)
+       | (exists k: 0..INFLIGHT-1 do
+            k < inflight_count & !inflight[k].discard & inflight[k].addr = watched
+            & inflight[k].next <= c & inflight[k].data[c] = latest[c]
+          end);
+end;
+
+invariant "no row is lost"
+  forall c: chunk_t do chunk_kept(c) end;
 
 liveness "work in flight completes" idle();

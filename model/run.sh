@@ -50,11 +50,13 @@ verify() {
 
 NO_LIVENESS='s/^liveness /-- liveness /'
 
-# The message model must reach a drain queued behind a running drain with no
-# buffer free and the head fill waiting, or its checks prove nothing. It must
-# also do so when drains ahead wait for an empty queue, as in the RTL.
-QUEUE_FIRST='s/^    & ((frames\[f\]\.drain = IDLE & frames\[f\]\.state = CLOSED/    \& ((drain_count = 0 \& frames[f].drain = IDLE \& frames[f].state = CLOSED/'
-FULL_BUFFERS='$a invariant "no drain queued behind a running drain and two full buffers with the head fill waiting" !(drain_count > 0 \& !engine_free() \& (forall i: buffer_t do buffers[i].state != FREE end) \& inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)));'
+# The message model must reach a drain queued behind two drains in flight
+# with the head fill held, and a drain writing into a slot whose old row is
+# still being read out, or its checks prove nothing. The first must also be
+# reached when drains ahead wait for an empty queue, as in the RTL.
+QUEUE_FIRST='s/^    slot_ready()$/    drain_count = 0 \& slot_ready()/'
+OVERLAP='$a invariant "no drain queued behind two drains in flight with the head fill held" !(drain_count > 0 \& engine_count = SLOTS \& head_fill_held());'
+HANDOVER='$a invariant "no drain writes into a slot whose old row is still being read out" !(engine_count > 0 \& engine[0].drained > 0 \& unread_chunk(engine[0].slot, engine[0].drained));'
 
 # EXPECTED ERRORS
 # A copy that passes, or that cannot be checked, fails the target.
@@ -73,9 +75,10 @@ check() {
     local failed=0
     verify frames "$ROOT/model/frames.m" "$NO_LIVENESS" || failed=1
     verify frames_live "$ROOT/model/frames.m" 's/^  ACTIVATES: [0-9]*;/  ACTIVATES: 4;/' || failed=1
-    expect_error frames_reach "$ROOT/model/frames.m" "$NO_LIVENESS" "$FULL_BUFFERS" || failed=1
+    expect_error frames_reach "$ROOT/model/frames.m" "$NO_LIVENESS" "$OVERLAP" || failed=1
     expect_error frames_reach_queue_first "$ROOT/model/frames.m" "$NO_LIVENESS" "$QUEUE_FIRST" \
-        "$FULL_BUFFERS" || failed=1
+        "$OVERLAP" || failed=1
+    expect_error frames_reach_handover "$ROOT/model/frames.m" "$NO_LIVENESS" "$HANDOVER" || failed=1
     verify column "$ROOT/model/column.m" "$NO_LIVENESS" || failed=1
     verify column_live "$ROOT/model/column.m" 's/^  REQUESTS: [0-9]*;/  REQUESTS: 4;/' || failed=1
     return $failed
@@ -84,17 +87,16 @@ check() {
 # PLANTED FAULTS
 # Board memory that takes no writeback beat while the head fill waits for a
 # drain, which the interface forbids.
-WDATA_HELD='s/^  wqueue_count > 0$/  wqueue_count > 0 \& !(inflight_count > 0 \& !inflight[0].discard \& (frames[inflight[0].frame].drain = WAITING | (frames[inflight[0].frame].drain = RUNNING \& frames[inflight[0].frame].drained <= inflight[0].next)))/'
+WDATA_HELD='s/^  wqueue_count > 0$/  wqueue_count > 0 \& !head_fill_held()/'
 
 faults() {
     local failed=0
     expect_error fault_own_row "$ROOT/model/frames.m" "$NO_LIVENESS" \
-        's/buffers\[i\].state != FREE & buffers\[i\].state != SENT & buffers\[i\].addr = a/false/' \
-        || failed=1
+        's/slots\[s\].state != FREE & slots\[s\].addr = a/false/' || failed=1
     expect_error fault_waiting_drain "$ROOT/model/frames.m" "$NO_LIVENESS" \
-        's/frames\[f\].drain = WAITING & frames\[f\].drain_addr = a/false/' || failed=1
+        's/k < drain_count & drains\[k\].addr = a/false/' || failed=1
     expect_error fault_writeback_order "$ROOT/model/frames.m" "$NO_LIVENESS" \
-        's/^\( *\)full\[full_count\] := fr.drain_buffer;/\1if full_count = 1 then full[1] := full[0]; full[0] := fr.drain_buffer; else full[full_count] := fr.drain_buffer; end;/' \
+        's/^  full_count := full_count + 1;$/  full_count := full_count + 1; if full_count = SLOTS then full[SLOTS-1] := full[0]; full[0].slot := s; full[0].addr := a; end;/' \
         || failed=1
     expect_error fault_activate_forward "$ROOT/model/column.m" "$NO_LIVENESS" \
         's/if c.hit & !(!isundefined(last_claim) & c.hit_frame = last_claim) then/if c.hit then/' \
@@ -110,7 +112,7 @@ faults() {
         's/if !(check.request.op != NONE & check.request.bank = command.request.bank) then/if true then/' \
         || failed=1
     expect_error fault_fill_ahead "$ROOT/model/frames.m" "$NO_LIVENESS" \
-        's/^\( *\)& frames\[inflight\[0\]\.frame\]\.drained <= inflight\[0\]\.next)/\1\& false)/' || failed=1
+        's/^       | (taking(f) & engine\[0\]\.drained <= k);$/       | false;/' || failed=1
     expect_error fault_wdata_held "$ROOT/model/frames.m" "$NO_LIVENESS" "$WDATA_HELD" || failed=1
     return $failed
 }
