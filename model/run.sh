@@ -114,6 +114,14 @@ faults() {
     expect_error fault_fill_ahead "$ROOT/model/frames.m" "$NO_LIVENESS" \
         's/^       | (taking(f) & engine\[0\]\.drained <= k);$/       | false;/' || failed=1
     expect_error fault_wdata_held "$ROOT/model/frames.m" "$NO_LIVENESS" "$WDATA_HELD" || failed=1
+    expect_error fault_fill_early "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/engine\[0\]\.drained <= k/engine[0].drained < k/' || failed=1
+    expect_error fault_wait_hold "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/^       | waiting(f)$/       | false/' || failed=1
+    expect_error fault_drain_pause "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/^  & !unread_chunk(engine\[0\]\.slot, engine\[0\]\.drained)$/  \& true/' || failed=1
+    expect_error fault_slot_unsent "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/return slots\[alloc\].state = FREE$/return slots[alloc].state != FILLING/' || failed=1
     return $failed
 }
 
