@@ -122,6 +122,10 @@ faults() {
         's/^  & !unread_chunk(engine\[0\]\.slot, engine\[0\]\.drained)$/  \& true/' || failed=1
     expect_error fault_slot_unsent "$ROOT/model/frames.m" "$NO_LIVENESS" \
         's/return slots\[alloc\].state = FREE$/return slots[alloc].state != FILLING/' || failed=1
+    expect_error fault_drain_key "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/^  slots\[alloc\]\.addr := a;$/  slots[alloc].addr := frames[f].tag;/' || failed=1
+    expect_error fault_dirty_claim "$ROOT/model/frames.m" "$NO_LIVENESS" \
+        's/^        if class = 3 then$/        if false then/' || failed=1
     return $failed
 }
 
