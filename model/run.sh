@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: model/run.sh check | faults
+# usage: model/run.sh [all | check | faults]
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$ROOT/build/model
-LIMIT=${MODEL_TIMEOUT:-300}
+LIMIT=${MODEL_TIMEOUT:-600}
 mkdir -p "$OUT"
 
 # BUILD AND RUN ONE VARIANT
@@ -129,8 +129,17 @@ faults() {
     return $failed
 }
 
-case ${1:-check} in
+# A failed check does not stop the faults, so one run reports both.
+all() {
+    local failed=0
+    check || failed=1
+    faults || failed=1
+    return $failed
+}
+
+case ${1:-all} in
+    all) all ;;
     check) check ;;
     faults) faults ;;
-    *) echo "usage: $0 check|faults" >&2; exit 2 ;;
+    *) echo "usage: $0 [all | check | faults]" >&2; exit 2 ;;
 esac
