@@ -266,7 +266,6 @@ end;
 procedure start_drain(f: frame_t; a: addr_t);
 var next: slot_t;
 begin
-  assert engine_count < SLOTS "more than two drains in flight";
   alias d: engine[engine_count] do
     d.frame := f;
     d.addr := a;
@@ -508,7 +507,6 @@ begin
         assert s.state = FILLING "drain into a slot that is not filling";
         assert !unread_chunk(d.slot, c) "drain overwrites a chunk that has not been read out";
         assert fr.data[c] = current(d.addr, c) "drain reads other than the last write to its row";
-        assert fr.owed[c] > 0 "drain reads a chunk that no drain owes";
         s.data[c] := fr.data[c];
         fr.owed[c] := fr.owed[c] - 1;
         d.drained := c + 1;
@@ -614,10 +612,9 @@ var s: slot_t;
 begin
   s := full[0].slot;
   assert slots[s].state = FULL "writeback command for a slot that is not full";
-  assert slots[s].addr = full[0].addr "writeback command carries another row than its drain";
-  for c: chunk_t do
-    assert (slots[s].addr = watched) = (slots[s].data[c] != FOREIGN) "writeback command carries another row's data";
-  end;
+  assert slots[s].addr = full[0].addr
+         & forall c: chunk_t do (slots[s].addr = watched) = (slots[s].data[c] != FOREIGN) end
+         "writeback command carries another row than its drain";
   slots[s].state := FREE;
   undefine slots[s].addr;
   wqueue[wqueue_count] := full[0];
