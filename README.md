@@ -348,11 +348,12 @@ Open:
   measured cycles at six banks, and 1000 and 976 at eight. With one dirty
   row per phase the drains keep pace: `drain_pace` counts 1000 fill beats
   per kcycle over every cycle of 300 rows at both levels.
-- The Murphi protocol models describe one drain at a time into a free
-  writeback buffer. The release 1.3 drain engine starts the next drain
-  while the one before still takes beats and holds two row slots striped
-  over the two buffer SRAMs. The models have not been brought up to date,
-  so they no longer check that part of the RTL.
+- The message model follows the release 1.3 drain engine, with two drains
+  in flight, two row slots taken alternately and handed over chunk by
+  chunk, and fill beats held per beat of the old row (`make model` on
+  907ec32, 10,533,705 states in 172 s, every planted fault found). The
+  start and pause leads of the slots (8 and 5 beats) are timing margins
+  outside the model and are left to the bench.
 - The reference model accepts `NO_FRAME` for an `ACT` whenever an older
   `PRE`'s column command was answered after the `ACT` was accepted, even
   when that command was not held. Two mutants of the release 1.3 RTL (the
