@@ -407,7 +407,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make route-check` | the router's checker over the final database (half an hour) |
 | `make eco-vt-fault` | the threshold voltage ECO on a cell sized up, which must fail |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make model` | the Murphi protocol models (outside CI) |
+| `make model` | the Murphi protocol models and their planted faults (about 11 minutes, outside CI); `make model-check` and `make model-faults` run one part each |
 | `make mutant-proof` | the equivalence proof of the surviving mutant (about 21 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks; with `LEVEL=ostuni_dmc_b8`, of the derivative as built |
 
