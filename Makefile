@@ -19,7 +19,7 @@ bench:
 
 # Listed misses: runs that fail on the present RTL and stay out of the sign-off bench until fixed.
 # LEVEL=ostuni_dmc_b8 runs them on the eight-bank derivative.
-BENCH_MISSES := act_behind_reads miss_stream miss_stream_gap act_burst_read act_behind_parked
+BENCH_MISSES := act_behind_reads miss_stream miss_stream_gap act_burst_read
 bench-misses:
 	DMC_LEVEL=$(LEVEL) DMC_TB_BUILD=build/tb_misses$(LEVEL:ostuni_dmc%=%) tb/run.sh $(BENCH_MISSES)
 

@@ -2175,6 +2175,7 @@
     test_bank_reopen_burst();
     test_bank_open_read();
     test_drain_handover();
+    test_act_behind_parked();
   endtask
 
   // DIRECTED CASES
