@@ -408,7 +408,7 @@ after three or more activates after 11 (12), against the limit of 10. A read
 hit accepted three edges after a single activate takes 9 (10). In an unbroken
 stream of requests the wait carries to the column commands behind, within
 the same figures. The bench run ``act_burst_read``, a listed miss, measures
-these figures, and they were read on commit d9db726.
+these figures, and they were read on commit 6e773d6.
 
 Column commands are served in acceptance order. A column command accepted
 fewer than ``WINDOW`` cycles after its bank's ``ACT`` is held, and its
@@ -464,7 +464,10 @@ although it is to another modeled bank.
      - two parked activates or precharges, each behind an older column
        command to its own modeled bank
      - after any parked ``ACT`` that is ready to leave, and while fewer than
-       four frames are closed after the parked precharges too
+       four frames are closed after the parked precharges too. With two
+       precharges parked, the request at the head of the skid buffer moves on
+       3 cycles after the command at the check leaves it, and the prefetch is
+       presented 7 cycles after
 
 Activates and precharges between the column commands take no place in the
 column queue. A configuration write waits at the head of the skid buffer
@@ -500,18 +503,15 @@ no later than without the wait. If that beat is the last one due, the fill
 port stands idle for about 31 cycles and the new row is readable that much
 later.
 
-The bench confirms these figures at RTL on commit d9db726, with ``WINDOW`` at
-112 and six frame banks. With the bank stage every response comes one cycle
-later, and so does a prefetch released by a response (the response slots
-case). The other prefetches come at the same edges, as measured on the same
-commit.
-``act_behind_reads`` is a run of the bench, a listed miss that ``make
-bench-misses`` runs. The other four cases ran in a copy of the bench
-with one added run, which is not part of the bench. Edges count from the
-``ACT`` of the bank whose reads are held. In every case ``req_ready`` was low
-from the edge after the waiting ``ACT`` was accepted. It rose two cycles after
-the read at the check left it (two cycles after its response, for the
-response slots), and four cycles after in the case with parked precharges.
+The bench confirms these figures at RTL on commit 6e773d6, with ``WINDOW`` at
+112 and six frame banks. ``act_behind_reads`` is a run of the bench, a listed
+miss that ``make bench-misses`` runs. The other four cases ran in a copy of
+the bench with one added run, which is not part of the bench. Edges count
+from the ``ACT`` of the bank whose reads are held. In every case
+``req_ready`` was low from the edge after the waiting ``ACT`` was accepted. It
+rose two cycles after the read at the check left it (two cycles after its
+response, for the response slots), and four cycles after in the case with
+parked precharges.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +531,9 @@ response slots), and four cycles after in the case with parked precharges.
    * - three reads held by the window with a ``PRE`` to each of their banks
      - edge 10
      - edge 121 (``WINDOW + 9``), after 111 cycles
-     - the first read leaving its check at edge 114
-   * - five reads of beat 63 after the window, fill held until then
+     - the first read leaving its check at edge 114, the skid head moving
+       at 117
+   * - five reads of beat 63 after the window, fill held until edge 129
      - edge 119
      - edge 200, after 81 cycles
      - beat 63 accepted at edge 193, fill port then idle for 31 cycles
@@ -541,6 +542,13 @@ response slots), and four cycles after in the case with parked precharges.
      - edge 401, after 69 cycles
      - beat 63 of bank 0 accepted at edge 394; the row's fill started at
        edge 1545, one cycle after the previous row's last beat
+
+With the bank stage every response comes one cycle later, and so do a
+prefetch released by a response and the rise of ``req_ready`` after it (the
+response slots case). The other prefetches come at the same edges. With
+eight frame banks ``act_behind_reads`` holds the fill longer, and its ``ACT``
+of bank 17 is accepted at edge 396 and presents its prefetch at edge 468, 7
+cycles after beat 63 of bank 0.
 
 Frames and eviction
 -------------------
