@@ -66,10 +66,12 @@ package dmc_ref_pkg;
     int             bank_act_index [32];
     bit             bank_waiting_prefetch [32];
     longint         bank_last_column [32];
+    bit             bank_last_held [32];
     longint         pre_block [32];
     prefetch_record bank_prefetch [32];
     int             open_count;
     longint         last_column_present;
+    longint         hold_present;           // response edge of the latest column command held at its check
 
     // CONTENTS
     bit [255:0] written [int];
@@ -110,6 +112,7 @@ package dmc_ref_pkg;
       held_present.delete();
       open_count  = 0;
       last_column_present = -1;
+      hold_present = -1;
       for (int bank = 0; bank < 32; bank++) begin
         bank_open[bank]             = 0;
         bank_row[bank]              = 0;
@@ -118,6 +121,7 @@ package dmc_ref_pkg;
         bank_act_index[bank]        = -1;
         bank_waiting_prefetch[bank] = 0;
         bank_last_column[bank]      = -1;
+        bank_last_held[bank]        = 0;
         pre_block[bank]             = -1;
         bank_prefetch[bank]         = null;
       end
@@ -161,9 +165,9 @@ package dmc_ref_pkg;
       return board_pattern(address);
     endfunction
 
-    // Precharges of other banks that may still wait behind column commands of
-    // their bank. An ACT takes effect after the PRE of its own bank, so that
-    // one always frees a frame in time.
+    // Precharges of other banks that may still wait behind a held column
+    // command of their bank. An ACT takes effect after the PRE of its own
+    // bank, so that one always frees a frame in time.
     function int pending_precharges(longint act_edge, int act_bank);
       int count = 0;
       for (int bank = 0; bank < 32; bank++)
@@ -264,8 +268,13 @@ package dmc_ref_pkg;
         tb_error($sformatf("%s: tag %0d returned", where, tag));
 
       // COLUMN COMMANDS OF ANY STATUS
-      if (opcode == OP_RD || opcode == OP_WR) begin
-        if (!rank_bad) bank_last_column[bank] = present_edge;
+      // A command accepted before a held one left its check, 6 cycles or more
+      // before that one's response, waits behind it.
+      if ((opcode == OP_RD || opcode == OP_WR) && !rank_bad) begin
+        bit own_hold = status == ST_OK && column_may_hold(request, bank, beat);
+        bank_last_column[bank] = present_edge;
+        bank_last_held[bank]   = own_hold || request.accept_edge + 5 < hold_present;
+        if (own_hold && present_edge > hold_present) hold_present = present_edge;
       end
 
       if (status == ST_OK)
@@ -289,7 +298,7 @@ package dmc_ref_pkg;
               bank_open[bank] = 0;
               bank_waiting_prefetch[bank] = 0;
               open_count--;
-              pre_block[bank] = bank_last_column[bank];
+              pre_block[bank] = bank_last_held[bank] ? bank_last_column[bank] : -1;
             end
           end
 
@@ -349,6 +358,19 @@ package dmc_ref_pkg;
 
       evaluated++;
       return status;
+    endfunction
+
+    // A column command to an open bank can be held at its check if it was
+    // accepted inside its bank's window or its beat came too late. A beat
+    // accepted up to 2 cycles before the command still counts, because it can
+    // take 4 cycles to become readable.
+    function bit column_may_hold(request_t request, int bank, bit [5:0] beat);
+      prefetch_record prefetch = bank_prefetch[bank];
+      if (request.accept_edge < bank_act_edge[bank] + longint'(bank_window[bank])) return 1;
+      if (bank_waiting_prefetch[bank]) return 1;
+      if (prefetch == null) return 0;
+      if (prefetch.beats <= int'(beat)) return 1;
+      return prefetch.fill_edge[beat] >= request.accept_edge - 2;
     endfunction
 
     // Timing rules of a column command that the specification fixes
