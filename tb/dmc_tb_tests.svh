@@ -3644,62 +3644,110 @@
   endtask
 
   // DRAIN STARTED AS ANOTHER ENDS
-  // Every frame is open and written. In each round bank X is closed, and bank
-  // W one cycle later than in the round before, so that in one round the
-  // background drain of W's frame starts in the cycle in which the drain of
-  // X's frame takes its last beat. On release 1.3 that is the round with the
-  // PREs 68 cycles apart, at both levels. X then takes its row back and a new
-  // row of W claims W's frame, which is clean by then, so nothing may hold
-  // its fill.
-  localparam int HANDOVER_FIRST = 64;       // PRE of W after the PRE of X, first round
-  localparam int HANDOVER_ROUNDS = 8;
-  localparam int HANDOVER_DEADLINE = 200;   // ACT of W to its last fill beat
+  // Every frame is open and written. A round closes bank X and then bank W,
+  // waits for both writebacks, reopens X's row and opens a new row of W, which
+  // must claim W's frame, clean by then, with no fill beat held. A first round
+  // with the two PREs close together gives the row time of the drain lane, R,
+  // as the distance from X's writeback command to W's, and the time T from
+  // X's PRE to its writeback command. W's drain starts in the cycle in which
+  // X's drain takes its last beat when the PREs are R - 1 cycles apart plus
+  // the time from a drain's start to its first beat. That spacing lies
+  // between R - 1 and T, so the rounds sweep this range. On release 1.3 at
+  // six banks R is 64, T is 73 and the drains meet at a spacing of 68.
+  localparam int HANDOVER_CLOSE = 8;        // spacing of the first round
+  localparam int HANDOVER_SWEEP = 24;       // most spacings swept
+  localparam int HANDOVER_ROW = 1800;       // first new row of W
+  localparam int HANDOVER_DEADLINE = 200;   // PRE of W to its writeback, ACT of W to its last fill beat
 
   function automatic bit fill_pending(int act_submit);
     return prefetch_cycles_of(act_submit) < 0 || board.fills.size() != 0 || board.fill_valid;
   endfunction
 
+  // one round, giving the distance from X's writeback command to W's and from
+  // X's PRE to its writeback command
+  task automatic handover_round(int x, int w, int x_row, int spacing, int round, output longint distance,
+                                output longint drain_time);
+    int w_row = row_of_bank(w);
+    int x_close;
+    int claim;
+    longint base = now() + 4;
+    longint deadline;
+    longint x_command;
+    longint w_command;
+    x_close = pre(x, base);
+    void'(pre(w, base + longint'(spacing)));
+    deadline = base + longint'(spacing + HANDOVER_DEADLINE);
+    do begin
+      step();
+      x_command = writeback_presented(x, x_row, base);
+      w_command = writeback_presented(w, w_row, base);
+    end while ((x_command < 0 || w_command < 0) && now() < deadline);
+    wait_quiet();
+    distance = w_command - x_command;
+    drain_time = x_command - log_accept[x_close];
+    if (x_command < 0 || w_command < 0)
+      tb_error($sformatf("%s: spacing %0d, writeback of bank %0d or %0d not seen by PRE + %0d", test_name, spacing, x, w,
+                         HANDOVER_DEADLINE));
+
+    // X back into its own frame, W's new row into the frame just drained
+    void'(act(x, x_row));
+    claim = act(w, HANDOVER_ROW + round);
+    wait_accepted(claim);
+    start_stall_count();
+    deadline = log_accept[claim] + longint'(HANDOVER_DEADLINE);
+    while (fill_pending(claim) && now() < deadline) step();
+    stall_count_on = 0;
+    if (stall_cycles != 0 || fill_pending(claim))
+      tb_error($sformatf("%s: spacing %0d, fill of bank %0d row %0d on a clean frame stalled %0d cycles, %s at ACT + %0d",
+                         test_name, spacing, w, HANDOVER_ROW + round, stall_cycles,
+                         fill_pending(claim) ? "not done" : "done", now() - log_accept[claim]));
+    if (fill_pending(claim)) finish_run();
+    foreach (VICTIM_BEATS[k]) begin
+      void'(wr(x, VICTIM_BEATS[k], log_accept[claim] + longint'(WINDOW_RESET)));
+      void'(wr(w, VICTIM_BEATS[k]));
+    end
+    wait_responses();
+  endtask
+
   task automatic test_drain_handover();
     int x = 0;
     int w = 1;
     int x_row;
-    edge_limit = now() + 15000;
+    int round = 0;
+    longint row_time;
+    longint drain_time;
+    longint first;
+    longint last;
+    longint distance;
+    longint first_distance;
+    longint unused;
+    edge_limit = now() + 25000;
     start_run();
     set_ready_chances(100);
     board.fill_gap_chance = 0;
     open_written_frames();
     x_row = row_of_bank(x);
 
-    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
-      int claim;
-      longint base = now() + 4;
-      longint deadline;
-      void'(pre(x, base));
-      void'(pre(w, base + longint'(HANDOVER_FIRST + round)));
-      wait_quiet();
-
-      // X back into its own frame, W's new row into the frame just drained
-      void'(act(x, x_row));
-      claim = act(w, 1800 + round);
-      wait_accepted(claim);
-      start_stall_count();
-      deadline = log_accept[claim] + longint'(HANDOVER_DEADLINE);
-      while (fill_pending(claim) && now() < deadline) step();
-      stall_count_on = 0;
-      if (stall_cycles != 0 || fill_pending(claim))
-        tb_error($sformatf("%s: round %0d, fill of bank %0d row %0d on a clean frame stalled %0d cycles, %s at ACT + %0d",
-                           test_name, round, w, 1800 + round, stall_cycles,
-                           fill_pending(claim) ? "not done" : "done", now() - log_accept[claim]));
-      if (fill_pending(claim)) finish_run();
-      foreach (VICTIM_BEATS[k]) begin
-        void'(wr(x, VICTIM_BEATS[k], log_accept[claim] + longint'(WINDOW_RESET)));
-        void'(wr(w, VICTIM_BEATS[k]));
-      end
-      wait_responses();
+    handover_round(x, w, x_row, HANDOVER_CLOSE, round++, row_time, drain_time);
+    first = row_time - 1;
+    last = drain_time;
+    if (first < HANDOVER_CLOSE || last < first || last - first >= HANDOVER_SWEEP) begin
+      tb_error($sformatf("%s: row time %0d and PRE to writeback %0d give no sweep of at most %0d spacings from %0d",
+                         test_name, row_time, drain_time, HANDOVER_SWEEP, HANDOVER_CLOSE));
+      flush_and_compare();
+      return;
     end
 
-    $display("%s: %0d rounds, PRE of bank %0d %0d to %0d cycles after bank %0d", test_name,
-             HANDOVER_ROUNDS, w, HANDOVER_FIRST, HANDOVER_FIRST + HANDOVER_ROUNDS - 1, x);
+    // Writebacks back to back at the first spacing and apart at the last show
+    // that the sweep crosses the end of X's drain.
+    for (longint spacing = first; spacing <= last; spacing++) begin
+      handover_round(x, w, x_row, int'(spacing), round++, distance, unused);
+      if (spacing == first) first_distance = distance;
+    end
+    $display("%s: row time %0d, PRE to writeback %0d, W's writeback %0d and %0d cycles after X's at spacings %0d and %0d",
+             test_name, row_time, drain_time, first_distance, distance, first, last);
+    if (first_distance != row_time || distance <= row_time)
+      tb_error($sformatf("%s: the sweep from %0d to %0d does not cross the end of X's drain", test_name, first, last));
     flush_and_compare();
   endtask
 
