@@ -353,15 +353,24 @@ Open:
   while the one before still takes beats and holds two row slots striped
   over the two buffer SRAMs. The models have not been brought up to date,
   so they no longer check that part of the RTL.
-- The reference model accepts `NO_FRAME` for an `ACT` whenever an older
-  `PRE`'s column command was answered after the `ACT` was accepted, even
-  when that command was not held. Two mutants of the release 1.3 RTL (the
-  decoder's open-bank count and the writeback sequencer's `drain_any`)
-  survived the bench on 84ea42c for that reason, and directed checks in
-  `pipeline_edges` (`act_behind_pre`, `drain_handover`) now catch them
-  (`make ci` on 6478b20). `drain_handover` depends on two drains meeting
-  at a 68-cycle spacing, which its sweep of 64 to 71 cycles covers on this
-  RTL.
+- Two mutants of the release 1.3 RTL survived the bench on 84ea42c, and
+  only directed runs in `pipeline_edges` catch them (`make ci` on
+  6478b20). The reference model now accepts `NO_FRAME` for an `ACT` only
+  while an older `PRE` to another bank may still wait behind a held column
+  command to its own bank, as the interface note allows. With bit 2 of the
+  decoder's open-bank count cleared after any bank from 3 to 31, the model
+  itself fails the `ACT` that passes an unheld `PRE` in `act_behind_pre`,
+  but no other run reaches that case, and without `act_behind_pre` the
+  mutants after banks 7 to 10, 15 to 18 and 23 to 31 pass all twelve runs.
+  The writeback sequencer's `drain_any` inverted as the enable of
+  `go_waits` does not touch `NO_FRAME`. It holds a frame's fills for good
+  when a drain starts in the cycle in which the drain before it takes its
+  last beat, and only `drain_handover` brings that about. That run takes
+  the range of spacings to sweep from the drains' writeback commands (63
+  to 73 cycles at six banks and 63 to 74 at eight on 04e9a8c, where the
+  drains meet at 68), so the range moves with the drains' timing. No
+  retimed RTL has been tried. These figures come from scratch mutant
+  benches.
 
 ## Releases
 
