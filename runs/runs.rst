@@ -180,3 +180,11 @@ Runs
      - 1 (M4, one gcell, after 30 iterations)
      - not run
      - 10,835 (clock tree, 68,841 cells)
+   * - 22_release_1_3
+     - release 1.3 (fce4d5c) from a clean checkout: M5 to M7 route margins cut, M8 straps every 10.8 um; global route with no overflow, gate open, routed clean, ECO round; recorded sign-off failed only on the stale pending drop row, release run SIGNOFF PASS (29 checks). The decoder mend (6e773d6) stopped at the gate at -15.5 ps
+     - +7.0 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass
+     - 11,019 (final)
