@@ -6,8 +6,8 @@ them, one for each board-memory channel. Each slice is a flat ASAP7 block
 clocked at 1.1 GHz, with its requests on the west edge, its responses on the
 east edge, board memory on the south edge and clock, reset and scan on the
 north edge. These notes give what the chip team needs to place, connect, time
-and test a slice. Every figure comes from the final database of runs/18, the
-build of release 1.2, which is signed off.
+and test a slice. Every figure comes from the final database of runs/22, the
+build of release 1.3, which is signed off.
 
 Views
 -----
@@ -69,8 +69,8 @@ takes its place there, and a view that does not read back stops make.
        flop left out
 
 The SRAM cells in the GDS are empty, because the kit has no layout for its
-SRAMs, so they stay abstract in the chip's GDS as well. In runs/18 the
-functional netlist holds 68,490 cells and the physical one 201,598.
+SRAMs, so they stay abstract in the chip's GDS as well. In runs/22 the
+functional netlist holds 70,345 cells and the physical one 204,201.
 
 Outline and pins
 ----------------
@@ -207,14 +207,14 @@ This costs at most the width of that range.
      - clock tree, min (ps)
      - clock tree, max (ps)
    * - SS
-     - 187.6
-     - 407.6
+     - 189.9
+     - 415.3
    * - TT
-     - 147.5
-     - 323.0
+     - 148.3
+     - 339.6
    * - FF
      - 124.8
-     - 274.7
+     - 298.3
 
 Nine ports have no arcs in ``func``, and the read-back checks each of them
 against the netlist:
@@ -235,7 +235,7 @@ by 1.0. Each input gives its setup and hold for a rising and a falling data
 edge, and each output its latest and earliest clock to output for both
 edges, 4,708 figures at each corner. Every figure counts from the clock
 edge ahead of the ``clk`` driver, in both sessions. A model figure that is
-optimistic by more than 0.01 ps fails the views stage. In runs/18 the model
+optimistic by more than 0.01 ps fails the views stage. In runs/22 the model
 is pessimistic at every port, by the amounts in the table.
 
 .. include:: integration_timing.rst
@@ -254,15 +254,15 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan flop, whose output is QN,
 and the flops are stitched into 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both ends sit together on the north
-edge. In runs/18 chains 0, 2, 5, 8, 10 and 13 have 901 flops and the
-other ten have 902, and 14,426 flops are stitched in all. The chains are
+edge. In runs/22 chains 0 to 14 have 910 flops and chain 15 has
+911, and 14,561 flops are stitched in all. The chains are
 stitched after the clock tree, by leaf and then by position.
 
 - The tester shifts at 100 MHz with ``scan_en`` high, so a full load takes
-  902 cycles (9.02 us).
+  911 cycles (9.11 us).
 - A chain with an odd number of flops inverts, so a bit shifted into
-  chains 0, 2, 5, 8, 10 and 13 leaves at ``scan_out`` as its complement. The other
-  chains pass it as it is.
+  chain 15 leaves at ``scan_out`` as its complement. The other chains pass it
+  as it is.
 - ``scan_en`` must be held low in ``func``. It is the test enable of the
   clock gates too, so a high ``scan_en`` opens every gate.
 - ``scan_en`` is timed in ``shift``, for setup and hold at SS and FF, with
@@ -299,14 +299,17 @@ pins on M9 in the LEF, 14 vertical straps each, 1.6 um wide at a pitch of
    * - M7
      - vertical straps
      - 0.544 at 10.8
-   * - M8, M9
-     - mesh under the bumps, M9 as the supply pins
+   * - M8
+     - horizontal straps under the bumps
+     - 1.6 at 10.8
+   * - M9
+     - vertical straps under the bumps, the supply pins
      - 1.6 at 21.6
 
 The block sits directly under the chip's bumps, and the top lands its bumps
 on the block's M9 straps. The IR analysis assumes a staggered array in which
-each rail's bumps are 43.2 um apart, two strap pitches of M8 and M9, centred
-on the crossings of the rail's own M8 and M9 straps below. Each bump has a
+each rail's bumps are 43.2 um apart, two strap pitches of M9 and four of M8,
+centred on crossings of the rail's own M8 and M9 straps below. Each bump has a
 16 um pad that lands on its own rail's M9 strap along the strap, so the
 analysis feeds the strap at points 2 um apart over the 16 um, clipped to the
 strap's ends:
@@ -334,19 +337,18 @@ straps move with the copy.
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs/18)
+   * - figure (runs/22)
      - value
    * - static drop on VDD
-     - 2.77% (19.4 mV), estimate
+     - 2.03% (14.2 mV), estimate
    * - static drop on VSS
-     - 2.29% (16.0 mV), estimate
+     - 1.49% (10.5 mV), estimate
    * - power at TT, at the workload's activity
-     - 110.0 mW, of which 78.1 mW in the SRAMs, estimate
+     - 108.5 mW, of which 78.2 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
-estimates. They were taken with one feed point at each bump. With each bump
-fed over its pad, a routed trial of runs/21 dropped 2.69% on VDD and 2.18%
-on VSS, so VDD is 0.19% over the block's share.
+estimates. Each bump was fed over its pad, and both rails are within the
+block's share. The worst points are at the open-row table SRAMs.
 
 Layers and keep-outs
 --------------------

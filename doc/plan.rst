@@ -806,8 +806,11 @@ Power grid and IR drop
    * - M7
      - vertical straps
      - 0.544 at 10.8
-   * - M8, M9
-     - mesh under the bumps
+   * - M8
+     - horizontal straps under the bumps
+     - 1.6 at 10.8
+   * - M9
+     - vertical straps under the bumps, the supply pins
      - 1.6 at 21.6
 
 The drop limit is 3% of the supply on each rail, 21 mV at the typical
@@ -822,9 +825,9 @@ goal on the drop. The specification sets the SRAMs' power at 2.0 mW for each
 frame macro and 1.0 mW for each other macro, 28 mW in all.
 
 The chip's bump plan is outside this block. We assume a staggered array in
-which each rail's bumps are 43.2 um apart (two strap pitches of M8 and M9),
-centred on the crossings of the rail's own M8 and M9 straps, with pads 16 um
-long. The other rail's M9 strap passes 3.2 um away, so a pad lands on its own
+which each rail's bumps are 43.2 um apart (two strap pitches of M9 and four
+of M8), centred on crossings of the rail's own M8 and M9 straps, with pads
+16 um long. The other rail's M9 strap passes 3.2 um away, so a pad lands on its own
 rail's strap only, over the pad's length. Each bump therefore feeds its M9
 strap at points 2 um apart over 16 um, clipped to the strap's ends. That
 gives 28 VDD and 35 VSS bumps, with 252 and 266 feed points, over the
@@ -841,7 +844,15 @@ so that the parasitics fit, the drop was 26.3 mV (3.76%) on VDD and 21.3 mV
 macro grid of their own, with M5 straps every 0.54 um. The same database with
 that grid in place of the old one gave 19.3 mV (2.76%) on VDD and 15.9 mV
 (2.26%) on VSS, still at a table SRAM. Straps every 1.08 um gave 2.88%, so
-most of what is left lies above M5. These figures rest on the SRAMs' typical
+most of what is left lies above M5. With each bump fed over its pad, a
+routed trial still dropped 2.69% on VDD, and its drop map showed the whole
+west logic region at 10 to 16 mV, with the table SRAMs 5 mV worse than the
+cells beside them. The current there reaches the bumps through M7 and M8,
+whose straps stood 10.8 and 21.6 um apart. Halving the M8 pitch cut the drop
+of that trial's placement from 18.0 to 13.9 mV in OpenROAD's solver, more
+than extra M7 straps over the tables (17.2 mV) or wider M8 and M9 straps
+(17.3 mV), and M8 carries no signal. The released layout drops 2.03%
+(14.2 mV) on VDD and 1.49% on VSS. These figures rest on the SRAMs' typical
 views and are estimates.
 
 Verification
