@@ -9,19 +9,19 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of runs/18, release 1.2: frame banks in two groups of three around the crossbar spine, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_2_clean.png)
+![Final layout of runs/22, release 1.3: frame banks in two groups of three around the crossbar spine with M6 buses across them, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_3.png)
 
-The slice is **signed off** as release 1.2: runs/18 is one `make signoff`
-from a clean checkout of commit ae3c206, with no pull, override or stage
-run by hand, and its sign-off run and `signoff run --release` on the same
-build both give SIGNOFF PASS (29 checks pass in the release run, the lock
-and the record among them). The project's own checks pass too. The
-hand-off views in `build/views` include a late and an early timing model
-for each corner, which are pessimistic at every port at SS and FF
-(doc/integration.rst).
+The slice is **signed off** as release 1.3: runs/22 is one `make signoff`
+from a clean checkout of commit fce4d5c, with no pull, override or stage
+run by hand, and `signoff run --release` on the same build gives SIGNOFF
+PASS (29 checks pass, the lock and the record among them). The
+recorded sign-off run before it failed on one item only: signoff/pending
+still listed the drop goal from runs/21, which this build meets.
+The project's own checks pass too. The hand-off views in `build/views`
+include a late and an early timing model for each corner, which are
+pessimistic at every port at SS and FF (doc/integration.rst).
 
-The present RTL and constraints are those of release 1.3, which is **not
-yet laid out to sign-off**. Against release 1.2 they change:
+Against release 1.2, release 1.3 changes:
 
 - the decoder's ordering: no `ACT` passes a waiting `PRE` that frees the
   frame it needs, a `PRE`'s table read goes ahead of an activate's table
@@ -34,12 +34,20 @@ yet laid out to sign-off**. Against release 1.2 they change:
 - replacement: an exact recency rank per frame in place of a saturating age;
 - the `shift` mode, which times `scan_en` instead of holding it high;
 - the drop limit, shared as 2.5% for the slice and 0.5% for the chip, with
-  each bump fed over its pad.
+  each bump fed over its pad, and M8 straps at twice their old density to
+  meet the slice's share (2.03% on VDD);
+- global route margins on M5 to M7 cut to 0.1, 0.05 and 0.05, so that the
+  buses over the bank columns route without detours.
 
-The release 1.3 layout reached global route (runs/21). Its RTL measures in
-the bench as the tables below give. The physical figures below are those of
-release 1.2 (runs/18), except the drop, which is also given for a routed
-trial with the release 1.3 supply points.
+The RTL on main has one change more, not yet laid out: a column command
+waits for parked commands to its bank in the table read stage, and an
+`ACT` at the head of the skid buffer passes a parked `PRE` that is ready to
+leave. With it `act_behind_parked` passes at both levels and has joined
+the sign-off bench (`make ci` on dafcba9). Its build on the release
+floorplan stopped at the routing gate, at -15.5 ps on five endpoints of
+the allocator-to-fill-sequencer class (runs/22). The bench figures below
+are those of the present RTL, and the physical figures those of
+release 1.3.
 
 The eight-bank derivative `ostuni_dmc_b8` is **not signed off**. It is the
 same RTL with `FRAME_BANKS` 8 (32 frames, one for every modeled bank of two
@@ -56,32 +64,30 @@ is.
 | target | limit | result | run |
 |---|---|---|---|
 | read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command, also right behind a refused `ACT` or behind a column command to a bank that an older `PRE` closes; 11 behind three or more activates in a row (listed miss `act_burst_read`, Open) | bench `latency`, `pipeline_edges`; `make bench-misses` |
-| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank; at most 6 behind a precharge that frees its frame, behind a `CFGR` or an unknown opcode, and in 24 misses on dirty frames in a row with `mem_wdata_ready` low for 1000 cycles; over 6 in four listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank; at most 6 behind a precharge that frees its frame, behind a `CFGR` or an unknown opcode, and in 24 misses on dirty frames in a row with `mem_wdata_ready` low for 1000 cycles; over 6 in three listed misses (below; four in release 1.3, whose RTL lacks the parked-command mend) | bench `latency`, `pipeline_edges`; `make bench-misses` |
 | fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 in the cycles in which a column command and a fill beat are both offered; 965 over the whole run, whose `ACT` and `PRE` take 2 of every 64 request slots, so that the stream carries at most 968.75 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 in the same cycles; 1000 over every cycle of 300 rows, a new row every 64 cycles with every row dirtied (`drain_pace`) | bench `workload` |
 | replacement | least recently used | exact over every frame, in the order of the precharges that closed the frames | bench `act_pairs` (`lru_order`) |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | +8.7 ps (sign-off) | runs/18 |
-| hold at SS, TT and FF | slack at least 0 | +10.0 ps at SS, +11.4 ps at TT, +6.5 ps at FF, both modes (sign-off) | runs/18 |
-| clock-pin slew at TT | at most 60 ps | 47.3 ps (sign-off) | runs/18 |
-| port skew | at most 45.5 ps | 27.9 ps (sign-off) | runs/18 |
-| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um), 58.7% utilization at the end | runs/18 |
-| SLVT share | at most 32% of cells | 4.6% on the final database | runs/18 |
-| static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.77% VDD, 19.4 mV; 2.29% VSS, with one feed point at each bump (sign-off, estimate); 2.69% VDD and 2.18% VSS with each bump fed over its 16 um pad, on a routed trial before its ECO round: over the slice's share (signoff/pending, Open) | runs/18, runs/21 |
-| power at TT, workload | reported | 110.0 mW, of which 78.1 mW in the SRAMs (sign-off, estimate) | runs/18 |
-| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.6% and 98.9%) | `make ci` on 84ea42c |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 18 of 20) | `make ci` on 6478b20 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +7.0 ps (sign-off) | runs/22 |
+| hold at SS, TT and FF | slack at least 0 | +10.1 ps at SS, +11.7 ps at TT, +6.1 ps at FF, both modes (sign-off) | runs/22 |
+| clock-pin slew at TT | at most 60 ps | 34.0 ps (sign-off) | runs/22 |
+| port skew | at most 45.5 ps | 30.0 ps at FF, 25.8 ps at SS (sign-off) | runs/22 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um) | runs/22 |
+| SLVT share | at most 32% of cells | 6.7% on the final database | runs/22 |
+| static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.03% VDD (14.2 mV), 1.49% VSS, each bump fed over its 16 um pad (sign-off, estimate) | runs/22 |
+| power at TT, workload | reported | 108.5 mW, of which 78.2 mW in the SRAMs (sign-off, estimate) | runs/22 |
+| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.6% and 98.9%) | `make ci` on dafcba9 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 18 of 20) | `make ci` on dafcba9 |
 
-The physical figures come from the sign-off run of runs/18 (the build of
-commit ae3c206, release 1.2), and the SLVT share from the project's own
-checks on the same database; they are not yet renewed for the release 1.3
-RTL. The latency, throughput, replacement, coverage and mutant rows come
-from the sign-off bench of `make ci` on the present RTL (84ea42c; the
-commits after it add bench checks only). `make ci` passed in a clean clone
-with an empty HOME on 84ea42c, a8bccd8 and 6478b20 (34, 35 and 37 min for
-both levels side by side, 4 sign-off jobs each, on a machine shared with a
-layout build). Figures that depend on the SRAM views are estimates, since the kit's
-SRAM views are typical only.
+The physical figures come from the sign-off run of runs/22 (the build of
+commit fce4d5c, release 1.3), and the SLVT share from the project's own
+checks on the same database. The latency, throughput, replacement, coverage
+and mutant rows come from the sign-off bench of `make ci` on the present RTL
+(dafcba9), which passed in a clean clone with an empty HOME in 28 minutes
+for both levels side by side, 4 sign-off jobs each, on a machine shared with
+a layout build. Figures that depend on the SRAM views are estimates, since
+the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
@@ -232,22 +238,21 @@ one dirty row a phase (`drain_pace`) and replaces exactly least recently
 used (`lru_order`); each of these failed on the release 1.2 RTL at one
 level at least. The
 `shift` mode times `scan_en`, which `make port-modes` checks for every
-input port.
+input port. Its clean-checkout build (runs/22) routes with no overflow once
+the margins of M5 to M7 are cut, meets the slice's drop share with denser M8
+straps, and gives SIGNOFF PASS in the release run. The message model
+follows the release 1.3 drain engine, and the reference model judges
+`NO_FRAME` by the interface's rule.
 
 Open:
 
-- The release 1.3 RTL and constraints have no signed-off layout. Their
-  build reached global route, which was accepted with one M4 track over in
-  one gcell after its first attempt stopped there. The route's detours
-  left -165.7 ps of setup after slew repair, and the build was stopped in
-  setup repair (runs/21). The crowded gap between a bank column's macros
-  is to be mended in the floorplan before the next pass. Detailed routing, the ECO round, GDS,
-  views, the sign-off run and the integration notes' figures are still to
-  come, and `make signoff` has not been run to the end on this RTL.
-- The slice misses its 2.5% share of the drop limit: 2.69% on VDD at the
-  column table SRAM in the routed trial of runs/21, listed in
-  signoff/pending. Stronger M6 or M7 straps over the table SRAMs is the
-  candidate mend, and it needs a new floorplan.
+- The parked-command mend on main (`act_behind_parked`) has no layout. Its
+  build on the release floorplan stopped at the routing gate: four repair
+  rounds at global route left -15.5 ps on five endpoints from
+  `u_alloc.last_open_frame` to `u_fill.head_discard`, a class that the
+  release build left at +8.1 ps after the tree (runs/22). The path does not
+  pass the changed decoder, so the new placement moved it. Release 1.3 keeps
+  the RTL of fce4d5c until that class closes.
 - The eight-bank derivative has not been routed. With every bank's data
   registers fixed beside their pins its global route still overflows west
   of the spine (runs/20), because its read lanes are merged across the
@@ -265,13 +270,15 @@ Open:
   `make ci`, could read a copy while the other rewrites it; such a read
   fails the stage, and it has not been seen.
 - From global route to routing, the worst setup endpoint of the gate fell
-  by 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
+  by 31.3 ps in runs/22 and 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
   18.2 in runs/13, 12.0 in runs/12), more than the gate's margin of 10 ps.
   The first route of runs/17 and runs/18 read +0.3 ps, and the ECO round
   left -0.2 ps, which the threshold voltage ECO took to +8.7 ps with one
-  cell swapped in runs/18. The margin stays at 10 ps.
-- The incremental ECO route stopped on DRT-1231 in runs/16, runs/17 and
-  runs/18. In runs/17 and runs/18 its second attempt ended clean. When the attempts end with
+  cell swapped in runs/18. In runs/22 the first route read -8.6 ps and the
+  ECO round +7.0 ps. The margin stays at 10 ps.
+- The incremental ECO route stopped on DRT-1231 in runs/16, runs/17,
+  runs/18 and runs/22. In runs/17, runs/18 and runs/22 its second attempt
+  ended clean. When the attempts end with
   violations, every signal net is now routed again, clock nets included;
   tried on the runs/16 ECO database it ended with no violation but lost
   hold on input registers (-2.0 ps at FF), which no stage after it mends.
@@ -282,20 +289,16 @@ Open:
   limit. The interface states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
   (`make bench-misses`, above).
-- Three more bench runs miss the 6-cycle limit and are listed misses
+- Two more bench runs miss the 6-cycle limit and are listed misses
   (`make bench-misses` on a8bccd8). In `miss_stream` and `miss_stream_gap`
   misses come faster than one row of fill beats returns and wait for a free
-  outstanding entry (worst 506 and 2,541 cycles). In `act_behind_parked` a
-  parked `PRE` and `ACT` of bank 0 wait behind a read held by the window,
-  with reads of bank 0 queued behind them, and an `ACT` of bank 20 offered
-  just before the read leaves its check presents its prefetch 12 cycles
-  after it is accepted, 11 after the read leaves, where the interface gives
-  5. The reads queued behind the parked `ACT` wait for the `PRE` and then
-  for that `ACT`'s decision and table write, so the column queue frees later
-  than the interface states. At eight banks (`make bench-misses
-  LEVEL=ostuni_dmc_b8` on a8bccd8) they give 72 cycles in
-  `act_behind_reads`, 506 and 2,541 in the miss streams and 12 in
-  `act_behind_parked`.
+  outstanding entry (worst 506 and 2,541 cycles; 475 in `miss_stream` with
+  the parked-command mend, at -O0, on 3a44932). At eight banks (`make
+  bench-misses LEVEL=ostuni_dmc_b8` on a8bccd8) they give 72 cycles in
+  `act_behind_reads` and 506 and 2,541 in the miss streams. Release 1.3
+  still has the listed miss `act_behind_parked` (12 cycles at both levels),
+  which the RTL on main mends (6 cycles, 5 after the held read leaves its
+  check).
 - While three or fewer frames are closed (21 or more of the 24 banks
   open), an `ACT` waits behind a parked `PRE` even when it would hit a
   resident row or be refused. Its prefetch then comes after at most 6
@@ -310,7 +313,8 @@ Open:
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`, and
-  sign-off's DRC runs on sampled windows only (118 of 589 in runs/18). Its
+  sign-off's DRC runs on sampled windows only (118 of 589 in runs/18 and
+  runs/22). It was not run on the runs/22 database. Its
   script ran with 4 threads on a final database whose DEF is the same as
   that of runs/18: 719 markers in its tiles, none confirmed (runs/18).
 - The timing model's input checks do not depend on the input slew, the
@@ -324,8 +328,9 @@ Open:
   cts.tcl, the feed for slow gates groups the gates with a copy of the
   13-line loop that the gate chains use; a shared procedure would rebuild
   the signed-off tree, so it waits too.
-- The RTL comparison proves all but four compare points; four of the
-  decoder's `park_op` bits rest on 20,000 random cycles.
+- The RTL comparison proves all but five compare points in runs/22; the
+  decoder's `frames_short` and four of its `park_op` bits rest on 20,000
+  random cycles.
 - The decoder's third seen flag without its reset survives the bench.
   `make mutant-proof` proves it equivalent to the design by a sequential
   equivalence check of the decoder alone (Yosys miter, ABC `dprove` and
@@ -380,6 +385,7 @@ Open:
 | 1.0 | b1e5eac | runs/12 | SIGNOFF FAIL (26 checks pass; slack and clocks fail) | the first hand-off views and integration notes |
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 | 1.2 | ae3c206 | runs/18, clean checkout | SIGNOFF PASS (29 checks pass) | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone. The reason: in release 1.1 a miss whose only closed frame was dirty waited until the drain engine was free, 71 cycles after its `ACT` when two dirty victims came on consecutive cycles and 126 with three, against the specification's limit of 6 (bench runs `dirty_victim_pair` and `dirty_victim_three` on the release 1.1 RTL, runs/16); the fill port pays instead (runs/16, Cost of the change). Also: a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4; `mem_cmd_ready` gates only the load of the south command register; global route timed on its own parasitics; a threshold voltage ECO after the ECO route |
+| 1.3 | fce4d5c | runs/22, clean checkout | SIGNOFF PASS (29 checks pass) | the decoder's ordering behind precharges, parked commands and refused activates (no `NO_FRAME` while a waiting `PRE` frees the frame); pipelined drains in two row slots, 1000 fill beats per kcycle with a dirty row every 64 cycles against 491; exact least recently used replacement; `scan_en` timed in `shift`; the drop limit shared 2.5% and 0.5% with each bump fed over its pad, met with M8 straps at twice their density (2.03%); route margins on M5 to M7 cut, so global route needs no iterations |
 
 A release is the commit that its build was made from. The commits after
 8074e83 and before 9c6af8e add the equivalence proof of the surviving
@@ -390,13 +396,13 @@ hold, and runs/17 (2b09c7a) failed setup by 0.17 ps at SS on one endpoint
 after the ECO route, with 27 checks passing. The commits from 2b09c7a to
 ae3c206 change the south command register, the global and ECO routes, the
 bench (`dirty_victim_rewrite` on every frame) and add the threshold voltage
-ECO stage. The commits after ae3c206 change documents and run records, add
-the eight-bank derivative, and carry the release 1.3 RTL, constraints,
-supply points and flow changes, whose layout is not yet signed off
-(runs/21). The integration notes in doc/ are those of runs/18 (release 1.2),
-apart from the `scan_en` timing in `shift` and the drop shares, which are
-those of release 1.3. The tags
-`release-1.0`, `release-1.1` and `release-1.2` mark three commits in the
+ECO stage. The commits after ae3c206 add the eight-bank derivative and
+carry the release 1.3 RTL, constraints, supply points and flow changes. Its
+first build (runs/21) stopped in repair after global route. The commits
+after fce4d5c change documents, run records, the protocol model and the
+bench's reference model, and add the parked-command mend to the decoder,
+which is not laid out. The integration notes in doc/ are those of runs/22
+(release 1.3). The tags `release-1.0` to `release-1.3` mark four commits in the
 checkout where they were made; the table is the record.
 
 ## Building
