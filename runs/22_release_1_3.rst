@@ -266,6 +266,13 @@ The same class read +8.1 ps after the tree in the released build. The
 change to the decoder does not touch that path, so the placement's new
 draw moved it. The decoder's own classes were at +7.4 ps or more.
 
+On placement parasitics the worst path of that database (-24.2 ps) runs
+from the allocator's compare of ``last_open_frame`` through five buffers of
+a long wire (about 135 ps, 762 to 898 ps) into the fill sequencer's compare,
+and its capture leaf is clocked 64 ps before its launch leaf. Keeping the
+fill sequencer's head registers near the allocator, or a later leaf for
+``u_fill.head_discard``, are the candidate mends; neither was tried.
+
 What was not done
 -----------------
 
