@@ -169,7 +169,8 @@ and 99.0% of its branches, and the mutants check catches 30 of 30 and 17 of
 drain search. The allocator's `NO_FRAME` branch cannot be reached at 32
 frames, which leaves its two lines uncovered and its mutant (`any_closed`
 stuck at 1) surviving. The other control survivors are the decoder's third
-seen flag without its reset, which `make mutant-proof` proves equivalent,
+seen flag without its reset, which `make mutant-proof` proved equivalent
+on the release 1.3 decoder (undecided with the parked-command mend, Open),
 and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
 nothing because `dir_open` is set only together with `dir_valid` and is
 clear before the directory is emptied.
@@ -339,7 +340,10 @@ Open:
   in the first cycle and free afterwards. A power-up state with arbitrary
   contents is not covered, and the sign-off still counts the mutant as a
   survivor. The Verification section of the specification gives the scope
-  and assumptions.
+  and assumptions. On the decoder with the parked-command mend (dafcba9)
+  the same proof ended undecided after 1,477 s, which `make mutant-proof`
+  reports as a failure, so the survivor's equivalence is proved for the
+  release 1.3 decoder only.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - A workload that dirties two rows per phase, a new row every 64 cycles,
