@@ -163,12 +163,12 @@ in that bench.
 
 With 32 frames every modeled bank can be open at once, so `full_banks`
 keeps all 32 open, closes and reopens them, and fails on any prefetch or
-`NO_FRAME`. The sign-off run above covers 99.7% of the derivative's lines
-and 99.0% of its branches, and the mutants check catches 30 of 30 and 17 of
-20 in control, among them one in the bank stage and one in the registered
-drain search. The allocator's `NO_FRAME` branch cannot be reached at 32
-frames, which leaves its two lines uncovered and its mutant (`any_closed`
-stuck at 1) surviving. The other control survivors are the decoder's third
+`NO_FRAME`. The sign-off run of `make ci` on dafcba9 covers 99.6% of the
+derivative's lines and 98.9% of its branches, and its mutants check catches
+30 of 30 and 18 of 20 in control (two mutants set aside by rule, each
+changing only a RAM's idle pins, unused reads or word order, or scan mode).
+The allocator's `NO_FRAME` branch cannot be reached at 32 frames, which
+leaves its lines uncovered. The control survivors are the decoder's third
 seen flag without its reset, which `make mutant-proof` proved equivalent
 on the release 1.3 decoder (undecided with the parked-command mend, Open),
 and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
