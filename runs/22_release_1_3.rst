@@ -108,7 +108,7 @@ The build
 
 A clone of fce4d5c in an empty build folder ran ``make signoff
 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from 10:10, with no pull, override or
-stage run by hand. The helpers' bench and model runs shared the cores with
+stage run by hand. Bench, model and mutant runs shared the cores with
 it, and the decoder trial below ran beside it from 11:29.
 
 .. list-table::
