@@ -39,6 +39,8 @@ module dmc_cmd_decoder
   input  logic [MBANK_W-1:0]         k2_mbank,
   input  logic                       k1_pre,
   input  logic                       k2_pre,
+  input  logic                       k1_recent,
+  input  logic                       k2_recent,
   input  logic                       cfg_done,
 
   // configuration writes from the command pipeline
@@ -866,15 +868,83 @@ module dmc_cmd_decoder
   assign mark_frame = c2_frame;
 
   // HELD COMMANDS
-  // A command counts as held when it was accepted inside its bank's window or
-  // finds its beat missing. The window part is sampled two cycles after
-  // acceptance, when every older activate has set its timer.
+  // A command counts as held when it was accepted fewer than WINDOW cycles
+  // after the activate that opened its bank, or finds its beat missing. The
+  // window part is sampled two cycles after acceptance. By then an older
+  // activate of the bank has either set its timer or still waits in the
+  // command pipeline, the parking buffer or the skid buffer, and there its
+  // age gives the timer it would set. The bank's older activates and
+  // precharges are followed in their order, which each bank keeps: the
+  // command pipeline's decision stage, its compare stage, the older and
+  // younger parked entries, the skid buffer's head and tail. An activate
+  // opens the bank only after a precharge of it, or first when the bank is
+  // closed; one of an open bank is refused and starts no window.
   logic               early [1 << IDX_W];
   logic               seen_valid [3];
   logic [MBANK_W-1:0] seen_mbank [3];
   logic [IDX_W-1:0]   seen_idx [3];
+  logic               early_sample;
   logic               early_now;
   logic               held;
+
+  function automatic logic recent(input logic [WAIT_W-1:0] age);
+    return age <= WAIT_W'(cfg_window) + WAIT_W'(1);
+  endfunction
+
+  logic               member [6];
+  logic               member_pre [6];
+  logic               member_recent [6];
+  logic               seen_closed;
+  logic               seen_opened;
+  logic               seen_opened_recent;
+  logic [MBANK_W-1:0] seen_bank;
+  logic [IDX_W-1:0]   seen_order;
+  logic               seen_park [2];
+  logic               seen_skid [2];
+
+  assign seen_bank = seen_mbank[2];
+  assign seen_order = seen_idx[2];
+  assign seen_park[0] = park_first;
+  assign seen_park[1] = ~park_first;
+  assign seen_skid[0] = skid_head;
+  assign seen_skid[1] = ~skid_head;
+
+  always_comb begin
+    member[0] = k2_bank_valid & (k2_mbank == seen_bank);
+    member_pre[0] = k2_pre;
+    member_recent[0] = k2_recent;
+    member[1] = k1_bank_valid & (k1_mbank == seen_bank);
+    member_pre[1] = k1_pre;
+    member_recent[1] = k1_recent;
+    for (int j = 0; j < 2; j++) begin
+      member[2+j] = park_valid[seen_park[j]] & (park_mbank[seen_park[j]] == seen_bank)
+                  & older(park_idx[seen_park[j]], seen_order);
+      member_pre[2+j] = park_op[seen_park[j]] == OP_PRE;
+      member_recent[2+j] = recent(park_age[seen_park[j]]);
+      member[4+j] = skid_valid[seen_skid[j]]
+                  & ((skid_op[seen_skid[j]] == OP_ACT) | (skid_op[seen_skid[j]] == OP_PRE))
+                  & ({skid_rank[seen_skid[j]], skid_bank[seen_skid[j]]} == seen_bank)
+                  & older(skid_idx[seen_skid[j]], seen_order);
+      member_pre[4+j] = skid_op[seen_skid[j]] == OP_PRE;
+      member_recent[4+j] = recent(skid_age[seen_skid[j]]);
+    end
+    seen_closed = ~bank_open[seen_bank];
+    seen_opened = 1'b0;
+    seen_opened_recent = 1'b0;
+    for (int j = 0; j < 6; j++) begin
+      if (member[j]) begin
+        if (member_pre[j]) begin
+          seen_closed = 1'b1;
+        end else if (seen_closed) begin
+          seen_closed = 1'b0;
+          seen_opened = 1'b1;
+          seen_opened_recent = member_recent[j];
+        end
+      end
+    end
+    early_sample = seen_opened ? seen_opened_recent
+                               : ((window_left[seen_bank] != '0) | ~bank_open[seen_bank]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -896,7 +966,7 @@ module dmc_cmd_decoder
     seen_mbank[2] <= seen_mbank[1];
     seen_idx[2] <= seen_idx[1];
     if (seen_valid[2]) begin
-      early[seen_idx[2]] <= (window_left[seen_mbank[2]] != '0) | ~bank_open[seen_mbank[2]];
+      early[seen_idx[2]] <= early_sample;
     end
   end
 

@@ -30,6 +30,8 @@ module dmc_frame_alloc
   output logic [MBANK_W-1:0]         k2_mbank,
   output logic                       k1_pre,
   output logic                       k2_pre,
+  output logic                       k1_recent,
+  output logic                       k2_recent,
   output logic                       cfg_done,
 
   // configuration
@@ -250,6 +252,10 @@ module dmc_frame_alloc
   assign k2_mbank = {k2_rank, k2_bank};
   assign k1_pre = k1_valid & (k1_op == OP_PRE);
   assign k2_pre = k2_valid & (k2_op == OP_PRE);
+  // accepted few enough cycles ago that a column command accepted two cycles
+  // ago lies inside the window this command would start
+  assign k1_recent = k1_age <= WAIT_W'(cfg_window) + WAIT_W'(1);
+  assign k2_recent = k2_age <= WAIT_W'(cfg_window) + WAIT_W'(1);
 
   // READY VICTIMS
   // Two victims in different frame banks are kept ready. They are chosen from

@@ -29,6 +29,8 @@
   logic                 k_inert;
   logic                 k1_pre;
   logic                 k2_pre;
+  logic                 k1_recent;
+  logic                 k2_recent;
   logic                 k1_bank_valid;
   logic [MBANK_W-1:0]   k1_mbank;
   logic                 k2_bank_valid;
@@ -161,6 +163,8 @@
     .k2_mbank           (k2_mbank),
     .k1_pre             (k1_pre),
     .k2_pre             (k2_pre),
+    .k1_recent          (k1_recent),
+    .k2_recent          (k2_recent),
     .cfg_done           (cfg_done),
     .cfg_we             (cfg_we),
     .cfg_reg            (cfg_reg),
@@ -227,6 +231,8 @@
     .k2_mbank           (k2_mbank),
     .k1_pre             (k1_pre),
     .k2_pre             (k2_pre),
+    .k1_recent          (k1_recent),
+    .k2_recent          (k2_recent),
     .cfg_done           (cfg_done),
     .cfg_two_ranks      (cfg_two_ranks),
     .cfg_row_bits       (cfg_row_bits),

@@ -2176,6 +2176,7 @@
     test_bank_open_read();
     test_drain_handover();
     test_act_behind_parked();
+    test_holds_behind_act();
   endtask
 
   // DIRECTED CASES
@@ -3641,6 +3642,67 @@
     if (log_accept[opener] > leave + 2)
       tb_error($sformatf("ACT accepted %0d cycles after the held read left its check, not 2", log_accept[opener] - leave));
     expect_claim(opener, "ACT of bank 20 behind the full column queue");
+    flush_and_compare();
+  endtask
+
+  // HELD COUNT BEHIND A WAITING ACT
+  // Banks 1, 2 and 3 are open, their rows filled and their windows long past.
+  // Bank 2 is closed and reopened, so its window starts, and a read of bank 2
+  // inside it is held. A write of bank 1 behind the read only waits; a PRE of
+  // bank 1 parks behind that write, and the ACT of bank 1 that reopens its row
+  // waits behind the PRE: in the parking buffer in the first pattern, and at
+  // the head of the skid buffer in the second, where a write and a PRE of
+  // bank 3 have filled the parking buffer first. A write of bank 1 accepted
+  // one edge after that ACT lies inside the window the ACT starts and counts,
+  // so HOLDS rises by 2 in each pattern.
+  task automatic test_holds_behind_act();
+    edge_limit = now() + 8000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      int first_read;
+      int last_read;
+      int read;
+      int last;
+      int opener;
+      int rise;
+      longint base;
+      open_banks_ready(1, 3, 2600);
+      first_read = cfgr(REG_HOLDS);
+      wait_responses();
+      wait_quiet();
+      base = now() + 4;
+      void'(pre(2, base));
+      void'(act(2, 2602, base + 1));
+      read = rd(2, 1, base + 3);
+      void'(wr(1, 2, base + 4));
+      void'(pre(1, base + 5));
+      if (pattern == 0) begin
+        opener = act(1, 2601, base + 6);
+        last = wr(1, 3, base + 7);
+      end else begin
+        void'(wr(3, 4, base + 6));
+        void'(pre(3, base + 7));
+        opener = act(1, 2601, base + 8);
+        last = wr(1, 3, base + 9);
+      end
+      wait_responses();
+      last_read = cfgr(REG_HOLDS);
+      wait_responses();
+      expect_edges(opener, last, 1, "ACT of bank 1 and the write behind it");
+      rise = int'(log_data[last_read][15:0]) - int'(log_data[first_read][15:0]);
+      $display("%s: ACT of bank 1 waiting %s, held read answered at edge %0d, last write at edge %0d, HOLDS rose by %0d",
+               test_name, (pattern == 0) ? "in the parking buffer" : "at the head of the skid buffer",
+               log_present[read] - base, log_present[last] - base, rise);
+      figure((pattern == 0) ? "holds_rise_parked" : "holds_rise_skid_head", rise);
+      if (status_of(opener) != int'(ST_OK)) tb_error("ACT of bank 1 not answered OK");
+      if (rise != 2)
+        tb_error($sformatf("HOLDS rose by %0d with the ACT of bank 1 waiting %s, not 2", rise,
+                           (pattern == 0) ? "in the parking buffer" : "at the head of the skid buffer"));
+      wait_quiet();
+    end
+    close_all_banks();
     flush_and_compare();
   endtask
 
