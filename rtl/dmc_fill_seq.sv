@@ -3,8 +3,7 @@ module dmc_fill_seq
   import dmc_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 64,
-  parameter int FRAMES      = 24,
-  parameter bit BANK_STAGE  = 1'b0
+  parameter int FRAMES      = 24
 ) (
   input  logic               clk,
   input  logic               rst_pin,
@@ -125,10 +124,13 @@ module dmc_fill_seq
   // HEAD ENTRY
   // The head's frame and discard flag are kept in registers of their own, loaded
   // with the entry that is the head after the edge, so the 64-way read is off
-  // the path from the fill port into the skid buffer. Claims are compared with
-  // every entry ahead of the read, which then selects one bit.
+  // the path from the fill port into the skid buffer. The claim arrives late in
+  // the cycle from the allocator, so it is compared with the two entries once
+  // selected, beside the head registers, and not with every entry ahead of the
+  // read, which lies with the queue.
   logic [QPTR_W-1:0]  entry_index [2];
   logic [FRAME_W-1:0] entry_frame [2];
+  logic               entry_held [2];
   logic               entry_discard [2];
   logic [FRAME_W-1:0] head_frame;
   logic               head_discard;
@@ -136,33 +138,16 @@ module dmc_fill_seq
   assign entry_index[0] = queue_head;
   assign entry_index[1] = queue_head + 1'b1;
 
-  if (BANK_STAGE) begin : g_late_claim
-    // On the long die the claim arrives late, so it is compared with the entry once selected.
-    logic entry_held [2];
-
-    always_comb begin
-      for (int k = 0; k < 2; k++) begin
-        if (pf_valid & (queue_tail == entry_index[k])) begin
-          entry_frame[k] = pf_frame;
-          entry_held[k] = pf_discard;
-        end else begin
-          entry_frame[k] = queue_frame[entry_index[k]];
-          entry_held[k] = queue_discard[entry_index[k]];
-        end
-        entry_discard[k] = entry_held[k] | (claim_valid & (claim_frame == entry_frame[k]));
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (pf_valid & (queue_tail == entry_index[k])) begin
+        entry_frame[k] = pf_frame;
+        entry_held[k] = pf_discard;
+      end else begin
+        entry_frame[k] = queue_frame[entry_index[k]];
+        entry_held[k] = queue_discard[entry_index[k]];
       end
-    end
-  end else begin : g_claim_per_entry
-    always_comb begin
-      for (int k = 0; k < 2; k++) begin
-        if (pf_valid & (queue_tail == entry_index[k])) begin
-          entry_frame[k] = pf_frame;
-          entry_discard[k] = pf_discard | (claim_valid & (claim_frame == pf_frame));
-        end else begin
-          entry_frame[k] = queue_frame[entry_index[k]];
-          entry_discard[k] = queue_discard[entry_index[k]] | claim_hit[entry_index[k]];
-        end
-      end
+      entry_discard[k] = entry_held[k] | (claim_valid & (claim_frame == entry_frame[k]));
     end
   end
 

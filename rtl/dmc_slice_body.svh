@@ -278,8 +278,7 @@
 
   // FILL SEQUENCER
   dmc_fill_seq #(
-    .FRAMES     (NF),
-    .BANK_STAGE (BANK_STAGE)
+    .FRAMES     (NF)
   ) u_fill (
     .clk             (clk),
     .rst_pin         (rst_pin),
