@@ -616,7 +616,7 @@ buffer, and a buffer takes a new row only as its old row's command and beats
 leave, so board memory that holds writebacks back behind a fill deadlocks
 with the slice. A writeback command can wait in the command register behind a
 prefetch, so this holds for prefetch commands too. The slice never has more
-than 62 prefetches outstanding, which bounds what board memory must queue.
+than 63 prefetches outstanding, which bounds what board memory must queue.
 
 A prefetch of a row whose writeback is still waiting in the slice, in a
 writeback buffer or in the drain queue, is sent only after that writeback
