@@ -2177,6 +2177,7 @@
     test_drain_handover();
     test_act_behind_parked();
     test_holds_behind_act();
+    test_holds_random();
   endtask
 
   // DIRECTED CASES
@@ -3655,6 +3656,8 @@
   // bank 3 have filled the parking buffer first. A write of bank 1 accepted
   // one edge after that ACT lies inside the window the ACT starts and counts,
   // so HOLDS rises by 2 in each pattern.
+  localparam int HOLDS_WINDOWS [2] = '{112, 160};
+
   task automatic test_holds_behind_act();
     edge_limit = now() + 8000;
     start_run();
@@ -3702,6 +3705,72 @@
                            (pattern == 0) ? "in the parking buffer" : "at the head of the skid buffer"));
       wait_quiet();
     end
+    close_all_banks();
+    flush_and_compare();
+  endtask
+
+  // HELD COUNT IN A RANDOM MIX
+  // Banks 1 and 2 are open on resident rows whose beats are all filled, so a
+  // command is held only by its bank's window, and the reference model's
+  // count of commands accepted inside the window of the ACT that opened their
+  // bank is the exact rise of HOLDS. A random mix of ACTs that reopen the two
+  // rows, PREs, reads and writes of the two banks, one request an edge with
+  // some gaps, keeps activates waiting in the command pipeline, the parking
+  // buffer and the skid buffer while column commands behind them are
+  // accepted. It runs at WINDOW 112, the least, and at 160.
+  task automatic test_holds_random();
+    edge_limit = now() + 60000;
+    start_run();
+    set_ready_chances(100);
+    board.fill_gap_chance = 0;
+    open_banks_ready(1, 2, 2700);
+    foreach (HOLDS_WINDOWS[w]) begin
+      int first_read;
+      int last_read;
+      int model_first;
+      int rise;
+      longint at;
+      int window_write;
+      window_write = cfgw(REG_WINDOW, HOLDS_WINDOWS[w]);
+      for (int bank = 1; bank <= 2; bank++) begin
+        void'(pre(bank));
+        void'(act(bank, 2700 + bank));
+      end
+      wait_responses();
+      wait_until(now() + 200);
+      wait_quiet();
+      first_read = cfgr(REG_HOLDS);
+      wait_responses();
+      if (status_of(window_write) != int'(ST_OK)) tb_error($sformatf("WINDOW %0d not written", HOLDS_WINDOWS[w]));
+      model_first = model.window_holds_total;
+      at = now() + 4;
+      for (int k = 0; k < 400; k++) begin
+        int bank = 1 + random.below(2);
+        int pick = random.below(100);
+        if (pick < 22) void'(act(bank, 2700 + bank, at));
+        else if (pick < 40) void'(pre(bank, at));
+        else if (pick < 70) void'(rd(bank, random.below(64), at));
+        else void'(wr(bank, random.below(64), at));
+        at += random.percent(75) ? 1 : 1 + random.below(6);
+      end
+      wait_responses();
+      last_read = cfgr(REG_HOLDS);
+      wait_responses();
+      rise = int'(log_data[last_read][15:0]) - int'(log_data[first_read][15:0]);
+      $display("%s: WINDOW %0d, 400 requests on banks 1 and 2, HOLDS rose by %0d, window holds in the model %0d",
+               test_name, HOLDS_WINDOWS[w], rise, model.window_holds_total - model_first);
+      figure($sformatf("holds_random_rise_window_%0d", HOLDS_WINDOWS[w]), rise);
+      if (rise != model.window_holds_total - model_first)
+        tb_error($sformatf("WINDOW %0d: HOLDS rose by %0d, the model counts %0d commands accepted inside a window",
+                           HOLDS_WINDOWS[w], rise, model.window_holds_total - model_first));
+      for (int bank = 1; bank <= 2; bank++) begin
+        void'(pre(bank));
+        void'(act(bank, 2700 + bank));
+      end
+      wait_responses();
+    end
+    void'(cfgw(REG_WINDOW, WINDOW_RESET));
+    wait_responses();
     close_all_banks();
     flush_and_compare();
   endtask

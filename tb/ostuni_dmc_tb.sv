@@ -696,6 +696,7 @@ module ostuni_dmc_tb;
       "act_behind_parked": test_act_behind_parked();
       "drain_handover":    test_drain_handover();
       "holds_behind_act":  test_holds_behind_act();
+      "holds_random":      test_holds_random();
       default: if (victim_runs.size() == 0) tb_error($sformatf("unknown test %s", name));
     endcase
     if (victim_runs.size() != 0) test_dirty_victim_cases(victim_runs);
