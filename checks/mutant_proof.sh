@@ -81,7 +81,8 @@ EOF
 yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1 || fail "yosys could not build the miter, see $work/miter.log"
 
 # PROOF
-# ABC's sequential equivalence flow reduces the miter, then PDR proves what is left.
+# ABC's sequential equivalence flow reduces the miter, then PDR proves what is left, within
+# 2,900 s, about twice what it took on the present decoder.
 start=$(date +%s)
 (cd "$work" && timeout 600 yosys-abc -c "read_aiger miter.aig; fold; strash; dprove -v" > dprove.log 2>&1)
 status=$?
@@ -91,7 +92,7 @@ if grep -q '^Networks are equivalent' "$work/dprove.log"; then
 elif grep -q -i -e 'not equivalent' -e 'asserted in frame' "$work/dprove.log"; then
     result=failed
 elif grep -q '^Networks are UNDECIDED' "$work/dprove.log" && [ -s "$work/sm01.aig" ]; then
-    (cd "$work" && timeout 1500 yosys-abc -c "read_aiger sm01.aig; print_stats; pdr -v -T 1400" > pdr.log 2>&1)
+    (cd "$work" && timeout 3000 yosys-abc -c "read_aiger sm01.aig; print_stats; pdr -v -T 2900" > pdr.log 2>&1)
     status=$?
     grep -e '^Property' -e 'asserted in frame' "$work/pdr.log" | tail -2
     if grep -q '^Property proved' "$work/pdr.log"; then

@@ -886,9 +886,10 @@ because the hold flags are written and read inside it and ``holds`` is one of
 its outputs. Yosys builds a miter of design and mutant in which both copies
 share every input, and every output of the decoder is compared in every
 cycle. ABC's ``dprove`` reduces the miter and its PDR engine proves the
-reduced miter. On commit 92aa478 the proof ended in PROVED after 13 minutes
-on one thread. ``dprove`` cut the miter from 4,796 latches to 688 and left it
-undecided, and PDR then proved the property in 709 s, at frame 55.
+reduced miter. On the release 1.4 decoder the proof ended in PROVED after
+1,451 s on one thread: ``dprove`` left the reduced miter (762 latches)
+undecided after 74 s, and PDR proved the property in 1,376 s, within its
+limit of 2,900 s.
 
 The proof covers any input sequence at the decoder's ports, so it holds for
 whatever the rest of the slice drives. It rests on these assumptions:
