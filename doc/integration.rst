@@ -6,8 +6,8 @@ them, one for each board-memory channel. Each slice is a flat ASAP7 block
 clocked at 1.1 GHz, with its requests on the west edge, its responses on the
 east edge, board memory on the south edge and clock, reset and scan on the
 north edge. These notes give what the chip team needs to place, connect, time
-and test a slice. Every figure comes from the final database of runs/22, the
-build of release 1.3, which is signed off.
+and test a slice. Every figure comes from the final database of runs/23, the
+build of release 1.4, which is signed off.
 
 Views
 -----
@@ -69,8 +69,8 @@ takes its place there, and a view that does not read back stops make.
        flop left out
 
 The SRAM cells in the GDS are empty, because the kit has no layout for its
-SRAMs, so they stay abstract in the chip's GDS as well. In runs/22 the
-functional netlist holds 70,345 cells and the physical one 204,201.
+SRAMs, so they stay abstract in the chip's GDS as well. In runs/23 the
+functional netlist holds 70,440 cells and the physical one 204,277.
 
 Outline and pins
 ----------------
@@ -235,7 +235,7 @@ by 1.0. Each input gives its setup and hold for a rising and a falling data
 edge, and each output its latest and earliest clock to output for both
 edges, 4,708 figures at each corner. Every figure counts from the clock
 edge ahead of the ``clk`` driver, in both sessions. A model figure that is
-optimistic by more than 0.01 ps fails the views stage. In runs/22 the model
+optimistic by more than 0.01 ps fails the views stage. In runs/23 the model
 is pessimistic at every port, by the amounts in the table.
 
 .. include:: integration_timing.rst
@@ -254,15 +254,15 @@ Scan
 Scan is full. Every flip-flop is an ``SDFH`` scan flop, whose output is QN,
 and the flops are stitched into 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and both ends sit together on the north
-edge. In runs/22 chains 0 to 14 have 910 flops and chain 15 has
-911, and 14,561 flops are stitched in all. The chains are
+edge. In runs/23 chains 5, 10 and 15 have 911 flops and the
+others 910, and 14,563 flops are stitched in all. The chains are
 stitched after the clock tree, by leaf and then by position.
 
 - The tester shifts at 100 MHz with ``scan_en`` high, so a full load takes
   911 cycles (9.11 us).
 - A chain with an odd number of flops inverts, so a bit shifted into
-  chain 15 leaves at ``scan_out`` as its complement. The other chains pass it
-  as it is.
+  chain 5, 10 or 15 leaves at ``scan_out`` as its complement. The other
+  chains pass it as it is.
 - ``scan_en`` must be held low in ``func``. It is the test enable of the
   clock gates too, so a high ``scan_en`` opens every gate.
 - ``scan_en`` is timed in ``shift``, for setup and hold at SS and FF, with
@@ -337,14 +337,14 @@ straps move with the copy.
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs/22)
+   * - figure (runs/23)
      - value
    * - static drop on VDD
-     - 2.03% (14.2 mV), estimate
+     - 2.04% (14.2 mV), estimate
    * - static drop on VSS
-     - 1.49% (10.5 mV), estimate
+     - 1.50% (10.5 mV), estimate
    * - power at TT, at the workload's activity
-     - 108.5 mW, of which 78.2 mW in the SRAMs, estimate
+     - 109.6 mW, of which 78.2 mW in the SRAMs, estimate
 
 These figures rest on the SRAMs' typical-only views, so they are
 estimates. Each bump was fed over its pad, and both rails are within the
