@@ -10,6 +10,8 @@ ostuni_dmc,bench_fill_per_kcycle_overall,982
 ostuni_dmc,bench_fill_port_stall_cycles,0
 ostuni_dmc,bench_fill_port_stall_per_kcycle,0
 ostuni_dmc,bench_fill_readable_cycles,2
+ostuni_dmc,bench_holds_random_rise_window_112,68
+ostuni_dmc,bench_holds_random_rise_window_160,74
 ostuni_dmc,bench_holds_rise_parked,2
 ostuni_dmc,bench_holds_rise_skid_head,2
 ostuni_dmc,bench_pace_dirty_fill_per_kcycle,529
