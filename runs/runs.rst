@@ -188,3 +188,11 @@ Runs
      - 0
      - 0 (router, first and ECO route); drc (118 windows), lvs and routing pass
      - 11,019 (final)
+   * - 23_release_1_4
+     - release 1.4 (1d567e8) from a clean checkout: the fill sequencer's claim compare at the head entries closed the path that stopped the parked-command mend; gate open at +10.1 ps, routed clean; the ECO route ended with 235 router markers that its checker does not find on the written layout; recorded sign-off SIGNOFF PASS (28 checks)
+     - +7.0 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, SS)
+     - 0
+     - 0 (router, first route); 235 (router, ECO route), 0 confirmed by its checker; drc (118 windows), lvs and routing pass
+     - 11,011 (final)

@@ -9,45 +9,33 @@ memory is on the south edge. The slice is one flat ASAP7 block at 1.1 GHz with
 six frame banks, 16 SRAM macros and about 48,000 standard cells around a
 256-bit crossbar.
 
-![Final layout of runs/22, release 1.3: frame banks in two groups of three around the crossbar spine with M6 buses across them, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_3.png)
+![Final layout of runs/23, release 1.4: frame banks in two groups of three around the crossbar spine with M6 buses across them, writeback buffers in the south-east, tables, directory and decoder in the west](runs/route_release_1_4.png)
 
-The slice is **signed off** as release 1.3: runs/22 is one `make signoff`
-from a clean checkout of commit fce4d5c, with no pull, override or stage
-run by hand, and `signoff run --release` on the same build gives SIGNOFF
-PASS (29 checks pass, the lock and the record among them). The
-recorded sign-off run before it failed on one item only: signoff/pending
-still listed the drop goal from runs/21, which this build meets.
-The project's own checks pass too. The hand-off views in `build/views`
-include a late and an early timing model for each corner, which are
-pessimistic at every port at SS and FF (doc/integration.rst).
+The slice is **signed off** as release 1.4: runs/23 is one `make signoff`
+from a clean checkout of commit 1d567e8, with no pull, override or stage
+run by hand, and it gives SIGNOFF PASS itself (28 checks pass, the lock
+among them; the record check has nothing to judge in a recording run).
+`signoff run --release` on the same build, from commit f8c6c6d, gives
+SIGNOFF PASS with 29 checks, the record among them. The project's own
+checks pass too. The hand-off views in `build/views` include a late and an early timing model
+for each corner, which are pessimistic at every port at SS and FF
+(doc/integration.rst).
 
-Against release 1.2, release 1.3 changes:
+Against release 1.3, release 1.4 changes:
 
-- the decoder's ordering: no `ACT` passes a waiting `PRE` that frees the
-  frame it needs, a `PRE`'s table read goes ahead of an activate's table
-  write, a refused `ACT` and a column command to a precharged bank wait for
-  nothing, and a `CFGR` or an unknown opcode waits only for a parked
-  command that is ready to go;
-- the drain engine: the next drain starts while the one before still takes
-  beats, and the two writeback SRAMs hold two row slots, so the drains keep
-  pace with one dirty row every 64 cycles;
-- replacement: an exact recency rank per frame in place of a saturating age;
-- the `shift` mode, which times `scan_en` instead of holding it high;
-- the drop limit, shared as 2.5% for the slice and 0.5% for the chip, with
-  each bump fed over its pad, and M8 straps at twice their old density to
-  meet the slice's share (2.03% on VDD);
-- global route margins on M5 to M7 cut to 0.1, 0.05 and 0.05, so that the
-  buses over the bank columns route without detours.
-
-The RTL on main has one change more, not yet laid out: a column command
-waits for parked commands to its bank in the table read stage, and an
-`ACT` at the head of the skid buffer passes a parked `PRE` that is ready to
-leave. With it `act_behind_parked` passes at both levels and has joined
-the sign-off bench (`make ci` on dafcba9). Its build on the release
-floorplan stopped at the routing gate, at -15.5 ps on five endpoints of
-the allocator-to-fill-sequencer class (runs/22). The bench figures below
-are those of the present RTL, and the physical figures those of
-release 1.3.
+- the decoder's parked commands: a column command waits for parked
+  commands to its bank in the table read stage rather than at the head of
+  the column queue, and an `ACT` at the head of the skid buffer passes a
+  parked `PRE` that is ready to leave, so an `ACT` behind a full column
+  queue presents its prefetch after 6 cycles (`act_behind_parked`, 12 in
+  release 1.3);
+- `HOLDS`: a column command accepted inside the window of an `ACT` of its
+  bank that still waits in the command pipeline, the parking buffer or the
+  skid buffer is counted (`holds_behind_act`, `holds_random`);
+- the fill sequencer compares a claim with the two selected head entries
+  at both levels, as the eight-bank top already did, which shortens the
+  allocator-to-fill path that stopped the parked-command mend's first
+  build at the routing gate (runs/22, runs/23).
 
 The eight-bank derivative `ostuni_dmc_b8` is **not signed off**. It is the
 same RTL with `FRAME_BANKS` 8 (32 frames, one for every modeled bank of two
@@ -64,30 +52,30 @@ is.
 | target | limit | result | run |
 |---|---|---|---|
 | read hit, west to east | at most 10 cycles | 8 in every frame bank, for a read after its window and its beat that is not behind a held command, also right behind a refused `ACT` or behind a column command to a bank that an older `PRE` closes; 11 behind three or more activates in a row (listed miss `act_burst_read`, Open) | bench `latency`, `pipeline_edges`; `make bench-misses` |
-| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank; at most 6 behind a precharge that frees its frame, behind a `CFGR` or an unknown opcode, and in 24 misses on dirty frames in a row with `mem_wdata_ready` low for 1000 cycles; over 6 in three listed misses (below; four in release 1.3, whose RTL lacks the parked-command mend) | bench `latency`, `pipeline_edges`; `make bench-misses` |
+| activate to prefetch | at most 6 cycles | 4 for a miss on a closed frame, clean or dirty, in every frame bank; at most 6 behind a precharge that frees its frame, behind a `CFGR` or an unknown opcode, and in 24 misses on dirty frames in a row with `mem_wdata_ready` low for 1000 cycles; over 6 in three listed misses (below) | bench `latency`, `pipeline_edges`; `make bench-misses` |
 | fill to readable | at most 4 cycles | 2 in every frame bank, for the read at its check when the beat arrives | bench `latency` |
 | column accesses per kcycle | at least 990 | 1000 in the cycles in which a column command and a fill beat are both offered; 965 over the whole run, whose `ACT` and `PRE` take 2 of every 64 request slots, so that the stream carries at most 968.75 | bench `workload` |
 | fill beats per kcycle | at least 990 | 1000 in the same cycles; 1000 over every cycle of 300 rows, a new row every 64 cycles with every row dirtied (`drain_pace`) | bench `workload` |
 | replacement | least recently used | exact over every frame, in the order of the precharges that closed the frames | bench `act_pairs` (`lru_order`) |
-| setup at SS, 5% OCV, 27 ps | slack at least 0 | +7.0 ps (sign-off) | runs/22 |
-| hold at SS, TT and FF | slack at least 0 | +10.1 ps at SS, +11.7 ps at TT, +6.1 ps at FF, both modes (sign-off) | runs/22 |
-| clock-pin slew at TT | at most 60 ps | 34.0 ps (sign-off) | runs/22 |
-| port skew | at most 45.5 ps | 30.0 ps at FF, 25.8 ps at SS (sign-off) | runs/22 |
-| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um) | runs/22 |
-| SLVT share | at most 32% of cells | 6.7% on the final database | runs/22 |
-| static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.03% VDD (14.2 mV), 1.49% VSS, each bump fed over its 16 um pad (sign-off, estimate) | runs/22 |
-| power at TT, workload | reported | 108.5 mW, of which 78.2 mW in the SRAMs (sign-off, estimate) | runs/22 |
-| line and branch coverage | at least 90% | 99.9% and 99.2% (eight banks: 99.6% and 98.9%) | `make ci` on dafcba9 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 18 of 20) | `make ci` on dafcba9 |
+| setup at SS, 5% OCV, 27 ps | slack at least 0 | +7.0 ps (sign-off) | runs/23 |
+| hold at SS, TT and FF | slack at least 0 | +5.7 ps at SS, +7.3 ps at TT, +6.4 ps at FF, both modes (sign-off) | runs/23 |
+| clock-pin slew at TT | at most 60 ps | 40.4 ps (sign-off) | runs/23 |
+| port skew | at most 45.5 ps | 26.1 ps at SS, 21.3 ps at FF (sign-off) | runs/23 |
+| die area | at most 55,210 um2 | 55,203 um2 (306.07 x 180.36 um) | runs/23 |
+| SLVT share | at most 32% of cells | 5.8% on the final database | runs/23 |
+| static IR drop | at most 3% per rail from the bumps, of which 2.5% is the slice's share | 2.04% VDD (14.2 mV), 1.50% VSS, each bump fed over its 16 um pad (sign-off, estimate) | runs/23 |
+| power at TT, workload | reported | 109.6 mW, of which 78.2 mW in the SRAMs (sign-off, estimate) | runs/23 |
+| line and branch coverage | at least 90% | 99.9% and 99.3% (eight banks: 99.6% and 98.9%) | `make ci` on ed7d786 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (eight banks: 30 of 30, 18 of 20) | `make ci` on ed7d786 |
 
-The physical figures come from the sign-off run of runs/22 (the build of
-commit fce4d5c, release 1.3), and the SLVT share from the project's own
+The physical figures come from the sign-off run of runs/23 (the build of
+commit 1d567e8, release 1.4), and the SLVT share from the project's own
 checks on the same database. The latency, throughput, replacement, coverage
-and mutant rows come from the sign-off bench of `make ci` on the present RTL
-(dafcba9), which passed in a clean clone with an empty HOME in 28 minutes
-for both levels side by side, 4 sign-off jobs each, on a machine shared with
-a layout build. Figures that depend on the SRAM views are estimates, since
-the kit's SRAM views are typical only.
+and mutant rows come from the sign-off bench of `make ci` on ed7d786, whose
+RTL is that of release 1.4; it passed in a clean clone with an empty HOME in
+23 minutes for both levels side by side, 4 sign-off jobs each, on a machine
+shared with a layout build. Figures that depend on the SRAM views are
+estimates, since the kit's SRAM views are typical only.
 
 The bench's `latency` run measures the three latencies in each frame bank.
 The banks are numbered west to east (`u_crossbar.g_bank[0]` to `[5]`), so
@@ -128,7 +116,7 @@ Timing at the ports. The bench run `act_behind_reads` (the `latency` run
 with each row's reads behind the activates of later rows) measures 69 cycles
 to the prefetch, 7 cycles after the beat that releases the read at the
 check, as the interface gives. The run stays a listed miss against the
-limit of 6. `make bench-misses` runs it and fails (69 on a8bccd8), and the
+limit of 6. `make bench-misses` runs it and fails (69 on 1d567e8), and the
 sign-off bench leaves it out.
 
 The RTL was frozen at commit 102a159. Each RTL change since names the report,
@@ -143,7 +131,11 @@ tb/run.sh` runs it alone). Its twelve runs chain `latency` with
 `read_stream` and `config` with `reset`, and add `workload_dirty`. The
 derivative has `BANK_STAGE` on, so a read hit takes 9 cycles. These figures
 come from the sign-off bench of `make ci` on 84ea42c, which passed the lock,
-design, bench, coverage and mutants checks at both levels.
+design, bench, coverage and mutants checks at both levels. The -O0 bench runs
+of 1d567e8 (release 1.4's RTL) gave the same read hit, activate to prefetch,
+fill to readable, `drain_pace` and `drain_pace_dirty` figures at both levels,
+and the same `workload_dirty` fill rate at eight banks; the other rows were
+not measured again.
 
 | figure | six frame banks | eight frame banks |
 |---|---|---|
@@ -163,14 +155,14 @@ in that bench.
 
 With 32 frames every modeled bank can be open at once, so `full_banks`
 keeps all 32 open, closes and reopens them, and fails on any prefetch or
-`NO_FRAME`. The sign-off run of `make ci` on dafcba9 covers 99.6% of the
+`NO_FRAME`. The sign-off run of `make ci` on ed7d786 covers 99.6% of the
 derivative's lines and 98.9% of its branches, and its mutants check catches
 30 of 30 and 18 of 20 in control (two mutants set aside by rule, each
 changing only a RAM's idle pins, unused reads or word order, or scan mode).
 The allocator's `NO_FRAME` branch cannot be reached at 32 frames, which
 leaves its lines uncovered. The control survivors are the decoder's third
 seen flag without its reset, which `make mutant-proof` proved equivalent
-on the release 1.3 decoder (undecided with the parked-command mend, Open),
+on the release 1.4 decoder (Open, below),
 and `dir_valid[26]` stuck at 1 in the frame's open term, which changes
 nothing because `dir_open` is set only together with `dir_valid` and is
 clear before the directory is emptied.
@@ -243,17 +235,15 @@ input port. Its clean-checkout build (runs/22) routes with no overflow once
 the margins of M5 to M7 are cut, meets the slice's drop share with denser M8
 straps, and gives SIGNOFF PASS in the release run. The message model
 follows the release 1.3 drain engine, and the reference model judges
-`NO_FRAME` by the interface's rule.
+`NO_FRAME` by the interface's rule. Release 1.4's RTL presents the prefetch
+of an `ACT` behind a full column queue after 6 cycles (`act_behind_parked`)
+and counts in `HOLDS` a command behind a waiting `ACT` of its bank, exactly
+as the reference model does in a random two-bank mix (`holds_behind_act`,
+`holds_random`); each failed on the release 1.3 RTL. Its clean-checkout
+build (runs/23) gives SIGNOFF PASS in the sign-off run itself.
 
 Open:
 
-- The parked-command mend on main (`act_behind_parked`) has no layout. Its
-  build on the release floorplan stopped at the routing gate: four repair
-  rounds at global route left -15.5 ps on five endpoints from
-  `u_alloc.last_open_frame` to `u_fill.head_discard`, a class that the
-  release build left at +8.1 ps after the tree (runs/22). The path does not
-  pass the changed decoder, so the new placement moved it. Release 1.3 keeps
-  the RTL of fce4d5c until that class closes.
 - The eight-bank derivative has not been routed. With every bank's data
   registers fixed beside their pins its global route still overflows west
   of the spine (runs/20), because its read lanes are merged across the
@@ -271,35 +261,41 @@ Open:
   `make ci`, could read a copy while the other rewrites it; such a read
   fails the stage, and it has not been seen.
 - From global route to routing, the worst setup endpoint of the gate fell
-  by 31.3 ps in runs/22 and 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
+  by 23.6 ps in runs/23, 31.3 ps in runs/22 and 25.3 ps in runs/17 and runs/18 (21.5 in runs/16, 23.7 in runs/15 and runs/14,
   18.2 in runs/13, 12.0 in runs/12), more than the gate's margin of 10 ps.
   The first route of runs/17 and runs/18 read +0.3 ps, and the ECO round
   left -0.2 ps, which the threshold voltage ECO took to +8.7 ps with one
   cell swapped in runs/18. In runs/22 the first route read -8.6 ps and the
-  ECO round +7.0 ps. The margin stays at 10 ps.
+  ECO round +7.0 ps; in runs/23, whose gate opened at +10.1 ps, the first
+  route read -1.2 ps and the ECO round +4.9 ps, which the threshold voltage
+  ECO took to +7.0 ps with one cell swapped. The margin stays at 10 ps.
 - The incremental ECO route stopped on DRT-1231 in runs/16, runs/17,
-  runs/18 and runs/22. In runs/17, runs/18 and runs/22 its second attempt
-  ended clean. When the attempts end with
-  violations, every signal net is now routed again, clock nets included;
-  tried on the runs/16 ECO database it ended with no violation but lost
-  hold on input registers (-2.0 ps at FF), which no stage after it mends.
+  runs/18, runs/22 and runs/23. In runs/17, runs/18 and runs/22 its second
+  attempt ended clean. When the attempts end with violations, every signal
+  net is routed again, clock nets included. In runs/23 the second attempt
+  ended with 235 router markers, and the reroute of every net ended with
+  the same 235 (runs/23, The router's markers after the ECO route); the
+  router's own checker found none of them on the written database, in 30
+  boxes around them or in its tiled check of the final database, and
+  sign-off's routing, LVS and sampled DRC pass. Why the ECO session's
+  router counts them was not found, and the reroute took 34 minutes more.
+  Hold after it held (+5.7 ps at SS in sign-off); on the runs/16 ECO
+  database such a reroute had lost hold on input registers (-2.0 ps at
+  FF), which no stage after it mends.
 - The port registers sit -22.5 to +21.3 ps about their mean at FF on the
   tree's estimate in runs/17 and runs/18 (sign-off port skew 27.9 ps,
-  limit 45.5).
+  limit 45.5; 26.1 ps at SS in runs/23).
 - An activate behind reads held for their beats waits past the 6-cycle
   limit. The interface states when this happens (Timing at the ports,
   Behind held column commands), and `act_behind_reads` stays a listed miss
   (`make bench-misses`, above).
 - Two more bench runs miss the 6-cycle limit and are listed misses
-  (`make bench-misses` on a8bccd8). In `miss_stream` and `miss_stream_gap`
-  misses come faster than one row of fill beats returns and wait for a free
-  outstanding entry (worst 506 and 2,541 cycles; 475 in `miss_stream` with
-  the parked-command mend, at -O0, on 3a44932). At eight banks (`make
-  bench-misses LEVEL=ostuni_dmc_b8` on a8bccd8) they give 72 cycles in
-  `act_behind_reads` and 506 and 2,541 in the miss streams. Release 1.3
-  still has the listed miss `act_behind_parked` (12 cycles at both levels),
-  which the RTL on main mends (6 cycles, 5 after the held read leaves its
-  check).
+  (`make bench-misses` on 1d567e8, -O0). In `miss_stream` and
+  `miss_stream_gap` misses come faster than one row of fill beats returns
+  and wait for a free outstanding entry (worst 475 and 2,541 cycles, with
+  63 prefetches outstanding). At eight banks (`make bench-misses
+  LEVEL=ostuni_dmc_b8` on 1d567e8, -O0) they give 72 cycles in
+  `act_behind_reads` and 475 and 2,541 in the miss streams.
 - While three or fewer frames are closed (21 or more of the 24 banks
   open), an `ACT` waits behind a parked `PRE` even when it would hit a
   resident row or be refused. Its prefetch then comes after at most 6
@@ -314,10 +310,11 @@ Open:
 - The router's count misses markers that its own checker finds on the
   written layout. `make route-check` runs that checker over the final
   database (about half an hour); it is not part of `make signoff`, and
-  sign-off's DRC runs on sampled windows only (118 of 589 in runs/18 and
-  runs/22). It was not run on the runs/22 database. Its
-  script ran with 4 threads on a final database whose DEF is the same as
-  that of runs/18: 719 markers in its tiles, none confirmed (runs/18).
+  sign-off's DRC runs on sampled windows only (118 of 589 in runs/18,
+  runs/22 and runs/23). Its script (route_check.tcl, run by hand beside the
+  sign-off run in the runs/23 build) found 715 markers in its 40 tiles on
+  the runs/23 final database and confirmed none in 203 boxes; on runs/18
+  it found 719, none confirmed. It was not run on the runs/22 database.
 - The timing model's input checks do not depend on the input slew, the
   models cover `func` only, and the comparison times sign-off on the flow's
   own extraction rather than on the sign-off command's.
@@ -329,21 +326,21 @@ Open:
   cts.tcl, the feed for slow gates groups the gates with a copy of the
   13-line loop that the gate chains use; a shared procedure would rebuild
   the signed-off tree, so it waits too.
-- The RTL comparison proves all but five compare points in runs/22; the
+- The RTL comparison proves all but five compare points in runs/23, as in runs/22; the
   decoder's `frames_short` and four of its `park_op` bits rest on 20,000
   random cycles.
 - The decoder's third seen flag without its reset survives the bench.
   `make mutant-proof` proves it equivalent to the design by a sequential
   equivalence check of the decoder alone (Yosys miter, ABC `dprove` and
-  PDR, 21 minutes on a8bccd8, the release 1.3 decoder): every output of the decoder is equal in
-  every cycle for any inputs, from an all-zero start with the reset asserted
-  in the first cycle and free afterwards. A power-up state with arbitrary
-  contents is not covered, and the sign-off still counts the mutant as a
-  survivor. The Verification section of the specification gives the scope
-  and assumptions. On the decoder with the parked-command mend (dafcba9)
-  the same proof ended undecided after 1,477 s, which `make mutant-proof`
-  reports as a failure, so the survivor's equivalence is proved for the
-  release 1.3 decoder only.
+  PDR, 1,451 s on the release 1.4 decoder, 445df1c):
+  every output of the decoder is equal in every cycle for any inputs, from
+  an all-zero start with the reset asserted in the first cycle and free
+  afterwards. A power-up state with arbitrary contents is not covered, and
+  the sign-off still counts the mutant as a survivor. The Verification
+  section of the specification gives the scope and assumptions. PDR took
+  1,376 s of its limit of 2,900 s; with the earlier limit of 1,400 s the
+  same proof had ended undecided, on this decoder and on the one with the
+  parked-command mend alone.
 - The outline is 1.71:1 rather than 2:1, because six frame banks shorten the
   die while the bank column sets its height.
 - A workload that dirties two rows per phase, a new row every 64 cycles,
@@ -390,6 +387,7 @@ Open:
 | 1.1 | 8074e83 | runs/15 | SIGNOFF PASS (29 checks pass) | setup, hold, clock-pin slew and the routing gate closed (runs/14); a timing model pair per corner with the sign-off derates and the earliest clock to output, compared with sign-off at every port; functional and physical netlists; the interface's limits behind held column commands; a bench run for design review finding C6 |
 | 1.2 | ae3c206 | runs/18, clean checkout | SIGNOFF PASS (29 checks pass) | queued drains: a miss on a dirty closed frame is claimed at once, its drain queued in claim order and each fill beat held until that beat of the old row is drained, so the interface's drain-engine exception is gone. The reason: in release 1.1 a miss whose only closed frame was dirty waited until the drain engine was free, 71 cycles after its `ACT` when two dirty victims came on consecutive cycles and 126 with three, against the specification's limit of 6 (bench runs `dirty_victim_pair` and `dirty_victim_three` on the release 1.1 RTL, runs/16); the fill port pays instead (runs/16, Cost of the change). Also: a frame closed in the last two cycles can be claimed behind its precharge (4 cycles in place of 6); the review's findings Q1 to Q4; `mem_cmd_ready` gates only the load of the south command register; global route timed on its own parasitics; a threshold voltage ECO after the ECO route |
 | 1.3 | fce4d5c | runs/22, clean checkout | SIGNOFF PASS (29 checks pass) | the decoder's ordering behind precharges, parked commands and refused activates (no `NO_FRAME` while a waiting `PRE` frees the frame); pipelined drains in two row slots, 1000 fill beats per kcycle with a dirty row every 64 cycles against 491; exact least recently used replacement; `scan_en` timed in `shift`; the drop limit shared 2.5% and 0.5% with each bump fed over its pad, met with M8 straps at twice their density (2.03%); route margins on M5 to M7 cut, so global route needs no iterations |
+| 1.4 | 1d567e8 | runs/23, clean checkout | SIGNOFF PASS (29 checks pass, from f8c6c6d) | the decoder's parked commands: a column command waits for them in the table read stage, and an `ACT` at the skid head passes a ready parked `PRE` (`act_behind_parked` 6 cycles against 12); `HOLDS` counts a command behind a waiting `ACT` of its bank; the fill sequencer compares a claim with the two selected head entries, which closed the allocator-to-fill path that had stopped the first build of the parked-command mend at the routing gate (runs/22) |
 
 A release is the commit that its build was made from. The commits after
 8074e83 and before 9c6af8e add the equivalence proof of the surviving
@@ -403,11 +401,14 @@ bench (`dirty_victim_rewrite` on every frame) and add the threshold voltage
 ECO stage. The commits after ae3c206 add the eight-bank derivative and
 carry the release 1.3 RTL, constraints, supply points and flow changes. Its
 first build (runs/21) stopped in repair after global route. The commits
-after fce4d5c change documents, run records, the protocol model and the
-bench's reference model, and add the parked-command mend to the decoder,
-which is not laid out. The integration notes in doc/ are those of runs/22
-(release 1.3). The tags `release-1.0` to `release-1.3` mark four commits in the
-checkout where they were made; the table is the record.
+from fce4d5c to 1d567e8 change documents, run records, the protocol model
+and the bench's reference model, and carry the release 1.4 RTL with its
+bench runs. The commits after 1d567e8 add the bench run `holds_random`,
+give the mutant proof a longer limit, correct the interface's bound on
+outstanding prefetches and carry the run record and documents of runs/23;
+none changes what the flow builds. The integration notes in doc/ are those
+of runs/23 (release 1.4). The tags `release-1.0` to `release-1.4` mark five
+commits in the checkout where they were made; the table is the record.
 
 ## Building
 
@@ -427,7 +428,7 @@ needs Debian's `rumur`, which it installs when missing.
 | `make eco-vt-fault` | the threshold voltage ECO on a cell sized up, which must fail |
 | `make signoff` | the whole flow to GDS with an ECO round and the hand-off views in `build/views`, then the sign-off run and the project's own checks on the final database (hours, outside CI); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi protocol models and their planted faults (about 11 minutes, outside CI); `make model-check` and `make model-faults` run one part each |
-| `make mutant-proof` | the equivalence proof of the surviving mutant (about 21 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
+| `make mutant-proof` | the equivalence proof of the surviving mutant (about 25 minutes, outside CI); `make mutant-proof-fault` shows that it fails on a mutant that the bench catches |
 | `make synth-count` | cells by unit at 6, 7 and 8 frame banks; with `LEVEL=ostuni_dmc_b8`, of the derivative as built |
 
 `LEVEL=ostuni_dmc_b8` takes any flow target to the eight-bank derivative, in
